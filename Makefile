@@ -1,0 +1,42 @@
+# =============================================================================
+# Makefile : build, test and sign-off targets of srl
+# =============================================================================
+
+SHELL      := /bin/bash
+export TMPDIR ?= /tmp
+THREADS    ?= 8
+SIGNOFF    ?= signoff
+CONFIG     := signoff/srl.toml
+
+.PHONY: all check deps lock-check function signoff signoff-record views clean
+
+all: check
+
+# Tools
+deps:
+	bash scripts/install_deps.sh
+
+# Fragments by area
+include tb/bench.mk
+include model/model.mk
+include flow/flow.mk
+
+# Test command of the project
+check: deps
+	bash scripts/check.sh
+
+lock-check:
+	$(SIGNOFF) lock
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
+
+# Full sign-off from a clean checkout
+signoff: flow-final
+	$(SIGNOFF) run $(CONFIG)
+
+signoff-record: flow-final
+	$(SIGNOFF) run $(CONFIG) --record
+
+clean:
+	rm -rf build/*

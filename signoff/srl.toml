@@ -1,0 +1,2 @@
+include = "signoff/srl.limits.toml"
+design = "design.json"
