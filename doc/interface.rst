@@ -129,7 +129,9 @@ Code   Name         Replay reason
 7      CONFLICT     the index RAM or the log bank was taken by another request
 =====  ===========  ==========================================================
 
-REPLAY is always a correct answer. MISS and FORWARD must be exactly right:
+When both lanes need one index RAM or one log bank on different rows in the
+same cycle, the lane that lost the previous such contest wins, so neither lane
+can be refused for ever. REPLAY is always a correct answer. MISS and FORWARD must be exactly right:
 after a MISS, the L1D read of the load must give the right bytes, and after a
 FORWARD the data must be the youngest live store's (section 3.2).
 
@@ -290,12 +292,12 @@ cases have a fixed answer, which the testbench checks:
 3.3 Hash
 --------
 
-The bucket of address *a* with hash seed *s* is computed as follows:
+The bucket of address ``a`` with hash seed ``s`` is computed as follows:
 
-* *x* = *a* XOR {*s*[12:0], *s*[31:0]}, 45 bits,
-* *b* = *x*[10:0] XOR *x*[21:11] XOR *x*[32:22] XOR *x*[43:33] XOR *x*[44],
-* the index RAM is *b*[1:0], the row *b*[8:2] and the bucket in the row
-  *b*[10:9].
+* ``x = a ^ {s[12:0], s[31:0]}``, 45 bits,
+* ``b = x[10:0] ^ x[21:11] ^ x[32:22] ^ x[43:33] ^ x[44]``, 11 bits,
+* the index RAM is ``b[1:0]``, the row ``b[8:2]`` and the bucket in the row
+  ``b[10:9]``.
 
 Four consecutive doublewords that are aligned to four fall in four different
 index RAMs.
@@ -312,8 +314,11 @@ the write is dropped and the store leaves the window. The index RAM then
 records the position of the youngest dropped store, and until that position
 has drained or been discarded, a load that finds in that RAM an invalid
 bucket, or one that names an older position, is answered REPLAY with cause
-PENDING. Retire therefore sustains two stores a cycle until the log holds
-1,024 stores, whatever the addresses and the window size.
+PENDING. Retire therefore sustains two stores a cycle from an empty log until it
+holds 1,024 stores, whatever the addresses and the window size. With drains
+going on, a drained row is reused only after every load that may still read
+it has been answered, so the log can refuse stores a few entries short of
+1,024.
 
 3.5 Checkpoints, commit and rewind
 ----------------------------------
@@ -321,8 +326,10 @@ PENDING. Retire therefore sustains two stores a cycle until the log holds
 Up to 16 checkpoints are live. A take in cycle *t* with a tag that is not
 live records the tail as it stood before the stores of cycle *t*. Every store
 accepted from cycle *t* on carries that checkpoint's tag. A take is refused
-and reported (source TAKE) when its tag is live, when 16 checkpoints are live
-or when a rewind is in the same cycle.
+and reported (source TAKE) when its tag is live, when 16 checkpoints are live,
+or when it comes in the cycle of a rewind or the cycle after, because it then
+belongs to the discarded path. A commit in those cycles is applied after the
+rewind.
 
 A commit frees the oldest live checkpoint. Stores older than the oldest live
 checkpoint are committed, so with no live checkpoint every store is
@@ -336,8 +343,8 @@ A rewind to a tag that is not live is ignored and reported (source REWIND).
 
 ``ckpt_req`` rises when the number of stores accepted since the youngest take
 (or since reset) reaches the checkpoint interval, when the interval is not 0.
-It also rises when a load is answered REPLAY with cause PARTIAL, DISCARDED,
-PENDING or MISMATCH while an uncommitted store exists, because such a load
+It also rises when a load is answered REPLAY with cause PARTIAL, PARITY,
+DISCARDED, PENDING or MISMATCH while an uncommitted store exists, because such a load
 can wait on a store of its own epoch. It stays high until the next take.
 
 3.6 Drain
@@ -360,12 +367,13 @@ in flight are lost, but a response driven before cycle *f* + 4 is correct.
 If ``rst_n`` is first high again in cycle *R*, the load, checkpoint and
 rewind ports accept from cycle *R* + 4 on, and are ignored before. The index
 is then cleared in 128 cycles, during which loads are answered MISS.
-``ret_ready`` rises once the clear is done. The AXI4-Lite port keeps working
+``ret_ready`` rises once the clear is done, at cycle *R* + 140 at the latest. The AXI4-Lite port keeps working
 during a core reset, and reads the reset values of the counters.
 
 ``aresetn`` low in ``aclk`` cycle *g* puts the ``aclk`` logic in reset from
-``aclk`` cycle *g* + 2, until ``aclk`` cycle *G* + 2 if ``aresetn`` is first
-high again in ``aclk`` cycle *G*. In that time every AXI ready and valid
+``aclk`` cycle *g* + 2 up to and including ``aclk`` cycle *G* + 1, where *G* is
+the first ``aclk`` cycle with ``aresetn`` high again. The port accepts from
+``aclk`` cycle *G* + 2 on. In that time every AXI ready and valid
 output is low, and the control registers return to their reset values. The
 hash seed in use and every function of the ``clk`` domain are not changed.
 
@@ -377,23 +385,23 @@ unaligned or unmapped address, and a write to a read-only register, is
 answered SLVERR and changes nothing, and such a read returns 0. Writes
 respect ``s_axi_wstrb``. The registers are listed in the following table.
 
-========  ==================  ======  ========  ================================
-Address   Name                Access  Reset     Contents
-========  ==================  ======  ========  ================================
-0x00      ``SEED``            RW      0         hash seed, applied as below
-0x04      ``CKPT_INTERVAL``   RW      64        stores per checkpoint request,
-                                                bits [10:0], 0 disables
-0x08      ``OCCUPANCY``       RO      0         live stores in the log, [10:0]
-0x0C      ``PEAK``            RO      0         largest occupancy since core
-                                                reset, [10:0]
-0x10      ``INDEX_CONFLICTS`` RO      0         loads replayed for the index
-                                                RAM, saturating
-0x14      ``BANK_CONFLICTS``  RO      0         loads replayed for a log bank,
-                                                saturating
-0x18      ``STATUS``          RO      0         bit 0 seed pending, bit 1 core
-                                                in reset or index clear, bit 2
-                                                log and window empty
-========  ==================  ======  ========  ================================
+=======  =====================  ======  =====  ================================
+Address  Name                   Access  Reset  Contents
+=======  =====================  ======  =====  ================================
+0x00     ``SEED``               RW      0      hash seed, applied as below
+0x04     ``CKPT_INTERVAL``      RW      64     stores per checkpoint request,
+                                               bits [10:0], 0 disables
+0x08     ``OCCUPANCY``          RO      0      live stores in the log, [10:0]
+0x0C     ``PEAK``               RO      0      largest occupancy since core
+                                               reset, [10:0]
+0x10     ``INDEX_CONFLICTS``    RO      0      loads replayed for the index
+                                               RAM, saturating
+0x14     ``BANK_CONFLICTS``     RO      0      loads replayed for a log bank,
+                                               saturating
+0x18     ``STATUS``             RO      --     bit 0 seed pending, bit 1 core
+                                               in reset or index clear, bit 2
+                                               log and window empty
+=======  =====================  ======  =====  ================================
 
 A write to ``SEED`` sets the seed pending. The ``clk`` domain applies a
 pending seed in a cycle in which the log and the window are empty, and then
