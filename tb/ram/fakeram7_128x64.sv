@@ -2,7 +2,9 @@
 // fakeram7_128x64.sv : behavioural model of the log SRAM
 // =============================================================================
 
-module fakeram7_128x64 (
+module fakeram7_128x64
+  import srl_ram_fault::*;
+(
   output logic [63:0] rd_out,
   input  logic [6:0]  addr_in,
   input  logic        we_in,
@@ -17,8 +19,8 @@ module fakeram7_128x64 (
   // A write that meets an armed fault stores one bit inverted, to test parity.
   always_comb begin
     stored = wd_in;
-    if (srl_ram_fault::log_flips != 0) begin
-      stored[srl_ram_fault::log_flip_bit % 64] = ~wd_in[srl_ram_fault::log_flip_bit % 64];
+    if (log_flips != 0) begin
+      stored[log_flip_bit % 64] = ~wd_in[log_flip_bit % 64];
     end
   end
 
@@ -26,9 +28,9 @@ module fakeram7_128x64 (
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= stored;
-        if (srl_ram_fault::log_flips != 0) begin
-          srl_ram_fault::log_flips      <= srl_ram_fault::log_flips - 1;
-          srl_ram_fault::log_flips_done <= srl_ram_fault::log_flips_done + 1;
+        if (log_flips != 0) begin
+          log_flips      <= log_flips - 1;
+          log_flips_done <= log_flips_done + 1;
         end
       end
       rd_out <= mem[addr_in];

@@ -2,7 +2,9 @@
 // fakeregfile_128x64.sv : behavioural model of the index SRAM
 // =============================================================================
 
-module fakeregfile_128x64 (
+module fakeregfile_128x64
+  import srl_ram_fault::*;
+(
   output logic [63:0] rdata_out,
   input  logic [6:0]  raddr_in,
   input  logic        ren_in,
@@ -27,9 +29,9 @@ module fakeregfile_128x64 (
         first_bit = bucket * 16;
       end
     end
-    if (srl_ram_fault::index_flips != 0) begin
-      stored[first_bit + (srl_ram_fault::index_flip_bit % 16)] =
-        ~stored[first_bit + (srl_ram_fault::index_flip_bit % 16)];
+    if (index_flips != 0) begin
+      stored[first_bit + (index_flip_bit % 16)] =
+        ~stored[first_bit + (index_flip_bit % 16)];
     end
   end
 
@@ -43,9 +45,9 @@ module fakeregfile_128x64 (
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= stored;
-      if (srl_ram_fault::index_flips != 0) begin
-        srl_ram_fault::index_flips      <= srl_ram_fault::index_flips - 1;
-        srl_ram_fault::index_flips_done <= srl_ram_fault::index_flips_done + 1;
+      if (index_flips != 0) begin
+        index_flips      <= index_flips - 1;
+        index_flips_done <= index_flips_done + 1;
       end
     end
   end
