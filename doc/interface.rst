@@ -366,7 +366,8 @@ in flight are lost, but a response driven before cycle *f* + 4 is correct.
 
 If ``rst_n`` is first high again in cycle *R*, the load, checkpoint and
 rewind ports accept from cycle *R* + 4 on, and are ignored before. The index
-is then cleared in 128 cycles, during which loads are answered MISS.
+is then cleared in cycles *R* + 4 to *R* + 131, and loads requested in cycles
+*R* + 4 to *R* + 127 are answered MISS.
 ``ret_ready`` rises once the clear is done, at cycle *R* + 140 at the latest. The AXI4-Lite port keeps working
 during a core reset, and reads the reset values of the counters.
 

@@ -13,7 +13,10 @@ module srl
   input  logic                      rst_n,
   input  logic                      aresetn,
   input  logic                      scan_en,
+  // The flow stitches the scan chains, so the RTL leaves scan_in unread.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS-1:0]    scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0]    scan_out,
 
   // Retire
@@ -88,5 +91,696 @@ module srl
   output logic [31:0]               s_axi_rdata,
   output logic [1:0]                s_axi_rresp
 );
+
+  // ===========================================================================
+  // Reset tree
+  // ===========================================================================
+
+  // The pin register and the tree stages put the logic in reset exactly
+  // RESET_DELAY cycles after the pin.
+  logic [RESET_DELAY-2:0] reset_tree;
+  logic                   reset;
+  logic                   reset_last;
+  logic                   accept;
+
+  always_ff @(posedge clk) begin
+    reset_tree <= {reset_tree[RESET_DELAY-3:0], !rst_n};
+    reset_last <= reset;
+  end
+
+  assign reset = reset_tree[RESET_DELAY-2];
+
+  // Load, checkpoint and rewind ports open one cycle after the logic
+  assign accept = !reset && !reset_last;
+
+  // Scan chains are stitched by the flow
+  assign scan_out = '0;
+
+  // ===========================================================================
+  // Port registers
+  // ===========================================================================
+
+  // Retire
+  logic [1:0]                         retire_valid;
+  logic [1:0][ADDR_BITS-1:0]          retire_addr;
+  logic [1:0][DATA_BITS-1:0]          retire_data;
+  logic [1:0][MASK_BITS-1:0]          retire_mask;
+
+  always_ff @(posedge clk) begin
+    retire_valid[0] <= ret0_valid && ret_ready;
+    retire_valid[1] <= ret1_valid && ret0_valid && ret_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    retire_addr[0] <= ret0_addr;
+    retire_data[0] <= ret0_data;
+    retire_mask[0] <= ret0_mask;
+    retire_addr[1] <= ret1_addr;
+    retire_data[1] <= ret1_data;
+    retire_mask[1] <= ret1_mask;
+  end
+
+  // Loads
+  logic                               rewind_now;
+  logic [LOAD_LANES-1:0]              request_valid;
+  logic [LOAD_LANES-1:0]              request_rewound;
+  logic [LOAD_LANES-1:0][ADDR_BITS-1:0]     request_addr;
+  logic [LOAD_LANES-1:0][MASK_BITS-1:0]     request_mask;
+  logic [LOAD_LANES-1:0][LOAD_TAG_BITS-1:0] request_tag;
+
+  always_ff @(posedge clk) begin
+    request_valid[0]   <= ld0_req_valid && accept;
+    request_valid[1]   <= ld1_req_valid && accept;
+    request_rewound[0] <= rewind_now;
+    request_rewound[1] <= rewind_now;
+  end
+
+  always_ff @(posedge clk) begin
+    request_addr[0] <= ld0_req_addr;
+    request_mask[0] <= ld0_req_mask;
+    request_tag[0]  <= ld0_req_tag;
+    request_addr[1] <= ld1_req_addr;
+    request_mask[1] <= ld1_req_mask;
+    request_tag[1]  <= ld1_req_tag;
+  end
+
+  // Checkpoints and rewind
+  logic                     take_valid;
+  logic [CKPT_TAG_BITS-1:0] take_tag;
+  logic                     commit_valid;
+  logic                     rewind_valid;
+  logic [CKPT_TAG_BITS-1:0] rewind_tag;
+
+  always_ff @(posedge clk) begin
+    take_valid   <= ckpt_take_valid && accept;
+    commit_valid <= ckpt_commit_valid && accept;
+    rewind_valid <= rwd_valid && accept;
+  end
+
+  always_ff @(posedge clk) begin
+    take_tag   <= ckpt_take_tag;
+    rewind_tag <= rwd_tag;
+  end
+
+  // ===========================================================================
+  // Seed and control
+  // ===========================================================================
+
+  logic [SEED_BITS-1:0]     seed_value;
+  logic [2:0]               seed_seq;
+  logic                     seed_hold;
+  logic [SEED_BITS-1:0]     seed_in_use;
+  logic [2:0]               applied_seq;
+  logic [INTERVAL_BITS-1:0] ckpt_interval;
+  logic                     core_busy;
+  logic                     core_empty;
+  logic                     window_empty;
+  logic                     index_ready;
+
+  logic [POS_BITS-1:0]      tail;
+  logic [POS_BITS-1:0]      high;
+  logic [POS_BITS-1:0]      head;
+  logic [POS_BITS-1:0]      commit_limit;
+
+  assign core_busy  = reset || !index_ready;
+  assign core_empty = (tail == head) && window_empty && (retire_valid == '0);
+
+  // A new seed waits for an empty log, and a core reset takes it at once
+  always_ff @(posedge clk) begin
+    if (reset || ((seed_seq != applied_seq) && core_empty && !seed_hold)) begin
+      seed_in_use <= seed_value;
+      applied_seq <= seed_seq;
+    end
+  end
+
+  // Lane preference on RAM clashes, alternating
+  logic lane_priority;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_priority <= 1'b0;
+    end else begin
+      lane_priority <= !lane_priority;
+    end
+  end
+
+  // Drain head as seen by a load in its cycles 2 and 3
+  logic [POS_BITS-1:0] head_delay_1;
+  logic [POS_BITS-1:0] head_view_2;
+  logic [POS_BITS-1:0] head_view_3;
+
+  always_ff @(posedge clk) begin
+    head_delay_1 <= head;
+    head_view_2  <= head_delay_1;
+    head_view_3  <= head_view_2;
+  end
+
+  // ===========================================================================
+  // Retire room
+  // ===========================================================================
+
+  // Room is counted for the port register, the pins and two more stores.
+  logic [ENTRY_BITS:0] occupancy;
+  logic [ENTRY_BITS+1:0] committed_room;
+  logic [1:0]          retire_count;
+  logic [1:0]          pin_count;
+  logic                room_for_0;
+  logic                room_for_1;
+  logic                room_for_2;
+
+  assign occupancy      = (ENTRY_BITS + 1)'(tail - head);
+  assign retire_count   = {1'b0, retire_valid[0]} + {1'b0, retire_valid[1]};
+  assign committed_room = (ENTRY_BITS + 2)'(occupancy) + (ENTRY_BITS + 2)'(retire_count);
+  assign room_for_0     = committed_room <= (ENTRY_BITS + 2)'(LOG_ENTRIES - 2);
+  assign room_for_1     = committed_room <= (ENTRY_BITS + 2)'(LOG_ENTRIES - 3);
+  assign room_for_2     = committed_room <= (ENTRY_BITS + 2)'(LOG_ENTRIES - 4);
+  assign pin_count      = {1'b0, ret0_valid && ret_ready} + {1'b0, ret1_valid && ret0_valid && ret_ready};
+
+  always_ff @(posedge clk) begin
+    if (reset || !index_ready) begin
+      ret_ready <= 1'b0;
+    end else begin
+      case (pin_count)
+        2'd0:    ret_ready <= room_for_0;
+        2'd1:    ret_ready <= room_for_1;
+        default: ret_ready <= room_for_2;
+      endcase
+    end
+  end
+
+  // ===========================================================================
+  // Checkpoint manager
+  // ===========================================================================
+
+  logic                     rewind_apply;
+  logic [POS_BITS-1:0]      rewind_pos;
+  logic                     take_apply;
+  logic [CKPT_TAG_BITS-1:0] settle_tag;
+  logic                     alloc_enable;
+  logic                     replay_request;
+  logic                     ckpt_error_valid;
+  logic [2:0]               ckpt_error_source;
+  logic [CKPT_TAG_BITS-1:0] ckpt_error_tag;
+
+  srl_ckpt u_ckpt (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .take_valid     (take_valid),
+    .take_tag       (take_tag),
+    .commit_valid   (commit_valid),
+    .rewind_valid   (rewind_valid),
+    .rewind_tag     (rewind_tag),
+    .rewind_now     (rewind_now),
+    .retire_valid   (retire_valid),
+    .head           (head),
+    .tail           (tail),
+    .high           (high),
+    .commit_limit   (commit_limit),
+    .alloc_enable   (alloc_enable),
+    .rewind_apply   (rewind_apply),
+    .rewind_pos     (rewind_pos),
+    .take_apply     (take_apply),
+    .settle_tag     (settle_tag),
+    .interval       (ckpt_interval),
+    .replay_request (replay_request),
+    .ckpt_req       (ckpt_req),
+    .error_valid    (ckpt_error_valid),
+    .error_source   (ckpt_error_source),
+    .error_tag      (ckpt_error_tag)
+  );
+
+  // ===========================================================================
+  // Store window
+  // ===========================================================================
+
+  logic [LOAD_LANES-1:0]                    cam_valid;
+  logic [LOAD_LANES-1:0][ADDR_BITS-1:0]     cam_addr;
+  logic [LOAD_LANES-1:0][MASK_BITS-1:0]     cam_mask;
+  logic [LOAD_LANES-1:0]                    cam_bucket_live;
+  logic [LOAD_LANES-1:0][POS_BITS-1:0]      cam_bucket_pos;
+  logic [LOAD_LANES-1:0]                    cam_hit;
+  logic [LOAD_LANES-1:0]                    cam_stale;
+  logic [LOAD_LANES-1:0][POS_BITS-1:0]      cam_pos;
+  logic [LOAD_LANES-1:0]                    cam_cover;
+  logic [LOAD_LANES-1:0][DATA_BITS-1:0]     cam_data;
+  logic [LOAD_LANES-1:0][POS_BITS-1:0]      lookup_pos;
+  logic [LOAD_LANES-1:0]                    lookup_hit;
+
+  logic [POS_BITS-1:0]                      drain_lookup_pos;
+  logic                                     drain_lookup_hit;
+  logic [ADDR_BITS-1:0]                     drain_lookup_addr;
+  logic [DATA_BITS-1:0]                     drain_lookup_data;
+  logic [MASK_BITS-1:0]                     drain_lookup_mask;
+
+  logic [BANKS-1:0]                         write_valid;
+  logic [BANKS-1:0]                         write_forced;
+  logic [BANKS-1:0][ROW_BITS-1:0]           write_row;
+  logic [BANKS-1:0][DATA_BITS-1:0]          write_meta;
+  logic [BANKS-1:0][DATA_BITS-1:0]          write_data;
+  logic [BANKS-1:0]                         write_grant;
+
+  logic [INDEX_RAMS-1:0]                                    index_write_valid;
+  logic [INDEX_RAMS-1:0][ROW_BITS-1:0]                      index_write_row;
+  logic [INDEX_RAMS-1:0][BUCKETS_PER_ROW-1:0]               index_write_mask;
+  logic [INDEX_RAMS-1:0][BUCKETS_PER_ROW-1:0][POS_BITS-1:0] index_write_pos;
+  logic [INDEX_RAMS-1:0][BUCKETS_PER_ROW-1:0]               index_write_pos_parity;
+  logic [INDEX_RAMS-1:0]                                    index_write_ready;
+  logic [INDEX_RAMS-1:0]                                    drop_valid;
+  logic [INDEX_RAMS-1:0][POS_BITS-1:0]                      drop_pos;
+
+  srl_store_window #(
+    .WINDOW_ENTRIES (WINDOW_ENTRIES)
+  ) u_window (
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .seed             (seed_in_use),
+    .alloc_valid      (retire_valid & {2{alloc_enable}}),
+    .alloc_addr       (retire_addr),
+    .alloc_data       (retire_data),
+    .alloc_mask       (retire_mask),
+    .tail             (tail),
+    .take_apply       (take_apply),
+    .settle_tag       (settle_tag),
+    .rewind_apply     (rewind_apply),
+    .rewind_pos       (rewind_pos),
+    .cam_valid        (cam_valid),
+    .cam_addr         (cam_addr),
+    .cam_mask         (cam_mask),
+    .cam_head         (head_view_2),
+    .cam_bucket_live  (cam_bucket_live),
+    .cam_bucket_pos   (cam_bucket_pos),
+    .cam_hit          (cam_hit),
+    .cam_stale        (cam_stale),
+    .cam_pos          (cam_pos),
+    .cam_cover        (cam_cover),
+    .cam_data         (cam_data),
+    .lookup_pos       (lookup_pos),
+    .lookup_hit       (lookup_hit),
+    .drain_pos        (drain_lookup_pos),
+    .drain_hit        (drain_lookup_hit),
+    .drain_addr       (drain_lookup_addr),
+    .drain_data       (drain_lookup_data),
+    .drain_mask       (drain_lookup_mask),
+    .write_valid      (write_valid),
+    .write_forced     (write_forced),
+    .write_row        (write_row),
+    .write_meta       (write_meta),
+    .write_data       (write_data),
+    .write_grant      (write_grant),
+    .index_valid      (index_write_valid),
+    .index_row        (index_write_row),
+    .index_mask       (index_write_mask),
+    .index_pos        (index_write_pos),
+    .index_pos_parity (index_write_pos_parity),
+    .index_ready      (index_write_ready),
+    .drop_valid       (drop_valid),
+    .drop_pos         (drop_pos),
+    .empty            (window_empty)
+  );
+
+  // ===========================================================================
+  // Hash index
+  // ===========================================================================
+
+  logic [LOAD_LANES-1:0]                    index_read_valid;
+  logic [LOAD_LANES-1:0][BUCKET_BITS-1:0]   index_read_bucket;
+  logic [LOAD_LANES-1:0]                    bucket_read;
+  logic [LOAD_LANES-1:0]                    bucket_valid;
+  logic [LOAD_LANES-1:0][POS_BITS-1:0]      bucket_pos;
+  logic [LOAD_LANES-1:0]                    bucket_parity_error;
+  logic [INDEX_RAMS-1:0]                    record_valid;
+  logic [INDEX_RAMS-1:0][POS_BITS-1:0]      record_pos;
+  logic                                     index_error_valid;
+  logic [BUCKET_BITS-1:0]                   index_error_bucket;
+
+  srl_index u_index (
+    .clk                 (clk),
+    .reset               (reset),
+    .ready               (index_ready),
+    .read_valid          (index_read_valid),
+    .read_bucket         (index_read_bucket),
+    .read_priority       (lane_priority),
+    .bucket_read         (bucket_read),
+    .bucket_valid        (bucket_valid),
+    .bucket_pos          (bucket_pos),
+    .bucket_parity_error (bucket_parity_error),
+    .write_valid         (index_write_valid),
+    .write_row           (index_write_row),
+    .write_mask          (index_write_mask),
+    .write_pos           (index_write_pos),
+    .write_pos_parity    (index_write_pos_parity),
+    .write_ready         (index_write_ready),
+    .tail                (tail),
+    .head                (head),
+    .head_view           (head_view_3),
+    .rewind_apply        (rewind_apply),
+    .rewind_pos          (rewind_pos),
+    .drop_valid          (drop_valid),
+    .drop_pos            (drop_pos),
+    .record_valid        (record_valid),
+    .record_pos          (record_pos),
+    .error_valid         (index_error_valid),
+    .error_bucket        (index_error_bucket)
+  );
+
+  // ===========================================================================
+  // Load lanes
+  // ===========================================================================
+
+  localparam int LOAD_RETURN_BITS = DATA_BITS + 3;
+  localparam int DRAIN_RETURN_BITS = ADDR_BITS + MASK_BITS + DATA_BITS + 1;
+
+  logic [LOAD_LANES-1:0]                    bank_valid;
+  logic [LOAD_LANES-1:0][BANK_BITS-1:0]     bank_id;
+  logic [LOAD_LANES-1:0][ROW_BITS-1:0]      bank_row;
+  logic [LOAD_LANES-1:0]                    bank_grant;
+  logic [LOAD_LANES-1:0][ADDR_BITS-1:0]     compare_addr;
+  logic [LOAD_LANES-1:0][MASK_BITS-1:0]     compare_mask;
+  logic [LOAD_LANES-1:0][LOAD_RETURN_BITS-1:0] load_return;
+
+  logic [LOAD_LANES-1:0]                    answer_valid;
+  logic [LOAD_LANES-1:0][LOAD_TAG_BITS-1:0] answer_tag;
+  logic [LOAD_LANES-1:0][1:0]               answer_status;
+  logic [LOAD_LANES-1:0][2:0]               answer_cause;
+  logic [LOAD_LANES-1:0][DATA_BITS-1:0]     answer_data;
+  logic [LOAD_LANES-1:0]                    log_error_valid;
+  logic [LOAD_LANES-1:0][POS_BITS-1:0]      log_error_pos;
+  logic [LOAD_LANES-1:0]                    index_conflict;
+  logic [LOAD_LANES-1:0]                    bank_conflict;
+  logic [LOAD_LANES-1:0]                    lane_replay_request;
+
+  for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : gen_load
+    srl_load_pipe u_load (
+      .clk                 (clk),
+      .reset               (reset),
+      .scan_en             (scan_en),
+      .seed                (seed_in_use),
+      .rewind_now          (rewind_now),
+      .index_ready         (index_ready),
+      .request_valid       (request_valid[lane]),
+      .request_rewound     (request_rewound[lane]),
+      .request_addr        (request_addr[lane]),
+      .request_mask        (request_mask[lane]),
+      .request_tag         (request_tag[lane]),
+      .index_read_valid    (index_read_valid[lane]),
+      .index_read_bucket   (index_read_bucket[lane]),
+      .bucket_read         (bucket_read[lane]),
+      .bucket_valid        (bucket_valid[lane]),
+      .bucket_pos          (bucket_pos[lane]),
+      .bucket_parity_error (bucket_parity_error[lane]),
+      .cam_valid           (cam_valid[lane]),
+      .cam_addr            (cam_addr[lane]),
+      .cam_mask            (cam_mask[lane]),
+      .cam_bucket_live     (cam_bucket_live[lane]),
+      .cam_bucket_pos      (cam_bucket_pos[lane]),
+      .cam_hit             (cam_hit[lane]),
+      .cam_stale           (cam_stale[lane]),
+      .cam_pos             (cam_pos[lane]),
+      .cam_cover           (cam_cover[lane]),
+      .cam_data            (cam_data[lane]),
+      .head_view           (head_view_2),
+      .tail                (tail),
+      .high                (high),
+      .bank_valid          (bank_valid[lane]),
+      .bank_id             (bank_id[lane]),
+      .bank_row            (bank_row[lane]),
+      .bank_grant          (bank_grant[lane]),
+      .lookup_pos          (lookup_pos[lane]),
+      .lookup_hit          (lookup_hit[lane]),
+      .record_valid        (record_valid),
+      .record_pos          (record_pos),
+      .compare_addr        (compare_addr[lane]),
+      .compare_mask        (compare_mask[lane]),
+      .return_value        (load_return[lane]),
+      .answer_valid        (answer_valid[lane]),
+      .answer_tag          (answer_tag[lane]),
+      .answer_status       (answer_status[lane]),
+      .answer_cause        (answer_cause[lane]),
+      .answer_data         (answer_data[lane]),
+      .log_error_valid     (log_error_valid[lane]),
+      .log_error_pos       (log_error_pos[lane]),
+      .index_conflict      (index_conflict[lane]),
+      .bank_conflict       (bank_conflict[lane]),
+      .replay_request      (lane_replay_request[lane])
+    );
+  end
+
+  assign replay_request = lane_replay_request != '0;
+
+  // ===========================================================================
+  // Log banks
+  // ===========================================================================
+
+  logic                                     drain_read_valid;
+  logic                                     drain_read_forced;
+  logic [BANK_BITS-1:0]                     drain_read_bank;
+  logic [ROW_BITS-1:0]                      drain_read_row;
+  logic                                     drain_read_grant;
+
+  logic [BANKS-1:0][LOAD_LANES-1:0]         bank_load_grant;
+  logic [BANKS-1:0]                         bank_drain_grant;
+  logic [BANKS-1:0][LOAD_LANES-1:0]         result_load;
+  logic [BANKS-1:0][LOAD_LANES-1:0]         result_match;
+  logic [BANKS-1:0][LOAD_LANES-1:0]         result_cover;
+  logic [BANKS-1:0]                         result_drain;
+  logic [BANKS-1:0]                         result_parity_error;
+  logic [BANKS-1:0][DATA_BITS-1:0]          result_meta;
+  logic [BANKS-1:0][DATA_BITS-1:0]          result_data;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
+    srl_log_bank #(
+      .BANK (bank)
+    ) u_bank (
+      .clk                 (clk),
+      .load_valid          (bank_valid),
+      .load_bank           (bank_id),
+      .load_row            (bank_row),
+      .load_priority       (lane_priority),
+      .load_grant          (bank_load_grant[bank]),
+      .load_addr           (compare_addr),
+      .load_mask           (compare_mask),
+      .write_valid         (write_valid[bank]),
+      .write_forced        (write_forced[bank]),
+      .write_row           (write_row[bank]),
+      .write_meta          (write_meta[bank]),
+      .write_data          (write_data[bank]),
+      .write_grant         (write_grant[bank]),
+      .drain_valid         (drain_read_valid),
+      .drain_forced        (drain_read_forced),
+      .drain_bank          (drain_read_bank),
+      .drain_row           (drain_read_row),
+      .drain_grant         (bank_drain_grant[bank]),
+      .result_load         (result_load[bank]),
+      .result_match        (result_match[bank]),
+      .result_cover        (result_cover[bank]),
+      .result_drain        (result_drain[bank]),
+      .result_parity_error (result_parity_error[bank]),
+      .result_meta         (result_meta[bank]),
+      .result_data         (result_data[bank])
+    );
+  end
+
+  always_comb begin
+    bank_grant       = '0;
+    drain_read_grant = 1'b0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_grant       = bank_grant | bank_load_grant[bank];
+      drain_read_grant = drain_read_grant | bank_drain_grant[bank];
+    end
+  end
+
+  // ===========================================================================
+  // Return trees
+  // ===========================================================================
+
+  for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : gen_return
+    logic [BANKS-1:0]                        select;
+    logic [BANKS-1:0][LOAD_RETURN_BITS-1:0]  value;
+
+    always_comb begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        select[bank] = result_load[bank][lane];
+        value[bank]  = {result_match[bank][lane], result_cover[bank][lane], result_parity_error[bank], result_data[bank]};
+      end
+    end
+
+    srl_return_tree #(
+      .WIDTH (LOAD_RETURN_BITS)
+    ) u_return (
+      .select (select),
+      .value  (value),
+      .merged (load_return[lane])
+    );
+  end
+
+  logic [BANKS-1:0][DRAIN_RETURN_BITS-1:0] drain_value;
+  logic [DRAIN_RETURN_BITS-1:0]            drain_return;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      drain_value[bank] = {result_parity_error[bank], result_meta[bank][META_MASK_LSB +: MASK_BITS],
+                           result_meta[bank][META_ADDR_LSB +: ADDR_BITS], result_data[bank]};
+    end
+  end
+
+  srl_return_tree #(
+    .WIDTH (DRAIN_RETURN_BITS)
+  ) u_drain_return (
+    .select (result_drain),
+    .value  (drain_value),
+    .merged (drain_return)
+  );
+
+  // ===========================================================================
+  // Drain
+  // ===========================================================================
+
+  logic                drain_error_valid;
+  logic [POS_BITS-1:0] drain_error_pos;
+
+  srl_drain u_drain (
+    .clk          (clk),
+    .reset        (reset),
+    .commit_limit (commit_limit),
+    .head         (head),
+    .read_valid   (drain_read_valid),
+    .read_forced  (drain_read_forced),
+    .read_bank    (drain_read_bank),
+    .read_row     (drain_read_row),
+    .read_grant   (drain_read_grant),
+    .return_value (drain_return),
+    .lookup_pos   (drain_lookup_pos),
+    .lookup_hit   (drain_lookup_hit),
+    .lookup_addr  (drain_lookup_addr),
+    .lookup_data  (drain_lookup_data),
+    .lookup_mask  (drain_lookup_mask),
+    .drn_valid    (drn_valid),
+    .drn_ready    (drn_ready),
+    .drn_addr     (drn_addr),
+    .drn_data     (drn_data),
+    .drn_mask     (drn_mask),
+    .error_valid  (drain_error_valid),
+    .error_pos    (drain_error_pos)
+  );
+
+  // ===========================================================================
+  // Load responses
+  // ===========================================================================
+
+  logic [LOAD_LANES-1:0] index_conflict_pulse;
+  logic [LOAD_LANES-1:0] bank_conflict_pulse;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ld0_rsp_valid        <= 1'b0;
+      ld1_rsp_valid        <= 1'b0;
+      index_conflict_pulse <= '0;
+      bank_conflict_pulse  <= '0;
+    end else begin
+      ld0_rsp_valid        <= answer_valid[0];
+      ld1_rsp_valid        <= answer_valid[1];
+      index_conflict_pulse <= index_conflict;
+      bank_conflict_pulse  <= bank_conflict;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ld0_rsp_tag    <= answer_tag[0];
+    ld0_rsp_status <= answer_status[0];
+    ld0_rsp_cause  <= answer_cause[0];
+    ld0_rsp_data   <= answer_data[0];
+    ld1_rsp_tag    <= answer_tag[1];
+    ld1_rsp_status <= answer_status[1];
+    ld1_rsp_cause  <= answer_cause[1];
+    ld1_rsp_data   <= answer_data[1];
+  end
+
+  // ===========================================================================
+  // Error report
+  // ===========================================================================
+
+  // The lowest source code wins, and lane 0 before lane 1.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      perr_valid <= 1'b0;
+    end else begin
+      perr_valid <= (log_error_valid != '0) || index_error_valid || drain_error_valid || ckpt_error_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (log_error_valid[0]) begin
+      perr_source <= PERR_LOG;
+      perr_pos    <= log_error_pos[0];
+    end else if (log_error_valid[1]) begin
+      perr_source <= PERR_LOG;
+      perr_pos    <= log_error_pos[1];
+    end else if (index_error_valid) begin
+      perr_source <= PERR_INDEX;
+      perr_pos    <= POS_BITS'(index_error_bucket);
+    end else if (drain_error_valid) begin
+      perr_source <= PERR_DRAIN;
+      perr_pos    <= drain_error_pos;
+    end else begin
+      perr_source <= ckpt_error_source;
+      perr_pos    <= POS_BITS'(ckpt_error_tag);
+    end
+  end
+
+  // ===========================================================================
+  // Control registers and counters
+  // ===========================================================================
+
+  logic [ENTRY_BITS:0] occupancy_count;
+  logic [ENTRY_BITS:0] peak_count;
+  logic [31:0]         index_conflict_count;
+  logic [31:0]         bank_conflict_count;
+
+  srl_counters u_counters (
+    .clk                  (clk),
+    .reset                (reset),
+    .occupancy            (occupancy),
+    .index_conflict       (index_conflict_pulse),
+    .bank_conflict        (bank_conflict_pulse),
+    .occupancy_count      (occupancy_count),
+    .peak_count           (peak_count),
+    .index_conflict_count (index_conflict_count),
+    .bank_conflict_count  (bank_conflict_count)
+  );
+
+  srl_csr u_csr (
+    .aclk                 (aclk),
+    .aresetn              (aresetn),
+    .s_axi_awvalid        (s_axi_awvalid),
+    .s_axi_awready        (s_axi_awready),
+    .s_axi_awaddr         (s_axi_awaddr),
+    .s_axi_wvalid         (s_axi_wvalid),
+    .s_axi_wready         (s_axi_wready),
+    .s_axi_wdata          (s_axi_wdata),
+    .s_axi_wstrb          (s_axi_wstrb),
+    .s_axi_bvalid         (s_axi_bvalid),
+    .s_axi_bready         (s_axi_bready),
+    .s_axi_bresp          (s_axi_bresp),
+    .s_axi_arvalid        (s_axi_arvalid),
+    .s_axi_arready        (s_axi_arready),
+    .s_axi_araddr         (s_axi_araddr),
+    .s_axi_rvalid         (s_axi_rvalid),
+    .s_axi_rready         (s_axi_rready),
+    .s_axi_rdata          (s_axi_rdata),
+    .s_axi_rresp          (s_axi_rresp),
+    .occupancy_count      (occupancy_count),
+    .peak_count           (peak_count),
+    .index_conflict_count (index_conflict_count),
+    .bank_conflict_count  (bank_conflict_count),
+    .core_busy            (core_busy),
+    .core_empty           (core_empty),
+    .seed_applied_seq     (applied_seq),
+    .seed_value           (seed_value),
+    .seed_seq             (seed_seq),
+    .seed_hold            (seed_hold),
+    .ckpt_interval        (ckpt_interval)
+  );
 
 endmodule

@@ -37,6 +37,7 @@ module srl_csr (
   input  logic [2:0]                seed_applied_seq,
   output logic [31:0]               seed_value,
   output logic [2:0]                seed_seq,
+  output logic                      seed_hold,
   output logic [10:0]               ckpt_interval
 );
 
@@ -67,6 +68,11 @@ module srl_csr (
   end
 
   assign reset = !aresetn_registered;
+
+  // The core applies no seed while this side is in reset, since seed_seq is
+  // reloaded from the applied number then and a seed applied on that edge
+  // would otherwise look pending again and apply the reset value.
+  assign seed_hold = reset;
 
   // ---------------------------------------------------------------------------
   // Write channel

@@ -30,6 +30,20 @@ package srl_pkg;
   localparam int RESET_DELAY    = 4;
   localparam int ARESET_DELAY   = 2;
 
+  // Pipeline and storage layout
+  localparam int LOAD_LANES       = 2;
+  localparam int BANK_BITS        = 3;
+  localparam int INDEX_RAM_BITS   = 2;
+  localparam int BUCKET_WORD_BITS = 16;
+  localparam int BUCKET_POS_LSB   = 0;
+  localparam int BUCKET_VALID     = 14;
+  localparam int BUCKET_PARITY    = 15;
+  localparam int META_ADDR_LSB    = 0;
+  localparam int META_MASK_LSB    = 45;
+  localparam int META_TAG_LSB     = 53;
+  localparam int META_PARITY      = 57;
+  localparam int DRAIN_QUEUE      = 8;
+
   // Load answer
   localparam logic [1:0] STATUS_MISS    = 2'b00;
   localparam logic [1:0] STATUS_FORWARD = 2'b01;

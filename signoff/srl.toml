@@ -1,2 +1,58 @@
+# =============================================================================
+# srl.toml : sign-off configuration of srl
+# =============================================================================
+
 include = "signoff/srl.limits.toml"
-design = "design.json"
+design  = "design.json"
+
+# aclk is clk divided by two outside the block, rising edges aligned
+related_clocks = [["clk", "aclk"]]
+
+# -----------------------------------------------------------------------------
+# Files from the flow
+# -----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/results/asap7/srl/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/srl/base/6_final.odb"
+gds   = "build/flow/results/asap7/srl/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/srl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/srl_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# RAM macros and their models
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/ram/srl_ram_fault.sv", "tb/ram/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/ram/srl_ram_fault.sv", "tb/ram/fakeregfile_128x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+ports  = ["scan_en"]
+hold   = { scan_en = 0 }
+stage  = "layout"
+reason = "scan_en reaches the clock gates in the RTL; the flow also wires it to the scan enable of every flop"
+
+[[inserted]]
+ports  = ["scan_in*", "scan_out*"]
+hold   = { scan_en = 0 }
+stage  = "layout"
+reason = "the scan ports stand unused in the RTL, with scan_out tied low; the flow stitches the 20 chains between them after global placement"

@@ -14,23 +14,25 @@ module fakeram7_128x64
 );
 
   logic [63:0] mem [0:127];
-  logic [63:0] stored;
+  bit          holds_meta;
 
-  // A write that meets an armed fault stores one bit inverted, to test parity.
-  always_comb begin
-    stored = wd_in;
-    if (log_flips != 0) begin
-      stored[log_flip_bit % 64] = ~wd_in[log_flip_bit % 64];
-    end
+  initial begin
+    holds_meta = path_holds($sformatf("%m"), "u_meta");
   end
 
+  // An armed fault inverts one bit of the next write to a RAM of the chosen
+  // word. The count is taken with a blocking assignment, so that exactly one
+  // of the RAMs written on that edge takes it.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        mem[addr_in] <= stored;
-        if (log_flips != 0) begin
-          log_flips      <= log_flips - 1;
-          log_flips_done <= log_flips_done + 1;
+        if ((log_flips != 0) && (holds_meta == (log_flip_word == WORD_META))) begin
+          mem[addr_in]   <= wd_in ^ (64'd1 << (log_flip_bit % 64));
+          log_flips      = log_flips - 1;
+          log_flips_done = log_flips_done + 1;
+        end
+        else begin
+          mem[addr_in] <= wd_in;
         end
       end
       rd_out <= mem[addr_in];

@@ -17,21 +17,17 @@ module fakeregfile_128x64
 );
 
   logic [63:0] mem [0:127];
-  logic [63:0] stored;
-  int          first_bit;
+  logic [63:0] merged;
+  logic [63:0] flip;
 
-  // The fault goes into the lowest written 16-bit bucket.
+  // Masked write, and the fault bit in the lowest written 16-bit bucket
   always_comb begin
-    stored    = (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-    first_bit = 0;
+    merged = (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    flip   = '0;
     for (int bucket = 3; bucket >= 0; bucket--) begin
       if (wmask_in[bucket*16 +: 16] != 16'd0) begin
-        first_bit = bucket * 16;
+        flip = 64'd1 << (bucket * 16 + (index_flip_bit % 16));
       end
-    end
-    if (index_flips != 0) begin
-      stored[first_bit + (index_flip_bit % 16)] =
-        ~stored[first_bit + (index_flip_bit % 16)];
     end
   end
 
@@ -42,12 +38,17 @@ module fakeregfile_128x64
     end
   end
 
+  // The fault count is taken with a blocking assignment, so that exactly one
+  // of the RAMs written on that edge takes it.
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= stored;
       if (index_flips != 0) begin
-        index_flips      <= index_flips - 1;
-        index_flips_done <= index_flips_done + 1;
+        mem[waddr_in]    <= merged ^ flip;
+        index_flips      = index_flips - 1;
+        index_flips_done = index_flips_done + 1;
+      end
+      else begin
+        mem[waddr_in] <= merged;
       end
     end
   end

@@ -1,0 +1,128 @@
+# =============================================================================
+# config.mk : OpenROAD-flow-scripts settings of srl
+# =============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export PLATFORM          = asap7
+export DESIGN_NAME       = srl
+export DESIGN_NICKNAME   = srl
+export WORK_HOME        ?= $(PROJECT_DIR)/build/flow
+
+RTL_FILES               := $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(PROJECT_DIR)/rtl/files.f)
+export VERILOG_FILES     = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+export SDC_FILE          = $(PROJECT_DIR)/constraints/srl_func.sdc
+
+# The functional SDC again after the clock tree, and the shift SDC for reports
+export SRL_FUNC_SDC      = $(PROJECT_DIR)/constraints/srl_func.sdc
+export SRL_SHIFT_SDC     = $(PROJECT_DIR)/constraints/srl_shift.sdc
+
+# The flow times shift paths too, so scan_en stays free of case analysis
+export SCAN_EN_FREE      = 1
+
+# -----------------------------------------------------------------------------
+# RAM macros
+# -----------------------------------------------------------------------------
+
+RAM_NAMES                = fakeram7_128x64 fakeregfile_128x64
+export ADDITIONAL_LEFS   = $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lef/$(ram).lef)
+export ADDITIONAL_LIBS   = $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+
+# The register file ships no layout, so its GDS cell stays empty
+export GDS_ALLOW_EMPTY   = fake.*
+
+# -----------------------------------------------------------------------------
+# Corners and cells
+# -----------------------------------------------------------------------------
+
+export CORNER            = WC
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# LVT gives the flops and clock buffers, RVT the port driver of the SDC
+export ASAP7_USE_VT      = LVT RVT SLVT
+
+# DONT_USE_CELLS is set on make's command line (flow.mk), since the
+# platform overwrites it here.
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_AREA                = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 1111
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Outline from the synthesized netlist (floorplan.tcl)
+export SRL_CORE_UTILIZATION    = 52
+export SRL_ASPECT_RATIO        = 4
+export SRL_CORE_MARGIN         = 2.16
+export SRL_MACRO_HALO          = 2
+export SRL_BANK_CHANNEL        = 14
+export SRL_INDEX_CHANNEL       = 10
+export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan.tcl
+
+# Synthesis buffers go at the floorplan. Setup repair waits for the
+# placed wires (place_repair.tcl), since a repair without them took
+# 7 minutes and left the same logic-depth misses.
+export REMOVE_ABC_BUFFERS      = 1
+
+# Scan flops in place of plain ones
+export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl
+
+# Macros by the plan's rules, and rows kept clear of their halos
+export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO        = 2 2
+export MACRO_ROWS_HALO_X       = 2
+export MACRO_ROWS_HALO_Y       = 2
+
+export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL            = $(FLOW_DIR)/floorplan_check.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL    = $(FLOW_DIR)/pins.tcl
+export PLACE_DENSITY           = 0.66
+
+# The routability loop did not reach its target within a 9-minute global
+# placement, which the CI budget cannot hold. Congestion is judged at
+# global routing instead.
+export GPL_ROUTABILITY_DRIVEN  = 0
+
+# Scan chains by location
+export SRL_SCAN_CHAINS         = 20
+export SRL_SCAN_CHAIN_LENGTH   = 500
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+
+export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_repair.tcl
+
+export SKIP_REPORT_METRICS     = 1
+
+# -----------------------------------------------------------------------------
+# Clock tree and routing
+# -----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN       = 10
+
+# M8 and M9 carry only the grid, and need resistance for the flow's reports
+export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/layer_rc.tcl

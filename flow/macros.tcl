@@ -1,0 +1,138 @@
+# =============================================================================
+# macros.tcl : log and index RAM placement of srl
+# =============================================================================
+
+set block    [ord::get_db_block]
+set core     [$block getCoreArea]
+set halo     $::env(SRL_MACRO_HALO)
+set channel  $::env(SRL_BANK_CHANNEL)
+set spacing  $::env(SRL_INDEX_CHANNEL)
+
+set core_left    [ord::dbu_to_microns [$core xMin]]
+set core_bottom  [ord::dbu_to_microns [$core yMin]]
+set core_right   [ord::dbu_to_microns [$core xMax]]
+set core_top     [ord::dbu_to_microns [$core yMax]]
+
+# Sites run at 0.054 um in x, and the RAM pins meet the M4 tracks when a
+# RAM stands on a multiple of 0.048 um in y.
+proc snap {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+proc snap_up {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
+}
+
+# -----------------------------------------------------------------------------
+# RAMs by name
+# -----------------------------------------------------------------------------
+
+set log_rams    [dict create]
+set index_rams  [dict create]
+
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name   [$inst getName]
+
+  if {$master eq "fakeram7_128x64"} {
+    if {![regexp {gen_bank\\?\[(\d+)\\?\]\.u_bank\.u_(meta|data)\.} $name -> bank word]} {
+      utl::error FLW 911 "log RAM $name is not named by its bank"
+    }
+    dict set log_rams $bank $word $inst
+  } elseif {$master eq "fakeregfile_128x64"} {
+    if {![regexp {u_index\.gen_ram\\?\[(\d+)\\?\]\.} $name -> number]} {
+      utl::error FLW 912 "index RAM $name is not named by its number"
+    }
+    dict set index_rams $number $inst
+  } elseif {[[$inst getMaster] isBlock]} {
+    utl::error FLW 913 "unexpected macro $name ($master)"
+  }
+}
+
+if {[dict size $log_rams] != 8 || [dict size $index_rams] != 4} {
+  utl::error FLW 914 "found [dict size $log_rams] log banks and [dict size $index_rams] index RAMs, expected 8 and 4"
+}
+
+proc place_ram {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "srl macro: %-48s %-3s %9.3f %8.3f" [$inst getName] $orientation $x $y]
+}
+
+# -----------------------------------------------------------------------------
+# Log banks
+# -----------------------------------------------------------------------------
+
+# Each bank is a column, data on the south edge and meta above it. Banks
+# pair up with their pin edges facing across a channel that holds their
+# logic, so the west RAM of each pair is mirrored.
+set ram_master  [[dict get $log_rams 0 data] getMaster]
+set ram_width   [ord::dbu_to_microns [$ram_master getWidth]]
+set ram_height  [ord::dbu_to_microns [$ram_master getHeight]]
+
+set pair_step   [expr {$ram_width + 2 * $halo + $channel}]
+set back_step   [expr {$ram_width + 2 * $halo}]
+
+set data_y  [snap_up $core_bottom 0.048]
+set meta_y  [snap_up [expr {$data_y + $ram_height + 2 * $halo}] 0.048]
+
+# West of the spine, from the west edge
+set x $core_left
+foreach bank {0 1 2 3} step [list $pair_step $back_step $pair_step $back_step] {
+  set bank_x($bank) [snap_up $x 0.054]
+  set x [expr {$bank_x($bank) + $step}]
+}
+
+# East of the spine, from the east edge
+set x [expr {$core_right - $ram_width}]
+foreach bank {7 6 5 4} step [list $pair_step $back_step $pair_step $back_step] {
+  set bank_x($bank) [snap $x 0.054]
+  set x [expr {$bank_x($bank) - $step}]
+}
+
+foreach bank {0 1 2 3 4 5 6 7} {
+  set orientation [expr {$bank % 2 == 0 ? "MY" : "R0"}]
+  place_ram [dict get $log_rams $bank data] $bank_x($bank) $data_y $orientation
+  place_ram [dict get $log_rams $bank meta] $bank_x($bank) $meta_y $orientation
+}
+
+# -----------------------------------------------------------------------------
+# Index RAMs
+# -----------------------------------------------------------------------------
+
+# Two facing pairs at mid height in the spine, back to back
+set index_master  [[dict get $index_rams 0] getMaster]
+set index_width   [ord::dbu_to_microns [$index_master getWidth]]
+set index_height  [ord::dbu_to_microns [$index_master getHeight]]
+
+set spine_left   [expr {$bank_x(3) + $ram_width + $halo}]
+set spine_right  [expr {$bank_x(4) - $halo}]
+set spine_center [expr {($spine_left + $spine_right) / 2.0}]
+
+set index_span   [expr {4 * $index_width + 6 * $halo + 2 * $spacing}]
+set index_y      [snap [expr {($core_bottom + $core_top - $index_height) / 2.0}] 0.048]
+
+set x [expr {$spine_center - $index_span / 2.0}]
+foreach number {0 1 2 3} step [list \
+    [expr {$index_width + 2 * $halo + $spacing}] \
+    [expr {$index_width + 2 * $halo}] \
+    [expr {$index_width + 2 * $halo + $spacing}] \
+    0] {
+  set index_x [snap $x 0.054]
+  set orientation [expr {$number % 2 == 0 ? "MY" : "R0"}]
+  place_ram [dict get $index_rams $number] $index_x $index_y $orientation
+  set x [expr {$index_x + $step}]
+}
+
+# -----------------------------------------------------------------------------
+# Halos
+# -----------------------------------------------------------------------------
+
+# The tapcell step cuts the rows within MACRO_ROWS_HALO of each RAM. The
+# halo is also kept on each instance for the placers and the floorplan check.
+set halo_dbu [ord::microns_to_dbu $halo]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+  }
+}

@@ -1,0 +1,294 @@
+// =============================================================================
+// srl_index.sv : hash index RAMs, arbitration, decode and clearing
+// =============================================================================
+
+module srl_index
+  import srl_pkg::*;
+(
+  input  logic                                                     clk,
+  input  logic                                                     reset,
+  output logic                                                     ready,
+
+  // Bucket reads, cycle 1
+  input  logic [LOAD_LANES-1:0]                                    read_valid,
+  input  logic [LOAD_LANES-1:0][BUCKET_BITS-1:0]                   read_bucket,
+  input  logic                                                     read_priority,
+
+  // Bucket contents, cycle 2
+  output logic [LOAD_LANES-1:0]                                    bucket_read,
+  output logic [LOAD_LANES-1:0]                                    bucket_valid,
+  output logic [LOAD_LANES-1:0][POS_BITS-1:0]                      bucket_pos,
+  output logic [LOAD_LANES-1:0]                                    bucket_parity_error,
+
+  // Bucket writes of window stores
+  input  logic [INDEX_RAMS-1:0]                                    write_valid,
+  input  logic [INDEX_RAMS-1:0][ROW_BITS-1:0]                      write_row,
+  input  logic [INDEX_RAMS-1:0][BUCKETS_PER_ROW-1:0]               write_mask,
+  input  logic [INDEX_RAMS-1:0][BUCKETS_PER_ROW-1:0][POS_BITS-1:0] write_pos,
+  input  logic [INDEX_RAMS-1:0][BUCKETS_PER_ROW-1:0]               write_pos_parity,
+  output logic [INDEX_RAMS-1:0]                                    write_ready,
+
+  // Log positions
+  input  logic [POS_BITS-1:0]                                      tail,
+  input  logic [POS_BITS-1:0]                                      head,
+  input  logic [POS_BITS-1:0]                                      head_view,
+  input  logic                                                     rewind_apply,
+  input  logic [POS_BITS-1:0]                                      rewind_pos,
+
+  // Dropped bucket writes
+  input  logic [INDEX_RAMS-1:0]                                    drop_valid,
+  input  logic [INDEX_RAMS-1:0][POS_BITS-1:0]                      drop_pos,
+  output logic [INDEX_RAMS-1:0]                                    record_valid,
+  output logic [INDEX_RAMS-1:0][POS_BITS-1:0]                      record_pos,
+
+  // Bucket parity error
+  output logic                                                     error_valid,
+  output logic [BUCKET_BITS-1:0]                                   error_bucket
+);
+
+  localparam int WORD_BITS = BUCKETS_PER_ROW * BUCKET_WORD_BITS;
+
+  // ---------------------------------------------------------------------------
+  // Clearing after reset
+  // ---------------------------------------------------------------------------
+
+  logic                clearing;
+  logic [ROW_BITS-1:0] clear_row;
+
+  // The last cleared row is still in the write register for one cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clearing  <= 1'b1;
+      clear_row <= '0;
+      ready     <= 1'b0;
+    end else begin
+      if (clearing) begin
+        clear_row <= clear_row + 1'b1;
+        if (clear_row == '1) begin
+          clearing <= 1'b0;
+        end
+      end
+      ready <= !clearing;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read arbitration, cycle 1
+  // ---------------------------------------------------------------------------
+
+  logic [INDEX_RAMS-1:0]                  ram_read;
+  logic [INDEX_RAMS-1:0][ROW_BITS-1:0]    ram_read_row;
+  logic [LOAD_LANES-1:0]                  lane_granted;
+
+  always_comb begin
+    lane_granted = '0;
+    for (int ram = 0; ram < INDEX_RAMS; ram++) begin
+      logic [LOAD_LANES-1:0] request;
+      logic                  second_first;
+
+      for (int lane = 0; lane < LOAD_LANES; lane++) begin
+        request[lane] = read_valid[lane] && (read_bucket[lane][1:0] == INDEX_RAM_BITS'(ram));
+      end
+
+      second_first      = request[1] && (read_priority || !request[0]);
+      ram_read[ram]     = (request != '0) && ready;
+      ram_read_row[ram] = second_first ? read_bucket[1][8:2] : read_bucket[0][8:2];
+
+      for (int lane = 0; lane < LOAD_LANES; lane++) begin
+        if (request[lane] && (read_bucket[lane][8:2] == ram_read_row[ram])) begin
+          lane_granted[lane] = ready;
+        end
+      end
+    end
+  end
+
+  logic [LOAD_LANES-1:0][BUCKET_BITS-1:0] read_bucket_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bucket_read <= '0;
+    end else begin
+      bucket_read <= lane_granted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bucket_q <= read_bucket;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write register
+  // ---------------------------------------------------------------------------
+
+  logic [INDEX_RAMS-1:0]                    rewrite_pending;
+  logic [INDEX_RAMS-1:0][ROW_BITS-1:0]      rewrite_row;
+  logic [INDEX_RAMS-1:0][BUCKETS_PER_ROW-1:0] rewrite_mask;
+  logic [BUCKET_WORD_BITS-1:0]              rewrite_word;
+
+  logic [INDEX_RAMS-1:0]                    ram_write;
+  logic [INDEX_RAMS-1:0][ROW_BITS-1:0]      ram_write_row;
+  logic [INDEX_RAMS-1:0][WORD_BITS-1:0]     ram_write_data;
+  logic [INDEX_RAMS-1:0][WORD_BITS-1:0]     ram_write_mask;
+
+  // A repaired bucket names the youngest store, which no indexed store follows
+  always_comb begin
+    logic [POS_BITS-1:0] youngest;
+
+    youngest     = tail - 1'b1;
+    rewrite_word = '0;
+    if (tail != head) begin
+      rewrite_word[BUCKET_POS_LSB +: POS_BITS] = youngest;
+      rewrite_word[BUCKET_VALID]               = 1'b1;
+      rewrite_word[BUCKET_PARITY]              = ~^youngest;
+    end
+  end
+
+  assign write_ready = clearing ? '0 : ~rewrite_pending;
+
+  always_ff @(posedge clk) begin
+    for (int ram = 0; ram < INDEX_RAMS; ram++) begin
+      if (reset) begin
+        ram_write[ram] <= 1'b0;
+      end else begin
+        ram_write[ram] <= clearing || rewrite_pending[ram] || write_valid[ram];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int ram = 0; ram < INDEX_RAMS; ram++) begin
+      if (clearing) begin
+        ram_write_row[ram]  <= clear_row;
+        ram_write_data[ram] <= '0;
+        ram_write_mask[ram] <= '1;
+      end else if (rewrite_pending[ram]) begin
+        ram_write_row[ram]  <= rewrite_row[ram];
+        ram_write_data[ram] <= {BUCKETS_PER_ROW{rewrite_word}};
+        for (int slot = 0; slot < BUCKETS_PER_ROW; slot++) begin
+          ram_write_mask[ram][slot*BUCKET_WORD_BITS +: BUCKET_WORD_BITS] <= {BUCKET_WORD_BITS{rewrite_mask[ram][slot]}};
+        end
+      end else begin
+        ram_write_row[ram] <= write_row[ram];
+        for (int slot = 0; slot < BUCKETS_PER_ROW; slot++) begin
+          ram_write_data[ram][slot*BUCKET_WORD_BITS +: BUCKET_WORD_BITS] <= {~write_pos_parity[ram][slot], 1'b1, write_pos[ram][slot]};
+          ram_write_mask[ram][slot*BUCKET_WORD_BITS +: BUCKET_WORD_BITS] <= {BUCKET_WORD_BITS{write_mask[ram][slot]}};
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Index RAMs
+  // ---------------------------------------------------------------------------
+
+  logic [INDEX_RAMS-1:0][WORD_BITS-1:0] ram_read_data;
+
+  for (genvar ram = 0; ram < INDEX_RAMS; ram++) begin : gen_ram
+    srl_index_ram u_ram (
+      .clk        (clk),
+      .read       (ram_read[ram]),
+      .read_row   (ram_read_row[ram]),
+      .read_data  (ram_read_data[ram]),
+      .write      (ram_write[ram]),
+      .write_row  (ram_write_row[ram]),
+      .write_data (ram_write_data[ram]),
+      .write_mask (ram_write_mask[ram])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bucket decode, cycle 2
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    for (int lane = 0; lane < LOAD_LANES; lane++) begin
+      logic [WORD_BITS-1:0]        word;
+      logic [BUCKET_WORD_BITS-1:0] entry;
+
+      word                      = ram_read_data[read_bucket_q[lane][1:0]];
+      entry                     = word[read_bucket_q[lane][10:9]*BUCKET_WORD_BITS +: BUCKET_WORD_BITS];
+      bucket_valid[lane]        = entry[BUCKET_VALID];
+      bucket_pos[lane]          = entry[BUCKET_POS_LSB +: POS_BITS];
+      bucket_parity_error[lane] = bucket_read[lane] && (^entry);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Repair of buckets that failed parity
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    for (int ram = 0; ram < INDEX_RAMS; ram++) begin
+      if (reset) begin
+        rewrite_pending[ram] <= 1'b0;
+      end else begin
+        logic                       hit;
+        logic [ROW_BITS-1:0]        row;
+        logic [BUCKETS_PER_ROW-1:0] mask;
+
+        hit  = 1'b0;
+        row  = read_bucket_q[0][8:2];
+        mask = '0;
+        for (int lane = LOAD_LANES - 1; lane >= 0; lane--) begin
+          if (bucket_parity_error[lane] && (read_bucket_q[lane][1:0] == INDEX_RAM_BITS'(ram))) begin
+            hit                               = 1'b1;
+            row                               = read_bucket_q[lane][8:2];
+            mask[read_bucket_q[lane][10:9]]   = 1'b1;
+          end
+        end
+        rewrite_pending[ram] <= hit;
+        rewrite_row[ram]     <= row;
+        rewrite_mask[ram]    <= mask;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      error_valid <= 1'b0;
+    end else begin
+      error_valid <= bucket_parity_error != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_bucket <= bucket_parity_error[0] ? read_bucket_q[0] : read_bucket_q[1];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Records of dropped bucket writes
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    for (int ram = 0; ram < INDEX_RAMS; ram++) begin
+      if (reset) begin
+        record_valid[ram] <= 1'b0;
+      end else if (drop_valid[ram]) begin
+        record_valid[ram] <= 1'b1;
+        record_pos[ram]   <= drop_pos[ram];
+      end else if (record_valid[ram]) begin
+        logic [POS_BITS-1:0] above_rewind;
+        logic [POS_BITS-1:0] rewind_span;
+        logic [POS_BITS-1:0] above_head;
+        logic [POS_BITS-1:0] live_span;
+
+        above_rewind = record_pos[ram] - rewind_pos;
+        rewind_span  = tail - rewind_pos;
+        above_head   = record_pos[ram] - head_view;
+        live_span    = tail - head_view;
+
+        // A discarded record moves down to the youngest kept store
+        if (rewind_apply && (above_rewind < rewind_span)) begin
+          if (rewind_pos == head) begin
+            record_valid[ram] <= 1'b0;
+          end else begin
+            record_pos[ram] <= rewind_pos - 1'b1;
+          end
+        end else if (above_head >= live_span) begin
+          record_valid[ram] <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

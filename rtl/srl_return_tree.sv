@@ -1,0 +1,23 @@
+// =============================================================================
+// srl_return_tree.sv : OR tree of bank results for one requester
+// =============================================================================
+
+module srl_return_tree
+  import srl_pkg::*;
+#(
+  parameter int WIDTH = 64
+) (
+  input  logic [BANKS-1:0]            select,
+  input  logic [BANKS-1:0][WIDTH-1:0] value,
+  output logic [WIDTH-1:0]            merged
+);
+
+  // At most one bank serves a requester in a cycle, so an OR merges them.
+  always_comb begin
+    merged = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      merged = merged | (value[bank] & {WIDTH{select[bank]}});
+    end
+  end
+
+endmodule
