@@ -60,6 +60,8 @@ export SYNTH_HIERARCHICAL      = 0
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 export ABC_AREA                = 0
+
+# The SDC sets its period through a variable, which the flow cannot parse
 export ABC_CLOCK_PERIOD_IN_PS  = 1111
 
 # -----------------------------------------------------------------------------
@@ -109,6 +111,7 @@ export SRL_SCAN_CHAINS         = 20
 export SRL_SCAN_CHAIN_LENGTH   = 500
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
 
+# Setup repair on the placed wires
 export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_repair.tcl
 
 export SKIP_REPORT_METRICS     = 1

@@ -3,8 +3,7 @@
 # =============================================================================
 
 # The stock move sequence did not finish its first pass in 14 minutes
-# (run 2). Sizing, pin swaps and Vt swaps converge; buffering is left to
-# the clock tree and routing stages.
+# (run 2). Sizing, pin swaps and Vt swaps converge (run 3).
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 100 \
   -sequence "unbuffer,sizeup,swap,vt_swap" -verbose

@@ -13,8 +13,8 @@ Run 1: first synthesis and placement
 Run 1 took the first RTL that elaborated with all 20 RAMs (files of
 ``rtl/files.f``, SHA-1 of their contents ``534109bb``, no commit yet) through
 synthesis, floorplan, scan insertion, global and detailed placement with
-``make -f flow/flow.mk flow-synth flow-place THREADS=6``. The RTL still had
-empty units at the time, so the cell count is a lower bound. Timing was read
+``make -f flow/flow.mk flow-synth flow-place THREADS=6``. Every unit of the
+RTL was written by then; later RTL fixes are not in this run. Timing was read
 with ``flow-timing`` on ``3_5_place_dp.odb`` and the floorplan check with
 ``check-floorplan CHECK_LEGAL=1``. Nothing was routed.
 

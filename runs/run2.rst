@@ -70,7 +70,7 @@ Both fixes paid. Slack improved by 110 ps with no repair at all, with
 budget. The stock placed repair does not converge on this netlist: it
 finished no pass in 14 minutes. Which move held it was not traced. The
 wireless repair of run 1, limited to sizing, pin swaps and Vt swaps, did
-progress at about one iteration a second on the same netlist.
+progress at about nine iterations a second on the same netlist.
 
 5 Fix for the next run
 ======================

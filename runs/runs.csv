@@ -1,0 +1,5 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+run1,2026-12-21,none (RTL 534109bb),3_5 detailed placement,-583.6,-787577,-12.0,0.098,not routed,16313,70867
+run2,2026-12-21,none (RTL 534109bb),3_5 detailed placement (3_6 repair stopped),-474.0,-596665,-12.3,0.099,not routed,16144,69508
+run3,2026-12-21,none (RTL 534109bb),3_5 detailed placement with placed repair,-333.5,-419596,-11.9,0.099,not routed,16183,69485
+run4,2026-12-21,none (RTL fbfc7051),3_3 global placement (flow-ci),-322.3,-281087,-11.0,0.098,not routed,15772,63504
