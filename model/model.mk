@@ -9,11 +9,12 @@ RUMUR         ?= rumur
 MODEL_CC      ?= cc
 MODEL_NAMES   := srl_messages srl_pipeline
 
-# Amendments of the interface specification proposed in doc/model.rst
+# Amendments to the interface specification proposed by the models
 MODEL_AMEND_srl_messages := REFUSE_TAKE_IN_REWIND REFUSE_COMMIT_IN_REWIND
 MODEL_AMEND_srl_pipeline := DROP_UNTIL_VISIBLE RECORD_PAST_DRAIN HIGH_AT_REQUEST
 
 .PHONY: model model-amended
+.PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin
 
 model: $(MODEL_NAMES:%=model-run-%)
 

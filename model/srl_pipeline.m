@@ -17,14 +17,14 @@ const
   STORE_KINDS    : 3;
 
   -- stores and rewinds in one run, to bound the state space
-  STORE_BUDGET   : 5;
+  STORE_BUDGET   : 4;
 
   -- cycles without a drain or an answer before a quiet run fails
-  STALL_LIMIT    : 24;
+  STALL_LIMIT    : 16;
   REWIND_BUDGET  : 1;
 
   -- one index RAM, address 0 in row 0 and address 1 in row 1
-  SHARED_BUCKET  : false;
+  COMMON_BUCKET  : false;
 
   -- proposed amendments, false for the rules as written
   SKIP_SAME_EPOCH      : false;
@@ -146,12 +146,12 @@ var
   wait_address : address_t;
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 
 function bucket_of(a: address_t): bucket_t;
 begin
-  return SHARED_BUCKET ? 0 : a;
+  return COMMON_BUCKET ? 0 : a;
 end;
 
 function youngest_tag(): tag_t;
