@@ -39,7 +39,7 @@ Name                   Value    Meaning
 ``WINDOW_ENTRIES``     16       store window slots (8, 16 or 24 allowed)
 ``SCAN_CHAINS``        20       scan chains
 ``LOAD_LATENCY``       7        request cycle to response cycle
-``REWIND_DELAY``       2        rewind pin cycle to the cycle it takes effect
+``REWIND_DELAY``       3        rewind pin cycle to the cycle it takes effect
 ``RESET_DELAY``        4        ``rst_n`` pin cycle to the cycle it acts
 ``ARESET_DELAY``       2        ``aresetn`` pin cycle to the ``aclk`` cycle it acts
 =====================  =======  ==============================================
@@ -179,6 +179,8 @@ Port                    Dir    Width  Description
 
 The error sources are given in the following table. When several errors arise
 in one cycle, the lowest source code is reported and the others are dropped.
+A report follows the load, drain transfer or request that found the error by
+at most ten cycles.
 
 =====  ==========  ===========================================================
 Code   Source      ``perr_pos``
@@ -242,7 +244,10 @@ Port             Dir    Width  Description
 
 In functional mode ``scan_en`` is 0 and the scan inputs are ignored. In shift
 mode both clocks run at 10 ns and each chain shifts one bit a cycle from
-``scan_in[i]`` to ``scan_out[i]``.
+``scan_in[i]`` to ``scan_out[i]``. A chain holds at most 500 flops. The scan
+flops have an inverted output only, so a bit arrives at ``scan_out[i]``
+inverted once for every flop of the chain. The chain lengths are listed with
+the hand-off views.
 
 3 Operation
 ===========
@@ -285,12 +290,18 @@ cases have a fixed answer, which the testbench checks:
 * the same load with no live store whose bucket it shares, and a bucket that
   is invalid or names a drained position, is answered MISS,
 * a load during the index clear is answered MISS,
-* a load requested in cycle *r* + 1 or earlier and answered in cycle
-  *r* + 2 or later, for a rewind in cycle *r*, is answered REPLAY with cause
-  REWIND.
+* a load requested in cycle *r* + 2 or earlier and answered in cycle
+  *r* + 3 or later, for a rewind in cycle *r* to a live tag, is answered
+  REPLAY with cause REWIND (for a rewind that is ignored, such a load may be
+  answered REPLAY with cause REWIND or by the other rules).
 
-3.3 Hash
---------
+3.3 Positions and hash
+----------------------
+
+Stores take positions in order. A position has 14 bits, a 4-bit lap and a
+10-bit entry number, and the store at position ``p`` is held in log bank
+``p[2:0]`` at row ``p[9:3]``. After a core reset the first store takes
+position 0. ``perr_pos`` reports positions in this form.
 
 The bucket of address ``a`` with hash seed ``s`` is computed as follows:
 
@@ -327,25 +338,31 @@ Up to 16 checkpoints are live. A take in cycle *t* with a tag that is not
 live records the tail as it stood before the stores of cycle *t*. Every store
 accepted from cycle *t* on carries that checkpoint's tag. A take is refused
 and reported (source TAKE) when its tag is live, when 16 checkpoints are live,
-or when it comes in the cycle of a rewind or the cycle after, because it then
-belongs to the discarded path. A commit in those cycles is applied after the
-rewind.
+or when it comes in cycle *r*, *r* + 1 or *r* + 2 of a rewind in cycle *r*,
+because it then belongs to the discarded path.
 
 A commit frees the oldest live checkpoint. Stores older than the oldest live
 checkpoint are committed, so with no live checkpoint every store is
-committed. A commit with no live checkpoint is reported (source COMMIT).
+committed. A commit with no live checkpoint is reported (source COMMIT), and
+so is a commit in cycle *r* + 1 or *r* + 2 of a rewind in cycle *r*, which is
+refused because it could free the checkpoint being restored. A commit in
+cycle *r* itself comes first in pin order.
 
 A rewind in cycle *r* to a live tag restores that checkpoint. It frees every
 younger checkpoint, keeps the restored one live and discards every store
-younger than it, including the stores accepted in cycles *r* and *r* + 1.
-Stores accepted from cycle *r* + 2 on are kept and carry the restored tag.
-A rewind to a tag that is not live is ignored and reported (source REWIND).
+younger than it, including the stores accepted in cycles *r*, *r* + 1 and
+*r* + 2. Stores accepted from cycle *r* + 3 on are kept and carry the
+restored tag. Whether the tag is live is judged in pin order in cycle *r*,
+after a commit of that cycle. A rewind to a tag that is not live is ignored
+and reported (source REWIND). A second rewind in cycles *r* + 1 or *r* + 2
+is ignored and reported as well.
 
 ``ckpt_req`` rises when the number of stores accepted since the youngest take
 (or since reset) reaches the checkpoint interval, when the interval is not 0.
 It also rises when a load is answered REPLAY with cause PARTIAL, PARITY,
 DISCARDED, PENDING or MISMATCH while an uncommitted store exists, because such a load
-can wait on a store of its own epoch. It stays high until the next take.
+can wait on a store of its own epoch. It rises at most four cycles after
+either event and stays high until the next take.
 
 3.6 Drain
 ---------
@@ -384,7 +401,8 @@ hash seed in use and every function of the ``clk`` domain are not changed.
 The registers are 32 bits wide, at word addresses. An access to an
 unaligned or unmapped address, and a write to a read-only register, is
 answered SLVERR and changes nothing, and such a read returns 0. Writes
-respect ``s_axi_wstrb``. The registers are listed in the following table.
+respect ``s_axi_wstrb``. Bits that the table does not name read 0 and
+ignore writes. The registers are listed in the following table.
 
 =======  =====================  ======  =====  ================================
 Address  Name                   Access  Reset  Contents

@@ -294,6 +294,7 @@ module srl
     .rewind_now     (rewind_now),
     .retire_valid   (retire_valid),
     .head           (head),
+    .head_view      (head_view_3),
     .tail           (tail),
     .high           (high),
     .commit_limit   (commit_limit),
@@ -317,10 +318,7 @@ module srl
   logic [LOAD_LANES-1:0]                    cam_valid;
   logic [LOAD_LANES-1:0][ADDR_BITS-1:0]     cam_addr;
   logic [LOAD_LANES-1:0][MASK_BITS-1:0]     cam_mask;
-  logic [LOAD_LANES-1:0]                    cam_bucket_live;
-  logic [LOAD_LANES-1:0][POS_BITS-1:0]      cam_bucket_pos;
   logic [LOAD_LANES-1:0]                    cam_hit;
-  logic [LOAD_LANES-1:0]                    cam_stale;
   logic [LOAD_LANES-1:0][POS_BITS-1:0]      cam_pos;
   logic [LOAD_LANES-1:0]                    cam_cover;
   logic [LOAD_LANES-1:0][DATA_BITS-1:0]     cam_data;
@@ -368,16 +366,14 @@ module srl
     .cam_valid        (cam_valid),
     .cam_addr         (cam_addr),
     .cam_mask         (cam_mask),
-    .cam_head         (head_view_2),
-    .cam_bucket_live  (cam_bucket_live),
-    .cam_bucket_pos   (cam_bucket_pos),
     .cam_hit          (cam_hit),
-    .cam_stale        (cam_stale),
     .cam_pos          (cam_pos),
     .cam_cover        (cam_cover),
     .cam_data         (cam_data),
     .lookup_pos       (lookup_pos),
     .lookup_hit       (lookup_hit),
+    .drain_head       (head),
+    .drain_transfer   (drn_valid && drn_ready),
     .drain_pos        (drain_lookup_pos),
     .drain_hit        (drain_lookup_hit),
     .drain_addr       (drain_lookup_addr),
@@ -469,7 +465,6 @@ module srl
   logic [LOAD_LANES-1:0][POS_BITS-1:0]      log_error_pos;
   logic [LOAD_LANES-1:0]                    index_conflict;
   logic [LOAD_LANES-1:0]                    bank_conflict;
-  logic [LOAD_LANES-1:0]                    lane_replay_request;
 
   for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : gen_load
     srl_load_pipe u_load (
@@ -493,10 +488,7 @@ module srl
       .cam_valid           (cam_valid[lane]),
       .cam_addr            (cam_addr[lane]),
       .cam_mask            (cam_mask[lane]),
-      .cam_bucket_live     (cam_bucket_live[lane]),
-      .cam_bucket_pos      (cam_bucket_pos[lane]),
       .cam_hit             (cam_hit[lane]),
-      .cam_stale           (cam_stale[lane]),
       .cam_pos             (cam_pos[lane]),
       .cam_cover           (cam_cover[lane]),
       .cam_data            (cam_data[lane]),
@@ -509,6 +501,7 @@ module srl
       .bank_grant          (bank_grant[lane]),
       .lookup_pos          (lookup_pos[lane]),
       .lookup_hit          (lookup_hit[lane]),
+      .head_view_3         (head_view_3),
       .record_valid        (record_valid),
       .record_pos          (record_pos),
       .compare_addr        (compare_addr[lane]),
@@ -522,12 +515,10 @@ module srl
       .log_error_valid     (log_error_valid[lane]),
       .log_error_pos       (log_error_pos[lane]),
       .index_conflict      (index_conflict[lane]),
-      .bank_conflict       (bank_conflict[lane]),
-      .replay_request      (lane_replay_request[lane])
+      .bank_conflict       (bank_conflict[lane])
     );
   end
 
-  assign replay_request = lane_replay_request != '0;
 
   // ===========================================================================
   // Log banks
@@ -599,11 +590,9 @@ module srl
     logic [BANKS-1:0]                        select;
     logic [BANKS-1:0][LOAD_RETURN_BITS-1:0]  value;
 
-    always_comb begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        select[bank] = result_load[bank][lane];
-        value[bank]  = {result_match[bank][lane], result_cover[bank][lane], result_parity_error[bank], result_data[bank]};
-      end
+    for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
+      assign select[bank] = result_load[bank][lane];
+      assign value[bank]  = {result_match[bank][lane], result_cover[bank][lane], result_parity_error[bank], result_data[bank]};
     end
 
     srl_return_tree #(
@@ -618,11 +607,9 @@ module srl
   logic [BANKS-1:0][DRAIN_RETURN_BITS-1:0] drain_value;
   logic [DRAIN_RETURN_BITS-1:0]            drain_return;
 
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      drain_value[bank] = {result_parity_error[bank], result_meta[bank][META_MASK_LSB +: MASK_BITS],
-                           result_meta[bank][META_ADDR_LSB +: ADDR_BITS], result_data[bank]};
-    end
+  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_drain_value
+    assign drain_value[bank] = {result_parity_error[bank], result_meta[bank][META_MASK_LSB +: MASK_BITS],
+                                result_meta[bank][META_ADDR_LSB +: ADDR_BITS], result_data[bank]};
   end
 
   srl_return_tree #(
@@ -696,6 +683,15 @@ module srl
     ld1_rsp_cause  <= answer_cause[1];
     ld1_rsp_data   <= answer_data[1];
   end
+
+  // A replay that may wait on a store of its own epoch asks for a checkpoint
+  function automatic logic waits_on_store(input logic valid, input logic [1:0] status, input logic [2:0] cause);
+    return valid && (status == STATUS_REPLAY) &&
+           ((cause == CAUSE_PARTIAL) || (cause == CAUSE_DISCARDED) || (cause == CAUSE_PENDING) || (cause == CAUSE_MISMATCH));
+  endfunction
+
+  assign replay_request = waits_on_store(ld0_rsp_valid, ld0_rsp_status, ld0_rsp_cause) ||
+                          waits_on_store(ld1_rsp_valid, ld1_rsp_status, ld1_rsp_cause);
 
   // ===========================================================================
   // Error report

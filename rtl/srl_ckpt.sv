@@ -20,6 +20,7 @@ module srl_ckpt
   // Log positions
   input  logic [1:0]               retire_valid,
   input  logic [POS_BITS-1:0]      head,
+  input  logic [POS_BITS-1:0]      head_view,
   output logic [POS_BITS-1:0]      tail,
   output logic [POS_BITS-1:0]      high,
   output logic [POS_BITS-1:0]      commit_limit,
@@ -45,36 +46,6 @@ module srl_ckpt
   localparam int SLOT_BITS = CKPT_TAG_BITS;
 
   // ===========================================================================
-  // Flight registers
-  // ===========================================================================
-
-  // Events of pin cycle t reach the spine in cycle t + 2.
-  logic                     flight_take;
-  logic [CKPT_TAG_BITS-1:0] flight_take_tag;
-  logic                     flight_commit;
-  logic                     flight_rewind;
-  logic                     flight_rewind_live;
-  logic [CKPT_TAG_BITS-1:0] flight_rewind_tag;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      flight_take   <= 1'b0;
-      flight_commit <= 1'b0;
-      flight_rewind <= 1'b0;
-    end else begin
-      flight_take   <= take_valid;
-      flight_commit <= commit_valid;
-      flight_rewind <= rewind_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    flight_take_tag    <= take_tag;
-    flight_rewind_tag  <= rewind_tag;
-    flight_rewind_live <= rewind_now;
-  end
-
-  // ===========================================================================
   // Checkpoint table
   // ===========================================================================
 
@@ -85,8 +56,49 @@ module srl_ckpt
   logic [SLOT_BITS-1:0]                 oldest;
   logic [SLOT_BITS:0]                   live_count;
   logic [CKPT_TAG_BITS-1:0]             current_tag;
-  logic                                 rewind_shadow;
   logic [POS_BITS-1:0]                  tail_before;
+
+  // ===========================================================================
+  // Flight registers
+  // ===========================================================================
+
+  // Events of pin cycle t are decided in cycle t + 1, against the table as the
+  // events ahead of them leave it, and act in cycle t + 2.
+  logic                     flight_take;
+  logic                     flight_take_accept;
+  logic [CKPT_TAG_BITS-1:0] flight_take_tag;
+  logic                     flight_commit;
+  logic                     flight_rewind;
+  logic                     flight_rewind_live;
+  logic [CKPT_TAG_BITS-1:0] flight_rewind_tag;
+  logic [SLOT_BITS-1:0]     flight_rewind_slot;
+  logic [POS_BITS-1:0]      flight_rewind_pos;
+  logic                     take_accept;
+  logic [SLOT_BITS-1:0]     rewind_slot_now;
+  logic [POS_BITS-1:0]      rewind_pos_now;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flight_take        <= 1'b0;
+      flight_take_accept <= 1'b0;
+      flight_commit      <= 1'b0;
+      flight_rewind      <= 1'b0;
+      flight_rewind_live <= 1'b0;
+    end else begin
+      flight_take        <= take_valid;
+      flight_take_accept <= take_accept;
+      flight_commit      <= commit_valid;
+      flight_rewind      <= rewind_valid;
+      flight_rewind_live <= rewind_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_take_tag    <= take_tag;
+    flight_rewind_tag  <= rewind_tag;
+    flight_rewind_slot <= rewind_slot_now;
+    flight_rewind_pos  <= rewind_pos_now;
+  end
 
   // ===========================================================================
   // Processing of the flight registers: commit, rewind, take
@@ -114,32 +126,15 @@ module srl_ckpt
   end
 
   // Rewind: the restored entry stays live, every younger one is freed
-  logic [CKPTS-1:0]     rewind_match;
-  logic [SLOT_BITS-1:0] rewind_slot;
   logic [SLOT_BITS-1:0] rewind_depth;
   logic [CKPTS-1:0]     live_after_rewind;
   logic [SLOT_BITS:0]   count_after_rewind;
   logic                 rewind_error;
 
-  always_comb begin
-    for (int slot = 0; slot < CKPTS; slot++) begin
-      rewind_match[slot] = live_after_commit[slot] && (entry_tag[slot] == flight_rewind_tag);
-    end
-  end
-
-  always_comb begin
-    rewind_slot = '0;
-    for (int slot = 0; slot < CKPTS; slot++) begin
-      if (rewind_match[slot]) begin
-        rewind_slot = SLOT_BITS'(slot);
-      end
-    end
-  end
-
   assign rewind_apply = flight_rewind && flight_rewind_live;
   assign rewind_error = flight_rewind && !flight_rewind_live;
-  assign rewind_depth = rewind_slot - oldest_next;
-  assign rewind_pos   = entry_pos[rewind_slot];
+  assign rewind_pos   = flight_rewind_pos;
+  assign rewind_depth = flight_rewind_slot - oldest_next;
 
   always_comb begin
     live_after_rewind  = live_after_commit;
@@ -154,40 +149,29 @@ module srl_ckpt
     end
   end
 
-  // Take: refused beside a rewind, in the cycle after one, on a live tag or
-  // with a full table
-  logic [CKPTS-1:0]     tag_live;
+  // Take, accepted a cycle earlier
   logic [SLOT_BITS-1:0] take_slot;
   logic                 take_error;
 
-  always_comb begin
-    for (int tag = 0; tag < CKPTS; tag++) begin
-      tag_live[tag] = 1'b0;
-      for (int slot = 0; slot < CKPTS; slot++) begin
-        if (live_after_rewind[slot] && (entry_tag[slot] == CKPT_TAG_BITS'(tag))) begin
-          tag_live[tag] = 1'b1;
-        end
-      end
-    end
-  end
-
+  assign take_apply = flight_take_accept;
+  assign take_error = flight_take && !flight_take_accept;
   assign take_slot  = oldest_next + count_after_rewind[SLOT_BITS-1:0];
-  assign take_apply = flight_take && !flight_rewind && !rewind_shadow && !tag_live[flight_take_tag] &&
-                      (count_after_rewind != (SLOT_BITS + 1)'(CKPTS));
-  assign take_error = flight_take && !take_apply;
   assign settle_tag = take_apply ? flight_take_tag : current_tag;
 
   logic [CKPTS-1:0]                    live_next;
   logic [SLOT_BITS:0]                  count_next;
   logic [CKPTS-1:0][CKPT_TAG_BITS-1:0] tag_next;
+  logic [CKPTS-1:0][POS_BITS-1:0]      pos_next;
 
   always_comb begin
     live_next  = live_after_rewind;
     count_next = count_after_rewind;
     tag_next   = entry_tag;
+    pos_next   = entry_pos;
     if (take_apply) begin
       live_next[take_slot] = 1'b1;
       tag_next[take_slot]  = flight_take_tag;
+      pos_next[take_slot]  = tail_before;
       count_next           = count_after_rewind + 1'b1;
     end
   end
@@ -198,16 +182,14 @@ module srl_ckpt
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_live    <= '0;
-      oldest        <= '0;
-      live_count    <= '0;
-      current_tag   <= '0;
-      rewind_shadow <= 1'b0;
+      entry_live  <= '0;
+      oldest      <= '0;
+      live_count  <= '0;
+      current_tag <= '0;
     end else begin
-      entry_live    <= live_next;
-      oldest        <= oldest_next;
-      live_count    <= count_next;
-      rewind_shadow <= rewind_apply;
+      entry_live <= live_next;
+      oldest     <= oldest_next;
+      live_count <= count_next;
       if (take_apply) begin
         current_tag <= flight_take_tag;
       end else if (rewind_apply) begin
@@ -241,23 +223,46 @@ module srl_ckpt
   end
 
   // ===========================================================================
-  // Early rewind decision
+  // Decisions on the west port registers
   // ===========================================================================
 
-  // A rewind in the west port register takes effect if its tag is live after
-  // the events ahead of it, including a commit in its own pin cycle.
-  logic [CKPTS-1:0] rewind_candidates;
+  // A commit in the same pin cycle goes first and frees the oldest entry.
+  logic [CKPTS-1:0]   live_ahead;
+  logic [SLOT_BITS:0] count_ahead;
+  logic [CKPTS-1:0]   rewind_candidates;
+  logic               take_tag_live;
 
   always_comb begin
-    for (int slot = 0; slot < CKPTS; slot++) begin
-      rewind_candidates[slot] = live_next[slot] && (tag_next[slot] == rewind_tag);
+    live_ahead  = live_next;
+    count_ahead = count_next;
+    if (commit_valid && (count_next != '0)) begin
+      live_ahead[oldest_next] = 1'b0;
+      count_ahead             = count_next - 1'b1;
     end
-    if (commit_valid) begin
-      rewind_candidates[oldest_next] = 1'b0;
+  end
+
+  always_comb begin
+    rewind_pos_now  = '0;
+    rewind_slot_now = '0;
+    take_tag_live   = 1'b0;
+    for (int slot = 0; slot < CKPTS; slot++) begin
+      rewind_candidates[slot] = live_ahead[slot] && (tag_next[slot] == rewind_tag);
+      if (rewind_candidates[slot]) begin
+        rewind_pos_now  = rewind_pos_now | pos_next[slot];
+        rewind_slot_now = rewind_slot_now | SLOT_BITS'(slot);
+      end
+      if (live_ahead[slot] && (tag_next[slot] == take_tag)) begin
+        take_tag_live = 1'b1;
+      end
     end
   end
 
   assign rewind_now = rewind_valid && (rewind_candidates != '0);
+
+  // A take is refused beside a rewind, in the pin cycle after one that takes
+  // effect, on a live tag and with a full table.
+  assign take_accept = take_valid && !rewind_valid && !rewind_apply && !take_tag_live &&
+                       (count_ahead != (SLOT_BITS + 1)'(CKPTS));
 
   // ===========================================================================
   // Tail and high mark
@@ -274,6 +279,8 @@ module srl_ckpt
   assign tail_span    = tail_next - head;
   assign high_span    = high - head;
 
+  // The high mark restarts only once the log is empty for every load in
+  // flight, since a load judges discarded positions against its own head.
   always_ff @(posedge clk) begin
     if (reset) begin
       tail        <= '0;
@@ -282,7 +289,7 @@ module srl_ckpt
     end else begin
       tail        <= tail_next;
       tail_before <= tail;
-      if ((tail_next == head) || (tail_span >= high_span)) begin
+      if ((tail_next == head_view) || (tail_span >= high_span)) begin
         high <= tail_next;
       end
     end
@@ -316,7 +323,14 @@ module srl_ckpt
     end
   end
 
-  assign uncommitted = (live_count != '0) && (tail != entry_pos[oldest]);
+  // Stores of the oldest epoch or younger exist
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      uncommitted <= 1'b0;
+    end else begin
+      uncommitted <= (count_next != '0) && (tail_next != pos_next[oldest_next]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

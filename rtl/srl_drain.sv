@@ -83,18 +83,25 @@ module srl_drain
     end
   end
 
+  // Urgency is judged against the head of this cycle, one transfer behind at
+  // most, so the bound allows one more store.
+  logic [POS_BITS-1:0] request_depth;
+  logic [POS_BITS-1:0] fetch_depth;
+
+  assign request_depth = request_pos - head;
+  assign fetch_depth   = fetch - head;
+
   always_ff @(posedge clk) begin
     if (take_bank) begin
       request_pos <= fetch;
+      read_forced <= fetch_depth <= POS_BITS'(URGENT_DEPTH);
+    end else begin
+      read_forced <= request_depth <= POS_BITS'(URGENT_DEPTH);
     end
   end
 
-  logic [POS_BITS-1:0] request_depth;
-
-  assign request_depth = request_pos - head;
-  assign read_bank     = request_pos[BANK_BITS-1:0];
-  assign read_row      = request_pos[ENTRY_BITS-1:BANK_BITS];
-  assign read_forced   = request_depth < POS_BITS'(URGENT_DEPTH);
+  assign read_bank = request_pos[BANK_BITS-1:0];
+  assign read_row  = request_pos[ENTRY_BITS-1:BANK_BITS];
 
   // ===========================================================================
   // Bank reads in flight

@@ -55,7 +55,7 @@ module srl_index
   logic                clearing;
   logic [ROW_BITS-1:0] clear_row;
 
-  // The last cleared row is still in the write register for one cycle.
+  // Ready follows the last cleared row by a cycle
   always_ff @(posedge clk) begin
     if (reset) begin
       clearing  <= 1'b1;
@@ -77,8 +77,15 @@ module srl_index
   // ---------------------------------------------------------------------------
 
   logic [INDEX_RAMS-1:0]                  ram_read;
-  logic [INDEX_RAMS-1:0][ROW_BITS-1:0]    ram_read_row;
+  logic [ROW_BITS-1:0]                    ram_read_row [INDEX_RAMS];
   logic [LOAD_LANES-1:0]                  lane_granted;
+  logic [INDEX_RAM_BITS-1:0]              lane_ram [LOAD_LANES];
+  logic [ROW_BITS-1:0]                    lane_row [LOAD_LANES];
+
+  for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : gen_lane
+    assign lane_ram[lane] = read_bucket[lane][INDEX_RAM_BITS-1:0];
+    assign lane_row[lane] = read_bucket[lane][8:2];
+  end
 
   always_comb begin
     lane_granted = '0;
@@ -87,22 +94,22 @@ module srl_index
       logic                  second_first;
 
       for (int lane = 0; lane < LOAD_LANES; lane++) begin
-        request[lane] = read_valid[lane] && (read_bucket[lane][1:0] == INDEX_RAM_BITS'(ram));
+        request[lane] = read_valid[lane] && (lane_ram[lane] == INDEX_RAM_BITS'(ram));
       end
 
       second_first      = request[1] && (read_priority || !request[0]);
       ram_read[ram]     = (request != '0) && ready;
-      ram_read_row[ram] = second_first ? read_bucket[1][8:2] : read_bucket[0][8:2];
+      ram_read_row[ram] = second_first ? lane_row[1] : lane_row[0];
 
       for (int lane = 0; lane < LOAD_LANES; lane++) begin
-        if (request[lane] && (read_bucket[lane][8:2] == ram_read_row[ram])) begin
+        if (request[lane] && (lane_row[lane] == ram_read_row[ram])) begin
           lane_granted[lane] = ready;
         end
       end
     end
   end
 
-  logic [LOAD_LANES-1:0][BUCKET_BITS-1:0] read_bucket_q;
+  logic [BUCKET_BITS-1:0] read_bucket_q [LOAD_LANES];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -113,22 +120,24 @@ module srl_index
   end
 
   always_ff @(posedge clk) begin
-    read_bucket_q <= read_bucket;
+    for (int lane = 0; lane < LOAD_LANES; lane++) begin
+      read_bucket_q[lane] <= read_bucket[lane];
+    end
   end
 
   // ---------------------------------------------------------------------------
-  // Write register
+  // Write port
   // ---------------------------------------------------------------------------
 
   logic [INDEX_RAMS-1:0]                    rewrite_pending;
-  logic [INDEX_RAMS-1:0][ROW_BITS-1:0]      rewrite_row;
-  logic [INDEX_RAMS-1:0][BUCKETS_PER_ROW-1:0] rewrite_mask;
+  logic [ROW_BITS-1:0]                      rewrite_row [INDEX_RAMS];
+  logic [BUCKETS_PER_ROW-1:0]               rewrite_mask [INDEX_RAMS];
   logic [BUCKET_WORD_BITS-1:0]              rewrite_word;
 
   logic [INDEX_RAMS-1:0]                    ram_write;
-  logic [INDEX_RAMS-1:0][ROW_BITS-1:0]      ram_write_row;
-  logic [INDEX_RAMS-1:0][WORD_BITS-1:0]     ram_write_data;
-  logic [INDEX_RAMS-1:0][WORD_BITS-1:0]     ram_write_mask;
+  logic [ROW_BITS-1:0]                      ram_write_row [INDEX_RAMS];
+  logic [WORD_BITS-1:0]                     ram_write_data [INDEX_RAMS];
+  logic [WORD_BITS-1:0]                     ram_write_mask [INDEX_RAMS];
 
   // A repaired bucket names the youngest store, which no indexed store follows
   always_comb begin
@@ -145,34 +154,34 @@ module srl_index
 
   assign write_ready = clearing ? '0 : ~rewrite_pending;
 
-  always_ff @(posedge clk) begin
-    for (int ram = 0; ram < INDEX_RAMS; ram++) begin
-      if (reset) begin
-        ram_write[ram] <= 1'b0;
-      end else begin
-        ram_write[ram] <= clearing || rewrite_pending[ram] || write_valid[ram];
-      end
-    end
-  end
+  // Clearing, then repairs, then store buckets, which the window picked from
+  // registers in the cycle before.
+  for (genvar ram = 0; ram < INDEX_RAMS; ram++) begin : gen_write
+    logic [WORD_BITS-1:0] store_data;
+    logic [WORD_BITS-1:0] store_mask;
+    logic [WORD_BITS-1:0] repair_mask;
 
-  always_ff @(posedge clk) begin
-    for (int ram = 0; ram < INDEX_RAMS; ram++) begin
+    for (genvar entry = 0; entry < BUCKETS_PER_ROW; entry++) begin : gen_entry
+      assign store_data[entry*BUCKET_WORD_BITS +: BUCKET_WORD_BITS]  = {~write_pos_parity[ram][entry], 1'b1,
+                                                                        write_pos[ram][entry]};
+      assign store_mask[entry*BUCKET_WORD_BITS +: BUCKET_WORD_BITS]  = {BUCKET_WORD_BITS{write_mask[ram][entry]}};
+      assign repair_mask[entry*BUCKET_WORD_BITS +: BUCKET_WORD_BITS] = {BUCKET_WORD_BITS{rewrite_mask[ram][entry]}};
+    end
+
+    always_comb begin
+      ram_write[ram] = !reset && (clearing || rewrite_pending[ram] || write_valid[ram]);
       if (clearing) begin
-        ram_write_row[ram]  <= clear_row;
-        ram_write_data[ram] <= '0;
-        ram_write_mask[ram] <= '1;
+        ram_write_row[ram]  = clear_row;
+        ram_write_data[ram] = '0;
+        ram_write_mask[ram] = '1;
       end else if (rewrite_pending[ram]) begin
-        ram_write_row[ram]  <= rewrite_row[ram];
-        ram_write_data[ram] <= {BUCKETS_PER_ROW{rewrite_word}};
-        for (int slot = 0; slot < BUCKETS_PER_ROW; slot++) begin
-          ram_write_mask[ram][slot*BUCKET_WORD_BITS +: BUCKET_WORD_BITS] <= {BUCKET_WORD_BITS{rewrite_mask[ram][slot]}};
-        end
+        ram_write_row[ram]  = rewrite_row[ram];
+        ram_write_data[ram] = {BUCKETS_PER_ROW{rewrite_word}};
+        ram_write_mask[ram] = repair_mask;
       end else begin
-        ram_write_row[ram] <= write_row[ram];
-        for (int slot = 0; slot < BUCKETS_PER_ROW; slot++) begin
-          ram_write_data[ram][slot*BUCKET_WORD_BITS +: BUCKET_WORD_BITS] <= {~write_pos_parity[ram][slot], 1'b1, write_pos[ram][slot]};
-          ram_write_mask[ram][slot*BUCKET_WORD_BITS +: BUCKET_WORD_BITS] <= {BUCKET_WORD_BITS{write_mask[ram][slot]}};
-        end
+        ram_write_row[ram]  = write_row[ram];
+        ram_write_data[ram] = store_data;
+        ram_write_mask[ram] = store_mask;
       end
     end
   end

@@ -29,10 +29,7 @@ module srl_load_pipe
   output logic                               cam_valid,
   output logic [ADDR_BITS-1:0]               cam_addr,
   output logic [MASK_BITS-1:0]               cam_mask,
-  output logic                               cam_bucket_live,
-  output logic [POS_BITS-1:0]                cam_bucket_pos,
   input  logic                               cam_hit,
-  input  logic                               cam_stale,
   input  logic [POS_BITS-1:0]                cam_pos,
   input  logic                               cam_cover,
   input  logic [DATA_BITS-1:0]               cam_data,
@@ -47,6 +44,7 @@ module srl_load_pipe
   input  logic                               bank_grant,
   output logic [POS_BITS-1:0]                lookup_pos,
   input  logic                               lookup_hit,
+  input  logic [POS_BITS-1:0]                head_view_3,
   input  logic [INDEX_RAMS-1:0]              record_valid,
   input  logic [INDEX_RAMS-1:0][POS_BITS-1:0] record_pos,
 
@@ -66,8 +64,7 @@ module srl_load_pipe
   output logic                               log_error_valid,
   output logic [POS_BITS-1:0]                log_error_pos,
   output logic                               index_conflict,
-  output logic                               bank_conflict,
-  output logic                               replay_request
+  output logic                               bank_conflict
 );
 
   // Findings that travel with a load
@@ -104,14 +101,14 @@ module srl_load_pipe
   assign index_read_bucket = bucket;
 
   // Stage 2 registers
-  logic                     valid_2;
-  logic                     rewound_2;
-  logic                     clearing_2;
-  logic [ADDR_BITS-1:0]     addr_2;
-  logic [MASK_BITS-1:0]     mask_2;
-  logic [LOAD_TAG_BITS-1:0] tag_2;
+  logic                      valid_2;
+  logic                      rewound_2;
+  logic                      clearing_2;
+  logic [ADDR_BITS-1:0]      addr_2;
+  logic [MASK_BITS-1:0]      mask_2;
+  logic [LOAD_TAG_BITS-1:0]  tag_2;
   logic [INDEX_RAM_BITS-1:0] ram_2;
-  logic                     clock_2;
+  logic                      clock_2;
 
   srl_clock_gate u_gate_2 (
     .clk         (clk),
@@ -141,10 +138,10 @@ module srl_load_pipe
   // Cycle 2: bucket decode and window search
   // ===========================================================================
 
-  logic                live_2;
-  logic                discarded_2;
-  logic                bank_request_2;
-  finding_t            finding_2;
+  logic     live_2;
+  logic     discarded_2;
+  logic     bank_request_2;
+  finding_t finding_2;
 
   assign cam_valid = valid_2;
   assign cam_addr  = addr_2;
@@ -166,14 +163,15 @@ module srl_load_pipe
     discarded_2    = above_tail < discarded_span;
   end
 
-  assign cam_bucket_live = bucket_read && !bucket_parity_error && bucket_valid && live_2;
-  assign cam_bucket_pos  = bucket_pos;
-  assign bank_request_2  = valid_2 && !rewound_2 && !clearing_2 && (!cam_hit || cam_stale) && cam_bucket_live;
+  // The log is read even on a window hit, since stores leave the window out
+  // of order and a younger store to the address may only be in the log.
+  assign bank_request_2 = valid_2 && !rewound_2 && !clearing_2 && bucket_read && !bucket_parity_error &&
+                          bucket_valid && live_2;
 
   always_comb begin
     finding_2              = '0;
     finding_2.clearing     = clearing_2;
-    finding_2.window_hit   = cam_hit && !cam_stale;
+    finding_2.window_hit   = cam_hit;
     finding_2.window_cover = cam_cover;
     finding_2.index_lost   = !bucket_read;
     finding_2.bucket_error = bucket_parity_error;
@@ -186,16 +184,16 @@ module srl_load_pipe
   end
 
   // Stage 3 registers
-  logic                 valid_3;
-  logic                 rewound_3;
-  logic                 bank_valid_3;
-  finding_t             finding_3;
-  logic [ADDR_BITS-1:0] addr_3;
-  logic [MASK_BITS-1:0] mask_3;
+  logic                      valid_3;
+  logic                      rewound_3;
+  logic                      bank_valid_3;
+  finding_t                  finding_3;
+  logic [ADDR_BITS-1:0]      addr_3;
+  logic [MASK_BITS-1:0]      mask_3;
   logic [INDEX_RAM_BITS-1:0] ram_3;
-  logic [POS_BITS-1:0]  window_pos_3;
-  logic [DATA_BITS-1:0] window_data_3;
-  logic                 clock_3;
+  logic [POS_BITS-1:0]       window_pos_3;
+  logic [DATA_BITS-1:0]      window_data_3;
+  logic                      clock_3;
 
   srl_clock_gate u_gate_3 (
     .clk         (clk),
@@ -236,30 +234,39 @@ module srl_load_pipe
   assign bank_row   = finding_3.pos[ENTRY_BITS-1:BANK_BITS];
   assign lookup_pos = finding_3.pos;
 
-  // A dropped bucket write hides any store that an invalid bucket or an
-  // older position would otherwise let through.
-  always_comb begin
-    logic [POS_BITS-1:0] above_record;
-    logic [POS_BITS-1:0] record_span;
-    logic [POS_BITS-1:0] above_window;
-    logic [POS_BITS-1:0] window_span;
+  // Positions are compared as distances above the head the load saw. A
+  // dropped bucket write hides any store that an invalid bucket or an older
+  // position would let through. A window match is stale when the bucket or a
+  // dropped write names a younger position, as stores leave out of order.
+  logic window_stale_3;
+  logic window_record_3;
 
-    above_record = finding_3.pos - record_pos[ram_3];
-    record_span  = high - record_pos[ram_3];
-    above_window = record_pos[ram_3] - window_pos_3;
-    window_span  = high - window_pos_3;
-    if (finding_3.window_hit) begin
-      pending_3 = record_valid[ram_3] && (above_window != '0) && (above_window < window_span);
-    end else begin
-      pending_3 = record_valid[ram_3] && (!finding_3.bucket_valid || (above_record >= record_span));
-    end
+  always_comb begin
+    logic [POS_BITS-1:0] bucket_age;
+    logic [POS_BITS-1:0] window_age;
+    logic [POS_BITS-1:0] record_age;
+    logic                outside;
+
+    bucket_age      = finding_3.pos - head_view_3;
+    window_age      = window_pos_3 - head_view_3;
+    record_age      = record_pos[ram_3] - head_view_3;
+    outside         = !finding_3.live && !finding_3.discarded;
+    window_stale_3  = finding_3.bank_request && (bucket_age > window_age);
+    window_record_3 = record_valid[ram_3] && (record_age > window_age);
+    pending_3       = record_valid[ram_3] &&
+                      (!finding_3.bucket_valid || outside || (finding_3.live && (bucket_age < record_age)));
   end
 
   always_comb begin
-    finding_3_out           = finding_3;
-    finding_3_out.in_window = lookup_hit;
-    finding_3_out.pending   = pending_3;
-    finding_3_out.bank_lost = bank_valid_3 && !bank_grant;
+    finding_3_out            = finding_3;
+    finding_3_out.window_hit = finding_3.window_hit && !window_stale_3;
+    finding_3_out.in_window  = lookup_hit;
+    finding_3_out.bank_lost  = bank_valid_3 && !bank_grant;
+    if (finding_3_out.window_hit) begin
+      finding_3_out.pending = window_record_3;
+    end else begin
+      finding_3_out.pending = pending_3;
+    end
   end
 
   // Stage 4 registers
@@ -381,7 +388,8 @@ module srl_load_pipe
 
   logic log_read;
 
-  assign log_read = finding_6.bank_request && !finding_6.in_window && !finding_6.pending && !finding_6.bank_lost;
+  assign log_read = finding_6.bank_request && !finding_6.window_hit && !finding_6.in_window && !finding_6.pending &&
+                    !finding_6.bank_lost;
 
   always_comb begin
     answer_status  = STATUS_REPLAY;
@@ -389,13 +397,15 @@ module srl_load_pipe
     index_conflict = 1'b0;
     bank_conflict  = 1'b0;
 
-    if (rewound_6 || rewind_now) begin
+    if (!valid_6) begin
+      answer_status = STATUS_MISS;
+    end else if (rewound_6 || rewind_now) begin
       answer_cause = CAUSE_REWIND;
     end else if (finding_6.clearing) begin
       answer_status = STATUS_MISS;
     end else if (finding_6.index_lost) begin
       answer_cause   = CAUSE_CONFLICT;
-      index_conflict = valid_6;
+      index_conflict = 1'b1;
     end else if (finding_6.bucket_error) begin
       answer_cause = CAUSE_PARITY;
     end else if (finding_6.window_hit) begin
@@ -418,7 +428,7 @@ module srl_load_pipe
       answer_cause = CAUSE_PENDING;
     end else if (finding_6.bank_lost) begin
       answer_cause  = CAUSE_CONFLICT;
-      bank_conflict = valid_6;
+      bank_conflict = 1'b1;
     end else if (log_error_6) begin
       answer_cause = CAUSE_PARITY;
     end else if (!match_6) begin
@@ -435,16 +445,5 @@ module srl_load_pipe
   assign answer_data     = data_6;
   assign log_error_valid = valid_6 && log_read && log_error_6;
   assign log_error_pos   = finding_6.pos;
-
-  // A replay that may wait on a store of its own epoch asks for a checkpoint
-  always_comb begin
-    replay_request = 1'b0;
-    if (valid_6 && (answer_status == STATUS_REPLAY)) begin
-      case (answer_cause)
-        CAUSE_PARTIAL, CAUSE_DISCARDED, CAUSE_PENDING, CAUSE_MISMATCH: replay_request = 1'b1;
-        default:                                                       replay_request = 1'b0;
-      endcase
-    end
-  end
 
 endmodule

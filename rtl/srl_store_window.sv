@@ -29,11 +29,7 @@ module srl_store_window
   input  logic [LOAD_LANES-1:0]                                    cam_valid,
   input  logic [LOAD_LANES-1:0][ADDR_BITS-1:0]                     cam_addr,
   input  logic [LOAD_LANES-1:0][MASK_BITS-1:0]                     cam_mask,
-  input  logic [POS_BITS-1:0]                                      cam_head,
-  input  logic [LOAD_LANES-1:0]                                    cam_bucket_live,
-  input  logic [LOAD_LANES-1:0][POS_BITS-1:0]                      cam_bucket_pos,
   output logic [LOAD_LANES-1:0]                                    cam_hit,
-  output logic [LOAD_LANES-1:0]                                    cam_stale,
   output logic [LOAD_LANES-1:0][POS_BITS-1:0]                      cam_pos,
   output logic [LOAD_LANES-1:0]                                    cam_cover,
   output logic [LOAD_LANES-1:0][DATA_BITS-1:0]                     cam_data,
@@ -42,7 +38,9 @@ module srl_store_window
   input  logic [LOAD_LANES-1:0][POS_BITS-1:0]                      lookup_pos,
   output logic [LOAD_LANES-1:0]                                    lookup_hit,
 
-  // Drain lookup
+  // Drain lookup and transfers
+  input  logic [POS_BITS-1:0]                                      drain_head,
+  input  logic                                                     drain_transfer,
   input  logic [POS_BITS-1:0]                                      drain_pos,
   output logic                                                     drain_hit,
   output logic [ADDR_BITS-1:0]                                     drain_addr,
@@ -74,10 +72,6 @@ module srl_store_window
   localparam int GROUPS    = SLOTS / BANKS;
   localparam int SLOT_BITS = $clog2(SLOTS);
 
-  // Bucket write progress
-  localparam logic [1:0] BUCKET_WAITING = 2'd0;
-  localparam logic [1:0] BUCKET_SENT    = 2'd1;
-  localparam logic [1:0] BUCKET_WRITTEN = 2'd2;
 
   typedef logic [SLOTS-1:0]     slot_vector_t;
   typedef logic [SLOT_BITS-1:0] slot_index_t;
@@ -86,36 +80,19 @@ module srl_store_window
   // Slot arithmetic
   // ===========================================================================
 
-  // Position p lives in slot p mod SLOTS, which is bank p[2:0] of group
-  // p[13:3] mod GROUPS.
-  function automatic slot_index_t slot_of(input logic [POS_BITS-1:0] pos);
-    logic [POS_BITS-BANK_BITS-1:0] line;
-    logic [3:0]                    even_ones;
-    logic [3:0]                    odd_ones;
-    logic [4:0]                    weight;
-    int                            group;
+  // Slots are numbered in allocation order, as positions modulo SLOTS. The
+  // 14-bit position wraps at a count that 24 does not divide, so a slot is
+  // found from its distance below the tail, never from the position alone.
+  // Slot and position always agree in their low three bits, the bank. A
+  // rewind that empties the whole window restarts in group 0 of that bank.
+  function automatic slot_index_t slot_back(input slot_index_t slot, input logic [POS_BITS-1:0] distance);
+    int back;
 
-    line      = pos[POS_BITS-1:BANK_BITS];
-    even_ones = '0;
-    odd_ones  = '0;
-    for (int bit_index = 0; bit_index < POS_BITS - BANK_BITS; bit_index++) begin
-      if (bit_index % 2 == 0) begin
-        even_ones = even_ones + 4'(line[bit_index]);
-      end else begin
-        odd_ones = odd_ones + 4'(line[bit_index]);
-      end
+    back = int'(slot) - int'(distance);
+    if (back < 0) begin
+      back = back + SLOTS;
     end
-
-    // Even powers of two are 1 mod 3 and odd ones are 2 mod 3
-    weight = 5'(even_ones) + {odd_ones, 1'b0};
-    if (GROUPS == 3) begin
-      group = int'(weight) % 3;
-    end else if (GROUPS == 2) begin
-      group = int'(line[0]);
-    end else begin
-      group = 0;
-    end
-    return slot_index_t'(group * BANKS + int'(pos[BANK_BITS-1:0]));
+    return slot_index_t'(back);
   endfunction
 
   function automatic slot_index_t slot_add(input slot_index_t slot, input int step);
@@ -167,20 +144,20 @@ module srl_store_window
     return choice;
   endfunction
 
-  // Oldest set slot, counting from the pointer upwards with wrap
-  function automatic slot_vector_t oldest_of(input slot_vector_t candidates, input slot_index_t pointer);
+  // Oldest set slot, counting from the allocation slot upwards with wrap
+  function automatic slot_vector_t oldest_of(input slot_vector_t candidates, input slot_vector_t younger_half);
     slot_vector_t upper;
 
-    upper = candidates & ~below(pointer);
-    return (upper != '0) ? lowest_of(upper) : lowest_of(candidates);
+    upper = candidates & ~younger_half;
+    return lowest_of(upper) | (lowest_of(candidates) & {SLOTS{upper == '0}});
   endfunction
 
-  // Youngest set slot, counting from the pointer downwards with wrap
-  function automatic slot_vector_t youngest_of(input slot_vector_t candidates, input slot_index_t pointer);
+  // Youngest set slot, counting from the allocation slot downwards with wrap
+  function automatic slot_vector_t youngest_of(input slot_vector_t candidates, input slot_vector_t younger_half);
     slot_vector_t lower;
 
-    lower = candidates & below(pointer);
-    return (lower != '0) ? highest_of(lower) : highest_of(candidates);
+    lower = candidates & younger_half;
+    return highest_of(lower) | (highest_of(candidates) & {SLOTS{lower == '0}});
   endfunction
 
   function automatic slot_index_t index_of(input slot_vector_t one_hot);
@@ -200,30 +177,41 @@ module srl_store_window
   // ===========================================================================
 
   // Written at allocation, behind a clock gate
-  logic [SLOTS-1:0][POS_BITS-1:0]    slot_pos;
-  logic [SLOTS-1:0][ADDR_BITS-1:0]   slot_addr;
-  logic [SLOTS-1:0][DATA_BITS-1:0]   slot_data;
-  logic [SLOTS-1:0][MASK_BITS-1:0]   slot_mask;
-  logic [SLOTS-1:0][BUCKET_BITS-1:0] slot_bucket;
-  logic [SLOTS-1:0]                  slot_parity;
-  logic [SLOTS-1:0]                  slot_pos_parity;
+  logic [POS_BITS-1:0]                 slot_pos [SLOTS];
+  logic [ADDR_BITS-1:0]                slot_addr [SLOTS];
+  logic [DATA_BITS-1:0]                slot_data [SLOTS];
+  logic [MASK_BITS-1:0]                slot_mask [SLOTS];
+  logic [BUCKET_BITS-1:0]              slot_bucket [SLOTS];
+  logic [SLOTS-1:0]                    slot_parity;
+  logic [SLOTS-1:0]                    slot_pos_parity;
 
   // Status
-  slot_vector_t                      valid;
-  slot_vector_t                      settled;
-  slot_vector_t                      log_done;
-  slot_vector_t                      in_epoch;
-  slot_vector_t                      superseded;
-  slot_vector_t                      covered;
-  slot_vector_t                      blocked;
-  logic [SLOTS-1:0][1:0]             bucket_state;
-  logic [SLOTS-1:0][SLOT_BITS-1:0]   cover_slot;
-  logic [SLOTS-1:0][SLOT_BITS-1:0]   block_slot;
-  logic [SLOTS-1:0][CKPT_TAG_BITS-1:0] slot_tag;
-
-  slot_index_t                       alloc_slot;
+  slot_vector_t                        valid;
+  slot_vector_t                        settled;
+  slot_vector_t                        log_done;
+  slot_vector_t                        in_epoch;
+  slot_vector_t                        superseded;
+  slot_vector_t                        covered;
+  slot_vector_t                        blocked;
+  slot_vector_t                        bucket_written;
+  slot_index_t                         cover_slot [SLOTS];
+  slot_index_t                         block_slot [SLOTS];
+  logic [CKPT_TAG_BITS-1:0]            slot_tag [SLOTS];
+  slot_index_t                         alloc_slot;
 
   assign empty = valid == '0;
+
+  // Distance of each slot's store below the tail, 1 to SLOTS
+  logic [SLOTS-1:0][POS_BITS-1:0] slot_age;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_index_t distance;
+
+      distance       = slot_distance(slot_index_t'(slot), alloc_slot);
+      slot_age[slot] = (distance == '0) ? POS_BITS'(SLOTS) : POS_BITS'(distance);
+    end
+  end
 
   // ===========================================================================
   // Allocation
@@ -233,6 +221,9 @@ module srl_store_window
   logic [1:0]                  alloc_parity;
   slot_index_t [1:0]           alloc_target;
   slot_vector_t                alloc_write;
+  logic [POS_BITS-1:0]         rewind_span;
+
+  assign rewind_span = tail - rewind_pos;
 
   for (genvar lane = 0; lane < 2; lane++) begin : gen_retire
     srl_hash u_hash (
@@ -256,13 +247,29 @@ module srl_store_window
     end
   end
 
+  slot_index_t                 alloc_slot_next;
+  slot_vector_t                younger;
+
+  always_comb begin
+    if (rewind_apply) begin
+      if (rewind_span < POS_BITS'(SLOTS)) begin
+        alloc_slot_next = slot_back(alloc_slot, rewind_span);
+      end else begin
+        alloc_slot_next = slot_index_t'(rewind_pos[BANK_BITS-1:0]);
+      end
+    end else begin
+      alloc_slot_next = slot_add(alloc_slot, int'(alloc_valid[0]) + int'(alloc_valid[1]));
+    end
+  end
+
+  // Slots below the allocation slot hold the younger half of the ring
   always_ff @(posedge clk) begin
     if (reset) begin
       alloc_slot <= '0;
-    end else if (rewind_apply) begin
-      alloc_slot <= slot_of(rewind_pos);
+      younger    <= '0;
     end else begin
-      alloc_slot <= slot_add(alloc_slot, int'(alloc_valid[0]) + int'(alloc_valid[1]));
+      alloc_slot <= alloc_slot_next;
+      younger    <= below(alloc_slot_next);
     end
   end
 
@@ -292,18 +299,18 @@ module srl_store_window
     always_ff @(posedge slot_clock) begin
       pos_held        <= pos_next;
       pos_parity_held <= ^pos_next;
-      addr_held   <= alloc_addr[lane];
-      data_held   <= alloc_data[lane];
-      mask_held   <= alloc_mask[lane];
-      bucket_held <= alloc_bucket[lane];
-      parity_held <= alloc_parity[lane];
+      addr_held       <= alloc_addr[lane];
+      data_held       <= alloc_data[lane];
+      mask_held       <= alloc_mask[lane];
+      bucket_held     <= alloc_bucket[lane];
+      parity_held     <= alloc_parity[lane];
     end
 
-    assign slot_pos[slot]    = pos_held;
-    assign slot_addr[slot]   = addr_held;
-    assign slot_data[slot]   = data_held;
-    assign slot_mask[slot]   = mask_held;
-    assign slot_bucket[slot] = bucket_held;
+    assign slot_pos[slot]        = pos_held;
+    assign slot_addr[slot]       = addr_held;
+    assign slot_data[slot]       = data_held;
+    assign slot_mask[slot]       = mask_held;
+    assign slot_bucket[slot]     = bucket_held;
     assign slot_parity[slot]     = parity_held;
     assign slot_pos_parity[slot] = pos_parity_held;
   end
@@ -315,11 +322,11 @@ module srl_store_window
   logic [1:0]                  settle_valid;
   slot_index_t [1:0]           settle_target;
   logic [1:0][BUCKET_BITS-1:0] settle_bucket;
-  slot_vector_t       settling;
-  slot_vector_t       older_in_epoch;
-  slot_vector_t [1:0] same_bucket;
-  slot_vector_t [1:0] blockers;
-  slot_vector_t [1:0] youngest_blocker;
+  slot_vector_t                settling;
+  slot_vector_t                older_in_epoch;
+  slot_vector_t                same_bucket [2];
+  slot_vector_t                blockers [2];
+  slot_vector_t                youngest_blocker [2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -346,15 +353,21 @@ module srl_store_window
   // A take applied now sits between the settling stores and every older one
   assign older_in_epoch = take_apply ? '0 : (in_epoch & ~settling);
 
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_settle
+    slot_vector_t lane_same;
+    slot_vector_t lane_blockers;
+
+    always_comb begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        same_bucket[lane][slot] = valid[slot] && !settling[slot] && (slot_bucket[slot] == settle_bucket[lane]);
-        blockers[lane][slot]    = same_bucket[lane][slot] && !older_in_epoch[slot] && !superseded[slot] &&
-                                  (bucket_state[slot] == BUCKET_WAITING) && !alloc_write[slot];
+        lane_same[slot]     = valid[slot] && !settling[slot] && (slot_bucket[slot] == settle_bucket[lane]);
+        lane_blockers[slot] = lane_same[slot] && !older_in_epoch[slot] && !superseded[slot] &&
+                              !bucket_written[slot] && !alloc_write[slot];
       end
-      youngest_blocker[lane] = youngest_of(blockers[lane], settle_target[0]);
     end
+
+    assign same_bucket[lane]      = lane_same;
+    assign blockers[lane]         = lane_blockers;
+    assign youngest_blocker[lane] = youngest_of(lane_blockers, below(settle_target[0]));
   end
 
   // ===========================================================================
@@ -370,34 +383,38 @@ module srl_store_window
 
   // The next allocation's two slots take their bank ahead of loads
   always_comb begin
-    needed                                = '0;
-    needed[alloc_slot]                    = 1'b1;
-    needed[slot_add(alloc_slot, 1)]       = 1'b1;
+    needed                          = '0;
+    needed[alloc_slot]              = 1'b1;
+    needed[slot_add(alloc_slot, 1)] = 1'b1;
   end
 
   always_comb begin
     log_choice = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      slot_vector_t in_bank;
-      slot_vector_t choice;
-      slot_index_t  chosen;
+      slot_vector_t         in_bank;
+      slot_vector_t         choice;
+      slot_index_t          chosen;
+      logic [DATA_BITS-1:0] meta;
 
       in_bank = '0;
       for (int group = 0; group < GROUPS; group++) begin
         in_bank[group * BANKS + bank] = log_candidates[group * BANKS + bank];
       end
-      choice             = oldest_of(in_bank, alloc_slot);
+      choice             = oldest_of(in_bank, younger);
       chosen             = index_of(choice);
       log_choice         = log_choice | choice;
       write_valid[bank]  = in_bank != '0;
       write_forced[bank] = (choice & needed) != '0;
       write_row[bank]    = slot_pos[chosen][ENTRY_BITS-1:BANK_BITS];
       write_data[bank]   = slot_data[chosen];
-      write_meta[bank]   = '0;
-      write_meta[bank][META_ADDR_LSB +: ADDR_BITS]    = slot_addr[chosen];
-      write_meta[bank][META_MASK_LSB +: MASK_BITS]    = slot_mask[chosen];
-      write_meta[bank][META_TAG_LSB +: CKPT_TAG_BITS] = slot_tag[chosen];
-      write_meta[bank][META_PARITY]                   = slot_parity[chosen] ^ (^slot_tag[chosen]);
+
+      // Meta word: address, mask, tag and parity over both words
+      meta                                = '0;
+      meta[META_ADDR_LSB +: ADDR_BITS]    = slot_addr[chosen];
+      meta[META_MASK_LSB +: MASK_BITS]    = slot_mask[chosen];
+      meta[META_TAG_LSB +: CKPT_TAG_BITS] = slot_tag[chosen];
+      meta[META_PARITY]                   = slot_parity[chosen] ^ (^slot_tag[chosen]);
+      write_meta[bank]                    = meta;
     end
   end
 
@@ -411,61 +428,106 @@ module srl_store_window
   // Bucket writes
   // ===========================================================================
 
-  slot_vector_t still_blocked;
-  slot_vector_t bucket_candidates;
-  slot_vector_t bucket_sent_now;
+  // Each index RAM writes the row picked in the cycle before, with every
+  // waiting bucket of that row in one masked write, and picks the row of the
+  // oldest store left waiting for the next cycle.
+  slot_vector_t                        bucket_candidates;
+  slot_vector_t                        bucket_written_now;
+  logic [INDEX_RAMS-1:0]               row_picked;
+  logic [INDEX_RAMS-1:0][ROW_BITS-1:0] picked_row;
+  logic [INDEX_RAMS-1:0]               row_picked_next;
+  logic [INDEX_RAMS-1:0][ROW_BITS-1:0] picked_row_next;
 
-  // A blocker that has sent its write, left or been replaced no longer blocks
+  // A blocker that has written, left or been replaced no longer blocks. The
+  // blocked register lags this by a cycle, which only delays a write.
+  slot_vector_t still_blocked;
+
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      still_blocked[slot] = blocked[slot] && valid[block_slot[slot]] &&
-                            (bucket_state[block_slot[slot]] == BUCKET_WAITING);
+      still_blocked[slot] = blocked[slot] && valid[block_slot[slot]] && !bucket_written[block_slot[slot]];
     end
   end
 
-  assign bucket_candidates = valid & settled & ~superseded & ~still_blocked;
+  assign bucket_candidates = valid & settled & ~superseded & ~blocked & ~bucket_written;
 
-  always_comb begin
-    bucket_sent_now = '0;
-    for (int ram = 0; ram < INDEX_RAMS; ram++) begin
-      slot_vector_t in_ram;
-      slot_vector_t first;
-      slot_vector_t chosen;
+  slot_vector_t written_by_ram [INDEX_RAMS];
 
+  for (genvar ram = 0; ram < INDEX_RAMS; ram++) begin : gen_index_write
+    slot_vector_t               in_ram;
+    slot_vector_t               chosen;
+    slot_vector_t               first;
+    logic [BUCKETS_PER_ROW-1:0] mask;
+    logic [BUCKETS_PER_ROW-1:0] pos_parity;
+    logic [POS_BITS-1:0]        pos [BUCKETS_PER_ROW];
+    logic [ROW_BITS-1:0]        next_row;
+
+    always_comb begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        in_ram[slot] = bucket_candidates[slot] && (bucket_state[slot] == BUCKET_WAITING) &&
-                       (slot_bucket[slot][INDEX_RAM_BITS-1:0] == INDEX_RAM_BITS'(ram));
+        in_ram[slot] = bucket_candidates[slot] && (slot_bucket[slot][INDEX_RAM_BITS-1:0] == INDEX_RAM_BITS'(ram));
+        chosen[slot] = in_ram[slot] && row_picked[ram] && (slot_bucket[slot][8:2] == picked_row[ram]);
       end
-      first          = oldest_of(in_ram, alloc_slot);
-      index_row[ram] = '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (first[slot]) begin
-          index_row[ram] = index_row[ram] | slot_bucket[slot][8:2];
-        end
-      end
+    end
 
-      // Every waiting bucket of the chosen row goes in one masked write
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        chosen[slot] = in_ram[slot] && (slot_bucket[slot][8:2] == index_row[ram]);
-      end
-
-      index_valid[ram] = in_ram != '0;
+    always_comb begin
       for (int entry = 0; entry < BUCKETS_PER_ROW; entry++) begin
-        index_mask[ram][entry]       = 1'b0;
-        index_pos[ram][entry]        = '0;
-        index_pos_parity[ram][entry] = 1'b0;
+        mask[entry]       = 1'b0;
+        pos[entry]        = '0;
+        pos_parity[entry] = 1'b0;
         for (int slot = 0; slot < SLOTS; slot++) begin
           if (chosen[slot] && (slot_bucket[slot][10:9] == 2'(entry))) begin
-            index_mask[ram][entry]       = 1'b1;
-            index_pos[ram][entry]        = index_pos[ram][entry] | slot_pos[slot];
-            index_pos_parity[ram][entry] = index_pos_parity[ram][entry] | slot_pos_parity[slot];
+            mask[entry]       = 1'b1;
+            pos[entry]        = pos[entry] | slot_pos[slot];
+            pos_parity[entry] = pos_parity[entry] | slot_pos_parity[slot];
           end
         end
       end
+    end
+
+    // The next row leaves out the buckets written now
+    always_comb begin
       if (index_ready[ram]) begin
-        bucket_sent_now = bucket_sent_now | chosen;
+        first = oldest_of(in_ram & ~chosen, younger);
+      end else begin
+        first = oldest_of(in_ram, younger);
+      end
+      next_row = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (first[slot]) begin
+          next_row = next_row | slot_bucket[slot][8:2];
+        end
       end
     end
+
+    assign index_valid[ram]      = chosen != '0;
+    assign index_row[ram]        = picked_row[ram];
+    assign index_mask[ram]       = mask;
+    assign index_pos_parity[ram] = pos_parity;
+    assign written_by_ram[ram]   = index_ready[ram] ? chosen : '0;
+    assign row_picked_next[ram]  = first != '0;
+    assign picked_row_next[ram]  = next_row;
+
+    for (genvar entry = 0; entry < BUCKETS_PER_ROW; entry++) begin : gen_entry
+      assign index_pos[ram][entry] = pos[entry];
+    end
+  end
+
+  always_comb begin
+    bucket_written_now = '0;
+    for (int ram = 0; ram < INDEX_RAMS; ram++) begin
+      bucket_written_now = bucket_written_now | written_by_ram[ram];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_picked <= '0;
+    end else begin
+      row_picked <= row_picked_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    picked_row <= picked_row_next;
   end
 
   // ===========================================================================
@@ -481,8 +543,8 @@ module srl_store_window
   // A superseded store is done once the store that covers it has written
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      cover_done[slot]  = covered[slot] || (bucket_state[cover_slot[slot]] == BUCKET_WRITTEN);
-      bucket_done[slot] = (bucket_state[slot] == BUCKET_WRITTEN) || (superseded[slot] && cover_done[slot]);
+      cover_done[slot]  = covered[slot] || bucket_written[cover_slot[slot]];
+      bucket_done[slot] = bucket_written[slot] || (superseded[slot] && cover_done[slot]);
     end
   end
 
@@ -507,16 +569,8 @@ module srl_store_window
 
   // A rewind empties the slots from the restored position up to the tail
   always_comb begin
-    slot_index_t         restored;
-    slot_index_t         span;
-    logic [POS_BITS-1:0] discarded;
-
-    restored  = slot_of(rewind_pos);
-    span      = slot_distance(restored, alloc_slot);
-    discarded = tail - rewind_pos;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      flush[slot] = rewind_apply &&
-                    ((discarded >= POS_BITS'(SLOTS)) || (slot_distance(restored, slot_index_t'(slot)) < span));
+      flush[slot] = rewind_apply && (slot_age[slot] <= rewind_span);
     end
   end
 
@@ -535,27 +589,23 @@ module srl_store_window
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (alloc_write[slot]) begin
-        settled[slot]      <= 1'b0;
-        log_done[slot]     <= 1'b0;
-        in_epoch[slot]     <= 1'b0;
-        superseded[slot]   <= 1'b0;
-        covered[slot]      <= 1'b0;
-        blocked[slot]      <= 1'b0;
-        bucket_state[slot] <= BUCKET_WAITING;
+        settled[slot]        <= 1'b0;
+        log_done[slot]       <= 1'b0;
+        in_epoch[slot]       <= 1'b0;
+        superseded[slot]     <= 1'b0;
+        covered[slot]        <= 1'b0;
+        blocked[slot]        <= 1'b0;
+        bucket_written[slot] <= 1'b0;
       end else begin
         log_done[slot] <= log_done[slot] || log_written_now[slot];
 
-        // Bucket write progress
-        if (bucket_sent_now[slot]) begin
-          bucket_state[slot] <= BUCKET_SENT;
-        end else if (bucket_state[slot] == BUCKET_SENT) begin
-          bucket_state[slot] <= BUCKET_WRITTEN;
-        end
+        // Bucket written on this edge, visible to reads from the next
+        bucket_written[slot] <= bucket_written[slot] || bucket_written_now[slot];
 
         // Covering store written, or replaced after a drop
         covered[slot] <= superseded[slot] && (cover_done[slot] || alloc_write[cover_slot[slot]]);
 
-        // Blocker sent, left or replaced
+        // Blocker written, left or replaced
         blocked[slot] <= still_blocked[slot] && !alloc_write[block_slot[slot]];
 
         // Epochs
@@ -569,7 +619,7 @@ module srl_store_window
 
         // Settling stores take their tag, blocker and covering store
         if (settling[slot]) begin
-          settled[slot] <= 1'b1;
+          settled[slot]  <= 1'b1;
           slot_tag[slot] <= settle_tag;
           for (int lane = 0; lane < 2; lane++) begin
             if (settle_valid[lane] && (settle_target[lane] == slot_index_t'(slot)) && (blockers[lane] != '0)) begin
@@ -599,51 +649,59 @@ module srl_store_window
   // Load search, cycle 2
   // ===========================================================================
 
-  // A slot holds the store allocated that many positions below the tail.
-  slot_index_t [SLOTS-1:0] slot_age;
-  logic [POS_BITS-1:0]     live_span;
+  // A store drained in cycle d is live for loads requested up to cycle d, so
+  // the search of cycle t + 2 skips stores drained three or more cycles ago.
+  slot_vector_t drained_now;
+  slot_vector_t drained_1;
+  slot_vector_t drained_2;
+  slot_vector_t drained_3;
 
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_age[slot] = slot_distance(slot_index_t'(slot), alloc_slot);
+    logic [POS_BITS-1:0] distance;
+    slot_index_t         head_slot;
+
+    distance    = tail - drain_head;
+    head_slot   = slot_back(alloc_slot, distance);
+    drained_now = '0;
+    if (drain_transfer && (distance != '0) && (distance <= POS_BITS'(SLOTS))) begin
+      drained_now[head_slot] = 1'b1;
     end
   end
 
-  assign live_span = tail - cam_head;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drained_1 <= '0;
+      drained_2 <= '0;
+      drained_3 <= '0;
+    end else begin
+      drained_1 <= (drained_1 | drained_now) & ~alloc_write;
+      drained_2 <= drained_1 & ~alloc_write;
+      drained_3 <= drained_2 & ~alloc_write;
+    end
+  end
 
-  // A store drained before the load was requested is no longer live. Stores
-  // can leave the window out of order, so a match is stale when the bucket
-  // names a younger live position, and the load then goes to the log.
   always_comb begin
     for (int lane = 0; lane < LOAD_LANES; lane++) begin
-      slot_vector_t         matching;
-      slot_vector_t         youngest;
-      slot_vector_t         younger_bucket;
-      logic [POS_BITS-1:0]  bucket_back;
-      logic [MASK_BITS-1:0] store_mask;
+      slot_vector_t matching;
+      slot_vector_t covering;
+      slot_vector_t youngest;
 
-      bucket_back = tail - cam_bucket_pos[lane];
       for (int slot = 0; slot < SLOTS; slot++) begin
-        logic [POS_BITS-1:0] age;
-
-        age                  = (slot_age[slot] == '0) ? POS_BITS'(SLOTS) : POS_BITS'(slot_age[slot]);
-        matching[slot]       = valid[slot] && (age <= live_span) && (slot_addr[slot] == cam_addr[lane]);
-        younger_bucket[slot] = bucket_back < age;
+        matching[slot] = valid[slot] && !drained_3[slot] && (slot_addr[slot] == cam_addr[lane]);
+        covering[slot] = (cam_mask[lane] & ~slot_mask[slot]) == '0;
       end
-      youngest       = youngest_of(matching, alloc_slot);
-      store_mask     = '0;
+      youngest = youngest_of(matching, younger);
+
       cam_data[lane] = '0;
       cam_pos[lane]  = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (youngest[slot]) begin
-          store_mask     = store_mask | slot_mask[slot];
           cam_data[lane] = cam_data[lane] | slot_data[slot];
           cam_pos[lane]  = cam_pos[lane] | slot_pos[slot];
         end
       end
       cam_hit[lane]   = cam_valid[lane] && (matching != '0);
-      cam_stale[lane] = cam_bucket_live[lane] && ((youngest & younger_bucket) != '0);
-      cam_cover[lane] = (cam_mask[lane] & ~store_mask) == '0;
+      cam_cover[lane] = (youngest & covering) != '0;
     end
   end
 
@@ -653,18 +711,23 @@ module srl_store_window
 
   always_comb begin
     for (int lane = 0; lane < LOAD_LANES; lane++) begin
-      slot_index_t slot;
+      logic [POS_BITS-1:0] distance;
+      slot_index_t         slot;
 
-      slot             = slot_of(lookup_pos[lane]);
-      lookup_hit[lane] = valid[slot] && (slot_pos[slot] == lookup_pos[lane]);
+      distance         = tail - lookup_pos[lane];
+      slot             = slot_back(alloc_slot, distance);
+      lookup_hit[lane] = (distance != '0) && (distance <= POS_BITS'(SLOTS)) && valid[slot] &&
+                         (slot_pos[slot] == lookup_pos[lane]);
     end
   end
 
   always_comb begin
-    slot_index_t slot;
+    logic [POS_BITS-1:0] distance;
+    slot_index_t         slot;
 
-    slot       = slot_of(drain_pos);
-    drain_hit  = valid[slot] && (slot_pos[slot] == drain_pos);
+    distance   = tail - drain_pos;
+    slot       = slot_back(alloc_slot, distance);
+    drain_hit  = (distance != '0) && (distance <= POS_BITS'(SLOTS)) && valid[slot] && (slot_pos[slot] == drain_pos);
     drain_addr = slot_addr[slot];
     drain_data = slot_data[slot];
     drain_mask = slot_mask[slot];

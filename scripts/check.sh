@@ -6,16 +6,22 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
-threads=${THREADS:-8}
+flow_threads=${FLOW_THREADS:-8}
+signoff_threads=${SIGNOFF_THREADS:-6}
+mkdir -p build/check
+
+# The flow and the function checks share the machine, so they start together.
+make -s flow-ci THREADS="$flow_threads" > build/check/flow.log 2>&1 &
+flow_pid=$!
+
 passed=0
 failed=0
 failures=()
 
-step() {
+record() {
   local name=$1
-  shift
-  echo "=== $name: $*"
-  if "$@"; then
+  local status=$2
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "=== $name: PASS"
   else
@@ -25,20 +31,23 @@ step() {
   fi
 }
 
-# Function: lock, design, bench, mutants, coverage
-step function signoff run signoff/srl.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+# Function: lock, design, bench, coverage, mutants
+echo "=== function"
+signoff run signoff/srl.toml --only lock,design,bench,coverage,mutants \
+  -j "$signoff_threads" --out build/signoff/ci-function
+record function $?
 
 # Four-state reset
-step xcheck bash scripts/xcheck_reset.sh
+echo "=== xcheck"
+bash scripts/xcheck_reset.sh
+record xcheck $?
 
-# Flow through global placement
-step flow make -s flow-ci NUM_CORES="$threads"
-
-# Constraints and taps on the placed database
-step early signoff run signoff/srl.toml --early build/flow/ci/3_place.odb --out build/signoff/ci-early
-
-# Placed design against the floorplan and scan plan
-step floorplan bash scripts/check_floorplan.sh build/flow/ci
+# Synthesis through global placement, floorplan check, early sign-off
+echo "=== flow"
+wait "$flow_pid"
+flow_status=$?
+tail -n 40 build/check/flow.log
+record flow "$flow_status"
 
 echo
 for name in "${failures[@]}"; do

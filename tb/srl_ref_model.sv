@@ -111,6 +111,7 @@ package srl_ref_model;
     bit                     fixed;
     logic [1:0]             fixed_status;
     logic [2:0]             fixed_cause;
+    logic [2:0]             fixed_other;
     bit                     clearing;
     bit                     probe;
   } load_t;
@@ -474,19 +475,25 @@ package srl_ref_model;
       return -1;
     endfunction
 
-    // Stores to one address since reset, for a failure report
-    function string history(input logic [ADDR_BITS-1:0] address);
+    // Stores to one address around a load's request, for a failure report
+    function string history(input logic [ADDR_BITS-1:0] address, input longint requested);
       string text;
-      int    shown;
+      int    older;
+      int    younger;
 
-      text  = "";
-      shown = 0;
-      for (int id = stores.size() - 1; id >= reset_base && shown < 4; id--) begin
-        if (stores[id].address == address) begin
+      text    = "";
+      older   = 0;
+      younger = 0;
+      for (int id = stores.size() - 1; id >= reset_base && older < 3; id--) begin
+        if (stores[id].address == address && (stores[id].accepted <= requested || younger < 2)) begin
           text = {$sformatf("\n    store %0d position 0x%0h data %016h mask %02h accepted %0d committed %0d discarded %0d drained %0d",
                             id - reset_base, stores[id].position, stores[id].data, stores[id].mask, stores[id].accepted,
                             stores[id].committed, stores[id].discarded, stores[id].drained), text};
-          shown++;
+          if (stores[id].accepted <= requested) begin
+            older++;
+          end else begin
+            younger++;
+          end
         end
       end
       return text;
@@ -527,6 +534,7 @@ package srl_ref_model;
       entry.fixed        = 1'b0;
       entry.fixed_status = STATUS_MISS;
       entry.fixed_cause  = CAUSE_NONE;
+      entry.fixed_other  = CAUSE_NONE;
       entry.clearing     = 1'b0;
       entry.probe        = 1'b0;
       return entry;
@@ -624,7 +632,8 @@ package srl_ref_model;
       end
 
       // Directed fixed answers
-      if (entry.fixed && (status != entry.fixed_status || status == STATUS_REPLAY && cause != entry.fixed_cause)) begin
+      if (entry.fixed && (status != entry.fixed_status ||
+                          status == STATUS_REPLAY && cause != entry.fixed_cause && cause != entry.fixed_other)) begin
         return $sformatf("%s %s, expected %s %s, for the %s", status_name(status), cause_name(cause),
                          status_name(entry.fixed_status), cause_name(entry.fixed_cause), about);
       end

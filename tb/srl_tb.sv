@@ -164,7 +164,7 @@ module srl_tb;
     logic [DATA_BITS-1:0] l1d_value;
     logic [DATA_BITS-1:0] true_value;
     int                   serial;
-    bit                   agent;
+    bit                   traffic;
   } flight_t;
 
   typedef struct {
@@ -254,9 +254,10 @@ module srl_tb;
   bit      probe_forced [2];
   logic [1:0] probe_status [2];
   logic [2:0] probe_cause [2];
+  logic [2:0] probe_other [2];
   int      serial_next [2];
 
-  // Agents
+  // Random traffic
   bit      lsu_stores;
   int      store_percent;
   int      pair_percent;
@@ -277,7 +278,7 @@ module srl_tb;
   int      drain_percent;
   int      axi_percent;
 
-  // Agent state
+  // Traffic state
   logic [LOAD_TAG_BITS-1:0] tag_next [2];
   int      serial_count;
   logic [ADDR_BITS-1:0] recent [$];
@@ -514,17 +515,19 @@ module srl_tb;
     probe_forced[lane] = 1'b0;
     probe_status[lane] = status;
     probe_cause[lane]  = cause;
+    probe_other[lane]  = cause;
     return put_load(lane, address, mask);
   endfunction
 
-  // An isolated load with an answer that an injected fault decides
+  // An isolated load with an answer that an injected fault decides, one of two causes
   function automatic int put_forced(input int lane, input logic [ADDR_BITS-1:0] address,
                                     input logic [MASK_BITS-1:0] mask, input logic [1:0] status,
-                                    input logic [2:0] cause);
+                                    input logic [2:0] cause, input logic [2:0] other);
     probe_next[lane]   = 1'b1;
     probe_forced[lane] = 1'b1;
     probe_status[lane] = status;
     probe_cause[lane]  = cause;
+    probe_other[lane]  = other;
     return put_load(lane, address, mask);
   endfunction
 
@@ -551,7 +554,7 @@ module srl_tb;
   endfunction
 
   // ===========================================================================
-  // Agents: LSU, ROB and L1D
+  // LSU, ROB and L1D
   // ===========================================================================
 
   function automatic logic [ADDR_BITS-1:0] store_address(input int lane);
@@ -623,7 +626,7 @@ module srl_tb;
     return (pool.size() != 0) ? pool[random_below(pool.size())] : random_address();
   endfunction
 
-  function automatic void lsu_agent();
+  function automatic void lsu_drive();
     logic [ADDR_BITS-1:0] address;
 
     if (!hold_store && lsu_stores && core_judged) begin
@@ -669,7 +672,7 @@ module srl_tb;
     return tag_turn;
   endfunction
 
-  function automatic void rob_agent();
+  function automatic void rob_drive();
     int  live;
     bit  rewinding;
     int  choice;
@@ -705,7 +708,7 @@ module srl_tb;
     end
   endfunction
 
-  function automatic void l1d_agent();
+  function automatic void l1d_drive();
     if (hold_drain) begin
       return;
     end
@@ -750,9 +753,9 @@ module srl_tb;
     end else begin
       rst_n = 1'b1;
     end
-    lsu_agent();
-    rob_agent();
-    l1d_agent();
+    lsu_drive();
+    rob_drive();
+    l1d_drive();
     if (!aclk) begin
       axi_drive();
     end
@@ -942,7 +945,7 @@ module srl_tb;
     flight.l1d_value  = l1d_read(address);
     flight.true_value = memory_read(address);
     flight.serial     = hold_load[lane] ? serial_next[lane] : 0;
-    flight.agent      = !hold_load[lane];
+    flight.traffic    = !hold_load[lane];
     if (!core_low && t >= core_rise + RESET_DELAY && t <= clear_sure) begin
       flight.answer.fixed        = 1'b1;
       flight.answer.fixed_status = STATUS_MISS;
@@ -954,6 +957,7 @@ module srl_tb;
       flight.answer.fixed        = 1'b1;
       flight.answer.fixed_status = probe_status[lane];
       flight.answer.fixed_cause  = probe_cause[lane];
+      flight.answer.fixed_other  = probe_other[lane];
       if (!probe_forced[lane]) begin
         if (!model.isolated_answer(address, mask, t, status, cause)) begin
           fail($sformatf("probe of 0x%0h has no fixed answer under the interface specification, 3.2", address));
@@ -1025,7 +1029,7 @@ module srl_tb;
             if (flight.answer.clearing) begin
               text = {text, $sformatf(" (cycle R + %0d of the core reset)", flight.answer.requested - core_rise)};
             end
-            fail({text, model.history(flight.answer.address)});
+            fail({text, model.history(flight.answer.address, flight.answer.requested)});
           end
           if (flight.answer.probe) begin
             text = probe_isolation(flight);
@@ -1044,7 +1048,7 @@ module srl_tb;
             if (cause == CAUSE_CONFLICT) begin
               conflicts_seen++;
             end
-            if (flight.agent && lsu_reissue) begin
+            if (flight.traffic && lsu_reissue) begin
               reissues[lane].push_back('{address: flight.answer.address, mask: flight.answer.mask,
                                          due: t + 1 + random_below(6)});
             end
@@ -1157,7 +1161,7 @@ module srl_tb;
   endtask
 
   // ===========================================================================
-  // Case helpers
+  // Directed steps
   // ===========================================================================
 
   function automatic void quiet();
@@ -1428,6 +1432,8 @@ module srl_tb;
     probe_status[1] = STATUS_MISS;
     probe_cause[0]  = CAUSE_NONE;
     probe_cause[1]  = CAUSE_NONE;
+    probe_other[0]  = CAUSE_NONE;
+    probe_other[1]  = CAUSE_NONE;
     serial_count = 0;
     last_take    = -100;
     last_rewind  = -100;

@@ -40,7 +40,7 @@ function automatic int axi_queue_check(input logic [5:0] address, input logic [3
   return id;
 endfunction
 
-function automatic void axi_agent();
+function automatic void axi_random();
   int kind;
 
   if (axi_percent == 0 || write_busy || read_busy || write_queue.size() != 0 ||
@@ -104,7 +104,7 @@ function automatic void axi_drive();
     return;
   end
   master_reset = 1'b0;
-  axi_agent();
+  axi_random();
 
   // Write channel
   if (!write_busy && write_queue.size() != 0 && axi_judged && !axi_in_reset(anow)) begin

@@ -580,19 +580,23 @@ task automatic test_reset();
   finish_test();
 endtask
 
-// Parity faults in a log word and in a bucket
+// Parity faults in a bucket and in the data and meta words of a log entry
 task automatic test_parity();
   logic [ADDR_BITS-1:0] address;
   int                   id;
   int                   done;
   int                   waited;
-  int                   log_bits [3];
   int                   index_bits [3];
+  int                   log_bits [6];
+  int                   log_words [6];
+  logic [2:0]           other;
 
   note("directed case 7");
 
-  log_bits   = '{58, 61, 63};
+  // A flip in the address field may be answered MISMATCH, since the entry then holds another address
   index_bits = '{3, 14, 15};
+  log_bits   = '{5, 40, 63, META_TAG_LSB + 1, META_PARITY, META_ADDR_LSB + 5};
+  log_words  = '{0, 0, 0, 1, 1, 1};
   drain_mode = READY_HIGH;
   model.parity_armed = 1'b1;
 
@@ -616,21 +620,22 @@ task automatic test_parity();
     end
     run_cycles(12);
     model.expect_error(PERR_INDEX, POS_BITS'(model.stores[id].bucket), now + 1, now + 12, 1'b1);
-    void'(put_forced(0, address, 8'hFF, STATUS_REPLAY, CAUSE_PARITY));
+    void'(put_forced(0, address, 8'hFF, STATUS_REPLAY, CAUSE_PARITY, CAUSE_PARITY));
     run_cycles(18);
     probe(1, address, 8'hFF, STATUS_FORWARD, CAUSE_NONE);
     commit();
     run_cycles(20);
   end
 
-  // Log word
-  for (int round = 0; round < 3; round++) begin
+  // Log entry, one word at a time
+  for (int round = 0; round < 6; round++) begin
     take(4'd1);
     run_cycles(12);
     address = random_address();
     done = srl_ram_fault::log_flips_done;
-    srl_ram_fault::log_flip_bit = log_bits[round];
-    srl_ram_fault::log_flips    = 1;
+    srl_ram_fault::log_flip_bit  = log_bits[round];
+    srl_ram_fault::log_flip_word = log_words[round];
+    srl_ram_fault::log_flips     = 1;
     store(address, random64(), 8'hFF, id);
     waited = 0;
     while (srl_ram_fault::log_flips_done == done) begin
@@ -641,12 +646,15 @@ task automatic test_parity();
         finish_run();
       end
     end
+    note($sformatf("log fault in bit %0d of the %s word at position 0x%0h", log_bits[round],
+                   (log_words[round] == 0) ? "data" : "meta", model.stores[id].position));
     model.stores[id].corrupt = 1'b1;
     corrupt_address[address] = 1'b1;
     run_cycles(12);
     model.expect_error(PERR_LOG, model.stores[id].position, now + 1, now + 12, 1'b1);
     model.expect_error(PERR_LOG, model.stores[id].position, now + 1, now + 300, 1'b0);
-    void'(put_forced(0, address, 8'hFF, STATUS_REPLAY, CAUSE_PARITY));
+    other = (round == 5) ? CAUSE_MISMATCH : CAUSE_PARITY;
+    void'(put_forced(0, address, 8'hFF, STATUS_REPLAY, CAUSE_PARITY, other));
     run_cycles(18);
     void'(put_load(1, address, 8'hFF));
     run_cycles(18);

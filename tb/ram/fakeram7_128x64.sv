@@ -2,9 +2,7 @@
 // fakeram7_128x64.sv : behavioural model of the log SRAM
 // =============================================================================
 
-module fakeram7_128x64
-  import srl_ram_fault::*;
-(
+module fakeram7_128x64 (
   output logic [63:0] rd_out,
   input  logic [6:0]  addr_in,
   input  logic        we_in,
@@ -12,6 +10,8 @@ module fakeram7_128x64
   input  logic        clk,
   input  logic        ce_in
 );
+
+  import srl_ram_fault::*;
 
   logic [63:0] mem [0:127];
   bit          holds_meta;

@@ -2,9 +2,7 @@
 // fakeregfile_128x64.sv : behavioural model of the index SRAM
 // =============================================================================
 
-module fakeregfile_128x64
-  import srl_ram_fault::*;
-(
+module fakeregfile_128x64 (
   output logic [63:0] rdata_out,
   input  logic [6:0]  raddr_in,
   input  logic        ren_in,
@@ -15,6 +13,8 @@ module fakeregfile_128x64
   input  logic [63:0] wmask_in,
   input  logic        wclk
 );
+
+  import srl_ram_fault::*;
 
   logic [63:0] mem [0:127];
   logic [63:0] merged;
