@@ -91,10 +91,13 @@ run_check() {
 # Sources
 # ------------------------------------------------------------------------------
 
-# RAM and cell models are taken from the libraries only when the design uses them.
+# The RAM models are named one by one, because Icarus does not bind the
+# fault package inside modules that it finds in a library folder.
+ram_models="tb/ram/srl_ram_fault.sv tb/ram/fakeram7_128x64.sv tb/ram/fakeregfile_128x64.sv"
+
 rtl_sources() {
   local list=$1
-  echo -c "$list" tb/ram/srl_ram_fault.sv -y tb/ram -y tb/cells -Y .sv
+  echo -c "$list" $ram_models -y tb/cells -Y .sv
 }
 
 # The kit has RVT models only, so LVT and SLVT copies are made by renaming.
@@ -102,7 +105,7 @@ netlist_sources() {
   local cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
   local models=$work/cell_models
   mkdir -p "$models"
-  local arguments="$1 tb/ram/srl_ram_fault.sv -y tb/ram -Y .sv"
+  local arguments="$1 $ram_models"
   local file
   for file in "$cells"/asap7sc7p5t_*_RVT_*.v "$cells"/empty.v; do
     [ -f "$file" ] || continue
