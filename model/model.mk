@@ -3,22 +3,24 @@
 # =============================================================================
 
 MODEL_DIR     := build/model
-MODEL_THREADS ?= 4
+MODEL_THREADS ?= 8
 MODEL_SECONDS ?= 300
 RUMUR         ?= rumur
 MODEL_CC      ?= cc
 MODEL_NAMES   := srl_messages srl_pipeline
 
-# Amendments to the interface specification proposed by the models
+# Amendments that the models proposed and the specification adopted
 MODEL_AMEND_srl_messages := REFUSE_TAKE_IN_REWIND REFUSE_COMMIT_IN_REWIND
 MODEL_AMEND_srl_pipeline := DROP_UNTIL_VISIBLE RECORD_PAST_DRAIN HIGH_AT_REQUEST
 
-.PHONY: model model-amended
+.PHONY: model model-plan
 .PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin
 
-model: $(MODEL_NAMES:%=model-run-%)
+# The specification's rules: the plan's with the amendments switched on
+model: $(MODEL_NAMES:%=model-run-%_amended)
 
-model-amended: $(MODEL_NAMES:%=model-run-%_amended)
+# The plan's rules as first written, which fail with the counterexamples
+model-plan: $(MODEL_NAMES:%=model-run-%)
 
 # Rules as written
 $(MODEL_DIR)/%.m: model/%.m

@@ -9,7 +9,7 @@ const
   CHECKPOINTS    : 2;
   DATA_IDS       : 6;
   QUEUE          : 6;
-  REWIND_DELAY   : 2;
+  REWIND_DELAY   : 3;
   LOAD_LATENCY   : 3;
   CKPT_INTERVAL  : 2;
   STORE_KINDS    : 3;
