@@ -162,7 +162,7 @@ Run                                Result  States      Time   Error
 ``srl_messages``, as written       fail    695         0 s    6.1
 ``srl_messages``, with 6.1         fail    51,805      2 s    6.2
 ``srl_messages``, amended          pass    2,072,447   186 s
-``srl_messages``, delay 3         pass    3,201,312   312 s
+``srl_messages``, delay 3          pass    3,201,312   312 s
 ``srl_pipeline``, as written       fail    549,866     10 s   6.3
 ``srl_pipeline``, 5 stores, 6.3    fail    8,326,064   212 s  6.4
 ``srl_pipeline``, 5 stores, 6.3-4  fail    10,318,669  257 s  6.5
