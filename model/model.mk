@@ -13,14 +13,19 @@ MODEL_NAMES   := srl_messages srl_pipeline
 MODEL_AMEND_srl_messages := REFUSE_TAKE_IN_REWIND REFUSE_COMMIT_IN_REWIND
 MODEL_AMEND_srl_pipeline := DROP_UNTIL_VISIBLE RECORD_PAST_DRAIN HIGH_AT_REQUEST
 
-.PHONY: model model-plan
+.PHONY: model model-plan model-deps
 .PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin
 
 # The specification's rules: the plan's with the amendments switched on
-model: $(MODEL_NAMES:%=model-run-%_amended)
+model: model-deps
+	$(MAKE) --no-print-directory $(MODEL_NAMES:%=model-run-%_amended)
+
+model-deps:
+	bash scripts/install_deps.sh --model
 
 # The plan's rules as first written, which fail with the counterexamples
-model-plan: $(MODEL_NAMES:%=model-run-%)
+model-plan: model-deps
+	$(MAKE) --no-print-directory $(MODEL_NAMES:%=model-run-%)
 
 # Rules as written
 $(MODEL_DIR)/%.m: model/%.m

@@ -13,10 +13,11 @@ for tool in "${required_tools[@]}"; do
   fi
 done
 
-# Debian packages
+# Debian packages, rumur only for the protocol models
 packages=()
-command -v rumur >/dev/null 2>&1 || packages+=(rumur)
-python3 -c 'import docutils' >/dev/null 2>&1 || packages+=(python3-docutils)
+if [ "${1:-}" = "--model" ]; then
+  command -v rumur >/dev/null 2>&1 || packages+=(rumur)
+fi
 if [ ${#packages[@]} -gt 0 ]; then
   export DEBIAN_FRONTEND=noninteractive
   apt-get update -qq
