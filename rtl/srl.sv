@@ -141,7 +141,7 @@ module srl
   end
 
   // Loads
-  logic                               rewind_now;
+  logic                               rewind_mark;
   logic [LOAD_LANES-1:0]              request_valid;
   logic [LOAD_LANES-1:0]              request_rewound;
   logic [LOAD_LANES-1:0][ADDR_BITS-1:0]     request_addr;
@@ -151,8 +151,8 @@ module srl
   always_ff @(posedge clk) begin
     request_valid[0]   <= ld0_req_valid && accept;
     request_valid[1]   <= ld1_req_valid && accept;
-    request_rewound[0] <= rewind_now;
-    request_rewound[1] <= rewind_now;
+    request_rewound[0] <= rewind_mark;
+    request_rewound[1] <= rewind_mark;
   end
 
   always_ff @(posedge clk) begin
@@ -213,26 +213,33 @@ module srl
     end
   end
 
-  // Lane preference on RAM clashes, alternating
-  logic lane_priority;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      lane_priority <= 1'b0;
-    end else begin
-      lane_priority <= !lane_priority;
-    end
-  end
-
-  // Drain head as seen by a load in its cycles 2 and 3
+  // Drain head and high mark of a load's request cycle, in its cycles 2 and 3
   logic [POS_BITS-1:0] head_delay_1;
   logic [POS_BITS-1:0] head_view_2;
   logic [POS_BITS-1:0] head_view_3;
+  logic [POS_BITS-1:0] high_span_1;
+  logic [POS_BITS-1:0] high_span_2;
 
   always_ff @(posedge clk) begin
     head_delay_1 <= head;
     head_view_2  <= head_delay_1;
     head_view_3  <= head_view_2;
+    high_span_1  <= high - head;
+    high_span_2  <= high_span_1;
+  end
+
+  // Head as it stood LOAD_LATENCY cycles ago, for the retire room
+  logic [LOAD_LATENCY-1:0] drained_recently;
+  logic [POS_BITS-1:0]     head_settled;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drained_recently <= '0;
+      head_settled     <= '0;
+    end else begin
+      drained_recently <= {drained_recently[LOAD_LATENCY-2:0], drn_valid && drn_ready};
+      head_settled     <= head_settled + POS_BITS'(drained_recently[LOAD_LATENCY-1]);
+    end
   end
 
   // ===========================================================================
@@ -240,7 +247,12 @@ module srl
   // ===========================================================================
 
   // Room is counted for the port register, the pins and two more stores.
+  // It is counted from the head as it stood LOAD_LATENCY cycles ago, so a
+  // row drained in cycle d is taken again by a store admitted in d + 9 at
+  // the earliest. Loads requested up to cycle d have read their row by the
+  // edge that ends d + 3, so the timing of the log write is not relied on.
   logic [ENTRY_BITS:0] occupancy;
+  logic [ENTRY_BITS:0] held;
   logic [ENTRY_BITS+1:0] committed_room;
   logic [1:0]          retire_count;
   logic [1:0]          pin_count;
@@ -249,8 +261,9 @@ module srl
   logic                room_for_2;
 
   assign occupancy      = (ENTRY_BITS + 1)'(tail - head);
+  assign held           = (ENTRY_BITS + 1)'(tail - head_settled);
   assign retire_count   = {1'b0, retire_valid[0]} + {1'b0, retire_valid[1]};
-  assign committed_room = (ENTRY_BITS + 2)'(occupancy) + (ENTRY_BITS + 2)'(retire_count);
+  assign committed_room = (ENTRY_BITS + 2)'(held) + (ENTRY_BITS + 2)'(retire_count);
   assign room_for_0     = committed_room <= (ENTRY_BITS + 2)'(LOG_ENTRIES - 2);
   assign room_for_1     = committed_room <= (ENTRY_BITS + 2)'(LOG_ENTRIES - 3);
   assign room_for_2     = committed_room <= (ENTRY_BITS + 2)'(LOG_ENTRIES - 4);
@@ -274,6 +287,7 @@ module srl
 
   logic                     rewind_apply;
   logic [POS_BITS-1:0]      rewind_pos;
+  logic [POS_BITS-1:0]      rewind_span;
   logic                     take_apply;
   logic [CKPT_TAG_BITS-1:0] settle_tag;
   logic                     alloc_enable;
@@ -291,16 +305,16 @@ module srl
     .commit_valid   (commit_valid),
     .rewind_valid   (rewind_valid),
     .rewind_tag     (rewind_tag),
-    .rewind_now     (rewind_now),
+    .rewind_mark    (rewind_mark),
     .retire_valid   (retire_valid),
     .head           (head),
-    .head_view      (head_view_3),
     .tail           (tail),
     .high           (high),
     .commit_limit   (commit_limit),
     .alloc_enable   (alloc_enable),
     .rewind_apply   (rewind_apply),
     .rewind_pos     (rewind_pos),
+    .rewind_span    (rewind_span),
     .take_apply     (take_apply),
     .settle_tag     (settle_tag),
     .interval       (ckpt_interval),
@@ -362,7 +376,8 @@ module srl
     .take_apply       (take_apply),
     .settle_tag       (settle_tag),
     .rewind_apply     (rewind_apply),
-    .rewind_pos       (rewind_pos),
+    .rewind_bank      (rewind_pos[BANK_BITS-1:0]),
+    .rewind_span      (rewind_span),
     .cam_valid        (cam_valid),
     .cam_addr         (cam_addr),
     .cam_mask         (cam_mask),
@@ -417,7 +432,6 @@ module srl
     .ready               (index_ready),
     .read_valid          (index_read_valid),
     .read_bucket         (index_read_bucket),
-    .read_priority       (lane_priority),
     .bucket_read         (bucket_read),
     .bucket_valid        (bucket_valid),
     .bucket_pos          (bucket_pos),
@@ -433,6 +447,7 @@ module srl
     .head_view           (head_view_3),
     .rewind_apply        (rewind_apply),
     .rewind_pos          (rewind_pos),
+    .rewind_span         (rewind_span),
     .drop_valid          (drop_valid),
     .drop_pos            (drop_pos),
     .record_valid        (record_valid),
@@ -472,7 +487,7 @@ module srl
       .reset               (reset),
       .scan_en             (scan_en),
       .seed                (seed_in_use),
-      .rewind_now          (rewind_now),
+      .rewind_mark         (rewind_mark),
       .index_ready         (index_ready),
       .request_valid       (request_valid[lane]),
       .request_rewound     (request_rewound[lane]),
@@ -493,8 +508,8 @@ module srl
       .cam_cover           (cam_cover[lane]),
       .cam_data            (cam_data[lane]),
       .head_view           (head_view_2),
+      .high_span           (high_span_2),
       .tail                (tail),
-      .high                (high),
       .bank_valid          (bank_valid[lane]),
       .bank_id             (bank_id[lane]),
       .bank_row            (bank_row[lane]),
@@ -531,6 +546,8 @@ module srl
   logic                                     drain_read_grant;
 
   logic [BANKS-1:0][LOAD_LANES-1:0]         bank_load_grant;
+  logic                                     bank_priority;
+  logic                                     bank_contest;
   logic [BANKS-1:0]                         bank_drain_grant;
   logic [BANKS-1:0][LOAD_LANES-1:0]         result_load;
   logic [BANKS-1:0][LOAD_LANES-1:0]         result_match;
@@ -540,6 +557,17 @@ module srl
   logic [BANKS-1:0][DATA_BITS-1:0]          result_meta;
   logic [BANKS-1:0][DATA_BITS-1:0]          result_data;
 
+  // A row clash in one bank goes to the lane that lost the last one
+  assign bank_contest = (bank_valid == '1) && (bank_id[0] == bank_id[1]) && (bank_row[0] != bank_row[1]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_priority <= 1'b0;
+    end else if (bank_contest) begin
+      bank_priority <= !bank_priority;
+    end
+  end
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
     srl_log_bank #(
       .BANK (bank)
@@ -548,7 +576,7 @@ module srl
       .load_valid          (bank_valid),
       .load_bank           (bank_id),
       .load_row            (bank_row),
-      .load_priority       (lane_priority),
+      .load_priority       (bank_priority),
       .load_grant          (bank_load_grant[bank]),
       .load_addr           (compare_addr),
       .load_mask           (compare_mask),
@@ -687,11 +715,19 @@ module srl
   // A replay that may wait on a store of its own epoch asks for a checkpoint
   function automatic logic waits_on_store(input logic valid, input logic [1:0] status, input logic [2:0] cause);
     return valid && (status == STATUS_REPLAY) &&
-           ((cause == CAUSE_PARTIAL) || (cause == CAUSE_DISCARDED) || (cause == CAUSE_PENDING) || (cause == CAUSE_MISMATCH));
+           ((cause == CAUSE_PARTIAL) || (cause == CAUSE_PARITY) || (cause == CAUSE_DISCARDED) ||
+            (cause == CAUSE_PENDING) || (cause == CAUSE_MISMATCH));
   endfunction
 
-  assign replay_request = waits_on_store(ld0_rsp_valid, ld0_rsp_status, ld0_rsp_cause) ||
-                          waits_on_store(ld1_rsp_valid, ld1_rsp_status, ld1_rsp_cause);
+  // Registered on its way from the north edge to the checkpoint manager
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_request <= 1'b0;
+    end else begin
+      replay_request <= waits_on_store(ld0_rsp_valid, ld0_rsp_status, ld0_rsp_cause) ||
+                        waits_on_store(ld1_rsp_valid, ld1_rsp_status, ld1_rsp_cause);
+    end
+  end
 
   // ===========================================================================
   // Error report

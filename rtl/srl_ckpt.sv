@@ -15,12 +15,11 @@ module srl_ckpt
   input  logic                     commit_valid,
   input  logic                     rewind_valid,
   input  logic [CKPT_TAG_BITS-1:0] rewind_tag,
-  output logic                     rewind_now,
+  output logic                     rewind_mark,
 
   // Log positions
   input  logic [1:0]               retire_valid,
   input  logic [POS_BITS-1:0]      head,
-  input  logic [POS_BITS-1:0]      head_view,
   output logic [POS_BITS-1:0]      tail,
   output logic [POS_BITS-1:0]      high,
   output logic [POS_BITS-1:0]      commit_limit,
@@ -29,6 +28,7 @@ module srl_ckpt
   // Effects on the window and index
   output logic                     rewind_apply,
   output logic [POS_BITS-1:0]      rewind_pos,
+  output logic [POS_BITS-1:0]      rewind_span,
   output logic                     take_apply,
   output logic [CKPT_TAG_BITS-1:0] settle_tag,
 
@@ -43,7 +43,8 @@ module srl_ckpt
   output logic [CKPT_TAG_BITS-1:0] error_tag
 );
 
-  localparam int SLOT_BITS = CKPT_TAG_BITS;
+  localparam int SLOT_BITS  = CKPT_TAG_BITS;
+  localparam int QUIET_BITS = $clog2(REWIND_DELAY);
 
   // ===========================================================================
   // Checkpoint table
@@ -56,123 +57,132 @@ module srl_ckpt
   logic [SLOT_BITS-1:0]                 oldest;
   logic [SLOT_BITS:0]                   live_count;
   logic [CKPT_TAG_BITS-1:0]             current_tag;
-  logic [POS_BITS-1:0]                  tail_before;
 
   // ===========================================================================
-  // Flight registers
+  // Rewind shadow
   // ===========================================================================
 
-  // Events of pin cycle t are decided in cycle t + 1, against the table as the
-  // events ahead of them leave it, and act in cycle t + 2.
-  logic                     flight_take;
-  logic                     flight_take_accept;
-  logic [CKPT_TAG_BITS-1:0] flight_take_tag;
-  logic                     flight_commit;
-  logic                     flight_rewind;
-  logic                     flight_rewind_live;
-  logic [CKPT_TAG_BITS-1:0] flight_rewind_tag;
-  logic [SLOT_BITS-1:0]     flight_rewind_slot;
-  logic [POS_BITS-1:0]      flight_rewind_pos;
-  logic                     take_accept;
-  logic [SLOT_BITS-1:0]     rewind_slot_now;
-  logic [POS_BITS-1:0]      rewind_pos_now;
+  // A rewind at the pins in cycle r reaches the port register in r + 1 and
+  // shadows the next REWIND_DELAY - 1 pin cycles. Takes, commits and rewinds
+  // of those cycles are refused, so the table needs no bypass while the
+  // rewind is on its way. Every rewind at the pins opens a shadow, also one
+  // that is ignored.
+  logic [QUIET_BITS-1:0] quiet;
+  logic                  shadowed;
+
+  assign shadowed = quiet != '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      flight_take        <= 1'b0;
-      flight_take_accept <= 1'b0;
-      flight_commit      <= 1'b0;
-      flight_rewind      <= 1'b0;
-      flight_rewind_live <= 1'b0;
+      quiet <= '0;
+    end else if (rewind_valid) begin
+      quiet <= QUIET_BITS'(REWIND_DELAY - 1);
+    end else if (shadowed) begin
+      quiet <= quiet - 1'b1;
+    end
+  end
+
+  // ===========================================================================
+  // Decisions on the west port registers, in pin order
+  // ===========================================================================
+
+  // Commit
+  logic                 commit_accept;
+  logic [CKPTS-1:0]     live_after_commit;
+  logic [SLOT_BITS-1:0] oldest_after_commit;
+  logic [SLOT_BITS:0]   count_after_commit;
+
+  assign commit_accept = commit_valid && !shadowed && (live_count != '0);
+
+  always_comb begin
+    live_after_commit   = entry_live;
+    oldest_after_commit = oldest;
+    count_after_commit  = live_count;
+    if (commit_accept) begin
+      live_after_commit[oldest] = 1'b0;
+      oldest_after_commit       = oldest + 1'b1;
+      count_after_commit        = live_count - 1'b1;
+    end
+  end
+
+  // Rewind, judged after the commit of its own cycle
+  logic [CKPTS-1:0]     rewind_candidates;
+  logic                 rewind_accept;
+  logic [SLOT_BITS-1:0] rewind_slot_found;
+  logic [POS_BITS-1:0]  rewind_pos_found;
+
+  always_comb begin
+    rewind_slot_found = '0;
+    rewind_pos_found  = '0;
+    for (int slot = 0; slot < CKPTS; slot++) begin
+      rewind_candidates[slot] = live_after_commit[slot] && (entry_tag[slot] == rewind_tag);
+      if (rewind_candidates[slot]) begin
+        rewind_slot_found = rewind_slot_found | SLOT_BITS'(slot);
+        rewind_pos_found  = rewind_pos_found | entry_pos[slot];
+      end
+    end
+  end
+
+  assign rewind_accept = rewind_valid && !shadowed && (rewind_candidates != '0);
+
+  // Take, refused beside a rewind, in its shadow, on a live tag and with a
+  // full table
+  logic                 take_tag_live;
+  logic                 take_accept;
+  logic [SLOT_BITS-1:0] take_slot;
+
+  always_comb begin
+    take_tag_live = 1'b0;
+    for (int slot = 0; slot < CKPTS; slot++) begin
+      if (live_after_commit[slot] && (entry_tag[slot] == take_tag)) begin
+        take_tag_live = 1'b1;
+      end
+    end
+  end
+
+  assign take_accept = take_valid && !rewind_valid && !shadowed && !take_tag_live &&
+                       (count_after_commit != (SLOT_BITS + 1)'(CKPTS));
+  assign take_slot   = oldest_after_commit + count_after_commit[SLOT_BITS-1:0];
+
+  // ===========================================================================
+  // Rewind pipeline
+  // ===========================================================================
+
+  // Cycle r + 2: the decision is registered, loads in flight are marked and
+  // the table frees the checkpoints younger than the restored one. Cycle
+  // r + 3: the tail, the window and the index take the restored position.
+  logic [SLOT_BITS-1:0]     restored_slot;
+  logic [POS_BITS-1:0]      restored_pos;
+  logic [CKPT_TAG_BITS-1:0] restored_tag;
+  logic [POS_BITS-1:0]      tail_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rewind_mark  <= 1'b0;
+      rewind_apply <= 1'b0;
     end else begin
-      flight_take        <= take_valid;
-      flight_take_accept <= take_accept;
-      flight_commit      <= commit_valid;
-      flight_rewind      <= rewind_valid;
-      flight_rewind_live <= rewind_now;
+      rewind_mark  <= rewind_accept;
+      rewind_apply <= rewind_mark;
     end
   end
 
   always_ff @(posedge clk) begin
-    flight_take_tag    <= take_tag;
-    flight_rewind_tag  <= rewind_tag;
-    flight_rewind_slot <= rewind_slot_now;
-    flight_rewind_pos  <= rewind_pos_now;
+    restored_slot <= rewind_slot_found;
+    restored_pos  <= rewind_pos_found;
+    restored_tag  <= rewind_tag;
+    rewind_pos    <= restored_pos;
+    rewind_span   <= tail_next - restored_pos;
   end
 
-  // ===========================================================================
-  // Processing of the flight registers: commit, rewind, take
-  // ===========================================================================
-
-  logic [CKPTS-1:0]     live_after_commit;
-  logic [SLOT_BITS-1:0] oldest_next;
-  logic [SLOT_BITS:0]   count_after_commit;
-  logic                 commit_error;
-
-  always_comb begin
-    live_after_commit  = entry_live;
-    oldest_next        = oldest;
-    count_after_commit = live_count;
-    commit_error       = 1'b0;
-    if (flight_commit) begin
-      if (live_count == '0) begin
-        commit_error = 1'b1;
-      end else begin
-        live_after_commit[oldest] = 1'b0;
-        oldest_next               = oldest + 1'b1;
-        count_after_commit        = live_count - 1'b1;
-      end
-    end
-  end
-
-  // Rewind: the restored entry stays live, every younger one is freed
+  // Checkpoints younger than the restored one
   logic [SLOT_BITS-1:0] rewind_depth;
-  logic [CKPTS-1:0]     live_after_rewind;
-  logic [SLOT_BITS:0]   count_after_rewind;
-  logic                 rewind_error;
+  logic [CKPTS-1:0]     freed;
 
-  assign rewind_apply = flight_rewind && flight_rewind_live;
-  assign rewind_error = flight_rewind && !flight_rewind_live;
-  assign rewind_pos   = flight_rewind_pos;
-  assign rewind_depth = flight_rewind_slot - oldest_next;
+  assign rewind_depth = restored_slot - oldest;
 
   always_comb begin
-    live_after_rewind  = live_after_commit;
-    count_after_rewind = count_after_commit;
-    if (rewind_apply) begin
-      for (int slot = 0; slot < CKPTS; slot++) begin
-        if (SLOT_BITS'(SLOT_BITS'(slot) - oldest_next) > rewind_depth) begin
-          live_after_rewind[slot] = 1'b0;
-        end
-      end
-      count_after_rewind = {1'b0, rewind_depth} + 1'b1;
-    end
-  end
-
-  // Take, accepted a cycle earlier
-  logic [SLOT_BITS-1:0] take_slot;
-  logic                 take_error;
-
-  assign take_apply = flight_take_accept;
-  assign take_error = flight_take && !flight_take_accept;
-  assign take_slot  = oldest_next + count_after_rewind[SLOT_BITS-1:0];
-  assign settle_tag = take_apply ? flight_take_tag : current_tag;
-
-  logic [CKPTS-1:0]                    live_next;
-  logic [SLOT_BITS:0]                  count_next;
-  logic [CKPTS-1:0][CKPT_TAG_BITS-1:0] tag_next;
-  logic [CKPTS-1:0][POS_BITS-1:0]      pos_next;
-
-  always_comb begin
-    live_next  = live_after_rewind;
-    count_next = count_after_rewind;
-    tag_next   = entry_tag;
-    pos_next   = entry_pos;
-    if (take_apply) begin
-      live_next[take_slot] = 1'b1;
-      tag_next[take_slot]  = flight_take_tag;
-      pos_next[take_slot]  = tail_before;
-      count_next           = count_after_rewind + 1'b1;
+    for (int slot = 0; slot < CKPTS; slot++) begin
+      freed[slot] = rewind_mark && (SLOT_BITS'(SLOT_BITS'(slot) - oldest) > rewind_depth);
     end
   end
 
@@ -180,6 +190,7 @@ module srl_ckpt
   // Table registers
   // ===========================================================================
 
+  // The shadow keeps commits and takes out of the cycle that frees.
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_live  <= '0;
@@ -187,13 +198,17 @@ module srl_ckpt
       live_count  <= '0;
       current_tag <= '0;
     end else begin
-      entry_live <= live_next;
-      oldest     <= oldest_next;
-      live_count <= count_next;
-      if (take_apply) begin
-        current_tag <= flight_take_tag;
-      end else if (rewind_apply) begin
-        current_tag <= flight_rewind_tag;
+      entry_live <= live_after_commit & ~freed;
+      oldest     <= oldest_after_commit;
+      live_count <= count_after_commit;
+      if (take_accept) begin
+        entry_live[take_slot] <= 1'b1;
+        live_count            <= count_after_commit + 1'b1;
+        current_tag           <= take_tag;
+      end
+      if (rewind_mark) begin
+        live_count  <= {1'b0, rewind_depth} + 1'b1;
+        current_tag <= restored_tag;
       end
     end
   end
@@ -204,7 +219,7 @@ module srl_ckpt
     logic [CKPT_TAG_BITS-1:0] tag_held;
     logic [POS_BITS-1:0]      pos_held;
 
-    assign push = take_apply && (take_slot == SLOT_BITS'(slot));
+    assign push = take_accept && (take_slot == SLOT_BITS'(slot));
 
     srl_clock_gate u_gate (
       .clk         (clk),
@@ -213,63 +228,33 @@ module srl_ckpt
       .gated_clk   (entry_clock)
     );
 
+    // The tail of the take's cycle does not count that cycle's stores yet
     always_ff @(posedge entry_clock) begin
-      tag_held <= flight_take_tag;
-      pos_held <= tail_before;
+      tag_held <= take_tag;
+      pos_held <= tail;
     end
 
     assign entry_tag[slot] = tag_held;
     assign entry_pos[slot] = pos_held;
   end
 
-  // ===========================================================================
-  // Decisions on the west port registers
-  // ===========================================================================
-
-  // A commit in the same pin cycle goes first and frees the oldest entry.
-  logic [CKPTS-1:0]   live_ahead;
-  logic [SLOT_BITS:0] count_ahead;
-  logic [CKPTS-1:0]   rewind_candidates;
-  logic               take_tag_live;
-
-  always_comb begin
-    live_ahead  = live_next;
-    count_ahead = count_next;
-    if (commit_valid && (count_next != '0)) begin
-      live_ahead[oldest_next] = 1'b0;
-      count_ahead             = count_next - 1'b1;
+  // Stores of a take's pin cycle settle in the window one cycle after the
+  // table took it, so the window gets the take then.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      take_apply <= 1'b0;
+    end else begin
+      take_apply <= take_accept;
     end
   end
 
-  always_comb begin
-    rewind_pos_now  = '0;
-    rewind_slot_now = '0;
-    take_tag_live   = 1'b0;
-    for (int slot = 0; slot < CKPTS; slot++) begin
-      rewind_candidates[slot] = live_ahead[slot] && (tag_next[slot] == rewind_tag);
-      if (rewind_candidates[slot]) begin
-        rewind_pos_now  = rewind_pos_now | pos_next[slot];
-        rewind_slot_now = rewind_slot_now | SLOT_BITS'(slot);
-      end
-      if (live_ahead[slot] && (tag_next[slot] == take_tag)) begin
-        take_tag_live = 1'b1;
-      end
-    end
-  end
-
-  assign rewind_now = rewind_valid && (rewind_candidates != '0);
-
-  // A take is refused beside a rewind, in the pin cycle after one that takes
-  // effect, on a live tag and with a full table.
-  assign take_accept = take_valid && !rewind_valid && !rewind_apply && !take_tag_live &&
-                       (count_ahead != (SLOT_BITS + 1)'(CKPTS));
+  assign settle_tag = current_tag;
 
   // ===========================================================================
   // Tail and high mark
   // ===========================================================================
 
   logic [1:0]          retire_count;
-  logic [POS_BITS-1:0] tail_next;
   logic [POS_BITS-1:0] tail_span;
   logic [POS_BITS-1:0] high_span;
 
@@ -279,30 +264,29 @@ module srl_ckpt
   assign tail_span    = tail_next - head;
   assign high_span    = high - head;
 
-  // The high mark restarts only once the log is empty for every load in
-  // flight, since a load judges discarded positions against its own head.
+  // Loads judge discarded positions against the high mark of their request
+  // cycle, so the mark restarts as soon as every store below it has drained.
   always_ff @(posedge clk) begin
     if (reset) begin
-      tail        <= '0;
-      high        <= '0;
-      tail_before <= '0;
+      tail <= '0;
+      high <= '0;
     end else begin
-      tail        <= tail_next;
-      tail_before <= tail;
-      if ((tail_next == head_view) || (tail_span >= high_span)) begin
+      tail <= tail_next;
+      if ((tail_next == head) || (tail_span >= high_span)) begin
         high <= tail_next;
       end
     end
   end
 
-  // Stores behind a take still in flight are not committed yet
-  always_comb begin
-    if (live_count != '0) begin
-      commit_limit = entry_pos[oldest];
-    end else if (flight_take) begin
-      commit_limit = tail_before;
+  // Registered, so the limit lags the table by one cycle and only delays
+  // the drain. It never passes a store that is uncommitted at that time.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      commit_limit <= '0;
+    end else if (live_count != '0) begin
+      commit_limit <= entry_pos[oldest];
     end else begin
-      commit_limit = tail;
+      commit_limit <= tail;
     end
   end
 
@@ -310,43 +294,43 @@ module srl_ckpt
   // Checkpoint request
   // ===========================================================================
 
-  logic [1:0]               settle_count;
   logic [INTERVAL_BITS-1:0] since_take;
   logic [INTERVAL_BITS:0]   since_take_next;
+  logic                     interval_reached;
   logic                     uncommitted;
 
   always_comb begin
-    if (take_apply) begin
-      since_take_next = (INTERVAL_BITS + 1)'(settle_count) + (INTERVAL_BITS + 1)'(retire_count);
+    if (take_accept) begin
+      since_take_next = (INTERVAL_BITS + 1)'(retire_count);
     end else begin
       since_take_next = (INTERVAL_BITS + 1)'(since_take) + (INTERVAL_BITS + 1)'(retire_count);
     end
   end
+
+  // Both conditions are taken from registers, one cycle late, which the
+  // four cycles allowed for the request cover.
+  assign interval_reached = (interval != '0) && (since_take >= interval);
 
   // Stores of the oldest epoch or younger exist
   always_ff @(posedge clk) begin
     if (reset) begin
       uncommitted <= 1'b0;
     end else begin
-      uncommitted <= (count_next != '0) && (tail_next != pos_next[oldest_next]);
+      uncommitted <= (live_count != '0) && (tail != entry_pos[oldest]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      settle_count <= '0;
-      since_take   <= '0;
-      ckpt_req     <= 1'b0;
+      since_take <= '0;
+      ckpt_req   <= 1'b0;
     end else begin
-      settle_count <= retire_count;
       if (since_take_next[INTERVAL_BITS]) begin
         since_take <= '1;
       end else begin
         since_take <= since_take_next[INTERVAL_BITS-1:0];
       end
-      ckpt_req <= (ckpt_req && !take_apply) ||
-                  ((interval != '0) && (since_take_next >= (INTERVAL_BITS + 1)'(interval))) ||
-                  (replay_request && uncommitted);
+      ckpt_req <= ((ckpt_req || interval_reached) && !take_accept) || (replay_request && uncommitted);
     end
   end
 
@@ -354,16 +338,33 @@ module srl_ckpt
   // Errors
   // ===========================================================================
 
-  always_comb begin
-    error_valid  = rewind_error || take_error || commit_error;
-    error_source = PERR_COMMIT;
-    error_tag    = '0;
+  // The lowest source code of the cycle is kept.
+  logic rewind_error;
+  logic take_error;
+  logic commit_error;
+
+  assign rewind_error = rewind_valid && !rewind_accept;
+  assign take_error   = take_valid && !take_accept;
+  assign commit_error = commit_valid && !commit_accept;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      error_valid <= 1'b0;
+    end else begin
+      error_valid <= rewind_error || take_error || commit_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rewind_error) begin
-      error_source = PERR_REWIND;
-      error_tag    = flight_rewind_tag;
+      error_source <= PERR_REWIND;
+      error_tag    <= rewind_tag;
     end else if (take_error) begin
-      error_source = PERR_TAKE;
-      error_tag    = flight_take_tag;
+      error_source <= PERR_TAKE;
+      error_tag    <= take_tag;
+    end else begin
+      error_source <= PERR_COMMIT;
+      error_tag    <= '0;
     end
   end
 

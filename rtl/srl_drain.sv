@@ -128,6 +128,35 @@ module srl_drain
   end
 
   // ===========================================================================
+  // Window takes
+  // ===========================================================================
+
+  // A store taken from the window is held here for one cycle and fills the
+  // queue from these registers, because the queue sits above the south pins
+  // and the window in the spine. The copy stays right when the slot is
+  // reused on the same edge.
+  logic                  window_fill;
+  logic [QUEUE_BITS-1:0] window_entry;
+  logic [ADDR_BITS-1:0]  window_addr;
+  logic [DATA_BITS-1:0]  window_data;
+  logic [MASK_BITS-1:0]  window_mask;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_fill <= 1'b0;
+    end else begin
+      window_fill <= take_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_entry <= fetch[QUEUE_BITS-1:0];
+    window_addr  <= lookup_addr;
+    window_data  <= lookup_data;
+    window_mask  <= lookup_mask;
+  end
+
+  // ===========================================================================
   // Queue
   // ===========================================================================
 
@@ -156,7 +185,7 @@ module srl_drain
     for (int entry = 0; entry < DRAIN_QUEUE; entry++) begin
       if (reset) begin
         filled[entry] <= 1'b0;
-      end else if (take_window && (fetch[QUEUE_BITS-1:0] == QUEUE_BITS'(entry))) begin
+      end else if (window_fill && (window_entry == QUEUE_BITS'(entry))) begin
         filled[entry] <= 1'b1;
       end else if (flight_valid_2 && (flight_entry_2 == QUEUE_BITS'(entry))) begin
         filled[entry] <= 1'b1;
@@ -168,10 +197,10 @@ module srl_drain
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DRAIN_QUEUE; entry++) begin
-      if (take_window && (fetch[QUEUE_BITS-1:0] == QUEUE_BITS'(entry))) begin
-        queue_addr[entry]  <= lookup_addr;
-        queue_data[entry]  <= lookup_data;
-        queue_mask[entry]  <= lookup_mask;
+      if (window_fill && (window_entry == QUEUE_BITS'(entry))) begin
+        queue_addr[entry]  <= window_addr;
+        queue_data[entry]  <= window_data;
+        queue_mask[entry]  <= window_mask;
         queue_error[entry] <= 1'b0;
       end else if (flight_valid_2 && (flight_entry_2 == QUEUE_BITS'(entry))) begin
         queue_addr[entry]  <= return_addr;

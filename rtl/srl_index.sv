@@ -12,7 +12,6 @@ module srl_index
   // Bucket reads, cycle 1
   input  logic [LOAD_LANES-1:0]                                    read_valid,
   input  logic [LOAD_LANES-1:0][BUCKET_BITS-1:0]                   read_bucket,
-  input  logic                                                     read_priority,
 
   // Bucket contents, cycle 2
   output logic [LOAD_LANES-1:0]                                    bucket_read,
@@ -34,6 +33,7 @@ module srl_index
   input  logic [POS_BITS-1:0]                                      head_view,
   input  logic                                                     rewind_apply,
   input  logic [POS_BITS-1:0]                                      rewind_pos,
+  input  logic [POS_BITS-1:0]                                      rewind_span,
 
   // Dropped bucket writes
   input  logic [INDEX_RAMS-1:0]                                    drop_valid,
@@ -81,10 +81,23 @@ module srl_index
   logic [LOAD_LANES-1:0]                  lane_granted;
   logic [INDEX_RAM_BITS-1:0]              lane_ram [LOAD_LANES];
   logic [ROW_BITS-1:0]                    lane_row [LOAD_LANES];
+  logic                                   read_priority;
+  logic                                   read_contest;
 
   for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : gen_lane
     assign lane_ram[lane] = read_bucket[lane][INDEX_RAM_BITS-1:0];
     assign lane_row[lane] = read_bucket[lane][8:2];
+  end
+
+  // A row clash in one RAM goes to the lane that lost the last one
+  assign read_contest = ready && (read_valid == '1) && (lane_ram[0] == lane_ram[1]) && (lane_row[0] != lane_row[1]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_priority <= 1'b0;
+    end else if (read_contest) begin
+      read_priority <= !read_priority;
+    end
   end
 
   always_comb begin
@@ -268,26 +281,48 @@ module srl_index
   // Records of dropped bucket writes
   // ---------------------------------------------------------------------------
 
+  // Drops are registered on their way from the window, so a record takes
+  // effect one cycle after the store left. A load that missed the store in
+  // the window searched it one cycle after it left at the earliest, and
+  // reads the record one cycle later still.
+  logic [INDEX_RAMS-1:0]               drop_valid_q;
+  logic [INDEX_RAMS-1:0][POS_BITS-1:0] drop_pos_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_valid_q <= '0;
+    end else begin
+      drop_valid_q <= drop_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_pos_q <= drop_pos;
+  end
+
   always_ff @(posedge clk) begin
     for (int ram = 0; ram < INDEX_RAMS; ram++) begin
       if (reset) begin
         record_valid[ram] <= 1'b0;
-      end else if (drop_valid[ram]) begin
-        record_valid[ram] <= 1'b1;
-        record_pos[ram]   <= drop_pos[ram];
-      end else if (record_valid[ram]) begin
+      end else begin
+        logic                held;
+        logic [POS_BITS-1:0] held_pos;
         logic [POS_BITS-1:0] above_rewind;
-        logic [POS_BITS-1:0] rewind_span;
         logic [POS_BITS-1:0] above_head;
         logic [POS_BITS-1:0] live_span;
 
-        above_rewind = record_pos[ram] - rewind_pos;
-        rewind_span  = tail - rewind_pos;
-        above_head   = record_pos[ram] - head_view;
+        // A new drop is younger than the record it replaces
+        held         = drop_valid_q[ram] || record_valid[ram];
+        held_pos     = drop_valid_q[ram] ? drop_pos_q[ram] : record_pos[ram];
+        above_rewind = held_pos - rewind_pos;
+        above_head   = held_pos - head_view;
         live_span    = tail - head_view;
 
+        record_valid[ram] <= held;
+        record_pos[ram]   <= held_pos;
+
         // A discarded record moves down to the youngest kept store
-        if (rewind_apply && (above_rewind < rewind_span)) begin
+        if (held && rewind_apply && (above_rewind < rewind_span)) begin
           if (rewind_pos == head) begin
             record_valid[ram] <= 1'b0;
           end else begin

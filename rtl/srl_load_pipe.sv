@@ -9,7 +9,7 @@ module srl_load_pipe
   input  logic                               reset,
   input  logic                               scan_en,
   input  logic [SEED_BITS-1:0]               seed,
-  input  logic                               rewind_now,
+  input  logic                               rewind_mark,
   input  logic                               index_ready,
 
   // Request from the port register, cycle 1
@@ -34,8 +34,8 @@ module srl_load_pipe
   input  logic                               cam_cover,
   input  logic [DATA_BITS-1:0]               cam_data,
   input  logic [POS_BITS-1:0]                head_view,
+  input  logic [POS_BITS-1:0]                high_span,
   input  logic [POS_BITS-1:0]                tail,
-  input  logic [POS_BITS-1:0]                high,
 
   // Bank request, cycle 3
   output logic                               bank_valid,
@@ -126,7 +126,7 @@ module srl_load_pipe
   end
 
   always_ff @(posedge clock_2) begin
-    rewound_2  <= request_rewound || rewind_now;
+    rewound_2  <= request_rewound || rewind_mark;
     clearing_2 <= !index_ready;
     addr_2     <= request_addr;
     mask_2     <= request_mask;
@@ -147,20 +147,18 @@ module srl_load_pipe
   assign cam_addr  = addr_2;
   assign cam_mask  = mask_2;
 
-  // Live positions lie from the head the load saw up to the tail, and
-  // discarded ones from the tail up to the high mark.
+  // Live positions lie from the head of the request cycle up to the tail,
+  // and discarded ones from there up to the high mark of the request cycle.
+  // The tail may have passed that high mark since, which leaves no
+  // discarded position.
   always_comb begin
     logic [POS_BITS-1:0] above_head;
     logic [POS_BITS-1:0] live_span;
-    logic [POS_BITS-1:0] above_tail;
-    logic [POS_BITS-1:0] discarded_span;
 
-    above_head     = bucket_pos - head_view;
-    live_span      = tail - head_view;
-    above_tail     = bucket_pos - tail;
-    discarded_span = high - tail;
-    live_2         = above_head < live_span;
-    discarded_2    = above_tail < discarded_span;
+    above_head  = bucket_pos - head_view;
+    live_span   = tail - head_view;
+    live_2      = above_head < live_span;
+    discarded_2 = !live_2 && (above_head < high_span);
   end
 
   // The log is read even on a window hit, since stores leave the window out
@@ -213,7 +211,7 @@ module srl_load_pipe
   end
 
   always_ff @(posedge clock_3) begin
-    rewound_3     <= rewound_2 || rewind_now;
+    rewound_3     <= rewound_2 || rewind_mark;
     finding_3     <= finding_2;
     addr_3        <= addr_2;
     mask_3        <= mask_2;
@@ -294,7 +292,7 @@ module srl_load_pipe
   end
 
   always_ff @(posedge clock_4) begin
-    rewound_4     <= rewound_3 || rewind_now;
+    rewound_4     <= rewound_3 || rewind_mark;
     finding_4     <= finding_3_out;
     addr_4        <= addr_3;
     mask_4        <= mask_3;
@@ -331,7 +329,7 @@ module srl_load_pipe
   end
 
   always_ff @(posedge clock_5) begin
-    rewound_5     <= rewound_4 || rewind_now;
+    rewound_5     <= rewound_4 || rewind_mark;
     finding_5     <= finding_4;
     window_data_5 <= window_data_4;
   end
@@ -374,7 +372,7 @@ module srl_load_pipe
 
   // Window data and log data share one register
   always_ff @(posedge clock_6) begin
-    rewound_6   <= rewound_5 || rewind_now;
+    rewound_6   <= rewound_5 || rewind_mark;
     finding_6   <= finding_5;
     match_6     <= return_match;
     cover_6     <= return_cover;
@@ -399,7 +397,7 @@ module srl_load_pipe
 
     if (!valid_6) begin
       answer_status = STATUS_MISS;
-    end else if (rewound_6 || rewind_now) begin
+    end else if (rewound_6 || rewind_mark) begin
       answer_cause = CAUSE_REWIND;
     end else if (finding_6.clearing) begin
       answer_status = STATUS_MISS;

@@ -13,22 +13,26 @@ package srl_pkg;
   localparam int CKPTS          = 16;
   localparam int BANKS          = 8;
   localparam int BANK_ROWS      = 128;
-  localparam int ROW_BITS       = 7;
+  localparam int ROW_BITS       = $clog2(BANK_ROWS);
   localparam int ENTRY_BITS     = 10;
   localparam int LAP_BITS       = 4;
   localparam int POS_BITS       = LAP_BITS + ENTRY_BITS;
   localparam int LOG_ENTRIES    = 1024;
   localparam int INDEX_RAMS     = 4;
   localparam int BUCKETS        = 2048;
-  localparam int BUCKET_BITS    = 11;
+  localparam int BUCKET_BITS    = $clog2(BUCKETS);
   localparam int BUCKETS_PER_ROW = 4;
   localparam int SEED_BITS      = 32;
   localparam int INTERVAL_BITS  = 11;
   localparam int SCAN_CHAINS    = 20;
   localparam int LOAD_LATENCY   = 7;
-  localparam int REWIND_DELAY   = 2;
+  localparam int REWIND_DELAY   = 3;
   localparam int RESET_DELAY    = 4;
+
+  // The control side builds its two reset stages without the package
+  /* verilator lint_off UNUSEDPARAM */
   localparam int ARESET_DELAY   = 2;
+  /* verilator lint_on UNUSEDPARAM */
 
   // Pipeline and storage layout
   localparam int LOAD_LANES       = 2;

@@ -23,7 +23,8 @@ module srl_store_window
   input  logic                                                     take_apply,
   input  logic [CKPT_TAG_BITS-1:0]                                 settle_tag,
   input  logic                                                     rewind_apply,
-  input  logic [POS_BITS-1:0]                                      rewind_pos,
+  input  logic [BANK_BITS-1:0]                                     rewind_bank,
+  input  logic [POS_BITS-1:0]                                      rewind_span,
 
   // Load search, cycle 2
   input  logic [LOAD_LANES-1:0]                                    cam_valid,
@@ -221,9 +222,6 @@ module srl_store_window
   logic [1:0]                  alloc_parity;
   slot_index_t [1:0]           alloc_target;
   slot_vector_t                alloc_write;
-  logic [POS_BITS-1:0]         rewind_span;
-
-  assign rewind_span = tail - rewind_pos;
 
   for (genvar lane = 0; lane < 2; lane++) begin : gen_retire
     srl_hash u_hash (
@@ -255,7 +253,7 @@ module srl_store_window
       if (rewind_span < POS_BITS'(SLOTS)) begin
         alloc_slot_next = slot_back(alloc_slot, rewind_span);
       end else begin
-        alloc_slot_next = slot_index_t'(rewind_pos[BANK_BITS-1:0]);
+        alloc_slot_next = slot_index_t'(rewind_bank);
       end
     end else begin
       alloc_slot_next = slot_add(alloc_slot, int'(alloc_valid[0]) + int'(alloc_valid[1]));

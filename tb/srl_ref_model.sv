@@ -138,6 +138,7 @@ package srl_ref_model;
     error_t      errors[$];
     longint      rewinds[$];
     longint      ignored_rewinds[$];
+    longint      takes[$];
 
     logic [POS_BITS-1:0]  tail;
     logic [SEED_BITS-1:0] seed;
@@ -152,7 +153,10 @@ package srl_ref_model;
     logic [POS_BITS-1:0]  restore_position;
     bit                   restore_pending;
     longint               rewind_cycle;
-    bit                   rewind_recent;
+    longint               pin_rewind_cycle;
+    longint               take_cycle;
+    int                   accepted_since_take;
+    bit                   rewound_since_take;
 
     function new();
       seed     = '0;
@@ -179,7 +183,11 @@ package srl_ref_model;
       restore_cycle     = 0;
       restore_position  = '0;
       rewind_cycle      = -100;
-      rewind_recent     = 1'b0;
+      pin_rewind_cycle  = -100;
+      take_cycle        = -100;
+      accepted_since_take = 0;
+      rewound_since_take  = 1'b0;
+      takes.delete();
     endfunction
 
     function int live_checkpoints();
@@ -208,7 +216,7 @@ package srl_ref_model;
         if (stores[id].discarded >= 0 && stores[id].discarded + REWIND_DELAY > now) begin
           count++;
         end
-        if (stores[id].accepted + 4 < now) begin
+        if (stores[id].accepted + REWIND_DELAY + 2 < now) begin
           break;
         end
       end
@@ -247,16 +255,32 @@ package srl_ref_model;
       entry.latest   = latest;
       entry.required = required;
       entry.seen     = 1'b0;
+
+      // Of the errors of one cycle only the lowest source is reported
+      foreach (errors[index]) begin
+        if (errors[index].required && entry.required && errors[index].source != source &&
+            errors[index].earliest == earliest) begin
+          if (errors[index].source <= source) begin
+            entry.required = 1'b0;
+          end else begin
+            errors[index].required = 1'b0;
+          end
+        end
+      end
       errors.push_back(entry);
     endfunction
 
     function string error_seen(input logic [2:0] source, input logic [POS_BITS-1:0] position,
                                input longint now);
-      foreach (errors[index]) begin
-        if (errors[index].source == source && errors[index].position == position &&
-            now >= errors[index].earliest && now <= errors[index].latest) begin
-          errors[index].seen = 1'b1;
-          return "";
+      // A required report not yet seen first, then any not yet seen, then a repeat
+      for (int pass = 0; pass < 3; pass++) begin
+        foreach (errors[index]) begin
+          if (errors[index].source == source && errors[index].position == position &&
+              now >= errors[index].earliest && now <= errors[index].latest &&
+              (pass == 2 || !errors[index].seen && (pass == 1 || errors[index].required))) begin
+            errors[index].seen = 1'b1;
+            return "";
+          end
         end
       end
       return $sformatf("unexpected perr_valid, source %s, position 0x%0h",
@@ -280,7 +304,7 @@ package srl_ref_model;
       return text;
     endfunction
 
-    // Cycle start: a rewind moves the tail two cycles after its pin cycle
+    // Cycle start: a rewind moves the tail REWIND_DELAY cycles after its pin cycle
     function void begin_cycle(input longint now);
       if (restore_pending && now >= restore_cycle) begin
         tail            = restore_position;
@@ -338,11 +362,16 @@ package srl_ref_model;
       return " (matches no store)";
     endfunction
 
-    // Commit frees the oldest checkpoint
+    // A rewind at the pins in this cycle or the REWIND_DELAY - 1 cycles before it
+    function bit rewind_window(input longint now);
+      return pin_rewind_cycle >= now - (REWIND_DELAY - 1) && pin_rewind_cycle <= now;
+    endfunction
+
+    // Commit frees the oldest checkpoint; it comes before a rewind of its own cycle
     function bit commit(input longint now);
       int boundary;
 
-      if (checkpoints.size() == 0) begin
+      if (checkpoints.size() == 0 || pin_rewind_cycle < now && rewind_window(now)) begin
         expect_error(PERR_COMMIT, '0, now + 1, now + 10, 1'b1);
         return 1'b0;
       end
@@ -369,6 +398,12 @@ package srl_ref_model;
           found = index;
         end
       end
+
+      // A second rewind while one is pending is ignored as well
+      if (rewind_window(now)) begin
+        found = -1;
+      end
+      pin_rewind_cycle = now;
       if (found < 0) begin
         expect_error(PERR_REWIND, POS_BITS'(tag), now + 1, now + 10, 1'b1);
         ignored_rewinds.push_back(now);
@@ -388,14 +423,15 @@ package srl_ref_model;
       restore_position  = checkpoints[found].position;
       rewind_cycle      = now;
       stores_since_take = 0;
+      rewound_since_take = 1'b1;
       return 1'b1;
     endfunction
 
     // Take records the tail before the stores of its cycle
-    function bit take(input longint now, input logic [CKPT_TAG_BITS-1:0] tag, input bit rewinding);
+    function bit take(input longint now, input logic [CKPT_TAG_BITS-1:0] tag);
       checkpoint_t entry;
 
-      if (tag_live(tag) || checkpoints.size() >= CKPTS || rewinding) begin
+      if (tag_live(tag) || checkpoints.size() >= CKPTS || rewind_window(now)) begin
         expect_error(PERR_TAKE, POS_BITS'(tag), now + 1, now + 10, 1'b1);
         return 1'b0;
       end
@@ -406,6 +442,13 @@ package srl_ref_model;
       checkpoints.push_back(entry);
       committed_below   = checkpoints[0].first;
       stores_since_take = 0;
+      take_cycle          = now;
+      accepted_since_take = 0;
+      rewound_since_take  = 1'b0;
+      takes.push_back(now);
+      if (takes.size() > 8) begin
+        void'(takes.pop_front());
+      end
       return 1'b1;
     endfunction
 
@@ -426,7 +469,7 @@ package srl_ref_model;
       entry.discarded = -1;
       entry.drained   = -1;
       entry.corrupt   = 1'b0;
-      if (rewind_cycle >= now - 1 && rewind_cycle <= now) begin
+      if (rewind_cycle >= now - (REWIND_DELAY - 1) && rewind_cycle <= now) begin
         entry.discarded = rewind_cycle;
         discards++;
       end
@@ -440,6 +483,7 @@ package srl_ref_model;
       by_address[address].push_back(id);
       tail = tail + 1'b1;
       stores_since_take++;
+      accepted_since_take++;
       if (order.size() > peak) begin
         peak = order.size();
       end
@@ -509,7 +553,7 @@ package srl_ref_model;
           while (by_address[address].size() != 0) begin
             id = by_address[address][0];
             if (stores[id].drained >= 0 && stores[id].drained + 2 < now ||
-                stores[id].discarded >= 0 && stores[id].discarded + 4 < now) begin
+                stores[id].discarded >= 0 && stores[id].discarded + REWIND_DELAY + 2 < now) begin
               void'(by_address[address].pop_front());
             end else begin
               break;
@@ -573,16 +617,18 @@ package srl_ref_model;
       return 1'b1;
     endfunction
 
-    // A rewind that took effect while the load was in flight
+    // A rewind that took effect while the load was in flight: the load was
+    // requested by r + REWIND_DELAY - 1 and is answered from r + REWIND_DELAY on
     function bit rewind_in_flight(input longint requested, input bit ignored_too);
       foreach (rewinds[index]) begin
-        if (rewinds[index] >= requested - 1 && rewinds[index] <= requested + LOAD_LATENCY - REWIND_DELAY) begin
+        if (rewinds[index] >= requested - (REWIND_DELAY - 1) &&
+            rewinds[index] <= requested + LOAD_LATENCY - REWIND_DELAY) begin
           return 1'b1;
         end
       end
       if (ignored_too) begin
         foreach (ignored_rewinds[index]) begin
-          if (ignored_rewinds[index] >= requested - 1 &&
+          if (ignored_rewinds[index] >= requested - (REWIND_DELAY - 1) &&
               ignored_rewinds[index] <= requested + LOAD_LATENCY - REWIND_DELAY) begin
             return 1'b1;
           end
@@ -726,6 +772,15 @@ package srl_ref_model;
       return RESP_OKAY;
     endfunction
 
+    // Bits that the register map does not name, which read 0
+    function logic [31:0] unnamed(input logic [5:0] address);
+      case (address)
+        REG_CKPT_INTERVAL, REG_OCCUPANCY, REG_PEAK: return 32'hFFFF_F800;
+        REG_STATUS:                                 return 32'hFFFF_FFF8;
+        default:                                    return 32'h0000_0000;
+      endcase
+    endfunction
+
     // Read of a register that the model holds; counters and status are the bench's
     function logic [1:0] read(input logic [5:0] address, output logic [31:0] data, output logic [31:0] care);
       data = '0;
@@ -737,9 +792,8 @@ package srl_ref_model;
         data = seed;
       end else if (address == REG_CKPT_INTERVAL) begin
         data = interval;
-        care = 32'h0000_07FF;
       end else begin
-        care = '0;
+        care = unnamed(address);
       end
       return RESP_OKAY;
     endfunction

@@ -252,6 +252,7 @@ module srl_tb;
   bit      hold_drain;
   bit      probe_next [2];
   bit      probe_forced [2];
+  bit      probe_alone [2];
   logic [1:0] probe_status [2];
   logic [2:0] probe_cause [2];
   logic [2:0] probe_other [2];
@@ -306,6 +307,16 @@ module srl_tb;
   logic [2:0] answered_cause [int];
   logic [DATA_BITS-1:0] answered_data [int];
 
+  // Checkpoint request
+  bit      request_before;
+  longint  request_due;
+  string   request_reason;
+  longint  request_cause;
+  longint  uncommitted_from;
+  int      interval_low;
+  longint  interval_changed;
+  int      interval_before;
+
   // Figures
   bit      measuring;
   longint  measure_start;
@@ -314,6 +325,7 @@ module srl_tb;
   longint  measured_stores;
   longint  measured_drains;
   longint  replays [8];
+  longint  replay_causes [8];
   longint  conflicts_seen;
   longint  answers [4];
   longint  stores_accepted;
@@ -513,6 +525,7 @@ module srl_tb;
                                    input logic [2:0] cause);
     probe_next[lane]   = 1'b1;
     probe_forced[lane] = 1'b0;
+    probe_alone[lane]  = 1'b1;
     probe_status[lane] = status;
     probe_cause[lane]  = cause;
     probe_other[lane]  = cause;
@@ -525,10 +538,22 @@ module srl_tb;
                                     input logic [2:0] cause, input logic [2:0] other);
     probe_next[lane]   = 1'b1;
     probe_forced[lane] = 1'b1;
+    probe_alone[lane]  = 1'b1;
     probe_status[lane] = status;
     probe_cause[lane]  = cause;
     probe_other[lane]  = other;
     return put_load(lane, address, mask);
+  endfunction
+
+  // A load with an answer that the case fixes, beside traffic on the other lane
+  function automatic int put_fixed(input int lane, input logic [ADDR_BITS-1:0] address,
+                                   input logic [MASK_BITS-1:0] mask, input logic [1:0] status,
+                                   input logic [2:0] cause);
+    int serial;
+
+    serial = put_forced(lane, address, mask, status, cause, cause);
+    probe_alone[lane] = 1'b0;
+    return serial;
   endfunction
 
   function automatic void put_take(input logic [CKPT_TAG_BITS-1:0] tag);
@@ -683,8 +708,8 @@ module srl_tb;
     live      = model.live_checkpoints();
     rewinding = 1'b0;
 
-    // Rewind
-    if (live != 0 && now - last_rewind >= 4 && now - last_take >= 2 && chance(rewind_percent)) begin
+    // Rewind, one at a time
+    if (live != 0 && now - last_rewind >= REWIND_DELAY + 2 && now - last_take >= 2 && chance(rewind_percent)) begin
       choice = chance(50) ? live - 1 : random_below(live);
       rwd_valid   = 1'b1;
       rwd_tag     = model.checkpoints[choice].tag;
@@ -692,15 +717,16 @@ module srl_tb;
       last_rewind = now;
     end
 
-    // Commit, never of the checkpoint that this cycle restores
-    if (live != 0 && !(rewinding && model.checkpoints[0].tag == rwd_tag) &&
+    // Commit, seldom of the checkpoint that this cycle restores, which then
+    // makes the rewind name a free tag
+    if (live != 0 && !(rewinding && model.checkpoints[0].tag == rwd_tag && !chance(10)) &&
         (live > most_live || chance(commit_percent) || model.held(now) > LOG_ENTRIES - 64 ||
          rob_on_request && live >= 2 && now - model.checkpoints[live - 1].taken >= commit_delay)) begin
       ckpt_commit_valid = 1'b1;
     end
 
-    // Take, not in a rewind cycle nor in the one after it
-    if (!rewinding && now - last_rewind >= 2 && live < CKPTS - 1 && now - last_take >= 4 &&
+    // Take, seldom while a rewind is pending, which refuses it
+    if ((now - last_rewind >= REWIND_DELAY || chance(15)) && live < CKPTS - 1 && now - last_take >= 4 &&
         (rob_on_request && ckpt_req || chance(take_percent))) begin
       ckpt_take_valid = 1'b1;
       ckpt_take_tag   = free_tag();
@@ -770,6 +796,7 @@ module srl_tb;
     bit     lane0;
     bit     lane1;
     int     id;
+    int     accepted_before;
     string  text;
 
     t = now;
@@ -805,8 +832,9 @@ module srl_tb;
       end else begin
         check_responses(t);
         check_errors(t);
+        check_request(t);
       end
-      if (!core_low && t >= core_rise + RESET_DELAY && t <= clear_sure && ret_ready) begin
+      if (!core_low && t >= core_rise + RESET_DELAY && t <= clear_end && ret_ready) begin
         fail($sformatf("ret_ready high in cycle %0d of the index clear", t - core_rise - RESET_DELAY));
       end
       if (!in_reset && ret_ready) begin
@@ -832,6 +860,9 @@ module srl_tb;
         text = model.drain(t, drn_addr, drn_data, drn_mask, id);
         if (text != "") begin
           fail(text);
+        end
+        if (id >= 0 && model.stores[id].corrupt) begin
+          model.expect_error(PERR_DRAIN, model.stores[id].position, t + 1, t + 10, 1'b1);
         end
         if (id >= 0) begin
           memory[model.stores[id].address] = (memory_read(model.stores[id].address) & ~byte_bits(model.stores[id].mask)) |
@@ -860,11 +891,12 @@ module srl_tb;
         void'(model.rewind(t, rwd_tag));
       end
       if (ckpt_take_valid) begin
-        void'(model.take(t, ckpt_take_tag, rwd_valid));
+        void'(model.take(t, ckpt_take_tag));
       end
     end
 
     // Retire
+    accepted_before = model.accepted_since_take;
     lane0 = ports_open(t) && ret_ready && ret0_valid;
     lane1 = lane0 && ret1_valid;
     if (lane0) begin
@@ -875,6 +907,9 @@ module srl_tb;
     end
     if (lane0 && model.held(t) > LOG_ENTRIES) begin
       fail($sformatf("retire accepted with the log full (%0d positions held)", model.held(t)));
+    end
+    if (ports_open(t)) begin
+      request_state(t, accepted_before);
     end
 
     // Loads
@@ -953,7 +988,7 @@ module srl_tb;
       flight.answer.clearing     = 1'b1;
     end
     if (probe_next[lane]) begin
-      flight.answer.probe        = 1'b1;
+      flight.answer.probe        = probe_alone[lane];
       flight.answer.fixed        = 1'b1;
       flight.answer.fixed_status = probe_status[lane];
       flight.answer.fixed_cause  = probe_cause[lane];
@@ -1045,6 +1080,18 @@ module srl_tb;
           end
           answers[status]++;
           if (status == STATUS_REPLAY) begin
+            replay_causes[cause]++;
+          end
+          if (status == STATUS_REPLAY && cause inside {CAUSE_PARTIAL, CAUSE_PARITY, CAUSE_DISCARDED,
+                                                      CAUSE_PENDING, CAUSE_MISMATCH}) begin
+            request_cause = t;
+            if (uncommitted_from >= 0 && uncommitted_from <= flight.answer.requested - 2 && request_due < 0) begin
+              request_due    = t + 4;
+              request_reason = $sformatf("the REPLAY %s of the load of 0x%0h with an uncommitted store",
+                                         cause_name(cause), flight.answer.address);
+            end
+          end
+          if (status == STATUS_REPLAY) begin
             if (cause == CAUSE_CONFLICT) begin
               conflicts_seen++;
             end
@@ -1104,6 +1151,68 @@ module srl_tb;
     end
   endfunction
 
+  // ckpt_req rises within four cycles of its cause and holds until a take
+  function automatic void check_request(input longint t);
+    bit allowed;
+
+    allowed = request_cause >= model.take_cycle - 4 || t <= model.take_cycle + 5 || model.rewound_since_take;
+    if (ckpt_req) begin
+      request_due = -1;
+      if (!allowed) begin
+        fail($sformatf("ckpt_req high with no cause since the take in cycle %0d", model.take_cycle));
+      end
+    end
+    if (request_before && !ckpt_req && model.take_cycle < t - 5) begin
+      fail($sformatf("ckpt_req fell with no take since cycle %0d", model.take_cycle));
+    end
+    if (request_due >= 0 && model.take_cycle >= request_due - 4) begin
+      request_due = -1;
+    end
+    if (request_due >= 0 && t > request_due) begin
+      fail({"ckpt_req not high within four cycles of ", request_reason});
+      request_due = -1;
+    end
+    request_before = ckpt_req;
+  endfunction
+
+  // Checkpoint request causes of the cycle's retires
+  function automatic void request_state(input longint t, input int accepted_before);
+    int interval_now;
+
+    interval_now = int'(registers.interval[10:0]);
+    if (interval_now != interval_before) begin
+      interval_changed = t;
+      interval_before  = interval_now;
+    end
+    if (model.take_cycle == t) begin
+      interval_low = interval_now;
+    end else if (interval_now != 0 && (interval_low == 0 || interval_now < interval_low)) begin
+      interval_low = interval_now;
+    end
+    if (interval_low != 0 && model.accepted_since_take >= interval_low) begin
+      request_cause = t;
+    end
+    if (interval_now != 0 && model.accepted_since_take >= interval_now && accepted_before < interval_now &&
+        !model.rewound_since_take && interval_changed < model.take_cycle - 8 && interval_changed < t - 8 &&
+        request_due < 0) begin
+      request_due    = t + 4;
+      request_reason = $sformatf("store %0d since the take, the interval", model.accepted_since_take);
+    end
+    if (!model.uncommitted_exists()) begin
+      uncommitted_from = -1;
+    end else if (uncommitted_from < 0) begin
+      uncommitted_from = t;
+    end
+  endfunction
+
+  function automatic void request_clear();
+    request_before   = 1'b0;
+    request_due      = -1;
+    request_cause    = -1000;
+    uncommitted_from = -1;
+    interval_low     = int'(registers.interval[10:0]);
+  endfunction
+
   // The core reset acts: the log is empty, checkpoints free, loads in flight lost
   function automatic void reset_acts();
     model.clear();
@@ -1123,6 +1232,7 @@ module srl_tb;
     retire_stall   = 0;
     conflicts_seen = 0;
     recent.delete();
+    request_clear();
   endfunction
 
   // One clk cycle: the test's inputs stand from the falling edge, and the engine
@@ -1334,6 +1444,9 @@ module srl_tb;
     $display("FIGURE cycles %0d", now);
     $display("stores accepted %0d, drained %0d; loads answered MISS %0d, FORWARD %0d, REPLAY %0d",
              stores_accepted, drains_seen, answers[0], answers[1], answers[2]);
+    $display("replays by cause: REWIND %0d, PARTIAL %0d, PARITY %0d, DISCARDED %0d, PENDING %0d, MISMATCH %0d, CONFLICT %0d",
+             replay_causes[1], replay_causes[2], replay_causes[3], replay_causes[4], replay_causes[5],
+             replay_causes[6], replay_causes[7]);
     if (failures != 0) begin
       $display("BENCH FAIL: %0d errors in test %s", failures, test_name);
     end else begin
@@ -1428,6 +1541,8 @@ module srl_tb;
     serial_next[1] = 0;
     probe_forced[0] = 1'b0;
     probe_forced[1] = 1'b0;
+    probe_alone[0]  = 1'b1;
+    probe_alone[1]  = 1'b1;
     probe_status[0] = STATUS_MISS;
     probe_status[1] = STATUS_MISS;
     probe_cause[0]  = CAUSE_NONE;
@@ -1451,8 +1566,12 @@ module srl_tb;
     stores_accepted = 0;
     drains_seen     = 0;
     latency_report  = 1'b0;
+    interval_before  = 64;
+    interval_changed = -100;
+    request_clear();
     for (int index = 0; index < 8; index++) begin
       replays[index]       = 0;
+      replay_causes[index] = 0;
       answers[index % 4]   = 0;
       latency_worst[index] = 0;
       latency_seen[index]  = 1'b0;

@@ -262,8 +262,8 @@ function automatic void axi_observe();
     ar_done   = 1'b1;
     read_resp = registers.read(read_now.address, value, care);
     if (read_now.given) begin
-      value = read_now.expected;
-      care  = read_now.care;
+      value = read_now.expected & ~registers.unnamed(read_now.address);
+      care  = read_now.care | registers.unnamed(read_now.address);
     end
     if (read_resp == RESP_SLVERR) begin
       care = '1;

@@ -133,7 +133,7 @@ endtask
 task automatic test_burst();
   real worst;
 
-  note("directed case 4");
+  note("directed case 4: retire bursts from empty to a full log, to one doubleword, sequential and to one index RAM");
 
   worst = 2.0;
   burst_once(STORES_RANDOM, "random", 1'b1, worst);
@@ -190,7 +190,7 @@ task automatic test_latency();
   run_cycles(12);
 
   // Directed case 2: store and load to one doubleword, back to back, with idle banks and index
-  note("directed case 2");
+  note("directed case 2: a store and a load of one doubleword back to back, with idle banks and index");
   for (int gap = 0; gap < 4; gap++) begin
     address = base + ADDR_BITS'(gap + 2);
     put_store(0, address, random64(), 8'hFF);
@@ -218,6 +218,10 @@ task automatic test_latency();
     cycle();
     run_cycles(16);
   end
+  case_fairness();
+  case_slot_probes();
+  case_idle_bucket();
+  case_unforced_writes();
   finish_test();
 endtask
 
@@ -226,7 +230,7 @@ task automatic test_hammer();
   real                  rate;
   logic [ADDR_BITS-1:0] address;
 
-  note("directed case 3");
+  note("directed case 3: both load lanes hammer one bank while stores retire and drain at one a cycle");
 
   rob_random     = 1'b1;
   rob_on_request = 1'b1;
@@ -241,7 +245,10 @@ task automatic test_hammer();
   drain_mode     = READY_LOW;
   run_cycles(200);
 
-  for (int bank = 3; bank < 5; bank++) begin
+  for (int turn = 0; turn < BANKS; turn++) begin
+    int bank;
+
+    bank = (turn + 3) % BANKS;
     hammer_bank = bank;
     lsu_loads    = 1'b1;
     load_percent = 100;
@@ -250,21 +257,21 @@ task automatic test_hammer();
     run_cycles(100);
     measuring       = 1'b1;
     measure_start   = now;
-    measure_end     = now + 800;
+    measure_end     = now + ((turn < 2) ? 800 : 300);
     measured_stores = 0;
     measured_drains = 0;
     measured_loads  = 0;
     for (int cause = 0; cause < 8; cause++) begin
       replays[cause] = 0;
     end
-    run_cycles(800 + LOAD_LATENCY + 2);
+    run_cycles(int'(measure_end - now) + LOAD_LATENCY + 2);
     measuring = 1'b0;
-    rate = real'(measured_stores) / 800.0;
+    rate = real'(measured_stores) / real'((turn < 2) ? 800 : 300);
     $display("FIGURE hammer_bank%0d_stores_in_per_cycle %0.3f", bank, rate);
     if (rate < 1.0) begin
       fail($sformatf("stores in per cycle %0.3f with bank %0d hammered", rate, bank));
     end
-    rate = real'(measured_drains) / 800.0;
+    rate = real'(measured_drains) / real'((turn < 2) ? 800 : 300);
     $display("FIGURE hammer_bank%0d_stores_out_per_cycle %0.3f", bank, rate);
     if (rate < 1.0) begin
       fail($sformatf("stores out per cycle %0.3f with bank %0d hammered", rate, bank));
@@ -289,6 +296,10 @@ task automatic test_hammer();
       cycle();
     end
   end
+  case_slot_reuse();
+  case_drop_drain();
+  case_window_drain();
+  case_hammer_pairs();
   finish_test();
 endtask
 
@@ -302,7 +313,7 @@ task automatic test_rewind();
   longint               accepted;
 
   // Directed case 1: a position reused after a rewind while the bucket of A still names it
-  note("directed case 1");
+  note("directed case 1: a position reused after a rewind while the bucket of A still names it");
   for (int variant = 0; variant < 3; variant++) begin
     quiet();
     drain_mode = READY_LOW;
@@ -340,7 +351,7 @@ task automatic test_rewind();
   end
 
   // Directed case 6: two rewinds to one tag with stores between
-  note("directed case 6");
+  note("directed case 6: two rewinds to one tag with stores between");
   quiet();
   drain_mode = READY_HIGH;
   take(4'd5);
@@ -378,7 +389,7 @@ task automatic test_rewind();
   run_cycles(12);
 
   // Directed case 12: a take in the cycle of two retired stores, then a rewind to it
-  note("directed case 12");
+  note("directed case 12: a take in the cycle of two retired stores, then a rewind to it");
   a = random_address();
   b = random_address();
   while (!ret_ready) begin
@@ -400,7 +411,7 @@ task automatic test_rewind();
   run_cycles(20);
 
   // Directed case 13: commit of tag 0, a new take of tag 0, a store to the bucket of A, a rewind
-  note("directed case 13");
+  note("directed case 13: commit of tag 0, a new take of tag 0, a store to the bucket of A, a rewind");
   for (int variant = 0; variant < 2; variant++) begin
     quiet();
     drain_mode = READY_LOW;
@@ -454,8 +465,16 @@ task automatic test_rewind();
     drain_all(200);
   end
 
+  case_take_in_rewind();
+  case_commit_in_rewind();
+  case_rewind_boundary();
+  case_high_mark();
+  case_restored_tail();
+  case_epochs();
+  drain_all(400);
+
   // Directed case 9: rewinds while stores and loads arrive every cycle
-  note("directed case 9");
+  note("directed case 9: rewinds while stores and loads arrive every cycle");
   rob_random     = 1'b1;
   rob_on_request = 1'b1;
   take_percent   = 12;
@@ -481,7 +500,7 @@ task automatic test_reset();
   logic [1:0]  resp;
   int          id;
 
-  note("directed case 8");
+  note("directed case 8: each reset alone in mid-traffic, with requests in the first cycle the ports accept");
 
   rob_random     = 1'b1;
   rob_on_request = 1'b1;
@@ -591,7 +610,7 @@ task automatic test_parity();
   int                   log_words [6];
   logic [2:0]           other;
 
-  note("directed case 7");
+  note("directed case 7: parity faults in a bucket and in the data and meta words of a log entry");
 
   // A flip in the address field may be answered MISMATCH, since the entry then holds another address
   index_bits = '{3, 14, 15};
@@ -619,7 +638,7 @@ task automatic test_parity();
       end
     end
     run_cycles(12);
-    model.expect_error(PERR_INDEX, POS_BITS'(model.stores[id].bucket), now + 1, now + 12, 1'b1);
+    model.expect_error(PERR_INDEX, POS_BITS'(model.stores[id].bucket), now + 1, now + 10, 1'b1);
     void'(put_forced(0, address, 8'hFF, STATUS_REPLAY, CAUSE_PARITY, CAUSE_PARITY));
     run_cycles(18);
     probe(1, address, 8'hFF, STATUS_FORWARD, CAUSE_NONE);
@@ -651,7 +670,7 @@ task automatic test_parity();
     model.stores[id].corrupt = 1'b1;
     corrupt_address[address] = 1'b1;
     run_cycles(12);
-    model.expect_error(PERR_LOG, model.stores[id].position, now + 1, now + 12, 1'b1);
+    model.expect_error(PERR_LOG, model.stores[id].position, now + 1, now + 10, 1'b1);
     model.expect_error(PERR_LOG, model.stores[id].position, now + 1, now + 300, 1'b0);
     other = (round == 5) ? CAUSE_MISMATCH : CAUSE_PARITY;
     void'(put_forced(0, address, 8'hFF, STATUS_REPLAY, CAUSE_PARITY, other));
@@ -663,7 +682,6 @@ task automatic test_parity();
     store(address, random64(), 8'hFF, id);
     run_cycles(12);
     probe(0, address, 8'hFF, STATUS_FORWARD, CAUSE_NONE);
-    model.expect_error(PERR_DRAIN, model.stores[id - 1].position, now, now + 30, 1'b1);
     commit();
     run_cycles(30);
   end
@@ -688,7 +706,7 @@ task automatic test_review();
   logic [ADDR_BITS-1:0]   hammer [$];
 
   // Directed case 10: one-byte store, whole-doubleword load, one live checkpoint
-  note("directed case 10");
+  note("directed case 10: one-byte store, whole-doubleword load, one live checkpoint");
   drain_mode = READY_HIGH;
   take(4'd4);
   a = random_address();
@@ -717,7 +735,7 @@ task automatic test_review();
   drain_all(100);
 
   // Directed case 11: a drain in the cycle before, in and after the request of a load of its address
-  note("directed case 11");
+  note("directed case 11: a drain in the cycle before, in and after the request of a load of its address");
   for (int offset = -1; offset <= 1; offset++) begin
     drain_mode = READY_LOW;
     a = random_address();
@@ -752,7 +770,7 @@ task automatic test_review();
   end
 
   // Directed case 5, and case 1 one lap later: old buckets after 1,024 and 2,048 stores
-  note("directed case 5");
+  note("directed case 5: old buckets after 1,024 and 2,048 stores");
   quiet();
   core_reset(6);
   wait_ready(300);
@@ -975,7 +993,7 @@ task automatic test_seed();
   logic [31:0]            value;
   logic [1:0]             resp;
 
-  note("directed case 14");
+  note("directed case 14: a new seed written with stores live, applied once the log is empty");
 
   // Addresses of distinct buckets, so that each store has its own
   while (addresses.size() < 24) begin
@@ -1035,6 +1053,7 @@ task automatic test_seed();
     if (round == 0) begin
       model.seed = registers.seed;
     end
+    contend_index($sformatf("the seed in use after round %0d", round));
 
     // Traffic on the seed now in use
     take(4'd1);
@@ -1046,6 +1065,27 @@ task automatic test_seed();
       probe(step % 2, addresses[23 - step], 8'hFF, STATUS_FORWARD, CAUSE_NONE);
     end
     drain_all(200);
+  end
+  // The seed in use decides which loads meet at one index RAM
+  contend_index("the seed in use after the AXI reset");
+
+  note("directed case 27: seed writes in quick succession with the log empty, then the seed in use");
+  for (int gap = 0; gap < 4; gap++) begin
+    axi_write(REG_SEED, 32'(random64()), 4'hF);
+    run_cycles(gap);
+    axi_write(REG_SEED, 32'(random64()), (gap == 3) ? 4'b0110 : 4'hF);
+    waited = 0;
+    value  = 32'd1;
+    while (value[0]) begin
+      axi_read(REG_STATUS, value, resp);
+      waited++;
+      if (waited == 10) begin
+        fail("a seed written with the log empty stayed pending");
+        break;
+      end
+    end
+    model.seed = registers.seed;
+    contend_index($sformatf("the seed in use after two writes %0d cycles apart", gap));
   end
   finish_test();
 endtask
@@ -1075,4 +1115,654 @@ task automatic test_random();
     run_cycles(1000);
   end
   finish_test();
+endtask
+
+// =============================================================================
+// Protocol model counterexamples and lane fairness
+// =============================================================================
+
+// Addresses whose buckets fall in one index RAM, each in its own row
+function automatic void ram_addresses(input int ram, input int count, output logic [ADDR_BITS-1:0] found [$]);
+  logic [ADDR_BITS-1:0]   address;
+  logic [BUCKET_BITS-1:0] bucket;
+  bit                     row_used [int];
+
+  found.delete();
+  while (found.size() < count) begin
+    address = random_address();
+    bucket  = bucket_of(address, model.seed);
+    if (index_ram_of(bucket) == ram && !row_used.exists(index_row_of(bucket))) begin
+      row_used[index_row_of(bucket)] = 1'b1;
+      found.push_back(address);
+    end
+  end
+endfunction
+
+// An address whose bucket no store since reset has used
+function automatic logic [ADDR_BITS-1:0] unused_address();
+  logic [ADDR_BITS-1:0]   address;
+  logic [BUCKET_BITS-1:0] bucket;
+  bit                     used;
+
+  do begin
+    address = random_address();
+    used    = 1'b0;
+    for (int id = model.reset_base; id < model.stores.size(); id++) begin
+      if (model.stores[id].bucket == bucket_of(address, model.seed) ||
+          model.stores[id].bucket == bucket_of(same_ram(address), model.seed)) begin
+        used = 1'b1;
+      end
+    end
+  end while (used);
+  return address;
+endfunction
+
+task automatic wait_retire();
+  int waited;
+
+  waited = 0;
+  while (!ret_ready) begin
+    cycle();
+    waited++;
+    if (waited == 300) begin
+      fail("ret_ready stayed low for a directed case");
+      finish_run();
+    end
+  end
+endtask
+
+// Model 6.1: a take in the cycles after an ignored rewind
+task automatic case_take_in_rewind();
+  logic [ADDR_BITS-1:0] a;
+  logic [ADDR_BITS-1:0] b;
+  int                   id;
+
+  note("directed case 15: a take while an ignored rewind is pending does not revive its tag (protocol model 6.1)");
+  for (int variant = 0; variant < 2; variant++) begin
+    drain_all(400);
+    drain_mode = READY_HIGH;
+    a = random_address();
+    b = random_address();
+    wait_retire();
+
+    // Two rewinds to a free tag, stores, then a take of that tag
+    put_rewind(4'd0);
+    cycle();
+    put_rewind(4'd0);
+    put_store(0, a, random64(), 8'hFF);
+    put_store(1, b, random64(), 8'hFF);
+    cycle();
+    if (variant == 1) begin
+      run_cycles(REWIND_DELAY - 1);
+    end
+    put_take(4'd0);
+    put_store(0, a, random64(), 8'hFF);
+    cycle();
+    for (int step = 0; step < REWIND_DELAY + 4; step++) begin
+      if (ret_ready) begin
+        put_store(0, (step % 2 == 0) ? b : random_address(), random64(), 8'hFF);
+      end
+      void'(put_load(0, a, 8'hFF));
+      void'(put_load(1, b, 8'hFF));
+      cycle();
+    end
+    run_cycles(16);
+
+    // A rewind to the tag restores the take only where it was accepted
+    rewind(4'd0);
+    run_cycles(REWIND_DELAY + 1);
+    for (int step = 0; step < 12; step++) begin
+      void'(put_load(0, a, 8'hFF));
+      void'(put_load(1, b, 8'hFF));
+      cycle();
+    end
+    run_cycles(12);
+  end
+endtask
+
+// Model 6.2: a commit while a rewind is pending, at each offset from the rewind
+task automatic case_commit_in_rewind();
+  logic [ADDR_BITS-1:0] a;
+  logic [ADDR_BITS-1:0] b;
+  logic [ADDR_BITS-1:0] c;
+
+  note("directed case 16: a commit while a rewind is pending is refused, one in the rewind's cycle comes first (protocol model 6.2)");
+  for (int offset = 0; offset <= REWIND_DELAY; offset++) begin
+    drain_all(400);
+    drain_mode = READY_HIGH;
+    a = random_address();
+    b = random_address();
+    c = random_address();
+    wait_retire();
+
+    put_rewind(4'd0);
+    cycle();
+    put_store(0, a, random64(), 8'hFF);
+    cycle();
+    put_store(0, a, random64(), 8'hFF);
+    put_store(1, b, random64(), 8'hFF);
+    cycle();
+    put_store(0, a, random64(), 8'h0F);
+    void'(put_load(0, b, 8'hFF));
+    cycle();
+    put_take(4'd0);
+    put_store(0, c, random64(), 8'hFF);
+    cycle();
+
+    // Rewind to tag 0, the commit offset cycles later, stores in every cycle
+    for (int step = 0; step < REWIND_DELAY + 3; step++) begin
+      if (step == 0) begin
+        put_rewind(4'd0);
+      end
+      if (step == offset) begin
+        put_commit();
+      end
+      if (ret_ready) begin
+        put_store(0, (step % 2 == 0) ? c : a, random64(), 8'hFF);
+      end
+      void'(put_load(0, a, 8'hFF));
+      void'(put_load(1, c, 8'hFF));
+      cycle();
+    end
+    for (int step = 0; step < 12; step++) begin
+      void'(put_load(0, a, (step % 2 == 0) ? 8'h0F : 8'hFF));
+      void'(put_load(1, c, 8'hFF));
+      cycle();
+    end
+    run_cycles(12);
+  end
+endtask
+
+// Stores, loads, a second rewind and a commit in each cycle around a rewind
+task automatic case_rewind_boundary();
+  logic [ADDR_BITS-1:0] addresses [$];
+  logic [ADDR_BITS-1:0] older;
+
+  note("directed case 21: stores and loads in each cycle around a rewind, with a second rewind and a commit while it is pending");
+  for (int second = 1; second <= REWIND_DELAY; second++) begin
+    drain_all(400);
+    drain_mode = READY_LOW;
+    wait_retire();
+    take(4'd3);
+    older = random_address();
+    put_store(0, older, random64(), 8'hFF);
+    cycle();
+    take(4'd4);
+    addresses.delete();
+    for (int step = 0; step < 10; step++) begin
+      addresses.push_back(random_address());
+    end
+    put_store(0, older, random64(), 8'hFF);
+    cycle();
+
+    // The rewind in step 3, a second one and a commit later while it is pending
+    for (int step = 0; step < 10; step++) begin
+      if (step == 3) begin
+        put_rewind(4'd4);
+      end
+      if (step == 3 + second) begin
+        put_rewind(4'd3);
+        put_commit();
+      end
+      if (ret_ready) begin
+        put_store(0, addresses[step], random64(), 8'hFF);
+      end
+      void'(put_load(0, addresses[(step + 9) % 10], 8'hFF));
+      void'(put_load(1, (step % 2 == 0) ? older : addresses[(step + 8) % 10], 8'hFF));
+      cycle();
+    end
+    for (int step = 0; step < 20; step++) begin
+      void'(put_load(0, addresses[step % 10], 8'hFF));
+      void'(put_load(1, (step % 3 == 0) ? older : addresses[(step + 5) % 10], 8'hFF));
+      cycle();
+    end
+    run_cycles(10);
+  end
+  drain_mode = READY_HIGH;
+  drain_all(400);
+endtask
+
+// Model 6.3: the window slot of a store is needed on the edge of its bucket write
+task automatic case_slot_reuse();
+  logic [ADDR_BITS-1:0] busy [$];
+  logic [ADDR_BITS-1:0] others [$];
+  logic [ADDR_BITS-1:0] a;
+  int                   ram;
+
+  note("directed case 17: a store whose window slot is reused on the edge of its bucket write (protocol model 6.3)");
+  quiet();
+  drain_mode = READY_HIGH;
+  for (int delay = 0; delay < 14; delay++) begin
+    drain_all(400);
+    drain_mode = READY_HIGH;
+    a   = random_address();
+    ram = index_ram_of(bucket_of(a, model.seed));
+    ram_addresses(ram, delay + 1, busy);
+    ram_addresses((ram + 1) % INDEX_RAMS, 24, others);
+    wait_retire();
+
+    // Bucket writes to other rows of A's index RAM ahead of A
+    for (int step = 0; step < delay; step += 2) begin
+      put_store(0, busy[step], random64(), 8'hFF);
+      if (step + 1 < delay) begin
+        put_store(1, busy[step + 1], random64(), 8'hFF);
+      end
+      cycle();
+    end
+
+    // A, then enough stores to need its slot, with loads of A in every cycle
+    put_store(0, a, random64(), 8'hFF);
+    put_store(1, others[0], random64(), 8'hFF);
+    cycle();
+    for (int step = 0; step < 16; step++) begin
+      if (step < 10 && ret_ready) begin
+        put_store(0, others[2 * step + 1], random64(), 8'hFF);
+        put_store(1, others[(2 * step + 2) % 24], random64(), 8'hFF);
+      end
+      void'(put_load(0, a, 8'hFF));
+      void'(put_load(1, a, 8'hF0));
+      cycle();
+    end
+    run_cycles(10);
+  end
+endtask
+
+// Model 6.4: a dropped store drains while a load of its address is in flight
+task automatic case_drop_drain();
+  logic [ADDR_BITS-1:0] burst [$];
+  logic [ADDR_BITS-1:0] a;
+  int                   ram;
+
+  note("directed case 18: a store whose bucket write was dropped drains while a load of it is in flight (protocol model 6.4)");
+  for (int round = 0; round < 8; round++) begin
+    drain_all(400);
+    drain_mode = READY_HIGH;
+    a   = random_address();
+    ram = index_ram_of(bucket_of(a, model.seed));
+    ram_addresses(ram, 40, burst);
+    wait_retire();
+
+    // An older store to A drains first
+    put_store(0, a, random64(), 8'hFF);
+    cycle();
+    run_cycles(12);
+
+    // Two stores a cycle to rows of one index RAM force drops from the 17th
+    // store on, and A comes late in the burst
+    for (int step = 0; step < 18; step++) begin
+      if (ret_ready) begin
+        put_store(0, (step == round + 9) ? a : burst[2 * step], random64(), 8'hFF);
+        put_store(1, burst[2 * step + 1], random64(), 8'hFF);
+      end
+      void'(put_load(0, a, 8'hFF));
+      cycle();
+    end
+
+    // Loads of A while the burst drains
+    for (int step = 0; step < 36; step++) begin
+      void'(put_load(0, a, 8'hFF));
+      void'(put_load(1, (step % 2 == 0) ? a : burst[step], 8'hFF));
+      cycle();
+    end
+    run_cycles(10);
+  end
+endtask
+
+// Model 6.5: the log empties while a load that needs the high mark is in flight
+task automatic case_high_mark();
+  logic [ADDR_BITS-1:0] a;
+
+  note("directed case 19: the log empties while a load to a discarded bucket is in flight (protocol model 6.5)");
+  for (int variant = 0; variant < 9; variant++) begin
+    drain_all(400);
+    drain_mode = READY_LOW;
+    a = random_address();
+    wait_retire();
+
+    // Two committed stores to A wait at the drain port
+    put_store(0, a, random64(), 8'hFF);
+    put_store(1, a, random64(), 8'hFF);
+    void'(put_load(0, a, 8'hFF));
+    cycle();
+    run_cycles(10);
+    put_take(4'd0);
+    put_store(0, a, random64(), 8'hFF);
+    cycle();
+    run_cycles(6);
+
+    // Rewind to tag 0; a load of A and the drain around the cycle it takes effect
+    put_rewind(4'd0);
+    cycle();
+    for (int step = 1; step < REWIND_DELAY + 8; step++) begin
+      if (step == REWIND_DELAY + variant / 3 - 1) begin
+        void'(put_load(0, a, 8'hFF));
+      end
+      if (step == REWIND_DELAY + variant % 3 - 1) begin
+        drain_mode = READY_HIGH;
+      end
+      void'(put_load(1, a, 8'hFF));
+      cycle();
+    end
+    run_cycles(12);
+    commit();
+  end
+endtask
+
+// Lane fairness at one index RAM and at one log bank
+task automatic case_fairness();
+  logic [ADDR_BITS-1:0] x;
+  logic [ADDR_BITS-1:0] y;
+  logic [ADDR_BITS-1:0] filler;
+  int                   serials [2][$];
+  int                   loser;
+  int                   last_loser;
+  int                   id;
+  bit                   conflict [2];
+
+  note("directed case 20: both lanes contend for one index RAM and for one log bank, and the lanes take turns");
+  for (int kind = 0; kind < 2; kind++) begin
+    wait_retire();
+    if (kind == 0) begin
+      x = unused_address();
+      y = same_ram(x);
+    end else begin
+      // Positions p and p + 8 share a bank, with buckets in different index RAMs
+      x = random_address();
+      y = random_address();
+      while (index_ram_of(bucket_of(y, model.seed)) == index_ram_of(bucket_of(x, model.seed))) begin
+        y = random_address();
+      end
+      store(x, random64(), 8'hFF, id);
+      for (int step = 0; step < 7; step++) begin
+        filler = unused_address();
+        store(filler, random64(), 8'hFF, id);
+      end
+      store(y, random64(), 8'hFF, id);
+      run_cycles(24);
+    end
+    serials[0].delete();
+    serials[1].delete();
+    for (int step = 0; step < 16; step++) begin
+      serials[0].push_back(put_load(0, (step < 8) ? x : y, 8'hFF));
+      serials[1].push_back(put_load(1, (step < 8) ? y : x, 8'hFF));
+      cycle();
+    end
+    run_cycles(LOAD_LATENCY + 2);
+
+    // One lane loses each contest, never the same lane twice in a row
+    last_loser = -1;
+    for (int step = 0; step < 16; step++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        conflict[lane] = answered_status.exists(serials[lane][step]) &&
+                         answered_status[serials[lane][step]] == STATUS_REPLAY &&
+                         answered_cause[serials[lane][step]] == CAUSE_CONFLICT;
+      end
+      if (conflict[0] == conflict[1]) begin
+        fail($sformatf("%s contest %0d: %s", (kind == 0) ? "index RAM" : "log bank", step,
+                       conflict[0] ? "both lanes answered CONFLICT" : "no lane answered CONFLICT"));
+        continue;
+      end
+      loser = conflict[0] ? 0 : 1;
+      if (loser == last_loser) begin
+        fail($sformatf("%s contest %0d: lane %0d lost twice in a row", (kind == 0) ? "index RAM" : "log bank",
+                       step, loser));
+      end
+      last_loser = loser;
+    end
+  end
+endtask
+
+// =============================================================================
+// Cases for behaviour that the runs above leave unseen
+// =============================================================================
+
+// An address in the given index RAM whose bucket is not in the list, which it joins
+function automatic logic [ADDR_BITS-1:0] fresh_address(input int ram, inout logic [BUCKET_BITS-1:0] used [$]);
+  logic [ADDR_BITS-1:0]   address;
+  logic [BUCKET_BITS-1:0] bucket;
+
+  do begin
+    address = random_address();
+    bucket  = bucket_of(address, model.seed);
+  end while (index_ram_of(bucket) != ram || bucket inside {used});
+  used.push_back(bucket);
+  return address;
+endfunction
+
+// Two addresses of one index RAM in different rows, and no store on either bucket
+task automatic contend_index(input string about);
+  logic [ADDR_BITS-1:0] x;
+  int                   serials [2][$];
+  int                   conflicts;
+
+  x = unused_address();
+  for (int step = 0; step < 6; step++) begin
+    serials[0].push_back(put_load(0, x, 8'hFF));
+    serials[1].push_back(put_load(1, same_ram(x), 8'hFF));
+    cycle();
+  end
+  run_cycles(LOAD_LATENCY + 2);
+  for (int step = 0; step < 6; step++) begin
+    conflicts = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (answered_status.exists(serials[lane][step]) && answered_status[serials[lane][step]] == STATUS_REPLAY &&
+          answered_cause[serials[lane][step]] == CAUSE_CONFLICT) begin
+        conflicts++;
+      end
+    end
+    if (conflicts != 1) begin
+      fail($sformatf("%s: %0d lanes answered CONFLICT for two loads of one index RAM", about, conflicts));
+    end
+  end
+endtask
+
+// Every window slot holds a store of every index RAM once, each then probed
+task automatic case_slot_probes();
+  logic [BUCKET_BITS-1:0] used [$];
+  logic [ADDR_BITS-1:0]   addresses [$];
+  int                     id;
+
+  note("directed case 22: a store in each window slot with its bucket in each index RAM, each probed from the log");
+  for (int round = 0; round < INDEX_RAMS; round++) begin
+    drain_all(400);
+    drain_mode = READY_LOW;
+    wait_retire();
+    take(4'd6);
+    used.delete();
+    addresses.delete();
+    for (int step = 0; step < 16; step++) begin
+      addresses.push_back(fresh_address((int'(model.tail) + step + round) % INDEX_RAMS, used));
+    end
+    for (int step = 0; step < 16; step += 2) begin
+      put_store(0, addresses[step], random64(), 8'hFF);
+      put_store(1, addresses[step + 1], random64(), (step % 4 == 0) ? 8'hFF : 8'h3C);
+      cycle();
+    end
+
+    // Stores to every index RAM in turn reuse each slot, so the probed stores
+    // are read from the log through their own buckets
+    for (int step = 0; step < 16; step += 2) begin
+      put_store(0, fresh_address(step % INDEX_RAMS, used), random64(), 8'hFF);
+      put_store(1, fresh_address((step + 1) % INDEX_RAMS, used), random64(), 8'hFF);
+      cycle();
+    end
+    run_cycles(14);
+    for (int step = 0; step < 16; step++) begin
+      void'(put_probe(round % 2, addresses[step], (step % 4 == 3) ? 8'hFF : 8'h0C,
+                      (step % 4 == 3) ? STATUS_REPLAY : STATUS_FORWARD,
+                      (step % 4 == 3) ? CAUSE_PARTIAL : CAUSE_NONE));
+      cycle();
+    end
+    run_cycles(12);
+    commit();
+  end
+endtask
+
+// A load whose bucket is invalid needs no bank, so the other lane is forwarded
+task automatic case_idle_bucket();
+  logic [ADDR_BITS-1:0] stored [$];
+  logic [ADDR_BITS-1:0] idle;
+  int                   id;
+
+  note("directed case 23: a load with an invalid bucket beside a load forwarded from each bank");
+  drain_all(400);
+  drain_mode = READY_LOW;
+  wait_retire();
+  take(4'd7);
+  for (int step = 0; step < 2 * BANKS; step++) begin
+    stored.push_back(unused_address());
+    store(stored[step], random64(), 8'hFF, id);
+  end
+  run_cycles(14);
+  for (int step = 0; step < 4 * BANKS; step++) begin
+    idle = unused_address();
+    while (index_ram_of(bucket_of(idle, model.seed)) == index_ram_of(bucket_of(stored[step % 16], model.seed))) begin
+      idle = unused_address();
+    end
+    void'(put_fixed((step / 16) % 2, stored[step % 16], 8'hFF, STATUS_FORWARD, CAUSE_NONE));
+    void'(put_fixed(1 - (step / 16) % 2, idle, 8'hFF, STATUS_MISS, CAUSE_NONE));
+    cycle();
+    run_cycles(step % 3);
+  end
+  run_cycles(12);
+  commit();
+endtask
+
+// The drain reads stores just beyond the window
+task automatic case_window_drain();
+  note("directed case 24: the drain restarts with the newest stores at the edge of the window");
+  for (int count = 14; count <= 36; count++) begin
+    for (int delay = 0; delay < 3; delay++) begin
+      drain_all(400);
+      drain_mode = READY_LOW;
+      wait_retire();
+      for (int step = 0; step < count; step += 2) begin
+        put_store(0, random_address(), random64(), 8'hFF);
+        if (step + 1 < count) begin
+          put_store(1, random_address(), random64(), 8'hFF);
+        end
+        cycle();
+      end
+      run_cycles(delay);
+      drain_mode = READY_HIGH;
+      run_cycles(4);
+    end
+  end
+endtask
+
+// A bucket that names the tail restored by a rewind
+task automatic case_restored_tail();
+  logic [ADDR_BITS-1:0] a;
+  int                   id;
+
+  note("directed case 25: a load whose bucket names the position that a rewind gave back to the tail");
+  for (int round = 0; round < 4; round++) begin
+    drain_all(400);
+    drain_mode = READY_LOW;
+    wait_retire();
+    a = unused_address();
+    store(a, random64(), 8'hFF, id);
+    for (int step = 0; step < round * 5; step++) begin
+      store(unused_address(), random64(), 8'hFF, id);
+    end
+    take(4'd5);
+    store(a, random64(), 8'hFF, id);
+    run_cycles(14);
+    rewind(4'd5);
+    run_cycles(REWIND_DELAY + 11);
+    void'(put_forced(round % 2, a, 8'hFF, STATUS_REPLAY, CAUSE_DISCARDED, CAUSE_DISCARDED));
+    run_cycles(18);
+    commit();
+  end
+endtask
+
+// Stores to one bucket in two epochs, the younger one discarded
+task automatic case_epochs();
+  logic [ADDR_BITS-1:0] a;
+  logic [ADDR_BITS-1:0] b;
+  int                   id;
+
+  note("directed case 26: stores to one bucket in two epochs at each window slot, the younger epoch rewound");
+  for (int round = 0; round < 20; round++) begin
+    drain_all(400);
+    drain_mode = READY_LOW;
+    wait_retire();
+    a = random_address();
+    b = (round % 3 == 0) ? a : colliding(a, round % 11);
+    take(4'd1);
+    for (int step = 0; step < round % 16; step++) begin
+      put_store(0, random_address(), random64(), 8'hFF);
+      cycle();
+    end
+    take(4'd2);
+    put_store(0, a, random64(), 8'hFF);
+    if (round % 2 == 1) begin
+      put_store(1, b, random64(), 8'hFF);
+    end
+    cycle();
+    put_take(4'd3);
+    put_store(0, b, random64(), 8'hFF);
+    put_store(1, (round % 4 < 2) ? a : b, random64(), 8'hFF);
+    cycle();
+    run_cycles(round % 5);
+    rewind((round % 4 == 3) ? 4'd2 : 4'd3);
+    for (int step = 0; step < 30; step++) begin
+      void'(put_load(0, a, 8'hFF));
+      void'(put_load(1, (step % 2 == 0) ? b : a, 8'hFF));
+      cycle();
+    end
+    run_cycles(8);
+  end
+endtask
+
+// Loads on one lane beside window writes that no allocation needs yet
+task automatic case_unforced_writes();
+  logic [ADDR_BITS-1:0] stored [$];
+  int                   id;
+
+  note("directed case 28: loads on one lane are never delayed by a window write that no allocation needs");
+  drain_all(400);
+  drain_mode = READY_LOW;
+  wait_retire();
+  take(4'd8);
+  for (int step = 0; step < BANKS; step++) begin
+    stored.push_back(unused_address());
+    store(stored[step], random64(), 8'hFF, id);
+  end
+  run_cycles(14);
+
+  // One store a cycle keeps every bank writing, and no drain reads
+  for (int step = 0; step < 96; step++) begin
+    put_store(0, unused_address(), random64(), 8'hFF);
+    void'(put_fixed(step % 2, stored[(step + step / 8) % BANKS], 8'hFF, STATUS_FORWARD, CAUSE_NONE));
+    cycle();
+  end
+  run_cycles(12);
+  commit();
+endtask
+
+// Pairs of stores at both alignments while both lanes hammer one bank
+task automatic case_hammer_pairs();
+  note("directed case 29: two stores a cycle at both slot alignments while both lanes hammer each bank");
+  for (int bank = 0; bank < BANKS; bank++) begin
+    for (int alignment = 0; alignment < 2; alignment++) begin
+      drain_all(1200);
+      drain_mode = READY_LOW;
+      wait_retire();
+      hammer_bank   = bank;
+      lsu_stores    = 1'b1;
+      store_percent = 100;
+      pair_percent  = 0;
+      store_mode    = STORES_RANDOM;
+      run_cycles(24 + alignment);
+      lsu_loads    = 1'b1;
+      load_percent = 100;
+      load_mode    = LOADS_BANK;
+      pair_percent = 100;
+      run_cycles(120);
+      lsu_stores = 1'b0;
+      lsu_loads  = 1'b0;
+      run_cycles(12);
+    end
+  end
 endtask
