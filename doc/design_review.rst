@@ -14,17 +14,48 @@ The plan of Scorpius-SRL was reviewed against its requirements before design
 work began. Concrete cases were worked through it step by step, covering the
 area and pins against the floorplan, the timing budgets across boundaries and
 corners, the clock and power plans, and the design's own ordering hazards.
-Only faults that could be shown with a failing case were kept. Rows 1 to 11
-come from the first review and rows 12 to 16 from a second review of the
-plan. Every case failed against the plan as it then stood, and every fix is
-now in the Scorpius-SRL specification or the Scorpius-SRL interface
-specification.
+Only faults that could be shown with a failing case were kept.
 
-The covering tests are named by the number of the testbench's directed case
-or by the run. The protocol models are those of Protocol models. None of the
-tests has been run at the time of writing.
+Rows 1 to 11 come from the first review of the plan and rows 12 to 16 from a
+second review. Rows 17 to 24 are faults that later work found against the
+plan, in the testbench, the RTL and the protocol models. Every case failed
+against the plan or the specification as it then stood, and every fix is now
+in the Scorpius-SRL specification or the Scorpius-SRL interface specification.
 
-2 Findings
+2 Tests
+=======
+
+A covering test is named as the testbench prints it, by its run (the
+``+test=`` argument of the bench configuration) and its directed case. The
+directed cases belong to the runs listed in the following table.
+
+==========  ===============================================================
+Run         Directed cases
+==========  ===============================================================
+rewind      1, 6, 9, 12, 13, 15, 16, 19, 21, 25, 26, and refused takes,
+            commits and rewinds
+latency     2, 20, 22, 23, 28, and the load latency of each bank
+hammer      3, then two stores to one doubleword with the older one in
+            the hammered bank, then 17, 18, 24, 29
+burst       4, bursts to random, sequential and single doublewords and to
+            one index RAM
+review      5, 10, 11
+parity      7
+reset       8
+seed        14, 27
+workload    none, sustained rates and replays counted by cause
+==========  ===============================================================
+
+``make bench-window`` repeats the burst and workload runs with
+``WINDOW_ENTRIES`` at 8 and at 24. ``make model`` checks the protocol models
+with the rules of the specification, and ``make model-plan`` with the plan's
+rules as first written, under which each model counterexample fails
+(Protocol models, sections 5 and 6). The message model runs with
+``REWIND_DELAY`` at 3, as the design does, and the pipeline model at 2
+(Protocol models, section 1). This document records coverage and not
+results.
+
+3 Findings
 ==========
 
 The findings are listed in the following table. Section numbers refer to the
@@ -32,7 +63,7 @@ Scorpius-SRL specification unless the interface specification is named.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 38 8 34 16
+   :widths: 4 38 8 32 18
 
    * - No.
      - Failing case
@@ -40,44 +71,49 @@ Scorpius-SRL specification unless the interface specification is named.
      - Fix
      - Covered by
    * - 1
-     - After a rewind to a checkpoint at position 0x100, a store to B reuses
-       0x100 and waits in the window. Bucket h(A) still names 0x100, the RAM
-       row still holds the discarded store to A, and a load to A is forwarded
-       the discarded data. Without a rewind the same gap forwards the store
-       of the previous lap.
+     - After a rewind to a checkpoint at position 0x100, a store to B
+       reuses 0x100 and waits in the window. Bucket h(A) still names 0x100,
+       the RAM row still holds the discarded store to A, and a load to A is
+       forwarded the discarded data. Without a rewind the same gap forwards
+       the store of the previous lap.
      - high
      - A bucket that names a store still in the window is never checked
-       against the log, and the load replays with cause PENDING (section 4.2,
-       rule 9).
-     - directed case 1, protocol models
+       against the log, and the load replays with cause PENDING (section
+       4.2).
+     - * rewind, directed cases 1 and 25
+       * review, directed case 5 (one lap later)
+       * ``make model``
    * - 2
-     - A load to A one cycle behind a store to A reads the old bucket on the
-       edge that writes the new one, because the index RAM has no write
+     - A load to A one cycle behind a store to A reads the old bucket on
+       the edge that writes the new one, because the index RAM has no write
        through. The store has already left the window, and the load is
        forwarded an older store.
      - high
-     - A store leaves the window only after its bucket write has been visible
-       to index reads for one cycle (section 3.4).
-     - directed case 2, protocol models
+     - A store leaves the window only after its bucket write has been
+       visible to index reads for one cycle (section 3.4).
+     - * latency, directed case 2
+       * ``make model``
    * - 3
      - Both load lanes read a variable in bank 3 every cycle. The bank 3
        window slots are never written, retire stops after about 16 stores
        and the drain stops at its next bank 3 entry.
      - high
-     - The write of a slot that the next allocation needs, and the drain read
-       at the head with an empty queue, take the bank from loads. The load
-       replays with cause CONFLICT and is counted (section 4.3).
-     - directed case 3
+     - The write of a slot that the next allocation needs, and an urgent
+       drain read, take the bank from loads. The load replays with cause
+       CONFLICT and is counted (section 4.3).
+     - hammer, directed cases 3 and 29
    * - 4
      - Stores to one doubleword at two a cycle wait on one index RAM that
-       writes one bucket a cycle. Retire falls to one a cycle after about 30
-       stores, and sooner with 8 window entries, so throughput depends on the
-       window size.
+       writes one bucket a cycle. Retire falls to one a cycle after about
+       30 stores, and sooner with 8 window entries, so throughput depends
+       on the window size.
      - high
      - A bucket write is skipped when a younger window store in the same
        bucket and epoch will make it, and one masked write covers every
        waiting bucket of a row (section 5.2).
-     - directed case 4, bench-window target with ``WINDOW_ENTRIES`` 8 and 24
+     - * burst, directed case 4
+       * ``make bench-window``
+       * ``make model``
    * - 5
      - With 11-bit positions a bucket written 2,048 stores earlier names a
        position that is live again. A load that should miss replays for up
@@ -85,52 +121,56 @@ Scorpius-SRL specification unless the interface specification is named.
      - medium
      - Positions are 14 bits, a 4-bit lap above the 10-bit entry, and alias
        only after 16,384 stores (section 3.1).
-     - directed case 5
+     - * review, directed case 5
+       * workload (replays by cause)
    * - 6
-     - A rewind to tag 2 freed checkpoint 2. The restarted stores counted as
-       committed and drained, and a second rewind to tag 2 found nothing to
-       discard, so squashed stores reached the L1D.
+     - A rewind to tag 2 freed checkpoint 2. The restarted stores counted
+       as committed and drained, and a second rewind to tag 2 found nothing
+       to discard, so squashed stores reached the L1D.
      - high
-     - The restored checkpoint stays live, no take is allowed in a rewind
-       cycle, and a rewind to a tag that is not live is ignored and reported
-       (section 6.3).
-     - directed case 6, protocol models
+     - The restored checkpoint stays live, and a rewind to a tag that is
+       not live is ignored and reported (section 6.3).
+     - * rewind, directed case 6
+       * ``make model``
    * - 7
-     - A flipped position bit makes a bucket name an older store to the same
-       address, which is live and matches, and the load is forwarded stale
-       data. A flipped valid bit gives a wrong miss.
+     - A flipped position bit makes a bucket name an older store to the
+       same address, which is live and matches, and the load is forwarded
+       stale data. A flipped valid bit gives a wrong miss.
      - high
      - Bucket parity is checked before the bucket is used. The load replays
        with cause PARITY, the error is reported and the bucket is rewritten
-       to name the position below the tail (section 4.2, rule 5).
-     - directed case 7
+       to name the position below the tail (section 4.2).
+     - parity, directed case 7
    * - 8
      - The ROB takes its first checkpoint while the index is still being
        cleared after reset. The take is lost, later stores count as
        committed, and a rewind to that tag discards nothing.
      - high
-     - The load, checkpoint and rewind ports accept from a fixed cycle after
-       ``rst_n`` rises, only retire waits for the clear, and loads during the
-       clear are answered MISS (section 9).
-     - directed case 8
+     - The load, checkpoint and rewind ports accept from a fixed cycle
+       after ``rst_n`` rises, only retire waits for the clear, and loads
+       during the clear are answered MISS (section 9).
+     - reset, directed case 8
    * - 9
-     - From ``rwd_valid`` (500 ps input delay) to ``ret_ready`` (560 ps output
-       delay) 18 ps are left for about 110 um and two gates.
+     - From ``rwd_valid`` (500 ps input delay) to ``ret_ready`` (560 ps
+       output delay) 18 ps are left for about 110 um and two gates.
      - high
-     - A rewind takes effect two cycles after the pins. Stores accepted until
-       then are discarded, and loads in flight replay with cause REWIND
-       (section 6.3).
-     - directed case 9
+     - A rewind takes effect ``REWIND_DELAY`` (3) cycles after the pins.
+       Stores accepted until then are discarded, and loads in flight replay
+       with cause REWIND (section 6.3).
+     - * rewind, directed case 9
+       * ``make model``
+       * sign-off's slack check
    * - 10
      - The clock tree's insertion delay was charged to the 560 ps output
        budget of the load response.
      - medium
      - No change to the budgets. Port budgets count from the mean clock
-       arrival at the port registers, so insertion is not charged there. The
-       port registers are ungated and balanced to the mean, and the
-       Scorpius-SRL integration notes state the insertion delay (section
-       10.2).
-     - sign-off's port budget and port skew checks
+       arrival at the port registers. The port registers are ungated and
+       balanced to the mean, and the Scorpius-SRL integration notes state
+       the insertion delay (section 10.2).
+     - * sign-off's sdc check (port budgets) and clocks check (port
+         registers near the mean)
+       * no clock tree is in the run records yet
    * - 11
      - The same charge against the 0 ps minimum input delay does not apply,
        but the RAM inputs are a real hold problem. 1,744 pins need 50 ps of
@@ -140,41 +180,41 @@ Scorpius-SRL specification unless the interface specification is named.
      - The RAM clock pins are tapped one buffer level ahead of the register
        leaves, and the hold buffers that remain are counted in the cell and
        area budgets (section 10.2).
-     - hold-buffer count after the clock tree, recorded in runs/
+     - * sign-off's slack check at the fast corner
+       * the hold buffer count after the clock tree, not yet in the
+         run records (runs 1 to 4 stop at placement with ideal
+         clocks)
    * - 12
      - A one-byte store to X is followed by a load of the doubleword at X,
        with one live checkpoint. The load replays PARTIAL until the store
        drains, the store drains only when its epoch commits, and the ROB
-       does not commit before the load completes. ``ckpt_req`` stays low and
-       the core hangs.
+       does not commit before the load completes.
      - high
      - ``ckpt_req`` also rises when a load replays with cause PARTIAL,
-       DISCARDED, PENDING or MISMATCH while an uncommitted store exists. The
-       ROB then takes a checkpoint before the load and commits the older
-       epoch (interface specification, section 3.5).
-     - directed case 10, protocol models
+       DISCARDED, PENDING or MISMATCH while an uncommitted store exists
+       (section 6.4).
+     - * review, directed case 10
+       * ``make model``
    * - 13
      - A store drains while a load to its address is being searched. The
        load no longer finds it in the log, and the load's L1D read, made
        before the drain, does not see it either.
      - high
-     - The L1D write of a drain in cycle *d* is visible from *d* + 1, and
-       the LSU reads the L1D in the load's request cycle. A store drained in
-       cycle *d* stays live for loads requested in cycle *d* or earlier, and
-       its row is not reallocated while such a load is in flight (interface
-       specification, section 2.3, and section 3.1).
-     - directed case 11, protocol models
+     - A store drained in cycle *d* stays live for loads requested in cycle
+       *d* or earlier, and its row is not rewritten while such a load is in
+       flight (interface specification, section 2.3, and section 3.1).
+     - * review, directed case 11
+       * ``make model``
    * - 14
-     - A checkpoint take reached the spine one cycle after the stores of its
-       own pin cycle, which it must precede. Those stores were logged with
-       the old tag before the checkpoint's position, and a rewind to the new
-       checkpoint kept them.
+     - A checkpoint take reached the spine one cycle after the stores of
+       its own pin cycle, which it must precede. Those stores were logged
+       with the old tag, and a rewind to the new checkpoint kept them.
      - high
-     - Order is defined at the pins. A take in cycle *t* is older than the
-       stores of cycle *t*, its position is the tail before them, and no
-       store reaches a RAM with the old tag (interface specification,
-       sections 3.1 and 3.5, and section 5.1).
-     - directed case 12, protocol models
+     - A take in cycle *t* is older than the stores of cycle *t*, its
+       position is the tail before them, and no store reaches a RAM with
+       the old tag (section 5.1).
+     - * rewind, directed case 12
+       * ``make model``
    * - 15
      - Stores to different rows of one index RAM arrive at two a cycle. The
        RAM writes one row a cycle, the window fills with stores waiting for
@@ -182,19 +222,106 @@ Scorpius-SRL specification unless the interface specification is named.
        log is full.
      - high
      - When a slot is needed before its bucket write, the write is dropped
-       and the RAM records the youngest dropped position. A load that finds
-       an invalid or older bucket in that RAM replays with cause PENDING
-       until that position drains or is discarded (interface specification,
-       section 3.4, and section 5.3).
-     - burst run, two stores a cycle to one index RAM, protocol models
+       and the RAM's drop record names the youngest dropped position. Loads
+       that the drop could mislead replay with cause PENDING (section 5.3).
+     - * burst, directed case 4 (one index RAM)
+       * ``make model``
    * - 16
      - Store S1 to A retires under tag 3. Checkpoint 3 is committed, tag 3
-       is taken again, and store S2 to the same bucket retires under the new
-       checkpoint 3. S1's bucket write is skipped for S2 because the tags
-       match. A rewind to the new checkpoint 3 discards S2, the bucket never
-       names S1, and a load to A misses a live store.
+       is taken again, and store S2 to the same bucket retires under the
+       new checkpoint 3. S1's bucket write is skipped for S2 because the
+       tags match. A rewind to the new checkpoint 3 discards S2, and a load
+       to A misses a live store.
      - high
-     - A bucket write is skipped only when the younger store has the same
-       checkpoint epoch serial, which is bumped at every take, and not merely
-       the same tag (section 5.2).
-     - directed case 13, protocol models
+     - A bucket write is skipped only when both stores belong to one
+       checkpoint epoch, which every take ends, and not merely to one tag
+       (section 5.2).
+     - * rewind, directed cases 13 and 26
+       * the models keep the tag rule and do not reach this case
+   * - 17
+     - Stores leave the window out of order. An older store to A waits for
+       its hammered bank while a younger store to A in a free bank is
+       written, indexed and leaves. The youngest window store to A is then
+       the older one, and a load to A is forwarded stale data. Found by the
+       hammer run.
+     - high
+     - The log is read even on a window hit. A window match yields to a
+       bucket that names a younger live position, which is verified in the
+       log, and to a drop record that names a younger position (PENDING).
+       The window search skips stores drained before the load's request
+       (section 4.2).
+     - * hammer, the part after directed case 3, and directed case 29
+       * not in the models (one load lane)
+   * - 18
+     - A store at position *p* took slot *p* mod ``WINDOW_ENTRIES``. With
+       24 slots the 14-bit position wraps at 16,384, which 24 does not
+       divide. Position 0 lands in slot 0 sixteen stores after it was last
+       filled, slots 16 to 23 are skipped, and the window's age order no
+       longer follows the slot order.
+     - high
+     - Slots are numbered from the tail by a counter that advances with
+       every store, and a store is found from its distance below the tail.
+       A rewind moves the counter back (section 3.4).
+     - * latency, directed case 22 (every slot, without the wrap)
+       * open, since no bench run reaches position 16,384 with 24
+         entries
+   * - 19
+     - A rewind to a tag that is not live is followed one cycle later by a
+       take of that tag. When the rewind takes effect it finds the tag live
+       and restores a checkpoint younger than itself (Protocol models,
+       section 6.1).
+     - high
+     - A take in cycles *r* to *r* + 2 of a rewind in cycle *r* is refused
+       and reported with source TAKE (section 6.1).
+     - * rewind, directed case 15
+       * ``make model`` (``make model-plan`` fails)
+   * - 20
+     - A commit in the cycle after a rewind frees the checkpoint that the
+       rewind restores, so the rewind is ignored and wrong-path stores
+       drain (Protocol models, section 6.2).
+     - high
+     - A commit in cycle *r* + 1 or *r* + 2 of a rewind in cycle *r* is
+       refused and reported with source COMMIT (section 6.2).
+     - * rewind, directed cases 16 and 21
+       * ``make model`` (``make model-plan`` fails)
+   * - 21
+     - The index RAM writes a store's bucket on the edge that reuses its
+       slot. A load reading the bucket on that edge gets the old value and
+       finds no store in the window, so it misses a live store (Protocol
+       models, section 6.3).
+     - high
+     - A store whose bucket write has not been visible for one cycle when
+       its slot is reused counts as dropped (section 5.3).
+     - * hammer, directed case 17
+       * ``make model`` (``make model-plan`` fails)
+   * - 22
+     - A drain clears the drop record while a load requested before the
+       drain is in flight. The load's bucket names a drained store, and it
+       misses the dropped store, which is live for it (Protocol models,
+       section 6.4).
+     - high
+     - A drop record is kept until its position is below the head of the
+       request cycle of every load in flight (section 5.3).
+     - * hammer, directed case 18
+       * ``make model`` (``make model-plan`` fails)
+   * - 23
+     - The log empties and the high mark falls to the tail while a load is
+       in flight. A bucket that named a discarded position now counts as
+       drained, and the load misses a live store (Protocol models, section
+       6.5).
+     - high
+     - Each load carries the head and the high mark of its request cycle,
+       and classes positions against them (section 3.1).
+     - * rewind, directed case 19
+       * ``make model`` (``make model-plan`` fails)
+   * - 24
+     - A take one cycle after a rewind was dropped without a report, as
+       part of the discarded path. The ROB counts it live and commits the
+       older checkpoint, so the block has no live checkpoint, commits the
+       stores that the take was to protect, and ignores a later rewind to
+       its tag.
+     - high
+     - The take is refused and reported with source TAKE, like every take
+       within ``REWIND_DELAY`` cycles of a rewind (section 6.1).
+     - * rewind, directed cases 15 and 21
+       * ``make model``

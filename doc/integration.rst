@@ -10,17 +10,22 @@ Scorpius-SRL integration notes
 1 Block
 =======
 
-``srl`` is the speculative store redo log of one core, a flat ASAP7 block of
-about 320 by 80 um with 20 SRAM macros, placed between the core's load-store
-unit to the north and its L1D to the south. It runs on the core clock at
-1,111 ps, with an AXI4-Lite control port at half that rate. The ports and the
-rules seen at them are given in the Scorpius-SRL interface specification, and
-the inside of the block in the Scorpius-SRL specification. These notes give
-what the chip team needs to place, clock, power and time the block.
+``srl`` is the speculative store redo log of one core, a flat ASAP7 block with
+20 SRAM macros, placed between the core's load-store unit to the north and its
+L1D to the south. It runs on the core clock at 1,111 ps, with an AXI4-Lite
+control port at half that rate. The ports and the rules seen at them are given
+in the Scorpius-SRL interface specification, and the inside of the block in
+the Scorpius-SRL specification. These notes give what the chip team needs to
+place, clock, power and time the block.
 
-The outline is an estimate until RTL freeze (specification, section 11.1). No
-hand-off view has been built at the time of writing, and no figure below has
-been measured unless it says so.
+The planned outline is a core of 318.654 by 79.650 um inside a die of 322.974
+by 83.970 um, with a 2.16 um margin on every side. It is the outline of runs 1
+to 4 and is not yet frozen. It is fixed at RTL freeze (specification, section
+11.1). The latest run, run 4, stopped at global placement with a worst setup
+slack of -322.3 ps in the functional mode at the slow corner, with ideal
+clocks, so the block does not yet meet its clock. No design has been routed
+and no hand-off view has been built. A figure that no run has produced is
+marked as not yet measured.
 
 2 Pins
 ======
@@ -29,8 +34,8 @@ been measured unless it says so.
 ---------
 
 The ports are grouped by side, following the data flow from the LSU in the
-north to the L1D in the south. The sides and pin counts are shown in the
-following table.
+north to the L1D in the south. The sides, pin counts and layers are shown in
+the following table.
 
 =======  =====================================================  =====  ======
 Edge     Ports                                                  Pins   Layer
@@ -48,34 +53,23 @@ position and layer of every pin.
 2.2 Order
 ---------
 
-Each group below is placed in the order listed, and the signals within a
-group in the order of the port tables of the Scorpius-SRL interface
-specification, section 2. The bits of a bus run in
-ascending order, west to east on the north and south edges and north to
-south on the west and east edges. The order along each edge is shown in the
-following table.
+The flow gives each side a span, shown in the following table, and the pin
+placer orders the pins within it to shorten the wires to their port
+registers. The order is therefore a result of the layout and not a fixed
+list. ``make views`` writes it, edge by edge with each pin's layer and
+position, next to the LEF abstract (section 6).
 
-=======  ==================  ===================================================
-Edge     Direction           Groups
-=======  ==================  ===================================================
-North    west to east        ``ld0_rsp_*``, ``ld0_req_*``, ``ret0_*``,
-                             ``ret_ready``, ``ret1_*``, ``ld1_req_*``,
-                             ``ld1_rsp_*``
-South    west to east        ``drn_valid``, ``drn_ready``, ``drn_addr``,
-                             ``drn_mask``, ``drn_data``
-West     north to south      ``ckpt_take_*``, ``ckpt_commit_valid``,
-                             ``ckpt_req``, ``rwd_*``, ``perr_*``
-East     north to south      ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``,
-                             ``s_axi_ar*``, ``s_axi_r*``, ``clk``, ``aclk``,
-                             ``rst_n``, ``aresetn``, ``scan_en``, ``scan_in``,
-                             ``scan_out``
-=======  ==================  ===================================================
+=======  ====================================================================
+Edge     Span
+=======  ====================================================================
+North    over the spine, between the halos of banks 3 and 4
+South    over the spine, between the halos of banks 3 and 4
+West     from the top of the bank columns and their halos to the die's top
+East     from the top of the bank columns and their halos to the die's top
+=======  ====================================================================
 
-The north and south pins stand over the spine, between banks 3 and 4, where
-their port registers sit. The spine is about 99 um wide, so the 517 north
-pins stand about 0.19 um apart, one on every fourth M5 track. The west and east pins stand above
-the bank columns, which fill the south part of those edges, in the band of
-about 30 um that carries the row's wiring.
+With a spine about 99 um wide, the 517 north pins stand about 0.19 um apart.
+No pin order has been written yet, since no design has been routed.
 
 3 Clocks
 ========
@@ -92,15 +86,19 @@ therefore see the budgets of the interface specification only when their
 clock arrives at the same time as that mean. The core must treat the block's
 ``clk`` and ``aclk`` pins as sinks with the block's insertion delay, and
 deliver the clocks to them early by that amount. The port registers are
-ungated and balanced to the mean, and the ``aclk`` tree is balanced to the
+ungated and balanced to the mean, and ``aclk`` is delayed at its pin to the
 mean insertion delay of ``clk``, so one figure serves both clocks.
 
 The input and output delays that the core must meet are those of the
 Scorpius-SRL specification, section 10.3, with every minimum delay at 0 ps.
+The functional constraints time ``rst_n``, ``scan_en`` and ``scan_in`` at
+500 ps and ``scan_out`` at 500 ps, and the shift constraints time every
+port at 5,000 ps of a 10 ns period.
 
-The insertion delay is not yet measured. It will be stated here from the
-first clock-tree run, as the mean arrival at the port registers at the slow
-and the fast corner, with the spread of the port registers around it.
+The insertion delay is not yet measured. ``make clock-report`` reads it from
+the routed design at the slow and the fast corner, as the mean arrival at the
+port registers with their spread around it, and it will be stated here from
+the first routed run.
 
 4 Resets
 ========
@@ -114,11 +112,12 @@ again in ``aclk`` cycle *G*.
 =============================  ==================================================
 Port                           First allowed cycle
 =============================  ==================================================
-``ld0_req_*``, ``ld1_req_*``   *R* + 4, answered MISS until the index is cleared
+``ld0_req_*``, ``ld1_req_*``   *R* + 4, answered MISS while the index is
+                               cleared
 ``ckpt_take_*``,               *R* + 4
 ``ckpt_commit_valid``
 ``rwd_*``                      *R* + 4
-``ret*``                       when ``ret_ready`` is high, from *R* + 132 at the
+``ret*``                       when ``ret_ready`` is high, from *R* + 133 at the
                                earliest
 ``drn*``                       presents nothing until stores have committed
 ``s_axi_*``                    ``aclk`` cycle *G* + 2, and throughout a core
@@ -134,51 +133,62 @@ running and the hash seed in use unchanged.
 =======
 
 The block's supply pins are its VDD and VSS straps on M9. They stand for the
-core's own grid and must be connected to it along their whole length. M8
-straps beneath them carry the supply down to the M5 and M6 straps and the M1
-and M2 rails. Signals use M1 to M7 only, so M8 and M9 are free for the grid
-over the whole block.
+core's own grid and must be connected to it along their whole length. The M9
+and M8 straps run at a 21.6 um pitch, and sparse M7 risers at the same pitch
+carry the supply down to the M5 and M6 straps (5.4 um pitch) and the M1 and M2
+rails. The RAMs are fed on their M4 supply pins from the M5 straps above them.
+Signals use M1 to M7, and M8 and M9 are free for the grid over the whole
+block.
 
 The block's static IR drop is held to 2% of the supply on each rail at the
 slow corner, 12.6 mV of 0.63 V, counted from its M9 pins. The drop in the
 core's grid above those pins adds to it and must be budgeted by the chip. The
 20 macros are counted at 28.8 mW together (1.5 mW for each log RAM and 1.2 mW
-for each index RAM), all active at once. The standard-cell power is taken
-from the block's sustained workload and is not yet estimated.
+for each index RAM), all active at once. The standard-cell power and the IR
+drop are not yet measured.
 
 6 Hand-off views
 ================
 
-The Makefile target ``handoff`` builds the views from the routed database into
-``build/handoff/``. They are listed in the following table.
+``make views`` builds the views from the routed database of the flow's
+variant (``6_final.odb``) into ``build/views/``. They are listed in the
+following table. None has been built yet.
 
-==================  ==============================================================
-File                View
-==================  ==============================================================
-``srl.gds``         layout, with the SRAMs as empty cells of their abstracts
-``srl.lef``         abstract, pins of every edge in order, M1 to M8 blocked,
-                    supply pins on M9
-``srl_ss.lib``      Liberty timing model of the ports, slow corner
-``srl_ff.lib``      Liberty timing model of the ports, fast corner
-``srl.v``           routed netlist
-``srl.spef``        parasitics extracted from the routed design
-``srl_func.sdc``    constraints of the functional mode
-``srl_shift.sdc``   constraints of the scan shift mode
-==================  ==============================================================
+========================  ========================================================
+File                      View
+========================  ========================================================
+``srl.gds``               layout, with an empty cell for the register file,
+                          for which the kit ships no layout
+``srl.lef``               abstract, with the occupied layers blocked
+``srl_pin_order.txt``     pins of each edge in order, with layer and position
+``srl.v``                 routed netlist
+``srl_slow.spef``         parasitics extracted from the routed design
+``srl_fast.spef``         the same parasitics, since the kit has one set of
+                          extraction rules
+``srl_slow.lib``          Liberty timing model of the ports, slow corner
+``srl_fast.lib``          Liberty timing model of the ports, fast corner
+``srl_func.sdc``          constraints of the functional mode, as timed on the
+                          routed design
+``srl_shift.sdc``         constraints of the scan shift mode
+========================  ========================================================
 
 Every input is captured in a register and every output is driven from one
 (specification, section 10.3). The Liberty model therefore holds only setup
 and hold checks and clock-to-output arcs against ``clk`` and ``aclk``, and no
-arc from an input to an output.
+arc from an input to an output. It is written without the drivers and loads of
+the block's constraints, which the reading level supplies. The scan chain
+lengths come from the flow's scan chain report. Run 4 gave 19 ``clk`` chains
+of 398 or 399 flops and one ``aclk`` chain of 137.
 
 7 What rests on the abstract SRAM models
 ========================================
 
 The 20 macros are the kit's ``fakeram7_128x64`` and ``fakeregfile_128x64``,
 which are abstract views and not real memories. Their Liberty models give one
-table, characterized at 0.7 V and 25 C, for every corner. The figures and
-views that rest on them are marked as estimates, and are listed in the
-following table.
+table, characterized at 0.7 V and 25 C, for every corner, and the constraints
+derate their cells by 10% where other cells take 5%. The figures and views
+that rest on them are marked as estimates, and are listed in the following
+table.
 
 ===============================  ================================================
 Item                             What the abstract model supplies

@@ -246,8 +246,8 @@ In functional mode ``scan_en`` is 0 and the scan inputs are ignored. In shift
 mode both clocks run at 10 ns and each chain shifts one bit a cycle from
 ``scan_in[i]`` to ``scan_out[i]``. A chain holds at most 500 flops. The scan
 flops have an inverted output only, so a bit arrives at ``scan_out[i]``
-inverted once for every flop of the chain. The chain lengths are listed with
-the hand-off views.
+inverted once for every flop of the chain. The chain lengths are given in the
+scan report of each flow run.
 
 3 Operation
 ===========
@@ -320,12 +320,13 @@ A store accepted in cycle *t* takes the next position (the tail) and is
 searched by loads from the load requested in cycle *t* on. Its entry is
 written to its log bank and its bucket to the index in some later cycle in
 which the bank or index RAM is free. When the window slot that the next
-store needs is still held by a store whose bucket write has not been made,
-the write is dropped and the store leaves the window. The index RAM then
-records the position of the youngest dropped store, and until that position
-has drained or been discarded, a load that finds in that RAM an invalid
-bucket, or one that names an older position, is answered REPLAY with cause
-PENDING. Retire therefore sustains two stores a cycle from an empty log until it
+store needs is still held by a store whose bucket write has not been visible
+to index reads for one cycle, the write counts as dropped and the store
+leaves the window. The index RAM then records the position of the youngest
+dropped store. A load that finds in that RAM an invalid bucket, or one that
+names an older position, is answered REPLAY with cause PENDING, unless the
+recorded position was drained before the load's request cycle or has been
+discarded. Retire therefore sustains two stores a cycle from an empty log until it
 holds 1,024 stores, whatever the addresses and the window size. With drains
 going on, a drained row is reused only after every load that may still read
 it has been answered, so the log can refuse stores a few entries short of
@@ -383,8 +384,9 @@ in flight are lost, but a response driven before cycle *f* + 4 is correct.
 
 If ``rst_n`` is first high again in cycle *R*, the load, checkpoint and
 rewind ports accept from cycle *R* + 4 on, and are ignored before. The index
-is then cleared in cycles *R* + 4 to *R* + 131, and loads requested in cycles
-*R* + 4 to *R* + 127 are answered MISS.
+is then cleared within cycles *R* + 3 to *R* + 131, and loads requested in
+cycles *R* + 4 to *R* + 127 are answered MISS, unless a rewind answers them
+REPLAY with cause REWIND (section 3.2).
 ``ret_ready`` rises once the clear is done, at cycle *R* + 140 at the latest. The AXI4-Lite port keeps working
 during a core reset, and reads the reset values of the counters.
 

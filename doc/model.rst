@@ -3,9 +3,9 @@
    model.rst : model checking of the ordering and replay rules
    ============================================================================
 
-==============================================
-Scorpius-SRL ordering and replay model results
-==============================================
+===============
+Protocol models
+===============
 
 1 Models
 ========

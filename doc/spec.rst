@@ -28,10 +28,11 @@ and the speculative state is thrown away. Here the speculative stores are held
 in the log instead of the L1D, so a rewind never touches the cache.
 
 The block is one flat level, ``srl``, in the ASAP7 kit at 900 MHz (1,111 ps).
-It holds 20 SRAM macros and about 50,000 standard cells. Its ports, registers
-and the rules seen at the ports are given in the Scorpius-SRL interface
-specification. This document covers the inside of the block and the figures
-from which its size and timing are derived.
+It holds 20 SRAM macros. The plan estimated about 50,000 standard cells, and
+synthesis of the RTL of run 4 gave 60,069. Its ports, registers and the rules
+seen at the ports are given in the Scorpius-SRL interface specification. This
+document covers the inside of the block and the figures from which its size
+and timing are derived.
 
 The main sizes are shown in the following table.
 
@@ -42,9 +43,10 @@ Log                     1,024 entries  8 banks, each two ``fakeram7_128x64``
 Hash index              2,048 buckets  4 ``fakeregfile_128x64`` (two-port)
 Store window            16 entries     flops, 8, 16 or 24 by parameter
 Checkpoints             16             flops
-Drain queue             4 entries      flops
+Drain queue             8 entries      flops
 Log position            14 bits        4-bit lap, 10-bit entry
 Load latency            7 cycles       every bank, every answer
+Rewind delay            3 cycles       pin cycle to the cycle it takes effect
 ======================  =============  =========================================
 
 2 Units
@@ -56,18 +58,22 @@ table, in the order of the data flow.
 ==========================  ====================================================
 Module                      Function
 ==========================  ====================================================
-``srl``                     top level, port registers, reset pipelines
-``srl_hash``                bucket hash of section 3.3
-``srl_store_window``        window slots, search for two loads, index write
-                            selection, epoch bits
+``srl``                     top level, port registers, reset pipeline, retire
+                            room, bank arbitration priority, error report
+``srl_hash``                bucket hash of the interface specification
+``srl_store_window``        window slots, search for two loads, position
+                            lookups, log and bucket write selection, epochs,
+                            dropped writes
 ``srl_index``               index RAMs, read arbitration, bucket decode, drop
-                            records, clear
+                            records, clear, bucket repair
 ``srl_load_pipe``           one load lane, cycles 1 to 6 of section 4.1
 ``srl_log_bank``            one bank: port arbitration, two log RAMs, compare,
                             result register
-``srl_return_tree``         OR tree of the eight bank results for one lane
-``srl_ckpt``                checkpoints, head, tail, high mark, commit point
-``srl_drain``               drain sequencer and queue
+``srl_return_tree``         OR tree of the eight bank results for one lane or
+                            for the drain
+``srl_ckpt``                checkpoint table, rewind pipeline, tail, high mark,
+                            commit limit, checkpoint requests
+``srl_drain``               drain sequencer, queue and head
 ``srl_csr``                 AXI4-Lite slave and control registers
 ``srl_counters``            occupancy and conflict counters
 ``srl_log_ram``             wrapper of ``fakeram7_128x64``
@@ -75,15 +81,15 @@ Module                      Function
 ``srl_clock_gate``          wrapper of ``ICGx1_ASAP7_75t_R``
 ==========================  ====================================================
 
-The load path is built first and with the floorplan in mind, because its
-budgets in section 4.4 are the tightest in the block. Clock gates enable the
-window slots, the checkpoint entries and the load stage registers. The port
-registers are never gated.
+Clock gates enable the window slots (one a slot), the checkpoint entries (one
+an entry) and the load stage registers of cycles 2 to 6 (one a stage and
+lane), which is 42 gates with 16 window entries. The port registers are never
+gated.
 
-The ordering and replay rules of sections 4 to 6 are model-checked in Murphi
+The ordering and replay rules of sections 4 to 6 were model-checked in Murphi
 before ``srl_load_pipe``, ``srl_store_window``, ``srl_index`` and ``srl_ckpt``
-are written. What the models found, and what their writer had to decide, is
-recorded in Protocol models.
+were written. What the models found, and what their writer had to decide, is
+summarized in section 14.3.
 
 3 Storage
 =========
@@ -96,27 +102,37 @@ number. Entry *p* of the log is held in bank *p*\ [2:0] at row *p*\ [9:3], so
 consecutive stores go to consecutive banks. A stale bucket can alias a live
 position only after 16,384 stores.
 
-The checkpoint manager keeps the pointers listed in the following table.
+The pointers are listed in the following table.
 
-==============  ================================================================
-Pointer         Meaning
-==============  ================================================================
-tail            next position to allocate
-head            oldest store not yet drained
-high mark       largest tail since the log was last empty
-commit point    position of the oldest live checkpoint, or the tail if none
-free point      the head five cycles ago, the limit of allocation
-==============  ================================================================
+==============  ==============  ================================================
+Pointer         Unit            Meaning
+==============  ==============  ================================================
+tail            ``srl_ckpt``    next position to allocate
+head            ``srl_drain``   oldest store not yet drained
+high mark       ``srl_ckpt``    largest tail since every store below it drained
+commit limit    ``srl_ckpt``    position of the oldest live checkpoint, or the
+                                tail when none is live, one cycle late
+free point      ``srl``         the head as it stood seven cycles earlier, the
+                                limit of allocation
+==============  ==============  ================================================
 
-Positions are compared by their distance from the head, modulo 16,384. A
-position is live when it lies in [head, tail), discarded when it lies in
-[tail, high mark), and is treated as drained otherwise. A load classifies positions against
-the head as it stood in its own request cycle, so a store drained in that
-cycle is still live for it (interface section 2.3). Allocation stops at the
-free point instead of the head, because a drained row must not be rewritten
-while a load requested in the drain cycle can still read it. That load reads
-its bank in cycle 4 of its pipeline, so the row is released five cycles after
-the drain transfer. At one drain a cycle this holds back at most five entries.
+Positions are compared by their distance above a head, modulo 16,384. A load
+classes a bucket's position against the head and the high mark as they stood
+in its request cycle, and against the current tail. The position is live when
+it lies in [head, tail), discarded when it lies in [tail, high mark), and is
+treated as drained otherwise. A store drained in the load's request cycle is
+therefore still live for it (interface section 2.3). The high mark follows
+the tail upwards and falls to the tail in the cycle in which the tail meets
+the head. Each load carries the distance from its head to its high mark, so
+a later fall of the high mark cannot turn a discarded position into a drained
+one for a load already in flight.
+
+Allocation stops at the free point instead of the head, because a drained
+row must not be rewritten while a load requested in the drain cycle can still
+read it. ``ret_ready`` counts the room in the log from the free point, which
+trails the head by ``LOAD_LATENCY`` cycles, so a drained row is written again
+only after every load requested up to its drain has been answered. At one
+drain a cycle this holds back at most seven entries.
 
 3.2 Log
 -------
@@ -132,13 +148,14 @@ Bits       Width   Contents
 [44:0]     45      doubleword address, physical address bits [47:3]
 [52:45]    8       byte mask
 [56:53]    4       checkpoint tag
-[57]       1       even parity over the data word
-[58]       1       even parity over meta bits [56:0]
-[63:59]    5       0
+[57]       1       even parity over the data word and meta bits [56:0]
+[63:58]    6       0
 =========  ======  ===========================================================
 
-The data word holds the 64 store data bits. A mismatch in either parity bit
-counts as a log parity error.
+The data word holds the 64 store data bits. A log parity error is an odd
+number of ones over both words. The parity over the address, mask and data is
+computed at allocation, and the tag's share is added when the entry is
+written.
 
 3.3 Hash index
 --------------
@@ -153,42 +170,70 @@ writes evenly. The bucket layout is shown in the following table.
 =========  ======  ===========================================================
 Bits       Width   Contents
 =========  ======  ===========================================================
-[0]        1       valid
-[14:1]     14      position
+[13:0]     14      position
+[14]       1       valid
 [15]       1       even parity over bits [14:0]
 =========  ======  ===========================================================
 
 Each RAM has one read port, shared by the two load lanes, and one write port.
 A write covers one row, with a bit mask that selects every waiting bucket of
-that row, so up to four buckets are written in one cycle. The index never
-holds data. Every bucket is a hint, and every hit is verified against the log
-or the window before a load is forwarded.
+that row, so up to four buckets are written in one cycle. The write port
+serves the clear after reset first, then the repair of a bucket that failed
+parity, then the buckets of window stores. The index never holds data. Every
+bucket is a hint, and every hit is verified against the log or the window
+before a load is forwarded.
 
 After a core reset the index is cleared, one row of each RAM a cycle, in 128
 cycles.
 
-Each index RAM also has a drop record, a valid bit and a position. It holds
+Each index RAM also has a drop record, a valid bit and a position. It names
 the youngest store in that RAM whose bucket write was dropped (section 5.3).
 
 3.4 Store window
 ----------------
 
 The window holds the newest stores in flops, ``WINDOW_ENTRIES`` of them, 16 by
-default. Each slot holds the store's address, data, mask, tag, position and
-bucket, its state and one epoch bit. A store is written into its slot in the
-cycle after it is accepted, and leaves once it has been written to its bank
-and is indexed. It is indexed when its own bucket write, or the write that
-replaced it under section 5.2, has been visible to index reads for one cycle.
-The index RAM does not pass a write through to a read on the same edge, so a
-load that reads the bucket in the cycle of its write still finds the store in
-the window.
+default. Each slot holds the store's position, address, data, mask, bucket,
+data parity and position parity, written through the slot's clock gate at
+allocation. Its status is listed in the following table.
 
-Slots are taken in turn by a slot counter that advances with the tail modulo
-``WINDOW_ENTRIES`` and is saved with each checkpoint. Both counters advance
-by one for every store, so the slot number stays equal to the position modulo
-8 and each bank is served by ``WINDOW_ENTRIES``/8 slots. The slot is not taken
-as the position modulo ``WINDOW_ENTRIES``, because 16,384 is not a multiple of
-24, and at the lap wrap that would reuse a slot early.
+=================  ============================================================
+Field              Meaning
+=================  ============================================================
+valid              the slot holds a store
+settled            the store's tag and bucket order are known (section 5.1)
+tag                checkpoint tag, set when the store settles
+log written        the store has been written to its bank
+epoch              the store belongs to the youngest checkpoint epoch
+superseded         a younger store of the same bucket and epoch will write
+                   the bucket, named by a cover slot number
+covered            the covering store has written the bucket or was dropped
+blocked            an older store of the same bucket outside the epoch must
+                   write first, named by a block slot number
+bucket written     the bucket write was made on an earlier edge
+drained            the store drained one, two or three cycles ago
+=================  ============================================================
+
+Slots are numbered from the tail. An allocation counter names the slot of
+the next store and advances by one for every store, modulo
+``WINDOW_ENTRIES``, so the window is a ring in age order. A store is found
+from its distance below the tail. A rewind moves the counter back by the
+number of discarded stores. A rewind that discards as many stores as the
+window holds, or more, sets the counter to the slot of the restored
+position's bank in the first group of slots. The slot number therefore
+always agrees with the position in its three low
+bits, and each bank is served by ``WINDOW_ENTRIES``/8 slots. The slot is not
+the position modulo ``WINDOW_ENTRIES``, because 16,384 is not a multiple of
+24, and at the lap wrap that would reuse a slot early and break the age
+order.
+
+A store leaves the window when its log write is made and its bucket is done.
+The bucket is done when the store's own bucket write was made on an earlier
+edge, or when the store is superseded and its covering store's bucket is
+done or was dropped. The index RAM does not pass a write through to a read on
+the same edge, so a load that reads the bucket on the edge of its write still
+finds the store in the window in the next cycle. Stores leave in any order,
+because each waits only for its own bank and index RAM.
 
 4 Load pipeline
 ===============
@@ -204,10 +249,11 @@ cycle at the north pins, and the response is driven from a register in cycle
 Cycle  Place       Work
 =====  ==========  ============================================================
 0      north pins  request captured in the port register
-1      spine       hash, index RAM row, index read arbitration, head snapshot
-2      spine       bucket read and decode, bucket parity, position class, drop
-                   record, window search (address, mask, age)
-3      row         request broadcast to the bank, bank arbitration, SRAM row
+1      spine       hash, index read arbitration, index RAM row
+2      spine       bucket decode and parity, position class, window search
+                   (address, youngest match), bank request
+3      row         bank request and arbitration, SRAM row, window position
+                   lookup, window and drop record age compare
 4      bank        SRAM read, address compare, mask cover, parity check
 5      row         return to the spine, one OR tree per lane
 6      spine       answer, replay cause, response register
@@ -216,10 +262,14 @@ Cycle  Place       Work
 
 The index read must finish before the log position is known, so the index
 and the log are read in series. The window search runs in cycle 2 beside the
-bucket read and sees every store accepted in the load's request cycle or
-earlier. Forwarded window data is captured at the end of cycle 2 and travels
-with the load, so a later reuse of the slot cannot change it. A load whose
-answer is decided by cycle 2 still runs to cycle 7 without using a bank.
+bucket decode and sees every store accepted in the load's request cycle or
+earlier, except stores drained before that cycle. Forwarded window data is
+captured at the end of cycle 2 and travels with the load, so a later reuse of
+the slot cannot change it. The bank is requested whenever the bucket is
+valid, passes parity and names a live position, even when the window search
+hits, because stores leave the window out of order and a younger store to
+the address can already be in the log (section 4.2). A load whose answer
+needs no bank still runs to cycle 7.
 
 4.2 Answer order
 ----------------
@@ -231,81 +281,99 @@ following table. The causes are those of the interface specification, section
 ====  ===========================================================  ============
 Rule  Condition                                                    Answer
 ====  ===========================================================  ============
-1     a rewind took effect after the load's request and before     REPLAY,
-      its answer (interface section 3.2)                           REWIND
-2     the youngest window store with the load's address covers     FORWARD
-      the load's mask
-3     that store does not cover the mask                           REPLAY,
+1     a rewind was marked while the load was in flight (section    REPLAY,
+      6.3)                                                         REWIND
+2     the index clear was running in the load's cycle 1            MISS
+3     the load lost the index read port                            REPLAY,
+                                                                   CONFLICT
+4     the bucket fails its parity check                            REPLAY,
+                                                                   PARITY
+5     the window search hit, the bucket names no younger live      REPLAY,
+      position, and the RAM's drop record names a younger          PENDING
+      position than the window store
+6     as rule 5 without the drop record, and the window store      FORWARD
+      covers the load's mask
+7     as rule 6, and the window store does not cover the mask      REPLAY,
                                                                    PARTIAL
-4     the load lost the index read port                            REPLAY,
-                                                                   CONFLICT
-5     the bucket fails its parity check                            REPLAY,
-                                                                   PARITY
-6     the RAM's drop record names a live position, and the         REPLAY,
-      bucket is invalid or names an older position                 PENDING
-7     the bucket is invalid or names a drained position            MISS
-8     the bucket names a discarded position                        REPLAY,
+8     the RAM's drop record is valid, and the bucket is invalid,   REPLAY,
+      names a drained position, or names a live position older     PENDING
+      than the record
+9     the bucket is invalid                                        MISS
+10    the bucket names a discarded position                        REPLAY,
                                                                    DISCARDED
-9     the bucket names a store that is still in the window         REPLAY,
+11    the bucket names a drained position                          MISS
+12    the bucket names a store that is still in the window         REPLAY,
                                                                    PENDING
-10    the load lost its log bank                                   REPLAY,
+13    the load lost its log bank                                   REPLAY,
                                                                    CONFLICT
-11    the log entry fails its parity check                         REPLAY,
+14    the log entry fails its parity check                         REPLAY,
                                                                    PARITY
-12    the entry holds another address                              REPLAY,
+15    the entry holds another address                              REPLAY,
                                                                    MISMATCH
-13    the entry's mask covers the load's mask                      FORWARD
-14    otherwise                                                    REPLAY,
+16    the entry's mask covers the load's mask                      FORWARD
+17    otherwise                                                    REPLAY,
                                                                    PARTIAL
 ====  ===========================================================  ============
 
-Rule 8 replays because an older live store with the same address can be
-hidden behind the discarded one. Rule 9 never reads the log, because the row
-can still hold an older or a discarded store of the same bank. A store in the
-window with the load's address is found by rule 2, so rule 9 applies only to
-a store with another address in the same bucket.
+Rules 5 to 7 take the youngest window store with the load's address that was
+not drained before the load's request. That store is stale when the bucket
+names a younger live position, because a younger store to the same bucket
+has left the window ahead of it. The window hit is then ignored and rules 12
+to 17 verify the bucket's position in the log. A younger store whose write
+was dropped is caught by the drop record (rule 5).
 
-A bucket parity error (rule 5) is reported on ``perr_valid`` with source
+Rule 10 replays because an older live store with the same address can be
+hidden behind the discarded one. Rule 12 never reads the log, because the row
+can still hold an older or a discarded store of the same bank. A store in the
+window with the load's address is found by the window search, so rule 12
+applies to a store with another address in the same bucket, or to the
+younger store that made a window hit stale.
+
+A bucket parity error (rule 4) is reported on ``perr_valid`` with source
 INDEX, and the bucket is rewritten to name the position just below the tail,
 or to invalid when the log is empty. This is safe because no indexed store is
-younger than that position. The rewrite waits when a bucket write of the same
-row is pending, since that write repairs the bucket itself. A log parity
-error (rule 11) is reported with source LOG and changes nothing.
+younger than that position. A log parity error (rule 14) is reported with
+source LOG and changes nothing.
 
 4.3 Arbitration
 ---------------
 
-Each bank serves one row a cycle, and each index RAM one read row a cycle.
-Two loads that need the same row share one read. Requests for a bank are
-granted in the order of the following table.
+Each bank serves one row a cycle. Two loads that need the same row share one
+read, and a drain read of the same row shares it as well. Requests for a bank
+are granted in the order of the following table.
 
 =====  =========================================================================
 Order  Request
 =====  =========================================================================
-1      write of a window store whose slot the next allocation needs
-2      drain read at the head while the drain queue is empty
-3      load reads, the two lanes alternating priority when their rows differ
-4      other drain reads
-5      other window writes
+1      write of a window store in one of the two slots that the next
+       allocation takes
+2      urgent drain read, at most five stores ahead of the head
+3      load reads, where the lane that lost the last contest wins when
+       the two rows differ
+4      other window writes, in a cycle with no load read
+5      other drain reads
 =====  =========================================================================
+
+Each index RAM serves one read row a cycle for the two lanes, with the same
+rule between the lanes as the banks. Bucket writes use the RAM's own write
+port and never delay a read.
 
 A load that loses its bank or the index read port is answered REPLAY with
 cause CONFLICT and counted in ``BANK_CONFLICTS`` or ``INDEX_CONFLICTS``. The
-first two requests take the bank from loads so that a load stream that keeps
-one bank busy cannot stop retire or the drain. The lanes alternate so that
-neither lane can be replayed indefinitely by the other. Store writes and
-drain reads delay no load in any other case.
+first two requests take the bank from loads, so that a load stream that keeps
+one bank busy cannot stop retire or the drain. Store writes and drain reads
+delay no load in any other case.
 
 4.4 Stage budgets
 -----------------
 
 Each stage has 1,078 ps, the 1,111 ps period less the 33 ps setup
-uncertainty. The register figures are read from the kit's RVT ``DFFHQNx1`` at the
-slow corner (0.63 V, 100 C), about 100 ps from clock to output at 3 to 6 fF
-and about 20 ps of setup. The SRAM figures are those of the abstract models,
-218 ps from clock to output and 50 ps of setup and hold. These models give a
-single table, characterized at 0.7 V and 25 C, for every corner, so every
-budget that contains them is an estimate.
+uncertainty. The register figures are read from the kit's RVT ``DFFHQNx1`` at
+the slow corner (0.63 V, 100 C), about 100 ps from clock to output at 3 to
+6 fF and about 20 ps of setup. The SRAM figures are those of the abstract
+models, 218 ps from clock to output and 50 ps of setup and hold. These models
+give a single table, characterized at 0.7 V and 25 C, for every corner, so
+every budget that contains them is an estimate.
 
 The farthest bank is about 150 um from the spine (section 11.2). With the
 flow's wire figures before extraction (32.3 ohm and 0.173 fF per um) and the
@@ -330,11 +398,12 @@ Cycle  Path                              Launch  Wire  Capture  Left for logic
 6      spine register to response        100     0     20       958
 =====  ================================  ======  ====  =======  ===============
 
-Cycle 2 also carries the window search, which starts from the stage 1
-registers and has 958 ps for the address compare of up to 24 slots, the
-youngest-match select and the mask cover. It is the deepest logic of the
-pipe. Cycle 4 holds a 45-bit compare and a 128-bit parity tree next to the
-RAM, with no long wire.
+Cycle 2 also carries the window search, which starts from the stage 2
+registers and has 958 ps for the address compare of up to 24 slots and the
+youngest-match select. The age compares that decide whether a window hit is
+stale run in cycle 3, from registers, beside the bank request. Cycle 4 holds
+a 45-bit compare and a 128-bit parity tree next to the RAM, with no long
+wire.
 
 The SRAM clock pins are tapped one buffer level ahead of the register leaves
 (section 10.2). This moves one buffer delay of slack from the cycles that feed
@@ -347,85 +416,106 @@ the RAMs' 50 ps hold.
 5.1 Retire
 ----------
 
-A store accepted at the pins in cycle *t* is allocated the tail position in
-cycle *t* + 1 and written into its window slot at the end of that cycle. It is
-searched by loads from cycle *t* + 2 on, which are the loads requested in
-cycle *t* or later. Lane 1 is accepted only with lane 0, and the two get
-consecutive positions, so they always go to different banks.
+A store accepted at the pins in cycle *t* is captured in the port register,
+allocated the tail position in cycle *t* + 1 and written into its window slot
+at the end of that cycle. It is searched by loads from cycle *t* + 2 on,
+which are the loads requested in cycle *t* or later. Lane 1 is accepted only
+with lane 0, and the two get consecutive positions, so they always go to
+different banks.
 
-Each store carries the tag of the youngest live checkpoint. A take reaches the
-spine from the west edge one cycle later than the stores of the same pin
-cycle from the north edge. The take of pin cycle *t* is therefore applied in
-cycle *t* + 2. In that cycle the slots from the take's position on get its
-tag, and the stores of pin cycle *t* + 1, which enter the window at the end of
-that cycle, take it as well. A store may be written to its bank and its
-bucket from cycle *t* + 3 on, after the take of its own pin cycle has been
-applied, so no store reaches a RAM with the old tag.
+The store settles in cycle *t* + 2. It takes the tag of the youngest live
+checkpoint, including a take of its own pin cycle, which the checkpoint table
+records in cycle *t* + 1 and passes to the window in *t* + 2. In the same
+cycle the store's bucket is compared with the older window stores for the
+skip and block rules of section 5.2. A store may be written to its bank from
+cycle *t* + 3 on, so no store reaches a RAM with an old tag.
 
-``ret_ready`` is registered. It is high in a cycle when, after the transfers
-of the cycle before, the log and the window have room for two more stores.
+``ret_ready`` is registered. It is high in a cycle when the log, counted from
+the free point (section 3.1), has room for every store already accepted and
+two more. It is low during reset and until the index
+clear is done. The window never refuses a store, because a slot that the next
+allocation needs is always emptied in time (section 5.4).
 
 5.2 Bank and bucket writes
 --------------------------
 
-A bank writes a window store in any cycle in which no load or drain read uses
-it, and takes the bank from loads when the slot is needed by the next
-allocation (section 4.3). Each index RAM writes one row a cycle, with the
-mask covering every waiting bucket of that row.
+Each bank writes its oldest settled, unwritten window store in a cycle in
+which no load reads it, and takes the bank from loads when its slot is one of
+the two that the next allocation takes (section 4.3). Each index RAM writes
+one row a cycle. The row is picked one cycle ahead, as the row of the oldest
+store waiting for that RAM, and the write covers every waiting bucket of the
+row with a bit mask.
 
 A store's bucket write is skipped when a younger window store with the same
 bucket belongs to the same checkpoint epoch, because no rewind can separate
-the two. The epoch is an epoch serial that is bumped at every take. A tag is
-not enough, because a tag is reused after its checkpoint is freed, and a
-rewind to a checkpoint taken between the two stores would then remove the
-store that was to index the older one. The comparison is made when the
-younger store enters the window, and at that time the younger store always
-carries the current serial. Each slot therefore needs only one bit, set when
-its store is accepted and cleared by every later take, which is the same as
-comparing serials and cannot wrap. The stores of pin cycle *t* are compared in
-cycle *t* + 2, after the take of that pin cycle has cleared the bits of the
-older slots.
+the two. The older store is marked superseded and names the younger one as
+its cover. A tag is not enough to define the epoch, because a tag is reused
+after its checkpoint is freed, and a rewind to a checkpoint taken between the
+two stores would then remove the store that was to index the older one. Each
+slot therefore has one epoch bit, set when its store settles and cleared by
+every later take and by every rewind. The comparison is made when the younger
+store settles, and at that time the younger store always belongs to the
+current epoch.
+
+A settling store whose bucket is still waiting to be written by an older
+store outside its epoch is blocked until that store's write has been made,
+so the writes to one bucket are made in age order and the bucket ends up
+naming the youngest store. A blocked store is released when its blocker's
+write has been made, when the blocker leaves the window, or when its slot is
+reused.
 
 5.3 Dropped bucket writes
 -------------------------
 
-When the slot that the next allocation needs still holds a store that is not
-indexed, its bucket write is dropped, and the store leaves the window as
-soon as its bank write is made, which takes the bank in that cycle. The
-index RAM of that bucket records the store's position in its drop record,
-unless the record already names a younger live position. Until the recorded
-position has drained or has been discarded, a load that finds in that RAM an
-invalid bucket, or one that names an older position, is answered REPLAY with
-cause PENDING (rule 6 of section 4.2). A store whose write was skipped for a
-younger one and whose slot is needed before that write is visible is handled
-in the same way.
+When a slot is allocated while the store in it has not had its bucket done,
+the store's bucket write is dropped. A write made on the allocation edge
+itself is counted as dropped as well, because it was not yet visible to a
+read. The log write is never dropped, since it took the bank (section 4.3).
+The index RAM of that bucket records the store's position in its drop record
+one cycle after the drop, through a register on the way from the window. A
+load that missed the store in the window searched it one cycle after it left
+at the earliest, and reads the record one cycle later still. Drops come in
+allocation order, so a new record always names a younger position than the
+one it replaces.
+
+While its record is valid, a load that finds in that RAM an invalid bucket, a
+drained position or a live position older than the record is answered REPLAY
+with cause PENDING (rule 8 of section 4.2), and a window hit older than the
+record is answered the same (rule 5). The record is cleared when its position
+has drained before the request cycle of every load still in flight, which is
+judged against the head of three cycles earlier. A rewind that discards the
+recorded position moves the record down to the youngest kept position, or
+clears it when the rewind empties the log. A superseded store whose cover was
+dropped is done, because the cover's drop record then stands for both.
 
 5.4 Window size and throughput
 ------------------------------
 
 At two stores a cycle a slot is needed again ``WINDOW_ENTRIES``/2 cycles after
-its store was accepted. The life of a store at that rate is shown in the
-following table.
+its store was allocated. The life of a store at that rate, with its bank and
+index RAM free, is shown in the following table.
 
 =========  ==================================================================
 Cycle      Event
 =========  ==================================================================
 *t*        accepted at the pins
 *t* + 1    position allocated, written into the slot
-*t* + 2    searched by loads, take of cycle *t* applied, skip compare
-*t* + 3    earliest bank write and bucket write
-*t* + 4    bucket visible to index reads, last cycle in the window
-*t* + 5    earliest cycle in which the slot is free
+*t* + 2    settled (tag, epoch, skip and block), searched by loads
+*t* + 3    earliest bank write, bucket row picked
+*t* + 4    earliest bucket write
+*t* + 5    bucket visible to index reads, last cycle in the window
+*t* + 6    first cycle with the slot empty
 =========  ==================================================================
 
-The new store of the slot is written at the end of cycle
-*t* + ``WINDOW_ENTRIES``/2 + 1, which is *t* + 5 with 8 slots, *t* + 9 with 16
-and *t* + 13 with 24. Neither write that empties a slot can make retire wait.
-The bank write takes the bank from loads when its slot is needed, and each
-bank receives at most one store every four cycles, so two forced writes never
-meet in one bank. A bucket write that has not been made when its slot is
-needed is dropped. Retire therefore runs at two stores a cycle until the log
-is full, for any address pattern and any window size from 8 to 24.
+The slot is allocated again in cycle *t* + ``WINDOW_ENTRIES``/2 + 1, which is
+*t* + 5 with 8 slots, *t* + 9 with 16 and *t* + 13 with 24. With 8 slots a
+bucket written in *t* + 4 is just in time. Neither write that empties a slot
+can make retire wait. The bank write takes the bank from loads when its slot
+is needed, and each bank receives at most one store every four cycles, so two
+forced writes never meet in one bank. A bucket write that has not been made
+when its slot is needed is dropped. Retire therefore runs at two stores a
+cycle until the log is full, for any address pattern and any window size from
+8 to 24.
 
 The window size changes only the area of the window and its search, and how
 often bucket writes are dropped, which shows as PENDING replays. Stores to one
@@ -439,47 +529,67 @@ index keeps up with them.
 6.1 Checkpoints
 ---------------
 
-The checkpoint manager keeps up to 16 live checkpoints, each with its tag,
-the tail and the slot counter at the time it was taken, and a valid bit. The
-events of one pin cycle are applied in the order of the interface
-specification, section 3.1. A take in cycle *t* is older than the stores of
-cycle *t*, and its position is the tail as it stood before them. The take is
-applied in cycle *t* + 2, from a copy of the tail kept one cycle back. A take
-is refused and reported (source TAKE) when its tag is live, when 16
-checkpoints are live or when a rewind is in the same pin cycle. A take in the
-pin cycle after a rewind belongs to the discarded path, like the stores of
-that cycle. It is dropped without a report, as if it had been freed with the
-other younger checkpoints, and its tag is free again from the next pin
-cycle.
+The checkpoint manager keeps up to 16 live checkpoints in a ring, from the
+oldest, in the order of their takes. Each entry holds a tag and a position,
+written through its clock gate, and a live bit. The west port registers hold
+the events of pin cycle *t* in cycle *t* + 1, where they are decided in the
+pin order of the interface specification, section 3.1: the commit first, then
+the rewind against the table as the commit leaves it, then the take.
+
+A take in pin cycle *t* is older than the stores of cycle *t*. It is written
+into the table in cycle *t* + 1 with the tail of that cycle, which does not
+yet count the stores of pin cycle *t*. A take is refused and reported (source
+TAKE) when its tag is live, when 16 checkpoints are live, when a rewind is in
+the same pin cycle, or when it falls in the rewind's shadow (section 6.3).
 
 6.2 Commit
 ----------
 
-A commit frees the oldest live checkpoint. Stores below the commit point are
+A commit frees the oldest live checkpoint. Stores below the commit limit are
 committed, and they can never be discarded, because a rewind only restores a
-live checkpoint. A commit with no live checkpoint is reported (source COMMIT)
+live checkpoint. The commit limit is registered, so it follows the table one
+cycle late, which only delays the drain. A commit with no live checkpoint,
+and a commit in the rewind's shadow, is refused and reported (source COMMIT)
 and changes nothing.
 
 6.3 Rewind
 ----------
 
 A rewind in pin cycle *r* names a tag, which must be live after the commit of
-that pin cycle. It is captured in the west port register, crosses to the spine
-in cycle *r* + 1 and takes effect in cycle *r* + 2 (``REWIND_DELAY``). In that
-cycle the tail and the slot counter are restored from the checkpoint, every
-younger checkpoint is freed and the restored one stays live, because the
-restarted path is still speculative against it. Every window slot at and above
-the restored position is emptied, and a drop record whose position is now
-discarded is cleared. The high mark is kept, so the stale buckets that name
-the discarded positions are recognized by rule 8 of section 4.2.
+that pin cycle. Its stages are listed in the following table.
+
+=========  ==================================================================
+Cycle      Event
+=========  ==================================================================
+*r*        rewind at the west pins
+*r* + 1    captured in the port register, tag looked up, shadow opened
+*r* + 2    loads in flight marked, younger checkpoints freed, restored tag
+           made current
+*r* + 3    takes effect (``REWIND_DELAY``), with the tail, the window and
+           the index set to the restored position
+=========  ==================================================================
+
+The restored checkpoint stays live, because the restarted path is still
+speculative against it. In cycle *r* + 3 every window slot from the restored
+position up to the tail is emptied, the allocation counter moves back
+(section 3.4), and a drop record that names a discarded position moves down
+(section 5.3). The high mark is kept, so the stale buckets that name the
+discarded positions are recognized by rule 10 of section 4.2.
+
+A rewind opens a shadow over the next two pin cycles, *r* + 1 and *r* + 2, in
+which takes, commits and rewinds are refused and reported. A rewind to a tag
+that is not live is ignored and reported (source REWIND), and opens the
+shadow as well. A rewind inside a shadow is refused and opens a new shadow
+of its own. With the shadow the table needs no bypass while a rewind is on
+its way.
 
 Stores accepted in cycles *r* and *r* + 1 are allocated and then discarded,
-so ``ret_ready`` can stay a registered output. Stores accepted from cycle
-*r* + 2 on get positions from the restored tail and the restored tag. Loads
-requested in cycle *r* + 1 or earlier and answered in *r* + 2 or later are
-answered REPLAY with cause REWIND, which removes any path from ``rwd_*`` to a
-load response or to ``ret_ready`` within one cycle. A rewind to a tag that is
-not live is ignored and reported (source REWIND).
+and the stores of cycle *r* + 2 are not allocated, so ``ret_ready`` can stay
+a registered output. Stores accepted from cycle *r* + 3 on get positions from
+the restored tail and carry the restored tag. Loads requested in cycle *r* + 2
+or earlier and answered in *r* + 3 or later are answered REPLAY with cause
+REWIND. No path runs from ``rwd_*`` to a load response or to ``ret_ready``
+within one cycle.
 
 6.4 Checkpoint requests
 -----------------------
@@ -487,28 +597,35 @@ not live is ignored and reported (source REWIND).
 ``ckpt_req`` asks the ROB for a new checkpoint. It rises when the number of
 stores accepted since the youngest take reaches ``CKPT_INTERVAL``, unless the
 interval is 0. It also rises when a load is answered REPLAY with cause
-PARTIAL, DISCARDED, PENDING or MISMATCH while an uncommitted store exists. The
-second rule removes a deadlock. A one-byte store to X followed by a load of
-the doubleword at X, with one live checkpoint, replays PARTIAL until the store
-drains, and the store drains only when its epoch commits, which the ROB does
-not do before the load completes. With the request the ROB takes a checkpoint
-ahead of the load and commits the older epoch, and the store then drains.
-``ckpt_req`` stays high until the next take.
+PARTIAL, PARITY, DISCARDED, PENDING or MISMATCH while an uncommitted store
+exists. The second rule removes a deadlock. A one-byte store to X followed by
+a load of the doubleword at X, with one live checkpoint, replays PARTIAL until
+the store drains, and the store drains only when its epoch commits, which the
+ROB does not do before the load completes. With the request the ROB takes a
+checkpoint ahead of the load and commits the older epoch, and the store then
+drains. The replay reaches the checkpoint manager through one register, so
+``ckpt_req`` rises two cycles after the response. The interval rule compares
+the registered count, which delays it by one cycle. ``ckpt_req`` stays high until the next accepted take.
 
 7 Drain
 =======
 
-The drain sequencer reads committed stores in order from the head, at most
-two a cycle from two different banks, into a queue of four entries, and
-presents one store a cycle on ``drn_*``. A read of a store that is still in
-the window takes it from the window without using the bank. A drained store
-stays in the window until it is written and indexed like any other, so a load
-requested in the drain cycle still finds it (interface section 2.3).
+The drain sequencer fetches committed stores in order from the head, one a
+cycle, into a queue of eight entries, and presents one store a cycle on
+``drn_*``. A fetch of a store that is still in the window copies it from the
+window without using the bank, through a register that fills the queue one
+cycle later, since the queue sits above the south pins and the window in the
+spine. Any other fetch is a bank read, one at a time, which is written into
+the queue two cycles after its grant. A bank read becomes urgent, and takes
+the bank from loads, when at most five stores are ahead of it, because it then
+takes four cycles to reach the port register. A drained store stays in the
+window until it is written and indexed like any other, and the window search
+keeps it live for loads requested up to its drain cycle.
 
-The head advances with each drain transfer. The free point follows it five
-cycles later (section 3.1). A store whose log entry fails its parity check is
-drained all the same and reported with source DRAIN, because holding it back
-would stop every younger committed store.
+The drain port register holds its store while ``drn_ready`` is low. The head
+advances with each transfer. A store whose log entry fails its parity check
+is drained all the same and reported with source DRAIN and its position,
+because holding it back would stop every younger committed store.
 
 8 Control registers
 ===================
@@ -516,14 +633,23 @@ would stop every younger committed store.
 The AXI4-Lite slave and its registers are in the ``aclk`` domain. The register
 map, the access rules and the reset values are given in the interface
 specification, section 4. ``SEED`` and ``CKPT_INTERVAL`` are held in the
-``aclk`` domain and copied into the ``clk`` domain. A written seed stays
-pending until a ``clk`` cycle in which the log and the window are empty, and
-is then applied, because buckets written under the old seed would no longer
-be found. ``OCCUPANCY``, ``PEAK``, ``INDEX_CONFLICTS`` and ``BANK_CONFLICTS`` are
-counted in ``srl_counters`` in the ``clk`` domain and read directly by the
-``aclk`` domain. The two clocks come from one source with aligned edges, so
-these paths are timed as ordinary synchronous paths of one ``clk`` period and
-need no synchronizer.
+``aclk`` domain and read directly by the ``clk`` domain. ``OCCUPANCY``,
+``PEAK``, ``INDEX_CONFLICTS`` and ``BANK_CONFLICTS`` are counted in
+``srl_counters`` in the ``clk`` domain and read directly by the ``aclk``
+domain. The two clocks come from one source with aligned edges, so these
+paths are timed as ordinary synchronous paths and need no synchronizer.
+
+The seed is handed over by a 3-bit sequence number. Every write to ``SEED``
+sets a new number in the ``aclk`` domain (``seed_seq``), chosen to differ from
+the old one and from the number last applied. The ``clk`` domain keeps the
+number of the seed in use and applies the register when the two differ, the
+log, the window and the retire port register are empty, and the ``aclk``
+domain is not in reset (``seed_hold``). A seed is applied only on an empty
+log, because buckets written under the old seed would no longer be found.
+The pending bit of ``STATUS`` is the difference of the two numbers. An AXI
+reset reloads ``seed_seq`` from the applied number, which drops a pending
+seed, and ``seed_hold`` keeps the ``clk`` domain from applying the reset value
+of ``SEED`` on that edge. A core reset applies the ``SEED`` register at once.
 
 9 Resets
 ========
@@ -534,17 +660,18 @@ leaves reset in the same cycle. The timing of each reset at the pins is shown
 in the following table, for ``rst_n`` first low in cycle *f* and first high
 again in cycle *R*, and for ``aresetn`` in ``aclk`` cycles *g* and *G*.
 
-=============================  ===============================================
-Event                          Cycle
-=============================  ===============================================
-``clk`` logic in reset         *f* + 4 to *R* + 3
-load, take, commit and         from *R* + 4
-rewind ports accept
-index clear                    *R* + 4 to *R* + 131, loads answered MISS
-``ret_ready`` high             from *R* + 132 at the earliest
-``aclk`` logic in reset        ``aclk`` *g* + 2 to *G* + 1
-AXI4-Lite accepts              from ``aclk`` cycle *G* + 2
-=============================  ===============================================
+===================================  =========================================
+Event                                Cycle
+===================================  =========================================
+``clk`` registers at reset values    *f* + 4 to *R* + 3
+index clear                          *R* + 3 to *R* + 130
+load, take, commit and rewind        from *R* + 4
+ports accept
+loads answered MISS for the clear    requested up to *R* + 130
+``ret_ready`` high                   from *R* + 133 at the earliest
+``aclk`` registers at reset values   ``aclk`` *g* + 2 to *G* + 1
+AXI4-Lite accepts                    from ``aclk`` cycle *G* + 2
+===================================  =========================================
 
 A core reset alone empties the log, frees every checkpoint, clears the drop
 records and the window, and zeroes the counters of the ``clk`` domain. It
@@ -570,13 +697,17 @@ two are timed together and no crossing needs a synchronizer. Uncertainty is
 10.2 Clock tree
 ---------------
 
-Both clocks enter on the east edge. A pre-placed trunk carries ``clk`` to the
-centre of the spine, from which the tree fans out to the banks, the index
-RAMs and the port registers. The SRAM clock pins hang on the tree one buffer
-level ahead of the register leaves. The ``aclk`` tree is balanced to the mean
-insertion delay of ``clk``. The port registers are ungated and balanced to
-the mean arrival, because the port budgets count from it. Clock gates are
-built only from ``srl_clock_gate``, and their test enable is ``scan_en``.
+Both clocks enter on the east edge. A pre-placed trunk of buffers carries
+``clk`` to a tap on the centre line of the spine, just north of the index
+RAMs, from which the tree fans out to the banks, the index RAMs and the port
+registers. The SRAM clock pins are kept off the tree builder. Each RAM gets a
+buffer of its own, fed from the net ahead of the driver of its nearest
+register leaf, so the RAMs lead the registers by one buffer level. Gated
+branches that come out ahead of the other registers are delayed to the mean,
+and ``aclk`` is delayed at its pin to the mean insertion delay of ``clk``. The
+port registers are ungated and balanced to the mean arrival, because the port
+budgets count from it. Clock gates are built only from ``srl_clock_gate``, and
+their test enable is ``scan_en``.
 
 The RAM inputs (1,744 pins) need 50 ps of hold plus the 8 ps hold
 uncertainty. The kit's ``DFFHQNx1`` gives about 30 to 50 ps from clock to
@@ -593,23 +724,24 @@ the following table, in ps. An input path spends it on the flight from the pin
 and the register's setup. An output path spends it on the register's clock to
 output (about 100 ps) and the flight to the pin.
 
-======================  =====  ======  ==========  =======  ===========
-Ports                   Clock  Input   Input left  Output   Output left
-======================  =====  ======  ==========  =======  ===========
-``ret*``, ``ld*``       clk    450     628         560      518
-``drn*``                clk    400     678         390      688
-``ckpt*``, ``rwd*``     clk    500     578         500      578
-``perr*``               clk    none    none        500      578
-``rst_n``               clk    500     578         none     none
-``s_axi_*``             aclk   1,100   1,089       1,100    1,089
-``aresetn``             aclk   1,100   1,089       none     none
-``scan_*`` in shift     both   5,000   4,967       5,000    4,967
-======================  =====  ======  ==========  =======  ===========
+=============================  =====  ======  ==========  =======  ===========
+Ports                          Clock  Input   Input left  Output   Output left
+=============================  =====  ======  ==========  =======  ===========
+``ret*``, ``ld*``              clk    450     628         560      518
+``drn*``                       clk    400     678         390      688
+``ckpt*``, ``rwd*``            clk    500     578         500      578
+``perr*``                      clk    none    none        500      578
+``rst_n``, ``scan_*`` in func  clk    500     578         500      578
+``s_axi_*``                    aclk   1,100   1,089       1,100    1,089
+``aresetn``                    aclk   1,100   1,089       none     none
+``scan_*`` in shift            both   5,000   4,967       5,000    4,967
+=============================  =====  ======  ==========  =======  ===========
 
 Every input is captured in a port register and every output is driven from
 one, with no combinational path from an input to an output. The tightest
 output is the load response, with about 418 ps of flight after its register.
-The response registers therefore sit in the spine under the north pins. Every minimum port delay is 0 ps. Every input is driven by a
+The response registers therefore sit in the spine under the north pins.
+Every minimum port delay is 0 ps. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
 
 10.4 Modes
@@ -644,22 +776,28 @@ left by macros and halos:
 
 The macro sizes are those of the abstract LEF views, so every figure below is
 an estimate. Every halo is counted as a full 2 um ring, which overstates the
-macros' share slightly where a macro sits on the edge. The plan estimates
-8,000 um2 of standard cells, which gives the figures of the following table.
+macros' share slightly where a macro sits on the edge. The plan's estimate of
+8,000 um2 of standard cells and the synthesized figures are compared in the
+following table.
 
-==============================  ================
-Item                            Value
-==============================  ================
-Macro area without halos        6,902.0 um2
-Macro area with halos           10,345.9 um2
-Cell area, plan estimate        8,000 um2
-Area for cells at 52%           15,384.6 um2
-Core area                       25,730.5 um2
-Core outline                    320.8 x 80.2 um
-==============================  ================
+==============================  ================  ============================
+Item                            Plan estimate     Synthesized
+==============================  ================  ============================
+Macro area without halos        6,902.0 um2       6,902.0 um2
+Macro area with halos           10,345.9 um2      10,345.9 um2
+Standard cells                  about 50,000      60,069 (run 4)
+Cell area                       8,000 um2         7,771 um2 (run 1)
+Area for cells                  15,384.6 um2      15,035 um2 (runs 1 and 4)
+Starting utilization            52%               51.7% (run 1), 51.4% (run 4)
+Core outline                    320.8 x 80.2 um   318.654 x 79.650 um
+==============================  ================  ============================
 
-The outline is fixed at RTL freeze from the synthesized cell area by the same
-formula, and joins the sign-off limits then.
+The flow computes the outline from the synthesized cell area by the same
+formula, rounded up to whole rows and sites, and stops when the result cannot
+hold the RAM arrangement of section 11.2. The planned outline is the core of
+318.654 by 79.650 um of runs 1 to 4. It is not yet frozen. It is fixed at RTL
+freeze and joins the sign-off limits then. Runs 1 and 4 synthesized earlier
+RTL than the current one, so the cell figures will change before freeze.
 
 11.2 Placement
 --------------
@@ -673,8 +811,8 @@ of about 30 um above them. The banks are paired (0 and 1, 2 and 3, 4 and 5, 6
 and 7) with their pin edges facing a shared channel, the west bank of a pair
 mirrored (MY), and the bank logic sits in that channel. With 14 um channels
 the four pairs take about 222 um, which leaves a spine about 99 um wide. The
-band north of the banks carries the request broadcast, the window write paths and the return
-trees.
+band north of the banks carries the request broadcast, the window write
+paths and the return trees.
 
 The spine holds the port registers under the north pins, the hash, window and
 load answer logic, the four index RAMs in two facing pairs at mid height and
@@ -703,7 +841,8 @@ East     AXI4-Lite, clocks, resets and scan                  139
 ===========================
 
 The grid uses M1 and M2 rails, M5 and M6 straps over the whole core and over
-the RAMs, and M8 and M9 straps that stand for the core's grid. The M9 straps
+the RAMs, sparse M7 risers, and M8 and M9 straps that stand for the core's
+grid, all at a pitch of 5.4 um on M5 and M6 and 21.6 um above. The M9 straps
 are the block's supply pins. The RAMs' supply pins are on M4 and are reached
 from the M5 straps above them.
 
@@ -732,31 +871,20 @@ the macros' share of the total is known only once that run exists.
 =======
 
 The block has full scan in 20 chains, each from ``scan_in[i]`` to
-``scan_out[i]`` on the east edge, with at most 500 flops a chain. The chains
-can hold 10,000 flops. The expected flop count, estimated from the register
-widths of this specification, is shown in the following table.
+``scan_out[i]`` on the east edge, with at most 500 flops a chain, so the
+chains can hold 10,000 flops. The RTL leaves ``scan_in`` unread and
+``scan_out`` at 0, and the flow swaps the flops for scan flops and stitches
+the chains by placement. The ``aclk`` flops form chain 19 on their own, so no
+chain crosses between the clocks. The other 19 chains hold the ``clk`` flops,
+balanced to within one flop.
 
-=========================  =========  ==============================================
-Unit                       Flops      Basis
-=========================  =========  ==============================================
-store window, 16 slots     2,420      151 bits a slot
-load lanes                 1,430      two lanes, cycles 0 to 6
-log banks                  2,000      request and result registers, 8 banks
-checkpoints                570        16 entries, pointers, rewind pipeline
-drain                      680        queue of 4, output register
-retire port registers      240        two lanes and ``ret_ready``
-control and counters       300        both clock domains
-index, errors, resets      130        drop records, clear, ``perr_*``
-total                      7,770      about 400 in each ``clk`` chain
-=========================  =========  ==============================================
-
-The ``aclk`` flops, about 200, form chain 19 on their own, so no chain
-crosses between the clocks. The other 19 chains hold the ``clk`` flops,
-balanced to within one flop and ordered by placement. With 8 slots the total
-falls to about 6,560. With 24 it rises to about 8,980, or about 460 in each
-``clk`` chain, which still meets the limit with 8% to spare. The synthesized
-count replaces this estimate at RTL freeze. In
-shift mode a full load of 500 bits takes 5 us.
+Synthesis of the RTL of run 4 gave 7,705 flops at 16 window entries. Run 4
+stitched them into 19 ``clk`` chains of 398 or 399 flops and one ``aclk``
+chain of 137. Each window slot holds about 167 flops (position 14, address 45,
+data 64, mask 8, bucket 11, tag 4, two parity bits, eleven status bits and two
+4-bit slot numbers). With 24 entries the count rises by about 1,340, to about
+470 flops in each ``clk`` chain, which still meets the limit. In shift mode a
+full load of 500 bits takes 5 us.
 
 14 Verification plan
 ====================
@@ -764,7 +892,7 @@ shift mode a full load of 500 bits takes 5 us.
 14.1 Testbench
 --------------
 
-The reference model follows the interface specification and is written
+The reference model follows the interface specification and was written
 before the RTL. The self-checking top-level testbench is written from the
 specifications by an engineer who is not the RTL's author. It checks every
 response against the reference model. A MISS or a FORWARD must be exactly
@@ -772,44 +900,102 @@ right, and a REPLAY must have one of the causes of interface section 2.2. The
 fixed answers of interface section 3.2 are checked exactly. The testbench runs
 on the RTL and on the routed netlist.
 
-The runs are listed in the following table.
+The runs of the bench configuration are listed in the following table. The
+directed cases that each run holds are listed in the Scorpius-SRL design
+review, section 2.
 
 ======================  ======================================================
 Run                     Purpose
 ======================  ======================================================
 workload                sustained two loads and one store in and out a cycle,
-                        load latency per bank, activity for power
+                        replays by cause, activity for power, then random
+                        traffic with rewinds
 burst                   two stores a cycle from empty until the log is full,
-                        to one doubleword, to sequential doublewords, and two
-                        a cycle to one index RAM
+                        to random, sequential and single doublewords and to
+                        one index RAM
+latency                 load latency of each bank, store then load to one
+                        doubleword, every window slot probed from the log,
+                        the lanes taking turns at one RAM
 hammer                  both load lanes on one bank while stores retire and
-                        drain at one a cycle
-directed                cases 1 to 13, for rows 1 to 9, 12, 13, 14 and 16 of
-                        the Scorpius-SRL design review
-errors                  parity faults injected through the RAM models, each
-                        followed by a load that must be answered correctly
-resets                  each reset alone in mid-traffic, with an access in
+                        drain at one a cycle, then stores leaving the window
+                        out of order, slot reuse and dropped writes
+rewind                  rewinds, takes and commits, refused requests, the
+                        cycles around a rewind
+reset                   each reset alone in mid-traffic, with an access in
                         the first allowed cycle after it
-window                  the burst and workload runs with ``WINDOW_ENTRIES``
-                        at 8 and at 24
+parity                  parity faults injected through the RAM models, each
+                        followed by a load that must be answered correctly
+review                  cases of the design review: reissue after PARTIAL,
+                        drain beside a load, buckets one and two laps old
+axi                     register access rules, counters, ``ckpt_req`` from
+                        the interval
+seed                    a new seed written with stores live, seed writes in
+                        quick succession
+random                  random traffic of every kind, seeds 2 and 3
 ======================  ======================================================
 
-The testbench prints the figures that the sign-off goals read, which are
-listed in section 15. The sign-off command runs the testbench on the RTL and
-the netlists with coverage and mutants, and checks equivalence, clock-domain
-crossings, timing in both modes, the power grid, DRC and LVS.
+``make bench-window`` repeats the burst and workload runs with
+``WINDOW_ENTRIES`` at 8 and at 24. The testbench prints the figures that the
+sign-off goals read, which are listed in section 15. The sign-off command runs
+the testbench on the RTL and the netlists with coverage and mutants, and
+checks equivalence, clock-domain crossings, timing in both modes, the power
+grid, DRC and LVS.
 
 14.2 Other checks
 -----------------
 
 The protocol models (``make model``) check the ordering, replay and deadlock
-rules of sections 4 to 6 at the smallest size at which requests collide, and
-each counterexample becomes a directed case. A scan shift simulation passes a
-pattern through every chain. A short four-state simulation in Icarus checks
-that no control output is unknown after either reset. The placed design is
-held to the floorplan and scan targets (utilization, keep-outs, pin sides,
-macro orientation, chains and routing layers). A check that cannot run
-counts as failed.
+rules at the smallest size at which requests collide. A scan shift simulation
+passes a pattern through every chain of the routed netlist. A short
+four-state simulation in Icarus checks that no control output is unknown
+after either reset. The placed design is held to the floorplan and scan
+targets (utilization, keep-outs, pin sides, macro orientation, chains and
+routing layers), and the routed design to the SLVT share. A check that
+cannot run counts as failed.
+
+14.3 Protocol model results
+---------------------------
+
+Two Murphi models check the rules, one of the messages at the pins and one
+of the pipeline cycle by cycle (Protocol models, section 1). With the rules as
+the plan first wrote them, they found the five counterexamples listed in the
+following table (Protocol models, section 6). Each became a rule of this
+design and a row of the Scorpius-SRL design review.
+
+=======  ================================================  ====================
+Section  Counterexample                                    Rule in this design
+=======  ================================================  ====================
+6.1      a take during a pending rewind revives its tag    take refused in the
+                                                           shadow, 6.1
+6.2      a commit during a pending rewind frees the        commit refused in
+         restored checkpoint                               the shadow, 6.2
+6.3      a bucket write on the edge that reuses its slot   counted as dropped,
+                                                           5.3
+6.4      a drain clears the drop record while a load is    record kept for the
+         in flight                                         head of three cycles
+                                                           earlier, 5.3
+6.5      the high mark falls while a load is in flight     head and high mark
+                                                           of the request
+                                                           cycle, 3.1
+=======  ================================================  ====================
+
+The models also fixed points that the plan left open (Protocol models, section
+3). A drained position is one that drained before the load's request cycle.
+The index RAM writes the row of its oldest waiting store, and the write
+covers every waiting store of that bucket and names the youngest. The drain
+presents the head store once it is committed and either in the window or in
+the log. ``ckpt_req`` also rises for the replay causes of section 6.4.
+
+With the amended rules both models passed, and with the plan's rules they
+fail with these counterexamples (Protocol models, section 5). ``make model``
+runs the amended rules and ``make model-plan`` the plan's. Each
+counterexample is also a directed case of the testbench (Scorpius-SRL design
+review, rows 19 to 23). The models leave out the second
+load lane, so they do not reach the out-of-order leaving of section 4.2,
+which the hammer run found. They leave out parity, resets, the index clear
+and the 14-bit position wrap (Protocol models, section 4). The message model
+runs with ``REWIND_DELAY`` at 3, as this design does, and the pipeline model
+at 2.
 
 15 Sign-off targets
 ===================
@@ -832,7 +1018,8 @@ SLVT cells                      at most 25% of all cells
 static IR drop                  at most 2% on each rail, section 12
 scan chains                     at most 500 flops each
 routing                         signals on M1 to M7
-outline                         fixed at RTL freeze, section 11.1
+outline                         planned 318.654 x 79.650 um, fixed at RTL
+                                freeze, section 11.1
 ==============================  ==============================================
 
 The throughput and latency targets are read from the testbench as
@@ -842,5 +1029,5 @@ The throughput and latency targets are read from the testbench as
 on the routed netlist. The worst path from each bank to the load response is
 reported with its slack from extracted parasitics. Every figure that rests on
 the abstract SRAM models (the SRAM timing, the RAM power and the macro sizes)
-is reported as an estimate. No result has been measured at the time of
-writing.
+is reported as an estimate. The figures measured so far are those of the run
+records (runs 1 to 4), which stop at placement.
