@@ -330,7 +330,6 @@ module srl
   // ===========================================================================
 
   logic [LOAD_LANES-1:0]                    cam_valid;
-  logic [LOAD_LANES-1:0][ADDR_BITS-1:0]     cam_addr;
   logic [LOAD_LANES-1:0][MASK_BITS-1:0]     cam_mask;
   logic [LOAD_LANES-1:0]                    cam_hit;
   logic [LOAD_LANES-1:0][POS_BITS-1:0]      cam_pos;
@@ -378,8 +377,8 @@ module srl
     .rewind_apply     (rewind_apply),
     .rewind_bank      (rewind_pos[BANK_BITS-1:0]),
     .rewind_span      (rewind_span),
+    .search_addr      (request_addr),
     .cam_valid        (cam_valid),
-    .cam_addr         (cam_addr),
     .cam_mask         (cam_mask),
     .cam_hit          (cam_hit),
     .cam_pos          (cam_pos),
@@ -501,7 +500,6 @@ module srl
       .bucket_pos          (bucket_pos[lane]),
       .bucket_parity_error (bucket_parity_error[lane]),
       .cam_valid           (cam_valid[lane]),
-      .cam_addr            (cam_addr[lane]),
       .cam_mask            (cam_mask[lane]),
       .cam_hit             (cam_hit[lane]),
       .cam_pos             (cam_pos[lane]),

@@ -27,7 +27,6 @@ module srl_load_pipe
   input  logic [POS_BITS-1:0]                bucket_pos,
   input  logic                               bucket_parity_error,
   output logic                               cam_valid,
-  output logic [ADDR_BITS-1:0]               cam_addr,
   output logic [MASK_BITS-1:0]               cam_mask,
   input  logic                               cam_hit,
   input  logic [POS_BITS-1:0]                cam_pos,
@@ -144,7 +143,6 @@ module srl_load_pipe
   finding_t finding_2;
 
   assign cam_valid = valid_2;
-  assign cam_addr  = addr_2;
   assign cam_mask  = mask_2;
 
   // Live positions lie from the head of the request cycle up to the tail,

@@ -26,9 +26,9 @@ module srl_store_window
   input  logic [BANK_BITS-1:0]                                     rewind_bank,
   input  logic [POS_BITS-1:0]                                      rewind_span,
 
-  // Load search, cycle 2
+  // Load search, address in cycle 1, result in cycle 2
+  input  logic [LOAD_LANES-1:0][ADDR_BITS-1:0]                     search_addr,
   input  logic [LOAD_LANES-1:0]                                    cam_valid,
-  input  logic [LOAD_LANES-1:0][ADDR_BITS-1:0]                     cam_addr,
   input  logic [LOAD_LANES-1:0][MASK_BITS-1:0]                     cam_mask,
   output logic [LOAD_LANES-1:0]                                    cam_hit,
   output logic [LOAD_LANES-1:0][POS_BITS-1:0]                      cam_pos,
@@ -199,6 +199,7 @@ module srl_store_window
   slot_index_t                         block_slot [SLOTS];
   logic [CKPT_TAG_BITS-1:0]            slot_tag [SLOTS];
   slot_index_t                         alloc_slot;
+  slot_vector_t                        slot_lane;
 
   assign empty = valid == '0;
 
@@ -304,6 +305,7 @@ module srl_store_window
       parity_held     <= alloc_parity[lane];
     end
 
+    assign slot_lane[slot]       = lane;
     assign slot_pos[slot]        = pos_held;
     assign slot_addr[slot]       = addr_held;
     assign slot_data[slot]       = data_held;
@@ -311,6 +313,38 @@ module srl_store_window
     assign slot_bucket[slot]     = bucket_held;
     assign slot_parity[slot]     = parity_held;
     assign slot_pos_parity[slot] = pos_parity_held;
+  end
+
+  // ===========================================================================
+  // Load search, cycle 1
+  // ===========================================================================
+
+  // The address compare is made one cycle ahead, against each slot as it
+  // will stand in cycle 2, so a slot written on this edge is compared with
+  // the store that enters it.
+  logic [1:0]   retire_match [LOAD_LANES];
+  slot_vector_t search_next [LOAD_LANES];
+  slot_vector_t search_match [LOAD_LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LOAD_LANES; lane++) begin
+      for (int retire = 0; retire < 2; retire++) begin
+        retire_match[lane][retire] = alloc_addr[retire] == search_addr[lane];
+      end
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (alloc_write[slot]) begin
+          search_next[lane][slot] = retire_match[lane][slot_lane[slot]];
+        end else begin
+          search_next[lane][slot] = slot_addr[slot] == search_addr[lane];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LOAD_LANES; lane++) begin
+      search_match[lane] <= search_next[lane];
+    end
   end
 
   // ===========================================================================
@@ -685,7 +719,7 @@ module srl_store_window
       slot_vector_t youngest;
 
       for (int slot = 0; slot < SLOTS; slot++) begin
-        matching[slot] = valid[slot] && !drained_3[slot] && (slot_addr[slot] == cam_addr[lane]);
+        matching[slot] = valid[slot] && !drained_3[slot] && search_match[lane][slot];
         covering[slot] = (cam_mask[lane] & ~slot_mask[slot]) == '0;
       end
       youngest = youngest_of(matching, younger);
