@@ -3,3 +3,7 @@ run1,2026-12-21,none (RTL 534109bb),3_5 detailed placement,-583.6,-787577,-12.0,
 run2,2026-12-21,none (RTL 534109bb),3_5 detailed placement (3_6 repair stopped),-474.0,-596665,-12.3,0.099,not routed,16144,69508
 run3,2026-12-21,none (RTL 534109bb),3_5 detailed placement with placed repair,-333.5,-419596,-11.9,0.099,not routed,16183,69485
 run4,2026-12-21,none (RTL fbfc7051),3_3 global placement (flow-ci),-322.3,-281087,-11.0,0.098,not routed,15772,63504
+int5,2026-12-21,3955494,3_3 global placement,-112.6,-16074,0.2,not read,not routed,not read,56889
+rtl2_1,2026-12-21,none,3_3 global placement,-199.7,-73352,not read,not read,not routed,not read,56451
+rtl2_2,2026-12-21,3b4b5bb,3_3 global placement,-86.3,-370,not read,not read,not routed,not read,56138
+rtl2_3,2026-12-21,77851f7,3_3 global placement,-97.4,-137,not read,not read,not routed,not read,56392
