@@ -114,6 +114,7 @@ package srl_ref_model;
     logic [2:0]             fixed_other;
     bit                     clearing;
     bit                     probe;
+    bit                     drop_allowed;
   } load_t;
 
   typedef struct {
@@ -138,7 +139,6 @@ package srl_ref_model;
     error_t      errors[$];
     longint      rewinds[$];
     longint      ignored_rewinds[$];
-    longint      takes[$];
 
     logic [POS_BITS-1:0]  tail;
     logic [SEED_BITS-1:0] seed;
@@ -187,7 +187,6 @@ package srl_ref_model;
       take_cycle        = -100;
       accepted_since_take = 0;
       rewound_since_take  = 1'b0;
-      takes.delete();
     endfunction
 
     function int live_checkpoints();
@@ -445,10 +444,6 @@ package srl_ref_model;
       take_cycle          = now;
       accepted_since_take = 0;
       rewound_since_take  = 1'b0;
-      takes.push_back(now);
-      if (takes.size() > 8) begin
-        void'(takes.pop_front());
-      end
       return 1'b1;
     endfunction
 
@@ -581,6 +576,7 @@ package srl_ref_model;
       entry.fixed_other  = CAUSE_NONE;
       entry.clearing     = 1'b0;
       entry.probe        = 1'b0;
+      entry.drop_allowed = 1'b0;
       return entry;
     endfunction
 
@@ -677,8 +673,10 @@ package srl_ref_model;
         return {"REPLAY REWIND with no rewind in flight for the ", about};
       end
 
-      // Directed fixed answers
-      if (entry.fixed && (status != entry.fixed_status ||
+      // Directed fixed answers; a dropped bucket write of the same index RAM
+      // turns any of them into REPLAY PENDING (interface specification, 3.4)
+      if (entry.fixed && !(entry.drop_allowed && status == STATUS_REPLAY && cause == CAUSE_PENDING) &&
+          (status != entry.fixed_status ||
                           status == STATUS_REPLAY && cause != entry.fixed_cause && cause != entry.fixed_other)) begin
         return $sformatf("%s %s, expected %s %s, for the %s", status_name(status), cause_name(cause),
                          status_name(entry.fixed_status), cause_name(entry.fixed_cause), about);

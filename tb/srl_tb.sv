@@ -253,6 +253,7 @@ module srl_tb;
   bit      probe_next [2];
   bit      probe_forced [2];
   bit      probe_alone [2];
+  bit      probe_drop [2];
   logic [1:0] probe_status [2];
   logic [2:0] probe_cause [2];
   logic [2:0] probe_other [2];
@@ -763,6 +764,8 @@ module srl_tb;
     hold_drain        = 1'b0;
     probe_next[0]     = 1'b0;
     probe_next[1]     = 1'b0;
+    probe_drop[0]     = 1'b0;
+    probe_drop[1]     = 1'b0;
     ret0_valid        = 1'b0;
     ret1_valid        = 1'b0;
     ld0_req_valid     = 1'b0;
@@ -989,6 +992,7 @@ module srl_tb;
     end
     if (probe_next[lane]) begin
       flight.answer.probe        = probe_alone[lane];
+      flight.answer.drop_allowed = probe_drop[lane];
       flight.answer.fixed        = 1'b1;
       flight.answer.fixed_status = probe_status[lane];
       flight.answer.fixed_cause  = probe_cause[lane];

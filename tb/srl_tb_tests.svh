@@ -220,6 +220,7 @@ task automatic test_latency();
   end
   case_fairness();
   case_slot_probes();
+  case_bucket_bursts();
   case_idle_bucket();
   case_unforced_writes();
   finish_test();
@@ -1087,6 +1088,30 @@ task automatic test_seed();
     model.seed = registers.seed;
     contend_index($sformatf("the seed in use after two writes %0d cycles apart", gap));
   end
+
+  note("directed case 31: many seed writes while the log holds stores, then the last one in use");
+  take(4'd1);
+  for (int step = 0; step < 4; step++) begin
+    store(addresses[step], random64(), 8'hFF, id);
+  end
+  for (int step = 0; step < 9; step++) begin
+    axi_write(REG_SEED, 32'(random64()), 4'hF);
+    run_cycles(step % 3);
+    axi_expect(REG_STATUS, 32'd1, 32'h0000_0005);
+  end
+  drain_all(200);
+  waited = 0;
+  value  = 32'd1;
+  while (value[0]) begin
+    axi_read(REG_STATUS, value, resp);
+    waited++;
+    if (waited == 10) begin
+      fail("the last of many seed writes was not applied with the log empty");
+      break;
+    end
+  end
+  model.seed = registers.seed;
+  contend_index("the seed in use after many writes while pending");
   finish_test();
 endtask
 
@@ -1118,7 +1143,7 @@ task automatic test_random();
 endtask
 
 // =============================================================================
-// Protocol model counterexamples and lane fairness
+// Model counterexamples and lane fairness
 // =============================================================================
 
 // Addresses whose buckets fall in one index RAM, each in its own row
@@ -1171,13 +1196,13 @@ task automatic wait_retire();
   end
 endtask
 
-// Model 6.1: a take in the cycles after an ignored rewind
+// Model results 6.1: a take in the cycles after an ignored rewind
 task automatic case_take_in_rewind();
   logic [ADDR_BITS-1:0] a;
   logic [ADDR_BITS-1:0] b;
   int                   id;
 
-  note("directed case 15: a take while an ignored rewind is pending does not revive its tag (protocol model 6.1)");
+  note("directed case 15: a take while an ignored rewind is pending does not revive its tag (model results, section 6.1)");
   for (int variant = 0; variant < 2; variant++) begin
     drain_all(400);
     drain_mode = READY_HIGH;
@@ -1220,13 +1245,13 @@ task automatic case_take_in_rewind();
   end
 endtask
 
-// Model 6.2: a commit while a rewind is pending, at each offset from the rewind
+// Model results 6.2: a commit while a rewind is pending, at each offset from the rewind
 task automatic case_commit_in_rewind();
   logic [ADDR_BITS-1:0] a;
   logic [ADDR_BITS-1:0] b;
   logic [ADDR_BITS-1:0] c;
 
-  note("directed case 16: a commit while a rewind is pending is refused, one in the rewind's cycle comes first (protocol model 6.2)");
+  note("directed case 16: a commit while a rewind is pending is refused, one in the rewind's cycle comes first (model results, section 6.2)");
   for (int offset = 0; offset <= REWIND_DELAY; offset++) begin
     drain_all(400);
     drain_mode = READY_HIGH;
@@ -1322,14 +1347,14 @@ task automatic case_rewind_boundary();
   drain_all(400);
 endtask
 
-// Model 6.3: the window slot of a store is needed on the edge of its bucket write
+// Model results 6.3: the window slot of a store is needed on the edge of its bucket write
 task automatic case_slot_reuse();
   logic [ADDR_BITS-1:0] busy [$];
   logic [ADDR_BITS-1:0] others [$];
   logic [ADDR_BITS-1:0] a;
   int                   ram;
 
-  note("directed case 17: a store whose window slot is reused on the edge of its bucket write (protocol model 6.3)");
+  note("directed case 17: a store whose window slot is reused on the edge of its bucket write (model results, section 6.3)");
   quiet();
   drain_mode = READY_HIGH;
   for (int delay = 0; delay < 14; delay++) begin
@@ -1367,13 +1392,13 @@ task automatic case_slot_reuse();
   end
 endtask
 
-// Model 6.4: a dropped store drains while a load of its address is in flight
+// Model results 6.4: a dropped store drains while a load of its address is in flight
 task automatic case_drop_drain();
   logic [ADDR_BITS-1:0] burst [$];
   logic [ADDR_BITS-1:0] a;
   int                   ram;
 
-  note("directed case 18: a store whose bucket write was dropped drains while a load of it is in flight (protocol model 6.4)");
+  note("directed case 18: a store whose bucket write was dropped drains while a load of it is in flight (model results, section 6.4)");
   for (int round = 0; round < 8; round++) begin
     drain_all(400);
     drain_mode = READY_HIGH;
@@ -1395,24 +1420,28 @@ task automatic case_drop_drain();
         put_store(1, burst[2 * step + 1], random64(), 8'hFF);
       end
       void'(put_load(0, a, 8'hFF));
+      if (step >= 10) begin
+        void'(put_load(1, burst[2 * (step - 10) + step % 2], 8'hFF));
+      end
       cycle();
     end
 
-    // Loads of A while the burst drains
-    for (int step = 0; step < 36; step++) begin
-      void'(put_load(0, a, 8'hFF));
-      void'(put_load(1, (step % 2 == 0) ? a : burst[step], 8'hFF));
+    // Loads of A and of the stores ten cycles old, which a drop has taken out
+    // of the window, while the burst drains
+    for (int step = 18; step < 54; step++) begin
+      void'(put_load(0, (step < 28) ? burst[2 * (step - 10)] : a, 8'hFF));
+      void'(put_load(1, (step < 28) ? burst[2 * (step - 10) + 1] : burst[step - 18], 8'hFF));
       cycle();
     end
     run_cycles(10);
   end
 endtask
 
-// Model 6.5: the log empties while a load that needs the high mark is in flight
+// Model results 6.5: the log empties while a load that needs the high mark is in flight
 task automatic case_high_mark();
   logic [ADDR_BITS-1:0] a;
 
-  note("directed case 19: the log empties while a load to a discarded bucket is in flight (protocol model 6.5)");
+  note("directed case 19: the log empties while a load to a discarded bucket is in flight (model results, section 6.5)");
   for (int variant = 0; variant < 9; variant++) begin
     drain_all(400);
     drain_mode = READY_LOW;
@@ -1764,5 +1793,49 @@ task automatic case_hammer_pairs();
       lsu_loads  = 1'b0;
       run_cycles(12);
     end
+  end
+endtask
+
+// Bursts to one bucket leave no store behind, so an older store of that index RAM is still read from the log
+task automatic case_bucket_bursts();
+  logic [BUCKET_BITS-1:0] used [$];
+  logic [ADDR_BITS-1:0]   older;
+  logic [ADDR_BITS-1:0]   a;
+  logic [ADDR_BITS-1:0]   b;
+  logic [ADDR_BITS-1:0]   last;
+  int                     id;
+
+  note("directed case 30: two stores a cycle to one bucket, then an older store of the same index RAM is probed");
+  for (int variant = 0; variant < 6; variant++) begin
+    drain_all(400);
+    drain_mode = READY_LOW;
+    wait_retire();
+    take(4'd1);
+    used.delete();
+    a     = fresh_address(variant % INDEX_RAMS, used);
+    older = fresh_address(variant % INDEX_RAMS, used);
+    b     = colliding(a, 2 + variant);
+    store(older, random64(), 8'hFF, id);
+    run_cycles(4 + variant);
+
+    // A in every store, or A and an address of its bucket in turn, with takes in some
+    for (int step = 0; step < 20; step++) begin
+      if (variant >= 4 && step % 5 == 4) begin
+        put_take(4'(2 + step / 5));
+      end
+      last = (variant % 2 == 1 && step % 2 == 1) ? b : a;
+      put_store(0, a, random64(), 8'hFF);
+      put_store(1, last, random64(), 8'hFF);
+      cycle();
+    end
+    run_cycles(14);
+
+    // A chain of superseded stores longer than the window can drop a write,
+    // and the drop record then replays the older store with cause PENDING
+    void'(put_probe(0, older, 8'hFF, STATUS_FORWARD, CAUSE_NONE));
+    probe_drop[0] = 1'b1;
+    run_cycles(18);
+    probe(1, last, 8'hFF, STATUS_FORWARD, CAUSE_NONE);
+    drain_all(400);
   end
 endtask
