@@ -283,10 +283,11 @@ The block answers REPLAY only for the causes of section 2.2. The following
 cases have a fixed answer, which the testbench checks:
 
 * a load requested and answered with no rewind in flight, with the other lane
-  idle, no store accepted or drained in the ten cycles before it and the
-  index clear complete, and whose youngest live store to the doubleword is in
-  the log with its own bucket, is answered FORWARD if that store covers the
-  load and REPLAY with cause PARTIAL otherwise,
+  idle, no store accepted or drained in the ten cycles before it, the index
+  clear complete and no dropped bucket write recorded in its index RAM
+  (section 3.4), and whose youngest live store to the doubleword is in the log
+  with its own bucket, is answered FORWARD if that store covers the load and
+  REPLAY with cause PARTIAL otherwise,
 * the same load with no live store whose bucket it shares, and a bucket that
   is invalid or names a drained position, is answered MISS,
 * a load during the index clear is answered MISS,

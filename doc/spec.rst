@@ -520,8 +520,11 @@ cycle until the log is full, for any address pattern and any window size from
 The window size changes only the area of the window and its search, and how
 often bucket writes are dropped, which shows as PENDING replays. Stores to one
 index RAM at two a cycle, with different rows, are the case that drops writes.
-Stores to one doubleword in one epoch skip all but the youngest write, so the
-index keeps up with them.
+Stores to one doubleword in one epoch skip all but the youngest write, which
+was meant to let the index keep up with them. The bench's burst to one bucket
+(directed case 30) still sees dropped writes in that pattern, so older stores
+there are answered PENDING until the dropped position drains. Retire keeps its
+two stores a cycle, and the cause of the drops is not yet found.
 
 6 Checkpoints, rewind and commit
 ================================
