@@ -31,9 +31,14 @@ lock-check:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
-# Full sign-off from a clean checkout
+# Full sign-off from a clean checkout, then the project's own checks of
+# what signoff does not judge. Both run even when the first fails.
 signoff: flow-final
-	$(SIGNOFF) run $(CONFIG)
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory routed-checks || status=1; \
+	bash scripts/xcheck_reset.sh || status=1; \
+	exit $$status
 
 signoff-record: flow-final
 	$(SIGNOFF) run $(CONFIG) --record

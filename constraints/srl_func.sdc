@@ -32,8 +32,13 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 # Drivers and loads
 # -----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [all_outputs]
+# The Liberty views are written with SRL_VIEWS set and leave drivers and
+# loads to the level that reads them, since write_timing_model would count
+# the driver into every arc.
+if {![info exists ::env(SRL_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 4 [all_outputs]
+}
 
 # -----------------------------------------------------------------------------
 # Derates

@@ -131,7 +131,8 @@ Code   Name         Replay reason
 
 When both lanes need one index RAM or one log bank on different rows in the
 same cycle, the lane that lost the previous such contest wins, so neither lane
-can be refused for ever. REPLAY is always a correct answer. MISS and FORWARD must be exactly right:
+can be refused for ever. A load whose bucket is invalid, or names a position
+that the rules of section 3.2 answer without the log, needs no log bank. REPLAY is always a correct answer. MISS and FORWARD must be exactly right:
 after a MISS, the L1D read of the load must give the right bytes, and after a
 FORWARD the data must be the youngest live store's (section 3.2).
 

@@ -117,15 +117,54 @@ export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS     = 1
 
 # -----------------------------------------------------------------------------
-# Clock tree and routing
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The trunk carries clk from its east pin to the spine, and the RAM clock
+# pins stay off the tree builder (clock_trunk.tcl). They are hung on the
+# register tree after it, and aclk is delayed to the mean of clk (cts.tcl).
+# The tree builder leaves alone a net that one of its own buffer cells
+# drives, so the trunk takes another cell.
+export PRE_CTS_TCL             = $(FLOW_DIR)/clock_trunk.tcl
+export SRL_CLOCK_TRUNK_CELL    = BUFx16f_ASAP7_75t_L
+export SRL_CLOCK_TRUNK_STEP    = 60
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
+export SRL_CLOCK_GATE_CELL     = ICGx4_ASAP7_75t_L
+export SRL_CLOCK_RAM_CELL      = BUFx12_ASAP7_75t_L
+
+# Clusters sized by the buffer's load limit held 30 registers and more,
+# and the leaf delays spread by 70 ps. Repeaters every 40 um took 13 ps
+# off the latest register.
+export CTS_CLUSTER_SIZE        = 16
+export CTS_CLUSTER_DIAMETER    = 20
+export CTS_BUF_DISTANCE        = 40
+export SRL_CLOCK_DELAY_CELL    = BUFx2_ASAP7_75t_L
+export SRL_CLOCK_DELAY_LIMIT   = 40
+export SRL_CLOCK_GATE_DELAY_CELL = BUFx4_ASAP7_75t_L
+export SRL_CLOCK_GATE_TOLERANCE  = 10
+
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export SRL_CTS_REPAIR_TNS      = 0
+export HOLD_SLACK_MARGIN       = 10
+
+# Hold repair after the tree stalled near 4,900 buffers with 6,400 ps of
+# negative hold slack left, most of it on scan inputs. It stops at 10 % of
+# the instances, and global routing repairs the rest.
+export SRL_HOLD_BUFFER_PERCENT = 10
+
+# Setup repair after the tree and at global routing uses the moves that
+# converged at placement (run 3), on the worst tenth of the endpoints.
+export SETUP_MOVE_SEQUENCE     = unbuffer,sizeup,swap,vt_swap
+export TNS_END_PERCENT         = 10
+export SKIP_LAST_GASP          = 1
+
+# -----------------------------------------------------------------------------
+# Routing
 # -----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
-
-export SKIP_CTS_REPAIR_TIMING  = 1
-export POST_CTS_TCL            = $(FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN       = 10
 
 # M8 and M9 carry only the grid, and need resistance for the flow's reports
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/layer_rc.tcl

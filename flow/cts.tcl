@@ -1,15 +1,288 @@
 # =============================================================================
-# cts.tcl : timing repair of srl once the clock tree stands
+# cts.tcl : RAM clocks, aclk balance and repair once the tree stands
 # =============================================================================
 
-# Port budgets count from the tree's mean arrival, so the SDC is read again.
+set block [ord::get_db_block]
+
+if {![info exists ::srl_ram_clock_pins] || ![info exists ::srl_clock_spine_net]} {
+  utl::error FLW 980 "clock_trunk.tcl did not run ahead of the tree builder"
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getSigType] eq "SIGNAL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# -----------------------------------------------------------------------------
+# Leaf buffers of the ungated clk tree
+# -----------------------------------------------------------------------------
+
+# Walk from the spine tap through buffers and inverters only, so that no
+# gated branch is found. A leaf buffer drives register clock pins.
+set leaves  {}
+set pending [list [$block findNet $::srl_clock_spine_net]]
+set seen    [dict create]
+
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} continue
+    set output [output_iterm $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+
+    set out_net [$output getNet]
+    lappend pending $out_net
+    foreach load [$out_net getITerms] {
+      if {[string match SDF* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+}
+
+if {![llength $leaves]} {
+  utl::error FLW 981 "the clk tree below $::srl_clock_spine_net has no leaf buffer"
+}
+
+# -----------------------------------------------------------------------------
+# RAM clock pins
+# -----------------------------------------------------------------------------
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# A RAM clock pin loads 25 fF, which would slow every leaf on a tree net.
+# Each RAM gets a buffer of its own instead, fed from the net ahead of the
+# driver of its nearest leaf. The RAM then leads the registers by one
+# buffer level, which pays its input hold from its large setup slack.
+set ram_pins [dict create]
+foreach entry $::srl_ram_clock_pins {
+  lassign $entry inst_name pin_name old_net
+  dict lappend ram_pins $inst_name $pin_name
+}
+
+set ram_buffer [[ord::get_db] findMaster $::env(SRL_CLOCK_RAM_CELL)]
+dict for {inst_name pin_names} $ram_pins {
+  set inst [$block findInst $inst_name]
+  set pin_x 0
+  set pin_y 0
+  foreach pin_name $pin_names {
+    lassign [[$inst findITerm $pin_name] getAvgXY] found x y
+    incr pin_x [expr {$x / [llength $pin_names]}]
+    incr pin_y [expr {$y / [llength $pin_names]}]
+  }
+
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+
+  # The net ahead of the leaf's driver, or the leaf's own net at the top
+  set source [[input_iterm $best] getNet]
+  set driver [$source getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    set source [[input_iterm [$driver getInst]] getNet]
+  }
+
+  regsub -all {[^A-Za-z0-9_]+} [string map {".u_ram" ""} $inst_name] _ label
+  set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$label]
+  set net    [odb::dbNet_create $block clknet_ram_$label]
+  $net setSigType CLOCK
+  [input_iterm $buffer] connect $source
+  [output_iterm $buffer] connect $net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $net
+  }
+  $buffer setLocation [expr {$pin_x - [$ram_buffer getWidth] / 2}] [expr {$pin_y - [$ram_buffer getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+
+  puts [format "srl clock: %-40s %-10s from %-40s two levels above %s" $inst_name [join $pin_names ,] \
+    [$source getName] [$best getName]]
+}
+
+# -----------------------------------------------------------------------------
+# Gated branches against the register tree
+# -----------------------------------------------------------------------------
+
+# The tree builder balanced the gated branches on its own estimate, and
+# they came out up to 100 ps ahead of the other registers. Each clock gate
+# whose registers lead the mean of clk gets buffers ahead of its clock pin,
+# one a round, until the lead is under half a buffer delay.
 set ::clock_tree_built 1
+estimate_parasitics -placement
+
+proc register_clock_pins {net} {
+  set pins    {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        set output [output_iterm $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_latency {pin_names} {
+  set sum 0.0
+  foreach name $pin_names {
+    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pin_names]}]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates [list $inst [register_clock_pins [[$inst findITerm GCLK] getNet]]]
+  }
+}
+
+set all_pins {}
+foreach pin [get_pins -hierarchical */CLK -filter "is_register_clock == 1"] {
+  if {[get_name [lindex [get_property $pin clocks] 0]] eq "clk"} {
+    lappend all_pins [get_full_name $pin]
+  }
+}
+
+set gate_buffer [[ord::get_db] findMaster $::env(SRL_CLOCK_GATE_DELAY_CELL)]
+set added 0
+for {set round 0} {$round < $::env(SRL_CLOCK_DELAY_LIMIT)} {incr round} {
+  set target [mean_latency $all_pins]
+  set moved 0
+  foreach gate $gates {
+    lassign $gate inst pins
+    if {![llength $pins]} continue
+    set lead [expr {$target - [mean_latency $pins]}]
+    if {$lead < $::env(SRL_CLOCK_GATE_TOLERANCE)} continue
+
+    set clock_pin [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -net [[$clock_pin getNet] getName] -load_pins [list "[$inst getName]/CLK"] \
+      -buffer_cell $::env(SRL_CLOCK_GATE_DELAY_CELL) -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_gate_ -net_name clknet_gate_]
+    [$clock_pin getNet] setSigType CLOCK
+    incr moved
+    incr added
+  }
+  if {!$moved} break
+}
+
+set leads {}
+set target [mean_latency $all_pins]
+foreach gate $gates {
+  lassign $gate inst pins
+  if {[llength $pins]} {
+    lappend leads [expr {$target - [mean_latency $pins]}]
+  }
+}
+utl::info FLW 986 [format "Clock gates: %d buffers ahead of %d gates, registers %.1f to %.1f ps from the mean of clk" \
+  $added [llength $gates] [expr {-[tcl::mathfunc::max {*}$leads]}] [expr {-[tcl::mathfunc::min {*}$leads]}]]
+
+# -----------------------------------------------------------------------------
+# aclk against clk
+# -----------------------------------------------------------------------------
+
+# Port budgets count from each clock's mean arrival, and the two clocks
+# are timed together, so aclk is delayed at its pin to the mean of clk.
+# Means are read at the slow corner, as the SDC's helper finds them.
+source /opt/signoff/sdc.tcl
+
+set delay_cell   $::env(SRL_CLOCK_DELAY_CELL)
+set control_port [$block findBTerm aclk]
+set port_box     [$control_port getBBox]
+set delay_x      [ord::dbu_to_microns [expr {[[$block getCoreArea] xMax] - 2000}]]
+set delay_y      [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+
+set core_mean    [mean_clock_arrival clk slow]
+set control_mean [mean_clock_arrival aclk slow]
+set gap          [expr {$core_mean - $control_mean}]
+set stage_delay  0.0
+set stages       0
+utl::info FLW 982 [format "mean arrival at the slow corner: clk %.1f, aclk %.1f ps" $core_mean $control_mean]
+
+while {$stages < $::env(SRL_CLOCK_DELAY_LIMIT) && ($stages == 0 ? $gap > 0 : $gap > $stage_delay / 2)} {
+  incr stages
+  set port_net [$control_port getNet]
+  set buffer [insert_buffer -net [$port_net getName] -buffer_cell $delay_cell -location [list $delay_x $delay_y] \
+    -buffer_name aclk_delay_${stages}_ -net_name aclk_delay_${stages}_]
+  [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+
+  set control_mean [mean_clock_arrival aclk slow]
+  set stage_delay  [expr {$gap - ($core_mean - $control_mean)}]
+  set gap          [expr {$core_mean - $control_mean}]
+}
+utl::info FLW 983 [format "aclk delayed by %d %s, mean arrival %.1f ps against %.1f for clk" \
+  $stages $delay_cell $control_mean $core_mean]
+
+# -----------------------------------------------------------------------------
+# Repair on the built tree
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the tree's mean arrival, so the SDC is read again.
 source $::env(SRL_FUNC_SDC)
 
-# Setup with the moves that converged at placement (run 3), then hold
+# The flow leaves scan_en free for the hold repair of shift paths. It
+# holds still in functional mode, so its setup paths to the clock gates,
+# which stand early in the tree, are not repaired. Sign-off's modes hold
+# scan_en by case analysis instead.
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -skip_last_gasp -sequence "unbuffer,sizeup,swap,vt_swap" -verbose
-repair_timing_helper -hold
+
+# The tree as built, for clock reports ahead of the repair
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/4_1_cts_tree.sdc
+
+# Setup with the moves that converged at placement (run 3), then hold
+if {$::env(SRL_CTS_REPAIR_TNS) > 0} {
+  repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns $::env(SRL_CTS_REPAIR_TNS) \
+    -sequence "unbuffer,sizeup,swap,vt_swap" -verbose
+}
+
+set before [llength [$block getInsts]]
+if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(SRL_HOLD_BUFFER_PERCENT)} message]} {
+  utl::warn FLW 987 "Hold repair stopped: $message"
+}
+set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+utl::info FLW 984 "Hold repair added $hold_buffers cells."
+set report [open $::env(REPORTS_DIR)/cts_hold_buffers.txt w]
+puts $report $hold_buffers
+close $report
 
 detailed_placement
-utl::info FLW 971 "Placement violations [check_placement -verbose]."
+utl::info FLW 985 "Placement violations [check_placement -verbose]."

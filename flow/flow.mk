@@ -26,7 +26,9 @@ OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 1
 
 .PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-final \
         flow-timing flow-image flow-early flow-ci \
-        check-floorplan check-floorplan-selftest
+        check-floorplan check-floorplan-selftest \
+        flow-eco routed-checks scan-shift scan-shift-selftest vt-mix vt-mix-selftest \
+        bank-paths clock-report
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -51,7 +53,7 @@ flow-final:
 # Reports
 # -----------------------------------------------------------------------------
 
-# Placed timing in both modes at both corners
+# Timing in both modes at both corners, placed by default
 TIMING_DB ?= $(FLOW_RESULTS)/3_5_place_dp.odb
 
 flow-timing:
@@ -60,13 +62,14 @@ flow-timing:
 	    TIMING_DB=$(TIMING_DB) TIMING_MODE=$$mode || exit 1; \
 	done
 
-IMAGE_DB ?= $(FLOW_RESULTS)/3_5_place_dp.odb
+IMAGE_DB   ?= $(FLOW_RESULTS)/3_5_place_dp.odb
+IMAGE_NAME ?= srl_place
 
 # Cells show only at 1,600 pixels or more, so the picture is scaled down after.
 flow-image:
-	IMAGE_DB=$(IMAGE_DB) IMAGE_FILE=$(FLOW_REPORTS)/srl_place.png QT_QPA_PLATFORM=offscreen \
+	IMAGE_DB=$(IMAGE_DB) IMAGE_FILE=$(FLOW_REPORTS)/$(IMAGE_NAME).png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_CHECK) flow/image.tcl
-	convert $(FLOW_REPORTS)/srl_place.png -resize 800x -colors 64 runs/srl_place.png
+	convert $(FLOW_REPORTS)/$(IMAGE_NAME).png -resize 800x -colors 64 runs/$(IMAGE_NAME).png
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan check
@@ -113,3 +116,73 @@ flow-ci: flow-global-place
 
 flow-early:
 	$(SIGNOFF) run $(CONFIG) --early $(CHECK_DB)
+
+# -----------------------------------------------------------------------------
+# Checks and reports on the routed layout
+# -----------------------------------------------------------------------------
+
+FINAL_DB     ?= $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF   ?= $(FLOW_RESULTS)/6_final.spef
+ROUTED_RUN    = $(ORFS) run ROUTED_DB=$(FINAL_DB) ROUTED_SPEF="slow $(FINAL_SPEF) fast $(FINAL_SPEF)"
+SCAN_SHIFT    = SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_CHAINS_REPORT=$(FLOW_REPORTS)/scan_chains.rpt \
+                SCAN_WORK=$(FLOW_WORK)/scan_shift/$(FLOW_VARIANT) bash scripts/scan_shift.sh
+
+routed-checks: scan-shift scan-shift-selftest vt-mix vt-mix-selftest bank-paths clock-report
+
+scan-shift:
+	$(SCAN_SHIFT)
+
+# A netlist with one scan input tied low must fail.
+scan-shift-selftest:
+	@if SCAN_MUTATION=broken_chain $(SCAN_SHIFT) > $(FLOW_LOGS)/scan_shift_selftest.log 2>&1; then \
+	  echo "scan-shift-selftest: a broken chain passed"; exit 1; \
+	fi
+	@grep -q "^SCAN SHIFT FAIL: 1 of 20 chains" $(FLOW_LOGS)/scan_shift_selftest.log \
+	  || { echo "scan-shift-selftest: the broken chain failed for another reason"; \
+	       cat $(FLOW_LOGS)/scan_shift_selftest.log; exit 1; }
+	@echo "scan-shift-selftest: a broken chain fails as it must"
+
+vt-mix:
+	VT_DB=$(FINAL_DB) $(OPENROAD_CHECK) scripts/vt_mix.tcl
+
+# SLVT in place of every third cell must fail.
+vt-mix-selftest:
+	@if VT_DB=$(FINAL_DB) VT_MUTATION=slvt $(OPENROAD_CHECK) scripts/vt_mix.tcl \
+	    > $(FLOW_LOGS)/vt_mix_selftest.log 2>&1; then \
+	  echo "vt-mix-selftest: a third of the cells in SLVT passed"; exit 1; \
+	fi
+	@grep -q "^FAIL vt_mix" $(FLOW_LOGS)/vt_mix_selftest.log \
+	  || { echo "vt-mix-selftest: failed for another reason"; cat $(FLOW_LOGS)/vt_mix_selftest.log; exit 1; }
+	@echo "vt-mix-selftest: a third of the cells in SLVT fails as it must"
+
+# Setup at the slow corner alone
+bank-paths:
+	$(ROUTED_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/bank_paths.tcl RUN_LOG_NAME_STEM=bank_paths
+
+# One session for each corner
+clock-report:
+	for corner in slow fast; do \
+	  $(ROUTED_RUN) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=clock_report_$$corner || exit 1; \
+	done
+
+# -----------------------------------------------------------------------------
+# ECO on the routed layout
+# -----------------------------------------------------------------------------
+
+# The ECO repairs the routed layout of FLOW_VARIANT on sign-off's
+# parasitics, in a variant of its own, and writes its final views there.
+ECO_VARIANT  ?= $(FLOW_VARIANT)_eco
+ECO_RESULTS  := $(FLOW_WORK)/results/asap7/srl/$(ECO_VARIANT)
+ECO_REPORTS  := $(FLOW_WORK)/reports/asap7/srl/$(ECO_VARIANT)
+ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/full/parasitics
+
+flow-eco:
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+	cp $(FLOW_REPORTS)/scan_chains.rpt $(ECO_REPORTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF="slow $(ECO_SPEF_DIR)/SS.spef fast $(ECO_SPEF_DIR)/FF.spef"
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+include $(dir $(lastword $(MAKEFILE_LIST)))views.mk

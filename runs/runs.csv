@@ -7,3 +7,4 @@ int5,2026-12-21,3955494,3_3 global placement,-112.6,-16074,0.2,not read,not rout
 rtl2_1,2026-12-21,none,3_3 global placement,-199.7,-73352,not read,not read,not routed,not read,56451
 rtl2_2,2026-12-21,3b4b5bb,3_3 global placement,-86.3,-370,not read,not read,not routed,not read,56138
 rtl2_3,2026-12-21,77851f7,3_3 global placement,-97.4,-137,not read,not read,not routed,not read,56392
+run5,2026-12-21,none (RTL fbfc7051),4 clock tree (5_1 global route did not converge),-95.6,-54532,-21.3,30425 (GRT iteration 10),not routed,(not read),(not read)

@@ -12,10 +12,14 @@ related_clocks = [["clk", "aclk"]]
 # Files from the flow
 # -----------------------------------------------------------------------------
 
+# The flow's variant, base unless a run names another (-D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/srl/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/srl/base/6_final.odb"
-gds   = "build/flow/results/asap7/srl/base/6_final.gds"
+synth = "build/flow/results/asap7/srl/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/srl/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/srl/$variant/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

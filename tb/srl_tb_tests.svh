@@ -223,6 +223,9 @@ task automatic test_latency();
   case_bucket_bursts();
   case_idle_bucket();
   case_unforced_writes();
+  case_drop_record();
+  case_blocked_bucket();
+  case_idle_after_reset();
   finish_test();
 endtask
 
@@ -597,6 +600,7 @@ task automatic test_reset();
     cycle();
   end
   axi_expect(REG_PEAK, value, '1);
+  case_reset_pulse();
   finish_test();
 endtask
 
@@ -1838,4 +1842,198 @@ task automatic case_bucket_bursts();
     probe(1, last, 8'hFF, STATUS_FORWARD, CAUSE_NONE);
     drain_all(400);
   end
+endtask
+
+// Stores of one index RAM outrun its writes, so bucket writes are dropped
+task automatic case_drop_record();
+  logic [BUCKET_BITS-1:0] used [$];
+  logic [ADDR_BITS-1:0]   addresses [$];
+  logic [ADDR_BITS-1:0]   address;
+  int                     ram;
+  int                     split;
+
+  note("directed case 32: bucket writes dropped on lane 0 alone after older drops have drained, then a load of each");
+  for (int round = 0; round < 16; round++) begin
+    drain_all(1200);
+    drain_mode = READY_LOW;
+    wait_retire();
+    take(4'd8);
+    used.delete();
+    addresses.delete();
+    ram   = round % INDEX_RAMS;
+    split = 20 - 4 - (round / 2) % 8;
+
+    // Odd rounds move the split between the lanes
+    if (round % 2 == 1) begin
+      put_store(0, fresh_address((ram + 1) % INDEX_RAMS, used), random64(), 8'hFF);
+      cycle();
+    end
+
+    // Pairs fill the window with stores waiting for one index RAM
+    for (int step = 0; step < 20; step++) begin
+      if (step == split) begin
+        put_take(4'd9);
+      end
+      address = fresh_address(ram, used);
+      put_store(0, address, random64(), 8'hFF);
+      if (step >= split) begin
+        addresses.push_back(address);
+      end
+      address = fresh_address(ram, used);
+      put_store(1, address, random64(), 8'hFF);
+      if (step >= split) begin
+        addresses.push_back(address);
+      end
+      cycle();
+    end
+
+    // Single stores then drop writes on lane 0 alone
+    for (int step = 0; step < 20; step++) begin
+      address = fresh_address(ram, used);
+      addresses.push_back(address);
+      put_store(0, address, random64(), 8'hFF);
+      cycle();
+    end
+    run_cycles(20);
+
+    // The stores before the take drain, and with them the older drops
+    commit();
+    drain_mode = READY_HIGH;
+    run_cycles(60);
+    foreach (addresses[step]) begin
+      void'(put_load(step % 2, addresses[step], 8'hFF));
+      cycle();
+    end
+    run_cycles(12);
+  end
+  drain_all(1200);
+endtask
+
+// After a core reset an invalid bucket reads as position 0, which is live until the first drain
+task automatic case_idle_after_reset();
+  logic [ADDR_BITS-1:0] stored [$];
+  logic [ADDR_BITS-1:0] target;
+  logic [ADDR_BITS-1:0] idle;
+  int                   lane;
+  int                   id;
+
+  note("directed case 33: after a core reset, a load with an invalid bucket beside a load forwarded from bank 0");
+  quiet();
+  drain_mode = READY_LOW;
+  core_reset(4);
+  while (now < core_rise + RESET_DELAY) begin
+    cycle();
+  end
+  wait_ready(300);
+  take(4'd2);
+  for (int step = 0; step < 24; step++) begin
+    stored.push_back(unused_address());
+    store(stored[step], random64(), 8'hFF, id);
+  end
+  run_cycles(20);
+
+  // Positions 8 and 16 are in bank 0, on other rows than position 0
+  for (int step = 0; step < 12; step++) begin
+    target = stored[8 + 8 * (step % 2)];
+    lane   = (step / 6) % 2;
+    idle   = unused_address();
+    while (index_ram_of(bucket_of(idle, model.seed)) == index_ram_of(bucket_of(target, model.seed))) begin
+      idle = unused_address();
+    end
+    void'(put_fixed(lane, target, 8'hFF, STATUS_FORWARD, CAUSE_NONE));
+    void'(put_fixed(1 - lane, idle, 8'hFF, STATUS_MISS, CAUSE_NONE));
+    cycle();
+    run_cycles(step % 3);
+  end
+  run_cycles(12);
+  drain_all(400);
+endtask
+
+// A core reset one cycle long, with drain reads of the log in flight
+task automatic case_reset_pulse();
+  note("directed case 34: core resets one cycle long while the drain reads the log");
+  for (int round = 0; round < 4; round++) begin
+    drain_all(1200);
+    drain_mode = READY_LOW;
+    wait_retire();
+    take(4'd5);
+    for (int step = 0; step < 24; step++) begin
+      put_store(0, random_address(), random64(), 8'hFF);
+      put_store(1, random_address(), random64(), 8'hFF);
+      cycle();
+    end
+    run_cycles(20);
+    commit();
+    drain_mode = READY_HIGH;
+    run_cycles(6 + round);
+    core_reset(1);
+    while (now < core_rise + RESET_DELAY) begin
+      cycle();
+    end
+    wait_ready(300);
+    run_cycles(20);
+  end
+endtask
+
+// A store blocked behind an older store of its bucket from the epoch before
+task automatic case_blocked_bucket();
+  logic [BUCKET_BITS-1:0] used [$];
+  logic [ADDR_BITS-1:0]   a;
+  int                     ram;
+  int                     slots;
+
+  note("directed case 35: two stores to one bucket in two epochs, the older one behind a queue of its index RAM, at each slot and distance");
+  // Default window size
+  slots = 16;
+  for (int round = 0; round < 12 * slots; round++) begin
+    int gap;
+    int queue;
+
+    gap   = (round < 6 * slots) ? 0 : 1 + (round / (2 * slots)) % 3;
+    queue = (round < 6 * slots) ? 1 + round / (2 * slots) : 2 + gap;
+    drain_all(400);
+    drain_mode = READY_LOW;
+    wait_retire();
+    take(4'd10);
+    used.delete();
+    ram = round % INDEX_RAMS;
+    a   = fresh_address(ram, used);
+
+    // Move the tail so that the older store lands in each slot on each lane
+    for (int step = 0; step < (round / 2) % slots; step++) begin
+      put_store(0, fresh_address((ram + 1 + step % 3) % INDEX_RAMS, used), random64(), 8'hFF);
+      cycle();
+    end
+
+    // A short queue of bucket writes for the index RAM of A
+    for (int step = 0; step < queue; step++) begin
+      put_store(0, fresh_address(ram, used), random64(), 8'hFF);
+      put_store(1, fresh_address(ram, used), random64(), 8'hFF);
+      cycle();
+    end
+
+    // The older store, then the younger one behind a take
+    if (round % 2 == 0) begin
+      put_store(0, a, random64(), 8'hFF);
+    end else begin
+      put_store(0, fresh_address((ram + 1) % INDEX_RAMS, used), random64(), 8'hFF);
+      put_store(1, a, random64(), 8'hFF);
+    end
+    cycle();
+
+    // Stores of other index RAMs between the two move the younger one up to three slots on
+    for (int step = 0; step < gap; step++) begin
+      put_store(0, fresh_address((ram + 2) % INDEX_RAMS, used), random64(), 8'hFF);
+      cycle();
+    end
+    put_take(4'd11);
+    put_store(0, a, random64(), 8'hFF);
+    cycle();
+    run_cycles(30);
+
+    // The bucket must name the younger store
+    probe(round % 2, a, 8'hFF, STATUS_FORWARD, CAUSE_NONE);
+    probe(1 - round % 2, a, 8'h0F, STATUS_FORWARD, CAUSE_NONE);
+  end
+  drain_all(400);
 endtask

@@ -1,0 +1,86 @@
+# =============================================================================
+# eco.tcl : timing repair of the routed srl on sign-off's parasitics
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+
+# Sign-off's parasitics for each corner, and the SDC as the tree left it
+proc read_parasitics {} {
+  dict for {corner path} $::env(ECO_SPEF) {
+    read_spef -corner $corner $path
+  }
+}
+read_parasitics
+set ::clock_tree_built 1
+unset -nocomplain ::env(SCAN_EN_FREE)
+source $::env(SRL_FUNC_SDC)
+read_parasitics
+set_dont_use $::env(DONT_USE_CELLS)
+
+puts "srl eco: before the repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# -----------------------------------------------------------------------------
+# Nets before the repair
+# -----------------------------------------------------------------------------
+
+# A net whose pins change or move loses its wires and is routed again.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+  }
+  return [lsort $pins]
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before [$net getName] [net_signature $net]
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+repair_timing -setup -setup_margin 0 -skip_last_gasp -sequence $::env(SETUP_MOVE_SEQUENCE) \
+  -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+utl::info FLW 995 "ECO: $changed nets to route again."
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# -----------------------------------------------------------------------------
+# Fill and write
+# -----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

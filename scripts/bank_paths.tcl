@@ -1,0 +1,94 @@
+# =============================================================================
+# bank_paths.tcl : worst paths from each log bank to the load response
+# =============================================================================
+
+source $::env(FLOW_DIR)/routed_session.tcl
+
+# Setup at the slow corner, the one that binds these paths
+set corner [lindex $::env(CORNERS) 0]
+
+proc worst_path {args} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -corner $::corner {*}$args]
+  if {![llength $paths]} {
+    return [list "" "-"]
+  }
+  set path [lindex $paths 0]
+  return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+proc data_pins {cells} {
+  return [get_pins -quiet -of_objects $cells -filter "lib_pin_name == D"]
+}
+
+# -----------------------------------------------------------------------------
+# Registers along the response
+# -----------------------------------------------------------------------------
+
+# The response registers drive ld0_rsp_* and ld1_rsp_*. The lane registers
+# of cycle 6 feed their data pins, and scan pins are left out.
+set response_ports     [get_ports {ld0_rsp_* ld1_rsp_*}]
+set response_registers [get_fanin -to $response_ports -startpoints_only -only_cells -flat]
+set lane_registers     [get_fanin -to [data_pins $response_registers] -startpoints_only -only_cells -flat]
+
+if {![llength $response_registers] || ![llength $lane_registers]} {
+  puts "FAIL registers: no response or lane registers found"
+  exit 1
+}
+
+# Stages after the banks, shared by all eight
+lassign [worst_path -from $lane_registers -to [data_pins $response_registers]] answer_slack answer_end
+lassign [worst_path -from $response_registers -to $response_ports] output_slack output_end
+
+# -----------------------------------------------------------------------------
+# Banks
+# -----------------------------------------------------------------------------
+
+set rows {}
+set failures 0
+for {set bank 0} {$bank < 8} {incr bank} {
+  set rams      [get_cells -quiet "gen_bank\\\[$bank\\\].u_bank.*" -filter "ref_name == fakeram7_128x64"]
+  set registers [get_cells -quiet "gen_bank\\\[$bank\\\].u_bank.*" -filter "ref_name =~ SDF*"]
+  if {[llength $rams] != 2 || ![llength $registers]} {
+    puts "FAIL bank$bank: [llength $rams] RAMs and [llength $registers] registers found"
+    incr failures
+    continue
+  }
+
+  # RAM read into the bank's result registers, then the return into the lanes
+  lassign [worst_path -from $rams] read_slack read_end
+  lassign [worst_path -from $registers -to [data_pins $lane_registers]] return_slack return_end
+
+  set slacks {}
+  foreach slack [list $read_slack $return_slack $answer_slack $output_slack] {
+    if {$slack ne ""} {
+      lappend slacks $slack
+    }
+  }
+  lappend rows [list $bank $read_slack $read_end $return_slack $return_end [tcl::mathfunc::min {*}$slacks]]
+}
+
+# -----------------------------------------------------------------------------
+# Table
+# -----------------------------------------------------------------------------
+
+proc slack_text {slack} {
+  return [expr {$slack eq "" ? "-" : [format "%.1f" $slack]}]
+}
+
+set spef [lmap {name path} $::routed_spef {file tail $path}]
+puts ""
+puts "Worst setup slack (ps) from each log bank to the load response, $corner corner, parasitics [lsort -unique $spef]"
+puts ""
+puts [format "%-4s  %8s  %8s  %8s  %8s  %8s  %s" bank read return answer output worst "read endpoint; return endpoint"]
+foreach row $rows {
+  lassign $row bank read_slack read_end return_slack return_end worst
+  puts [format "%-4d  %8s  %8s  %8s  %8s  %8s  %s; %s" $bank [slack_text $read_slack] [slack_text $return_slack] \
+    [slack_text $answer_slack] [slack_text $output_slack] [slack_text $worst] $read_end $return_end]
+}
+puts ""
+puts "answer: lane registers to the response registers, worst endpoint $answer_end"
+puts "output: response registers to ld0_rsp_* and ld1_rsp_*, worst endpoint $output_end"
+
+if {$failures} {
+  exit 1
+}
