@@ -60,3 +60,23 @@ rtl2_3     77851f7   -97.4       -137        56,392    chain end to scan_out
 Shift mode meets in every run, by about 4,300 ps. Placement varies from run
 to run: the drain group moved between -30 and -200 ps without a change to its
 logic.
+
+4 Detailed placement
+====================
+
+rtl2_3 was then taken through resizing, detailed placement and the placed
+repair (``make -f flow/flow.mk flow-place FLOW_VARIANT=rtl2_3``, six
+threads), and timing was read on ``3_5_place_dp.odb``. The repair buffered
+the chain-end nets, and both modes meet at SS:
+
+::
+
+   worst slack max 21.0      (func)
+   tns max 0.0
+   worst slack min -0.1      (func, ideal clocks)
+   worst slack max 4318.4    (shift)
+
+The design then holds 60,090 instances, with SLVT at 8.3 % of cells
+(``scripts/vt_mix.tcl``). The layout picture ``srl_place.png`` is this
+database. Clock tree, routing and the fast corner were not run on it.
+

@@ -8,3 +8,4 @@ rtl2_1,2026-12-21,none,3_3 global placement,-199.7,-73352,not read,not read,not 
 rtl2_2,2026-12-21,3b4b5bb,3_3 global placement,-86.3,-370,not read,not read,not routed,not read,56138
 rtl2_3,2026-12-21,77851f7,3_3 global placement,-97.4,-137,not read,not read,not routed,not read,56392
 run5,2026-12-21,none (RTL fbfc7051),4 clock tree (5_1 global route did not converge),-95.6,-54532,-21.3,30425 (GRT iteration 10),not routed,(not read),(not read)
+rtl2_3_dp,2026-12-21,77851f7,3_5 detailed placement with placed repair,21.0,0,-0.1,not read,not routed,not read,60090

@@ -7,10 +7,10 @@ unit and the L1 data cache, takes two retired stores a cycle into a
 cycle through a 2,048-bucket hash index in 4 two-port SRAMs, tracks 16
 checkpoints, discards a whole speculative epoch on a rewind, and drains
 committed stores to the L1D in order. It is one flat ASAP7 block at 900 MHz
-with about 56,000 standard cells and 20 SRAM macros, built with
+with about 60,000 placed standard cells and 20 SRAM macros, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed layout, run 1](runs/srl_place.png)
+![Placed layout, run rtl2_3](runs/srl_place.png)
 
 **Status: not signed off.** No routed database exists yet, so the layout,
 decks, routed timing, power and IR checks of `signoff run` have not been
@@ -29,10 +29,10 @@ an estimate.
 | Stores in / out per cycle, sustained | >= 1 | 1.0 / 1.0 | bench workload run, commit 4eacc17 |
 | Burst stores per cycle, empty to full | >= 2 | 2.0 (random, sequential, one doubleword, one index RAM) | bench burst run, commit 4eacc17 |
 | Load latency, each of 8 banks | <= 7 cycles | 7 | bench latency run, commit 4eacc17 |
-| Setup slack, SS, func, 1,111 ps | >= 0 | -97.4 ps at global placement without repair; every register and RAM path meets, two chain-end paths to `scan_out` miss (estimate) | rtl2_3, commit 77851f7 |
-| Setup slack, SS, shift, 10 ns | >= 0 | +4,291.6 ps at global placement | rtl2_3, commit 77851f7 |
+| Setup slack, SS, func, 1,111 ps | >= 0 | +21.0 ps after detailed placement and placed repair, ideal clocks, no routing (estimate) | rtl2_3, commit 77851f7 |
+| Setup slack, SS, shift, 10 ns | >= 0 | +4,318.4 ps after detailed placement | rtl2_3, commit 77851f7 |
 | Hold slack, FF | >= 0 | not measured on a routed design | |
-| SLVT share of cells | <= 25% | 8.3% at global placement | flow-ci on commit 77851f7 RTL, `scripts/vt_mix.tcl` |
+| SLVT share of cells | <= 25% | 8.3% after detailed placement | rtl2_3, commit 77851f7, `scripts/vt_mix.tcl` |
 | Starting utilization | 52% | 51.7% (core 314.33 x 78.57 um) | flow-ci on commit 77851f7 RTL |
 | Scan chain length | <= 500 flops | 19 chains of 402 or 403 (clk), 1 of 137 (aclk) | flow-ci on commit 77851f7 RTL |
 | Static IR drop per rail | <= 2% | not measured | |
