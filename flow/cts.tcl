@@ -220,7 +220,7 @@ utl::info FLW 986 [format "Clock gates: %d buffers ahead of %d gates, registers 
 
 # Port budgets count from each clock's mean arrival, and the two clocks
 # are timed together, so aclk is delayed at its pin to the mean of clk.
-# Means are read at the slow corner, as the SDC's helper finds them.
+# Means are read at the slow corner, as the sign-off SDC procedures find them.
 source /opt/signoff/sdc.tcl
 
 set delay_cell   $::env(SRL_CLOCK_DELAY_CELL)
