@@ -18,7 +18,8 @@ Only faults that could be shown with a failing case were kept.
 
 Rows 1 to 11 come from the first review of the plan and rows 12 to 16 from a
 second review. Rows 17 to 24 are faults that later work found against the
-plan, in the testbench, the RTL and the protocol models. Every case failed
+plan, in the testbench, the RTL and the protocol models, and row 25 from the
+first global routing of the full design. Every case failed
 against the plan or the specification as it then stood, and every fix is now
 in the Scorpius-SRL specification or the Scorpius-SRL interface specification.
 
@@ -325,3 +326,14 @@ Scorpius-SRL specification unless the interface specification is named.
        within ``REWIND_DELAY`` cycles of a rewind (section 6.1).
      - * rewind, directed cases 15 and 21
        * ``make model``
+   * - 25
+     - The flat placement of the plan (index RAMs at mid height in the
+       spine, 52% starting utilization) does not route. The RAMs block M1
+       to M4, about 2,200 nets cross each vertical cut between the banks
+       and the spine, and global routing overflowed by 42,176 (run 8).
+     - high
+     - The index RAMs stand on the south edge of the spine, and the outline
+       is sized at 35% starting utilization (Scorpius-SRL specification,
+       section 11). The miss against 52% is in the sign-off pending list.
+     - * runs 8 to 11 (runs/run6.rst)
+       * run route1 through detailed routing

@@ -381,8 +381,10 @@ kit's ``BUFx4_ASAP7_75t_R`` at the slow corner with a 30 ps input slew, a
 75 um segment costs about 66 ps of buffer and 13 ps of wire. The 150 um flight
 in two segments is therefore about 160 ps. A single buffer driving all 150 um
 is about 134 ps, but with a slow edge at the far end. The budgets reserve
-200 ps for the flight, to leave room for the route around the macros. All
-these wire figures are estimates until the routed design is extracted.
+200 ps for the flight, to leave room for the route around the macros. The
+frozen outline of section 11.1 puts the farthest bank about 170 um from the
+spine, about 180 ps in two segments, still within the reserve. All these
+wire figures are estimates until the routed design is extracted.
 
 The budgets of the internal stages are shown in the following table, in ps.
 The port stages 0 and 7 are given in section 10.3.
@@ -767,40 +769,50 @@ shift    10 ns        10 ns       ``scan_en`` 1, every clock gate open
 
 The outline is 4:1 with its long edges north and south, between the LSU to
 the north and the L1D to the south. Its area is the macros with their 2 um
-halos plus the standard-cell area at a starting utilization of 52% of the area
+halos plus the standard-cell area at a starting utilization ``U`` of the area
 left by macros and halos:
 
 ::
 
-   A_core  = A_macros + A_cells / 0.52
+   A_core  = A_macros + A_cells / U
    A_macros = 16 x (16.72 + 4) x (21.6 + 4) + 4 x (8.36 + 4) x (33.6 + 4)
             = 8,486.9 + 1,858.9 = 10,345.9 um2
    width   = 2 x sqrt(A_core),  height = width / 4
 
 The macro sizes are those of the abstract LEF views, so every figure below is
 an estimate. Every halo is counted as a full 2 um ring, which overstates the
-macros' share slightly where a macro sits on the edge. The plan's estimate of
-8,000 um2 of standard cells and the synthesized figures are compared in the
-following table.
+macros' share slightly where a macro sits on the edge.
+
+The specification asks for ``U`` = 52%. That outline does not route: global
+routing overflowed by 42,176 at 52% (run 8), by 17,780 with the index RAMs on
+the south edge (run 9) and by 5,058 at 45% (run 10), nearly all of it on the
+horizontal layers M2, M4 and M6 over the RAM columns. The RAMs block M1 to
+M4, so only M6 runs horizontally over the 51 um of a bank column, and about
+2,200 nets cross each vertical cut between the banks and the spine. The
+outline is therefore sized at ``U`` = 35%, which left two overflows at global
+routing (run 11). The miss against 52% stands in the sign-off pending list.
+The outline is compared with the plan in the following table.
 
 ==============================  ================  ============================
-Item                            Plan estimate     Synthesized
+Item                            Plan estimate     Frozen outline
 ==============================  ================  ============================
 Macro area without halos        6,902.0 um2       6,902.0 um2
 Macro area with halos           10,345.9 um2      10,345.9 um2
-Standard cells                  about 50,000      60,069 (run 4)
-Cell area                       8,000 um2         7,771 um2 (run 1)
-Area for cells                  15,384.6 um2      15,035 um2 (runs 1 and 4)
-Starting utilization            52%               51.7% (run 1), 51.4% (run 4)
-Core outline                    320.8 x 80.2 um   318.654 x 79.650 um
+Standard cells                  about 50,000      56,241 (run route1)
+Cell area                       8,000 um2         7,419.1 um2 (run route1)
+Starting utilization            52%               35.0%
+Core outline                    320.8 x 80.2 um   355.374 x 88.830 um
+Core area                       25,730 um2        31,567.9 um2
+Die outline                     --                359.694 x 93.150 um
+Die area                        --                33,505.5 um2
 ==============================  ================  ============================
 
 The flow computes the outline from the synthesized cell area by the same
-formula, rounded up to whole rows and sites, and stops when the result cannot
-hold the RAM arrangement of section 11.2. The planned outline is the core of
-318.654 by 79.650 um of runs 1 to 4. It is not yet frozen. It is fixed at RTL
-freeze and joins the sign-off limits then. Runs 1 and 4 synthesized earlier
-RTL than the current one, so the cell figures will change before freeze.
+formula, rounded up to whole rows and sites, with a 2.16 um margin between
+die and core, and stops when the result cannot hold the RAM arrangement of
+section 11.2. The outline above is fixed at RTL freeze (section 16), and the
+die area joins the sign-off limits as the goal ``die_area_um2`` of at most
+33,505.5 um2.
 
 11.2 Placement
 --------------
@@ -810,22 +822,25 @@ along the row to the banks. Banks 0 to 3 stand west of the spine and banks 4
 to 7 east of it. Each bank is a column of its two RAMs, meta above data, flush
 with the south edge. A column with halos is 20.72 um wide and about 49 to
 51 um tall, so the eight columns take 165.8 um of the width and leave a band
-of about 30 um above them. The banks are paired (0 and 1, 2 and 3, 4 and 5, 6
+of about 38 um above them. The banks are paired (0 and 1, 2 and 3, 4 and 5, 6
 and 7) with their pin edges facing a shared channel, the west bank of a pair
 mirrored (MY), and the bank logic sits in that channel. With 14 um channels
-the four pairs take about 222 um, which leaves a spine about 99 um wide. The
+the four pairs take about 222 um, which leaves a spine about 133 um wide. The
 band north of the banks carries the request broadcast, the window write
 paths and the return trees.
 
 The spine holds the port registers under the north pins, the hash, window and
-load answer logic, the four index RAMs in two facing pairs at mid height and
-the drain sequencer above the south pins. An index RAM pair is 24.72 um wide
-and 37.6 um tall with halos, leaving about 21 um above and below it. The
+load answer logic, the four index RAMs in two facing pairs on the south edge
+and the drain sequencer above them. An index RAM pair is 24.72 um wide and
+37.6 um tall with halos. The plan placed the pairs at mid height, where they
+cut M2 and M4 at the point where the buses of all eight banks meet, and
+global routing overflowed there (Scorpius-SRL design review, row 25). The
 checkpoint port registers sit at the west edge and the AXI logic at the east
 edge, each one register stage from the spine. The farthest bank logic, in the
-channel of banks 0 and 1, is about 130 um west of the spine centre. With the
+channel of banks 0 and 1, is about 150 um west of the spine centre. With the
 vertical runs into the band and down to the spine, its flight is about
-150 um, the figure used in section 4.4. Cycle 5 is given to that return.
+170 um, 20 um more than the 150 um of section 4.4. Cycle 5 is given to that
+return.
 
 Signals route on M1 to M7. M8 and M9 carry the core's grid. The pin sides are
 given in the following table, and the pin order in the Scorpius-SRL

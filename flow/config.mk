@@ -68,8 +68,11 @@ export ABC_CLOCK_PERIOD_IN_PS  = 1111
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Outline from the synthesized netlist (floorplan.tcl)
-export SRL_CORE_UTILIZATION    = 52
+# Outline from the synthesized netlist (floorplan.tcl). The plan's 52 %
+# overflowed global routing on the horizontal layers over the RAMs by
+# 42,176 (run 8), and 45 % by 5,058 (run 10). At 35 % two overflows were
+# left (run 11).
+export SRL_CORE_UTILIZATION    = 35
 export SRL_ASPECT_RATIO        = 4
 export SRL_CORE_MARGIN         = 2.16
 export SRL_MACRO_HALO          = 2
@@ -165,6 +168,7 @@ export SKIP_LAST_GASP          = 1
 
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
+export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
 
 # M8 and M9 carry only the grid, and need resistance for the flow's reports
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/layer_rc.tcl

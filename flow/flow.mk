@@ -79,19 +79,22 @@ CHECK_DB    ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 CHECK_LEGAL ?= 0
 
 check-floorplan:
-	FLOORPLAN_DB=$(CHECK_DB) SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb \
+	FLOORPLAN_DB=$(CHECK_DB) SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb PENDING_LIST=signoff/pending \
 	FLOORPLAN_LEGAL=$(CHECK_LEGAL) FLOW_SETTINGS="$(FLOW_CONFIG)" \
 	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
-# Each bad input must fail on its own item.
+# Each bad input must fail on its own item. A utilization miss fails
+# unless the pending list holds it.
 check-floorplan-selftest:
 	@set -e; \
-	for case in "pin_side|pins:ret0_valid" "settings|settings:MAX_ROUTING_LAYER"; do \
+	for case in "pin_side|pins:ret0_valid" "settings|settings:MAX_ROUTING_LAYER" "unlisted|utilization:start"; do \
 	  mutation=$${case%%|*}; item=$${case#*|}; \
 	  settings="$(FLOW_CONFIG)"; \
-	  if [ $$mutation = settings ]; then settings="$$settings tests/cases/floorplan_settings_m8.mk"; mutation=; fi; \
+	  pending=signoff/pending; \
+	  if [ "$$mutation" = settings ]; then settings="$$settings tests/cases/floorplan_settings_m8.mk"; mutation=; fi; \
+	  if [ "$$mutation" = unlisted ]; then pending=tests/cases/pending_empty; mutation=; fi; \
 	  log=$(FLOW_LOGS)/check_floorplan_selftest.log; \
-	  if FLOORPLAN_DB=$(CHECK_DB) SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb FLOORPLAN_LEGAL=$(CHECK_LEGAL) \
+	  if FLOORPLAN_DB=$(CHECK_DB) SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb FLOORPLAN_LEGAL=$(CHECK_LEGAL) PENDING_LIST=$$pending \
 	     FLOW_SETTINGS="$$settings" CHECK_MUTATION="$$mutation" \
 	     $(OPENROAD_CHECK) scripts/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "check-floorplan-selftest: $$case passed a bad input"; exit 1; \

@@ -11,7 +11,6 @@ set spacing  $::env(SRL_INDEX_CHANNEL)
 set core_left    [ord::dbu_to_microns [$core xMin]]
 set core_bottom  [ord::dbu_to_microns [$core yMin]]
 set core_right   [ord::dbu_to_microns [$core xMax]]
-set core_top     [ord::dbu_to_microns [$core yMax]]
 
 # Sites run at 0.054 um in x, and the RAM pins meet the M4 tracks when a
 # RAM stands on a multiple of 0.048 um in y.
@@ -100,7 +99,9 @@ foreach bank {0 1 2 3 4 5 6 7} {
 # Index RAMs
 # -----------------------------------------------------------------------------
 
-# Two facing pairs at mid height in the spine, back to back
+# Two facing pairs on the south edge of the spine, back to back. At mid
+# height they cut M2 and M4 where the buses of all eight banks meet, and
+# global routing overflowed there (runs 8 and 9).
 set index_master  [[dict get $index_rams 0] getMaster]
 set index_width   [ord::dbu_to_microns [$index_master getWidth]]
 set index_height  [ord::dbu_to_microns [$index_master getHeight]]
@@ -110,7 +111,7 @@ set spine_right  [expr {$bank_x(4) - $halo}]
 set spine_center [expr {($spine_left + $spine_right) / 2.0}]
 
 set index_span   [expr {4 * $index_width + 6 * $halo + 2 * $spacing}]
-set index_y      [snap [expr {($core_bottom + $core_top - $index_height) / 2.0}] 0.048]
+set index_y      [snap_up $core_bottom 0.048]
 
 set x [expr {$spine_center - $index_span / 2.0}]
 foreach number {0 1 2 3} step [list \

@@ -9,3 +9,9 @@ rtl2_2,2026-12-21,3b4b5bb,3_3 global placement,-86.3,-370,not read,not read,not 
 rtl2_3,2026-12-21,77851f7,3_3 global placement,-97.4,-137,not read,not read,not routed,not read,56392
 run5,2026-12-21,none (RTL fbfc7051),4 clock tree (5_1 global route did not converge),-95.6,-54532,-21.3,30425 (GRT iteration 10),not routed,(not read),(not read)
 rtl2_3_dp,2026-12-21,77851f7,3_5 detailed placement with placed repair,21.0,0,-0.1,not read,not routed,not read,60090
+run6,2026-12-21,77851f7,5_1 global route (routability-driven placement; stopped),not read,not read,-35.8,70643 (GRT iteration 10),not routed,not read,not read
+run7,2026-12-21,77851f7,5_1 global route (utilization 38 %; study),not read,not read,-46.4,5436 (GRT iteration 10),not routed,not read,not read
+run8,2026-12-21,77851f7,5_1 global route (flow as committed; stopped),not read,not read,-15.9,42176 (GRT iteration 10),not routed,not read,not read
+run9,2026-12-21,77851f7,5_1 global route (index RAMs south; study),not read,not read,10.0,17780 (GRT iteration 10),not routed,not read,not read
+run10,2026-12-21,77851f7,5_1 global route (index RAMs south and utilization 45 %; study),not read,not read,10.0,5058 (GRT iteration 10),not routed,not read,not read
+run11,2026-12-21,77851f7,5_1 global route (index RAMs south; utilization 35 %; no clock NDR; study),not read,not read,10.0,2 (GRT iteration 30),not routed,not read,not read

@@ -11,11 +11,31 @@ set plan_chain_length  500
 set plan_top_layer     M7
 
 set failures 0
+set misses   0
 
-proc result {passed item detail} {
-  global failures
+# A miss whose key stands in the pending list is reported, not failed.
+set pending_keys {}
+if {[info exists ::env(PENDING_LIST)]} {
+  if {![file readable $::env(PENDING_LIST)]} {
+    puts "FAIL inputs: $::env(PENDING_LIST) cannot be read"
+    exit 1
+  }
+  set file [open $::env(PENDING_LIST)]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s+\S} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $file
+}
+
+proc result {passed item detail {key ""}} {
+  global failures misses pending_keys
   if {$passed} {
     puts "PASS $item: $detail"
+  } elseif {$key ne "" && $key in $pending_keys} {
+    puts "MISS $item: $detail (pending as $key)"
+    incr misses
   } else {
     puts "FAIL $item: $detail"
     incr failures
@@ -90,7 +110,7 @@ proc layer_level {name} {
 set top_level [layer_level $plan_top_layer]
 
 result [expr {[setting SRL_CORE_UTILIZATION] == $plan_utilization}] settings:SRL_CORE_UTILIZATION \
-  "[setting SRL_CORE_UTILIZATION], plan $plan_utilization"
+  "[setting SRL_CORE_UTILIZATION], plan $plan_utilization" utilization
 result [expr {[setting SRL_ASPECT_RATIO] == $plan_aspect}] settings:SRL_ASPECT_RATIO \
   "[setting SRL_ASPECT_RATIO], plan $plan_aspect"
 result [expr {[setting SRL_MACRO_HALO] >= $plan_halo}] settings:SRL_MACRO_HALO \
@@ -149,7 +169,7 @@ set aspect    [expr {$core_width / $core_height}]
 
 result [expr {abs($start - $plan_utilization) <= 1.0}] utilization:start \
   [format "%.1f %% of %.0f um2 left by macros and halos (synthesized %.0f um2), plan %.0f %%" \
-    $start $free_area $synth_area $plan_utilization]
+    $start $free_area $synth_area $plan_utilization] utilization
 puts [format "INFO utilization:placed %.1f %% (%.0f um2 of cells without taps)" $placed $cell_area]
 result [expr {abs($aspect - $plan_aspect) <= 0.05}] outline:aspect \
   [format "core %.2f x %.2f um, %.3f to 1" $core_width $core_height $aspect]
@@ -224,9 +244,9 @@ foreach inst $macros {
 }
 
 # Orientation and order: the west RAM of each pair is mirrored, meta
-# above data, banks 0 to 3 west of the index RAMs and 4 to 7 east.
+# above data, banks 0 to 3 west of the index RAMs and 4 to 7 east, and
+# the index RAMs on the south edge between them.
 set core_bottom [microns [$core yMin]]
-set core_middle [expr {[microns [$core yMin]] + $core_height / 2}]
 set previous -1e9
 
 foreach bank {0 1 2 3 4 5 6 7} {
@@ -253,12 +273,11 @@ foreach number {0 1 2 3} {
   set box [$inst getBBox]
   set wanted [expr {$number % 2 == 0 ? "MY" : "R0"}]
   set x [microns [$box xMin]]
-  set middle [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
 
   result [expr {[$inst getOrient] eq $wanted}] orientation:index$number "[$inst getOrient], plan $wanted"
   result [expr {[info exists bank_x(3)] && [info exists bank_x(4)] && $x > $bank_x(3) && $x < $bank_x(4) \
-    && abs($middle - $core_middle) < 1.0}] position:index$number \
-    [format "at (%.2f, %.2f), middle %.2f against the core's %.2f" $x [microns [$box yMin]] $middle $core_middle]
+    && abs([microns [$box yMin]] - $core_bottom) < 0.1}] position:index$number \
+    [format "at (%.2f, %.2f), core bottom %.2f" $x [microns [$box yMin]] $core_bottom]
 }
 
 # -----------------------------------------------------------------------------
@@ -311,60 +330,7 @@ result [expr {![llength $wrong]}] pins:sides "$ports signal ports, [llength $wro
 # Scan chains
 # -----------------------------------------------------------------------------
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return $bterm
-    }
-  }
-  return ""
-}
-
-proc signal_inputs {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL"} {
-      lappend inputs $iterm
-    }
-  }
-  return $inputs
-}
-
-# Clock port behind a clock pin, through buffers, inverters and gates
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  set name [$net getName]
-  if {[info exists ::clock_of_net($name)]} {
-    return $::clock_of_net($name)
-  }
-
-  # Clock nets have thousands of pins, so each net is traced once.
-  set port ""
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    set port ""
-  } elseif {[string match *dbBTerm* $driver]} {
-    set port [$driver getName]
-  } else {
-    set inst   [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set port [clock_port [$inst findITerm CLK]]
-    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      set port [clock_port [lindex [signal_inputs $inst] 0]]
-    }
-  }
-  set ::clock_of_net($name) $port
-  return $port
-}
+source [file join [file dirname [info script]] .. flow netlist.tcl]
 
 # Scan inputs and ports reached from a net through buffers and inverters
 proc scan_loads {net} {
@@ -488,5 +454,5 @@ foreach net [$block getNets] {
 }
 result [expr {![llength $high]}] layers:signals "[llength $high] signal nets above $plan_top_layer [lrange $high 0 2]"
 
-puts "check_floorplan: $failures failures"
+puts "check_floorplan: $failures failures, $misses pending misses"
 exit [expr {$failures ? 1 : 0}]

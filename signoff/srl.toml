@@ -60,3 +60,12 @@ ports  = ["scan_in*", "scan_out*"]
 hold   = { scan_en = 0 }
 stage  = "layout"
 reason = "the scan ports stand unused in the RTL, with scan_out tied low; the flow stitches the 20 chains between them after global placement"
+
+# -----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# -----------------------------------------------------------------------------
+
+# Die of 359.694 x 93.150 um, from a starting utilization of 35 %
+[[goal]]
+figure = "die_area_um2"
+max    = 33505.5
