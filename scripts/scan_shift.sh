@@ -90,6 +90,11 @@ for master in $(grep -oE '^\s*(SDFH|DFFHQN|ICG)\w+' "$design" | sort -u); do
   printf 'module %s (%s);\n  %s\nendmodule\n\n' "$master" "$ports" "$model" >> "$work/register_cells.v"
 done
 
+# Taps, fillers and decaps have no pins to simulate
+for master in $(grep -oE '^\s*(TAPCELL|FILLER|DECAP)\w+' "$design" | sort -u); do
+  printf 'module %s ();\nendmodule\n\n' "$master" >> "$work/register_cells.v"
+done
+
 # -----------------------------------------------------------------------------
 # Simulation
 # -----------------------------------------------------------------------------
