@@ -195,8 +195,8 @@ module srl_store_window
   slot_vector_t                        covered;
   slot_vector_t                        blocked;
   slot_vector_t                        bucket_written;
-  slot_index_t                         cover_slot [SLOTS];
-  slot_index_t                         block_slot [SLOTS];
+  slot_index_t [SLOTS-1:0]             cover_slot;
+  slot_index_t [SLOTS-1:0]             block_slot;
   logic [CKPT_TAG_BITS-1:0]            slot_tag [SLOTS];
   slot_index_t                         alloc_slot;
   slot_vector_t                        slot_lane;

@@ -46,6 +46,15 @@ name  = "fakeregfile_128x64"
 model = ["tb/ram/srl_ram_fault.sv", "tb/ram/fakeregfile_128x64.sv"]
 
 # -----------------------------------------------------------------------------
+# Netlist structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers only OKAY (0) or SLVERR (2), so the low bit of each AXI4-Lite response is always 0"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 
