@@ -783,7 +783,7 @@ The macro sizes are those of the abstract LEF views, so every figure below is
 an estimate. Every halo is counted as a full 2 um ring, which overstates the
 macros' share slightly where a macro sits on the edge.
 
-The specification asks for ``U`` = 52%. That outline does not route: global
+The target is ``U`` = 52%. That outline does not route: global
 routing overflowed by 42,176 at 52% (run 8), by 17,780 with the index RAMs on
 the south edge (run 9) and by 5,058 at 45% (run 10), nearly all of it on the
 horizontal layers M2, M4 and M6 over the RAM columns. The RAMs block M1 to
@@ -1036,8 +1036,8 @@ SLVT cells                      at most 25% of all cells
 static IR drop                  at most 2% on each rail, section 12
 scan chains                     at most 500 flops each
 routing                         signals on M1 to M7
-outline                         planned 318.654 x 79.650 um, fixed at RTL
-                                freeze, section 11.1
+outline                         die 359.694 x 93.150 um (33,505.5 um2),
+                                core 355.374 x 88.830 um, section 11.1
 ==============================  ==============================================
 
 The throughput and latency targets are read from the testbench as
@@ -1047,5 +1047,17 @@ The throughput and latency targets are read from the testbench as
 on the routed netlist. The worst path from each bank to the load response is
 reported with its slack from extracted parasitics. Every figure that rests on
 the abstract SRAM models (the SRAM timing, the RAM power and the macro sizes)
-is reported as an estimate. The figures measured so far are those of the run
-records (runs 1 to 4), which stop at placement.
+is reported as an estimate. The measured figures are those of the run
+records in the runs folder, each named by its run.
+
+16 RTL freeze
+=============
+
+The RTL is frozen at commit ``3d704f6``, which run route2 synthesized. It
+differs from the RTL of runs rtl2_3, 6 to 11 and route1 (commit ``77851f7``)
+only in the declaration of two window arrays, which synthesis had merged into
+memory words that the sign-off comparison with the RTL could not pair. The
+outline of section 11.1 is fixed with it. After
+freeze an RTL change needs a reason from a report, a review finding or a
+failing test, and its commit names that reason. Changes to the testbench,
+constraints and flow scripts are not held by the freeze.

@@ -225,6 +225,8 @@ task automatic test_latency();
   case_unforced_writes();
   case_drop_record();
   case_blocked_bucket();
+  case_three_epochs();
+  case_blocker_in_window();
   case_idle_after_reset();
   finish_test();
 endtask
@@ -304,6 +306,7 @@ task automatic test_hammer();
   case_drop_drain();
   case_window_drain();
   case_hammer_pairs();
+  case_window_take();
   finish_test();
 endtask
 
@@ -475,6 +478,7 @@ task automatic test_rewind();
   case_high_mark();
   case_restored_tail();
   case_epochs();
+  case_reused_position();
   drain_all(400);
 
   // Directed case 9: rewinds while stores and loads arrive every cycle
@@ -2034,6 +2038,254 @@ task automatic case_blocked_bucket();
     // The bucket must name the younger store
     probe(round % 2, a, 8'hFF, STATUS_FORWARD, CAUSE_NONE);
     probe(1 - round % 2, a, 8'h0F, STATUS_FORWARD, CAUSE_NONE);
+  end
+  drain_all(400);
+endtask
+
+// Committed stores reach the head of the drain while loads keep their bank busy
+task automatic case_window_take();
+  logic [ADDR_BITS-1:0] older;
+  logic [ADDR_BITS-1:0] younger;
+  logic [ADDR_BITS-1:0] stores [$];
+  int                   bank;
+  int                   id;
+
+  note("directed case 36: committed stores taken from the window at the drain head while both load lanes hold their bank");
+  for (int round = 0; round < 2 * BANKS; round++) begin
+    drain_all(400);
+    drain_mode = READY_LOW;
+    wait_retire();
+    bank = (round * 3) % BANKS;
+
+    // Single stores move the tail to the bank
+    while (model.tail[2:0] != 3'(bank)) begin
+      store(random_address(), random64(), 8'hFF, id);
+    end
+
+    // An older store of the bank, in the log and held there by drn_ready low
+    older = random_address();
+    store(older, random64(), 8'hFF, id);
+    run_cycles(12);
+
+    // Sixteen stores in pairs, with loads of the older store on both lanes
+    stores.delete();
+    for (int step = 0; step < 16; step++) begin
+      stores.push_back(random_address());
+    end
+    younger = stores[15];
+    for (int step = 0; step < 4; step++) begin
+      void'(put_load(0, older, 8'hFF));
+      void'(put_load(1, older, 8'hFF));
+      cycle();
+    end
+    for (int step = 0; step < 8; step++) begin
+      put_store(0, stores[2 * step], random64(), 8'hFF);
+      put_store(1, stores[2 * step + 1], random64(), (round % 2 == 1) ? 8'h3C : 8'hFF);
+      void'(put_load(0, older, 8'hFF));
+      void'(put_load(1, older, 8'hFF));
+      cycle();
+    end
+
+    // Lane 1 moves to the youngest store of the bank, whose write waits
+    for (int step = 0; step < 6; step++) begin
+      void'(put_load(0, older, 8'hFF));
+      void'(put_load(1, younger, 8'hFF));
+      cycle();
+    end
+
+    // The drain reaches both stores of the bank while they are in the window
+    drain_mode = READY_HIGH;
+    for (int step = 0; step < 30; step++) begin
+      void'(put_load(0, (step % 2 == 0) ? older : stores[7], 8'hFF));
+      void'(put_load(1, younger, 8'hFF));
+      cycle();
+    end
+    run_cycles(12);
+  end
+  drain_all(400);
+endtask
+
+// A reused position waits in the window while the other lane holds its bank
+task automatic case_reused_position();
+  logic [ADDR_BITS-1:0] a;
+  logic [ADDR_BITS-1:0] b;
+  logic [ADDR_BITS-1:0] hammer_address;
+  int                   id;
+
+  note("directed case 37: a position reused after a rewind waits in the window while the other lane holds its bank");
+  for (int round = 0; round < 8; round++) begin
+    drain_all(400);
+    drain_mode = READY_LOW;
+    wait_retire();
+    a              = unused_address();
+    b              = unused_address();
+    hammer_address = random_address();
+
+    // The hammered store sits one row below the position of A
+    store(hammer_address, random64(), 8'hFF, id);
+    for (int step = 0; step < 7; step++) begin
+      store(random_address(), random64(), 8'hFF, id);
+    end
+    run_cycles(12);
+    take(4'd2);
+    store(a, random64(), 8'hFF, id);
+    run_cycles(14);
+
+    // Loads of the hammered store begin as the rewind takes effect, and B
+    // takes the position of A a few cycles later
+    rewind(4'd2);
+    run_cycles(2);
+    for (int step = 0; step < 30; step++) begin
+      if (step == 2 + round % 4) begin
+        put_store(0, b, random64(), 8'hFF);
+      end
+      void'(put_load(round / 4, hammer_address, 8'hFF));
+      void'(put_load(1 - round / 4, a, 8'hFF));
+      cycle();
+    end
+    run_cycles(10);
+    commit();
+  end
+  drain_all(400);
+endtask
+
+// Three stores to one address in three epochs, behind a queue of their index RAM
+task automatic case_three_epochs();
+  logic [BUCKET_BITS-1:0] used [$];
+  logic [ADDR_BITS-1:0]   a;
+  int                     ram;
+  int                     lane;
+  int                     shift;
+
+  note("directed case 38: three stores to one address in three epochs, behind a queue of their index RAM, at each slot and lane");
+  for (int round = 0; round < 32; round++) begin
+    drain_all(400);
+    drain_mode = READY_LOW;
+    wait_retire();
+    take(4'd10);
+    used.delete();
+    ram  = round % INDEX_RAMS;
+    lane = round / 16;
+    a    = fresh_address(ram, used);
+
+    // Single stores of other index RAMs move the first store of A through each position modulo 16
+    shift = (round - int'(model.tail)) % 16;
+    if (shift < 0) begin
+      shift = shift + 16;
+    end
+    for (int step = 0; step < shift; step++) begin
+      put_store(0, fresh_address((ram + 1 + step % 3) % INDEX_RAMS, used), random64(), 8'hFF);
+      cycle();
+    end
+
+    // Bucket writes to other rows of the index RAM of A
+    for (int step = 0; step < 3; step++) begin
+      put_store(0, fresh_address(ram, used), random64(), 8'hFF);
+      put_store(1, fresh_address(ram, used), random64(), 8'hFF);
+      cycle();
+    end
+
+    // A in three cycles, each behind its own take, on lane 0 alone or on lane 1
+    for (int step = 0; step < 3; step++) begin
+      if (step != 0) begin
+        put_take(4'(10 + step));
+      end
+      if (lane == 0) begin
+        put_store(0, a, random64(), 8'hFF);
+      end else begin
+        put_store(0, fresh_address((ram + 1 + step) % INDEX_RAMS, used), random64(), 8'hFF);
+        put_store(1, a, random64(), 8'hFF);
+      end
+      cycle();
+    end
+    run_cycles(30);
+
+    // The bucket must name the youngest store
+    probe(round % 2, a, 8'hFF, STATUS_FORWARD, CAUSE_NONE);
+  end
+  drain_all(400);
+endtask
+
+// The older store of a bucket has written its bucket but waits for its bank
+task automatic case_blocker_in_window();
+  logic [BUCKET_BITS-1:0] used [$];
+  logic [ADDR_BITS-1:0]   a;
+  logic [ADDR_BITS-1:0]   hammer_address;
+  int                     ram;
+  int                     shift;
+
+  note("directed case 39: a store behind an older store of its bucket whose log write waits for a bank that both load lanes hold, at each slot");
+  for (int round = 0; round < 16; round++) begin
+    drain_all(400);
+    drain_mode = READY_LOW;
+    wait_retire();
+    take(4'd10);
+    used.delete();
+    ram            = round % INDEX_RAMS;
+    a              = fresh_address(ram, used);
+    hammer_address = fresh_address((ram + 1) % INDEX_RAMS, used);
+
+    // Single stores put the younger store of A at each position modulo 16
+    shift = (round - 9 - int'(model.tail)) % 16;
+    if (shift < 0) begin
+      shift = shift + 16;
+    end
+    for (int step = 0; step < shift; step++) begin
+      put_store(0, fresh_address((ram + 1 + step % 3) % INDEX_RAMS, used), random64(), 8'hFF);
+      cycle();
+    end
+    run_cycles(4);
+
+    // The hammered store is eight positions below the older store of A
+    put_store(0, hammer_address, random64(), 8'hFF);
+    cycle();
+    run_cycles(6);
+    for (int step = 0; step < 3; step++) begin
+      void'(put_load(0, hammer_address, 8'hFF));
+      void'(put_load(1, hammer_address, 8'hFF));
+      cycle();
+    end
+
+    // A queue of bucket writes in the index RAM of A, then A in two epochs
+    for (int step = 0; step < 3; step++) begin
+      put_store(0, fresh_address(ram, used), random64(), 8'hFF);
+      put_store(1, fresh_address(ram, used), random64(), 8'hFF);
+      void'(put_load(0, hammer_address, 8'hFF));
+      void'(put_load(1, hammer_address, 8'hFF));
+      cycle();
+    end
+    put_store(0, fresh_address((ram + 2) % INDEX_RAMS, used), random64(), 8'hFF);
+    put_store(1, a, random64(), 8'hFF);
+    void'(put_load(0, hammer_address, 8'hFF));
+    void'(put_load(1, hammer_address, 8'hFF));
+    cycle();
+    put_take(4'd11);
+    put_store(0, a, random64(), 8'hFF);
+    if (round % 2 == 1) begin
+      put_store(1, fresh_address((ram + 3) % INDEX_RAMS, used), random64(), 8'hFF);
+    end
+    void'(put_load(0, hammer_address, 8'hFF));
+    void'(put_load(1, hammer_address, 8'hFF));
+    cycle();
+
+    // Stores of other index RAMs until the slots of both stores of A are needed
+    for (int step = 0; step < 12; step++) begin
+      put_store(0, fresh_address((ram + 1 + step % 3) % INDEX_RAMS, used), random64(), 8'hFF);
+      put_store(1, fresh_address((ram + 1 + (step + 1) % 3) % INDEX_RAMS, used), random64(), 8'hFF);
+      void'(put_load(0, hammer_address, 8'hFF));
+      void'(put_load(1, hammer_address, 8'hFF));
+      cycle();
+    end
+    for (int step = 0; step < 4; step++) begin
+      void'(put_load(0, hammer_address, 8'hFF));
+      void'(put_load(1, hammer_address, 8'hFF));
+      cycle();
+    end
+    run_cycles(30);
+
+    // The bucket must name the younger store
+    probe(round % 2, a, 8'hFF, STATUS_FORWARD, CAUSE_NONE);
+    probe(1 - round % 2, a, 8'hF0, STATUS_FORWARD, CAUSE_NONE);
   end
   drain_all(400);
 endtask
