@@ -114,6 +114,9 @@ export SRL_SCAN_CHAINS         = 20
 export SRL_SCAN_CHAIN_LENGTH   = 500
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
 
+# Bank regions go before legalization (detail_place.tcl)
+export PRE_DETAIL_PLACE_TCL    = $(FLOW_DIR)/detail_place.tcl
+
 # Setup repair on the placed wires
 export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_repair.tcl
 

@@ -96,6 +96,38 @@ foreach bank {0 1 2 3 4 5 6 7} {
 }
 
 # -----------------------------------------------------------------------------
+# Bank logic regions
+# -----------------------------------------------------------------------------
+
+# The registers of each bank pair must stand in the pair's channel. Left
+# free, the placer put the result registers of banks 0 to 3 east of the
+# spine, up to 250 um from their RAMs, and the read path of cycle 4 missed
+# by 510 ps at global routing (run route1). Other cells may use the
+# channel too.
+set ram_top [expr {$meta_y + $ram_height + $halo}]
+foreach pair {{0 1} {2 3} {4 5} {6 7}} {
+  lassign $pair west east
+  set left   [expr {$bank_x($west) + $ram_width + $halo}]
+  set right  [expr {$bank_x($east) - $halo}]
+  set name   bank_pair_$west
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $core_bottom] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $ram_top]
+  set group [odb::dbGroup_create $region $name]
+
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[regexp {^gen_bank\\?\[(\d+)\\?\]\.u_bank\.} [$inst getName] -> bank] && $bank in $pair} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "srl region: %-12s %8.3f %8.3f %8.3f %8.3f  %d cells" $name $left $core_bottom $right $ram_top $members]
+}
+
+# -----------------------------------------------------------------------------
 # Index RAMs
 # -----------------------------------------------------------------------------
 
