@@ -798,13 +798,13 @@ Item                            Plan estimate     Frozen outline
 ==============================  ================  ============================
 Macro area without halos        6,902.0 um2       6,902.0 um2
 Macro area with halos           10,345.9 um2      10,345.9 um2
-Standard cells                  about 50,000      56,241 (run route1)
-Cell area                       8,000 um2         7,419.1 um2 (run route1)
-Starting utilization            52%               35.0%
-Core outline                    320.8 x 80.2 um   355.374 x 88.830 um
-Core area                       25,730 um2        31,567.9 um2
-Die outline                     --                359.694 x 93.150 um
-Die area                        --                33,505.5 um2
+Standard cells                  about 50,000      54,695 (run route2)
+Cell area                       8,000 um2         7,315.6 um2 (run route2)
+Starting utilization            52%               34.8%
+Core outline                    320.8 x 80.2 um   354.240 x 88.560 um
+Core area                       25,730 um2        31,371.5 um2
+Die outline                     --                358.560 x 92.880 um
+Die area                        --                33,303.1 um2
 ==============================  ================  ============================
 
 The flow computes the outline from the synthesized cell area by the same
@@ -812,7 +812,7 @@ formula, rounded up to whole rows and sites, with a 2.16 um margin between
 die and core, and stops when the result cannot hold the RAM arrangement of
 section 11.2. The outline above is fixed at RTL freeze (section 16), and the
 die area joins the sign-off limits as the goal ``die_area_um2`` of at most
-33,505.5 um2.
+33,303.1 um2.
 
 11.2 Placement
 --------------
@@ -1036,8 +1036,8 @@ SLVT cells                      at most 25% of all cells
 static IR drop                  at most 2% on each rail, section 12
 scan chains                     at most 500 flops each
 routing                         signals on M1 to M7
-outline                         die 359.694 x 93.150 um (33,505.5 um2),
-                                core 355.374 x 88.830 um, section 11.1
+outline                         die 358.560 x 92.880 um (33,303.1 um2),
+                                core 354.240 x 88.560 um, section 11.1
 ==============================  ==============================================
 
 The throughput and latency targets are read from the testbench as

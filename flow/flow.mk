@@ -27,7 +27,7 @@ OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 1
 .PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-final \
         flow-timing flow-image flow-early flow-ci \
         check-floorplan check-floorplan-selftest \
-        flow-eco routed-checks scan-shift scan-shift-selftest vt-mix vt-mix-selftest \
+        flow-eco routed-checks floorplan-final scan-shift scan-shift-selftest vt-mix vt-mix-selftest \
         bank-paths clock-report
 
 # -----------------------------------------------------------------------------
@@ -130,7 +130,11 @@ ROUTED_RUN    = $(ORFS) run ROUTED_DB=$(FINAL_DB) ROUTED_SPEF="slow $(FINAL_SPEF
 SCAN_SHIFT    = SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_CHAINS_REPORT=$(FLOW_REPORTS)/scan_chains.rpt \
                 SCAN_WORK=$(FLOW_WORK)/scan_shift/$(FLOW_VARIANT) bash scripts/scan_shift.sh
 
-routed-checks: scan-shift scan-shift-selftest vt-mix vt-mix-selftest bank-paths clock-report
+routed-checks: floorplan-final scan-shift scan-shift-selftest vt-mix vt-mix-selftest bank-paths clock-report
+
+# Utilization, pin sides, macros and chains on the routed layout
+floorplan-final:
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB) CHECK_LEGAL=1
 
 scan-shift:
 	$(SCAN_SHIFT)

@@ -74,7 +74,7 @@ reason = "the scan ports stand unused in the RTL, with scan_out tied low; the fl
 # Outline, fixed at RTL freeze
 # -----------------------------------------------------------------------------
 
-# Die of 359.694 x 93.150 um, from a starting utilization of 35 %
+# Die of 358.560 x 92.880 um, from a starting utilization of 35 %
 [[goal]]
 figure = "die_area_um2"
-max    = 33505.5
+max    = 33303.1
