@@ -18,14 +18,11 @@ in the Scorpius-SRL interface specification, and the inside of the block in
 the Scorpius-SRL specification. These notes give what the chip team needs to
 place, clock, power and time the block.
 
-The planned outline is a core of 318.654 by 79.650 um inside a die of 322.974
-by 83.970 um, with a 2.16 um margin on every side. It is the outline of runs 1
-to 4 and is not yet frozen. It is fixed at RTL freeze (specification, section
-11.1). The latest run, run 4, stopped at global placement with a worst setup
-slack of -322.3 ps in the functional mode at the slow corner, with ideal
-clocks, so the block does not yet meet its clock. No design has been routed
-and no hand-off view has been built. A figure that no run has produced is
-marked as not yet measured.
+The outline is a core of 354.240 by 88.560 um inside a die of 358.560 by
+92.880 um (33,303.1 um2), with a 2.16 um margin on every side. It is fixed
+with the RTL freeze (specification, sections 11.1 and 16). The figures of
+the routed design are those of the run records, each named by its run, and
+a figure that no run has produced is marked as not yet measured.
 
 2 Pins
 ======
@@ -177,8 +174,8 @@ Every input is captured in a register and every output is driven from one
 and hold checks and clock-to-output arcs against ``clk`` and ``aclk``, and no
 arc from an input to an output. It is written without the drivers and loads of
 the block's constraints, which the reading level supplies. The scan chain
-lengths come from the flow's scan chain report. Run 4 gave 19 ``clk`` chains
-of 398 or 399 flops and one ``aclk`` chain of 137.
+lengths come from the flow's scan chain report. Run route2 gave 19 ``clk`` chains
+of 402 or 403 flops and one ``aclk`` chain of 137.
 
 7 What rests on the abstract SRAM models
 ========================================

@@ -824,7 +824,11 @@ with the south edge. A column with halos is 20.72 um wide and about 49 to
 51 um tall, so the eight columns take 165.8 um of the width and leave a band
 of about 38 um above them. The banks are paired (0 and 1, 2 and 3, 4 and 5, 6
 and 7) with their pin edges facing a shared channel, the west bank of a pair
-mirrored (MY), and the bank logic sits in that channel. With 14 um channels
+mirrored (MY), and the bank logic sits in that channel. The flow holds the
+registers of each pair in its channel through global placement, since a
+register between a RAM and the spine costs the same wire wherever it
+stands, and the placer otherwise moved the bank registers into the spine
+(run route1). With 14 um channels
 the four pairs take about 222 um, which leaves a spine about 133 um wide. The
 band north of the banks carries the request broadcast, the window write
 paths and the return trees.
