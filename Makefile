@@ -33,9 +33,12 @@ function:
 
 # Full sign-off from a clean checkout, then the project's own checks of
 # what signoff does not judge. Both run even when the first fails.
+# SIGNOFF_FLAGS=--record also writes runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: flow-final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory routed-checks || status=1; \
 	bash scripts/xcheck_reset.sh || status=1; \
 	exit $$status
