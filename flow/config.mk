@@ -173,9 +173,9 @@ export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
 
-# The floorplan stores the capacities, and global routing reads them again,
-# so that a change there reruns routing alone.
-export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/fastroute.tcl
+# The floorplan stores the capacities. Global routing reads them again,
+# with the clock rules (global_route.tcl), so that a change reruns routing.
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route.tcl
 
 # Global routing may end with a few overflowed gcells, which detailed
 # routing resolves. In route2 it stopped after three rounds of 30 iterations

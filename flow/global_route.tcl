@@ -1,0 +1,19 @@
+# =============================================================================
+# global_route.tcl : layer capacities and clock rules before global routing
+# =============================================================================
+
+source [file join [file dirname [info script]] fastroute.tcl]
+
+# Clock rules
+# Global routing dropped the clock nets' double-spacing rule one net a
+# round of 30 iterations to clear its last few overflows, and ran four
+# rounds in route2's rerun. The rules go here all at once, so that one
+# round decides.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "srl routing: non-default rule cleared on $cleared clock nets"
