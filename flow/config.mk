@@ -177,10 +177,6 @@ export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
 # with the clock rules (global_route.tcl), so that a change reruns routing.
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route.tcl
 
-# Global routing may end with a few overflowed gcells, which detailed
-# routing resolves. In route2 it stopped after three rounds of 30 iterations
-# with 11 overflows left, one a gcell, above the index RAMs (GRT-0116).
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # M8 and M9 carry only the grid, and need resistance for the flow's reports
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/layer_rc.tcl

@@ -6,9 +6,9 @@ source [file join [file dirname [info script]] fastroute.tcl]
 
 # Clock rules
 # Global routing dropped the clock nets' double-spacing rule one net a
-# round of 30 iterations to clear its last few overflows, and ran four
-# rounds in route2's rerun. The rules go here all at once, so that one
-# round decides.
+# round of 30 iterations to clear its last few overflows, and stopped after
+# three rounds with 11 left (route2). With all rules cleared here, one round
+# ended with no overflow (route5).
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
