@@ -335,5 +335,8 @@ Scorpius-SRL specification unless the interface specification is named.
      - The index RAMs stand on the south edge of the spine, and the outline
        is sized at 35% starting utilization (Scorpius-SRL specification,
        section 11). The miss against 52% is in the sign-off pending list.
+       The clock nets' spacing rule is cleared before global routing.
      - * runs 8 to 11 (runs/run6.rst)
-       * run route1 through detailed routing
+       * run route1, global routing without overflow (runs/route1.rst)
+       * run route5, global routing of the frozen RTL without overflow,
+         then a stop in the repair after it (runs/route2.rst)

@@ -1,11 +1,11 @@
 ..
    ============================================================================
-   route2.rst : global routing with the bank regions
+   route2.rst : global routing with the bank regions, runs route2 to route5
    ============================================================================
 
-============================================
-Runs route2 to route4: global routing stop
-============================================
+===========================================
+Runs route2 to route5: global routing stops
+===========================================
 
 1 Scope
 =======
@@ -56,16 +56,52 @@ The regions are not the cause. Run route4 placed the same netlist without
 them and had 605 overflowed gcells after 15 iterations, against 190 for
 route2, so it was stopped.
 
-4 Fix
-=====
+4 Fixes and reruns
+==================
 
-Global routing now ends with ``-allow_congestion`` and leaves the few
-overflowed gcells to detailed routing, and keeps 15 % of M3 to M7. The same
-clean checkout, updated to commit ``ec1dc64``, resumed ``make signoff`` at
-global routing.
+The same clean checkout was updated and ``make signoff`` resumed at global
+routing twice, as its dependencies decided. The following table gives each
+attempt.
 
-5 Not checked
+=======  ========  ======================================  =====================================
+Run      Commit    Change                                  Result
+=======  ========  ======================================  =====================================
+route2   1032044   none                                    11 overflows after 3 rounds, GRT-0116
+rerun    ec1dc64   15 % kept on M3 to M7,                  a fourth round started after about
+                   ``-allow_congestion``                   an hour, stopped by hand
+route5   d7c5b4f   clock rules cleared before routing      no overflow after one round, then
+                   (``global_route.tcl``)                  GRT-0116 after the repair
+=======  ========  ======================================  =====================================
+
+Route5 routed globally without overflow in 778 s::
+
+   Total          4582416       1656883           36.16%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1117579 um
+
+The repair on the global routes then found 378 slew and 5 capacitance
+violations and inserted 733 buffers in 379 nets. The incremental route of
+those nets did not fit, and the step stopped before timing repair::
+
+   [INFO RSZ-0038] Inserted 733 buffers in 379 nets.
+   global_route -end_incremental -congestion_report_file .../congestion_post_repair_design.rpt
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+``-allow_congestion`` was taken out again afterwards (commit ``817f06b``),
+since route5's first route needed none and the flag would let detailed
+routing start from an overflowed route.
+
+5 Next
+======
+
+The route of route5 after the repair wrote no congestion report. The
+overflow of route2 sat in the spine, where the placement reaches the
+density target of 66 %. Run dens1 places the same netlist at a target of 55 %, to
+leave the spine the tracks that the repair buffers need. Detailed routing,
+the final reports, GDS and the full sign-off of the frozen RTL have not run.
+
+6 Not checked
 =============
 
-None of the three runs reached detailed routing. Route3 was stopped at
-iteration 47 and route4 at iteration 19.
+None of these runs reached detailed routing. Route3 was stopped at
+iteration 47 and route4 at iteration 19. No timing was read on global
+routes of the frozen RTL.

@@ -20,3 +20,5 @@ fence1,2026-12-21,a3746cd (RTL 3d704f6),3_5 detailed placement with bank regions
 route2,2026-12-22,1032044 (RTL 3d704f6),5_1 global route stopped (GRT-0116; make signoff from a clean checkout),22.3 (after the tree),0,2.3 (after the tree),11 (three rounds of 30 iterations),not routed,not read,54695
 route3,2026-12-22,uncommitted (fastroute.tcl of ec1dc64; 50 iterations; RTL 3d704f6),5_1 global route at 15 % adjustment (study; stopped),not read,not read,not read,5 (GRT iteration 45),not routed,not read,not read
 route4,2026-12-22,uncommitted (ec1dc64 without bank regions; study),5_1 global route (stopped),not read,not read,not read,605 (GRT iteration 15),not routed,not read,not read
+route2 rerun,2026-12-22,ec1dc64 (RTL 3d704f6),5_1 global route (fourth round of 30 iterations; stopped),not read,not read,not read,not read,not routed,not read,not read
+route5,2026-12-22,d7c5b4f (RTL 3d704f6),5_1 global route (repair's incremental route stopped with GRT-0116),not read,not read,not read,0 (GRT iteration 30; before the repair),not routed,not read,not read
