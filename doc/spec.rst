@@ -963,6 +963,29 @@ the testbench on the RTL and the netlists with coverage and mutants, and
 checks equivalence, clock-domain crossings, timing in both modes, the power
 grid, DRC and LVS.
 
+The mutant draw of the frozen RTL is caught at 26 of 30 over all modules and
+20 of 20 in control logic. The four survivors are listed in the following
+table, each with the reason read from the RTL why no port shows it. These
+reasons were not proved, and the sign-off command did not prove the mutants
+equal either.
+
+=================================  =============================================
+Mutant                             Why no port shows it (read, not proved)
+=================================  =============================================
+window drain hit, bit 0 of the     the one distance it adds, 17, lands on the
+distance stuck at 0                newest slot, whose position never equals the
+                                   drain position
+index RAM 3 read enable stuck      the extra reads change only bucket words that
+at 1                               the load pipe drops, since it checks that the
+                                   read was granted
+lane 1 lookup hit, bit 9 of the    it matters only for a bucket that names the
+distance inverted                  tail, and such a load is answered by the
+                                   earlier rules first
+window tag write address, bit 0    the checkpoint tag reaches only the log's meta
+                                   word, whose parity is built from the same
+                                   stored tag, and nothing reads the tag back
+=================================  =============================================
+
 14.2 Other checks
 -----------------
 
