@@ -76,6 +76,8 @@ route2 takes this flow to the end.
 5 Not checked
 =============
 
-Route1 was run on to detailed routing and the final reports as a study of
-those stages; its RTL is older than the frozen one, so its sign-off figures
-are not the design's.
+Detailed routing of route1 was started twice as a study and stopped by
+hand both times, once after the first iteration (62,625 violations, 28
+minutes on eight threads) and once within it, so no routed database of
+route1 exists. Its RTL is older than the frozen one, so none of its figures
+is the design's.

@@ -15,7 +15,7 @@ run8,2026-12-21,77851f7,5_1 global route (flow as committed; stopped),not read,n
 run9,2026-12-21,77851f7,5_1 global route (index RAMs south; study),not read,not read,10.0,17780 (GRT iteration 10),not routed,not read,not read
 run10,2026-12-21,77851f7,5_1 global route (index RAMs south and utilization 45 %; study),not read,not read,10.0,5058 (GRT iteration 10),not routed,not read,not read
 run11,2026-12-21,77851f7,5_1 global route (index RAMs south; utilization 35 %; no clock NDR; study),not read,not read,10.0,2 (GRT iteration 30),not routed,not read,not read
-route1,2026-12-21,fa1158e (RTL 77851f7),5_1 global route with repair,-110.5,-110.5,5.1,0 (GRT iteration 30),routing,not read,not read
+route1,2026-12-21,fa1158e (RTL 77851f7),5_2 detailed route stopped (62625 violations after iteration 0),-110.5 (global route),-110.5,5.1,0 (GRT iteration 30),not routed,not read,not read
 fence1,2026-12-21,a3746cd (RTL 3d704f6),3_5 detailed placement with bank regions,20.2,0,not read,not routed,not routed,not read,not read
 route2,2026-12-22,1032044 (RTL 3d704f6),5_1 global route stopped (GRT-0116; make signoff from a clean checkout),22.3 (after the tree),0,2.3 (after the tree),11 (three rounds of 30 iterations),not routed,not read,54695
 route3,2026-12-22,uncommitted (fastroute.tcl of ec1dc64; 50 iterations; RTL 3d704f6),5_1 global route at 15 % adjustment (study; stopped),not read,not read,not read,5 (GRT iteration 45),not routed,not read,not read
