@@ -90,13 +90,21 @@ those nets did not fit, and the step stopped before timing repair::
 since route5's first route needed none and the flag would let detailed
 routing start from an overflowed route.
 
-5 Next
-======
+5 Placement density
+===================
 
 The route of route5 after the repair wrote no congestion report. The
 overflow of route2 sat in the spine, where the placement reaches the
-density target of 66 %. Run dens1 places the same netlist at a target of 55 %, to
-leave the spine the tracks that the repair buffers need. Detailed routing,
+density target of 66 %. Run dens1 placed the same netlist at a target of
+55 % (on make's command line, a study) and routed globally with the
+committed settings. Spreading the cells lengthened the wires and left more
+overflow, not less::
+
+   route5 (66 %)   Total  4582416  1656883  36.16%   0 /  0 /  0    1,117,579 um
+   dens1  (55 %)   Total  4582592  1745195  38.08%   4 /  0 / 29    1,174,378 um
+
+The density target stays at 66 %. The open step is the repair after global
+routing, whose 733 slew buffers in route5 did not fit. Detailed routing,
 the final reports, GDS and the full sign-off of the frozen RTL have not run.
 
 6 Not checked
