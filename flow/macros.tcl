@@ -102,7 +102,7 @@ foreach bank {0 1 2 3 4 5 6 7} {
 # The registers of each bank pair must stand in the pair's channel. Left
 # free, the placer put the result registers of banks 0 to 3 east of the
 # spine, up to 250 um from their RAMs, and the read path of cycle 4 missed
-# by 510 ps at global routing (run route1). Other cells may use the
+# by up to 510 ps on global routes (run route1). Other cells may use the
 # channel too.
 set ram_top [expr {$meta_y + $ram_height + $halo}]
 foreach pair {{0 1} {2 3} {4 5} {6 7}} {

@@ -47,8 +47,11 @@ The failing paths run from a log RAM's read data through the 128-bit parity
 tree to the bank's result register, which the plan gives to cycle 4 inside
 the bank. In route1 the result registers of banks 0 to 3 stood east of the
 spine, at a median x of 235 to 240 um, against RAM columns at x = 2 to
-109 um. The parity tree of bank 0 was strung along the row, with nets of
-40 to 55 fF and slews up to 690 ps at the slow corner::
+109 um. A timing session that routed the repaired database of route1 again
+(``global_route``, then ``estimate_parasitics -global_routing``) read
+-509.5 ps on bank 0's path, where the flow's own repair had ended at
+-110.5 ps on bank 1's. The parity tree of bank 0 was strung along the row,
+with nets of 40 to 55 fF and slews up to 690 ps at the slow corner::
 
    place16039/Y (BUFx3_ASAP7_75t_L)   53.0 fF  145.4   838.9
    _093974_/B (XOR2x2_ASAP7_75t_R)            641.4  1053.4
