@@ -177,6 +177,13 @@ export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
 # with the clock rules (global_route.tcl), so that a change reruns routing.
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route.tcl
 
+# The repair on the global routes inserted 733 slew buffers in 379 nets of
+# a route with no overflow, and their incremental route stopped with
+# GRT-0116 (route5). Detailed routing starts from the route without them;
+# slew, capacitance and timing are repaired on sign-off's parasitics of the
+# routed layout (eco.tcl, make flow-eco).
+export SKIP_INCREMENTAL_REPAIR = 1
+
 
 # M8 and M9 carry only the grid, and need resistance for the flow's reports
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/layer_rc.tcl

@@ -52,6 +52,9 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Slew and capacitance first: the flow skips the repair on global routes
+# (config.mk), so these misses reach the routed layout.
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -skip_last_gasp -sequence $::env(SETUP_MOVE_SEQUENCE) \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
