@@ -113,3 +113,23 @@ the final reports, GDS and the full sign-off of the frozen RTL have not run.
 None of these runs reached detailed routing. Route3 was stopped at
 iteration 47 and route4 at iteration 19. No timing was read on global
 routes of the frozen RTL.
+
+7 Run full1
+===========
+
+Run full1 is ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` from a
+clean checkout of commit ``ad5bc16``, which skips the repair on global
+routes (``SKIP_INCREMENTAL_REPAIR = 1``) and moves slew repair into the
+ECO on the routed layout (``eco.tcl``). Placement and the clock tree
+repeated route2 exactly (5,554 hold buffers). Global routing took 759 s
+and ended as route5's first route::
+
+   Total          4582416       1656883           36.16%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1117579 um
+
+Detailed routing started with no overflow. In its 11th iteration it had
+1,383 violations, and it was still running on one thread when these
+figures were written. A session on the global-route database that read
+the route guides printed GRT-0008 (no parasitics from a guide file), so
+its slack and slew figures rest on other parasitics and are not quoted.
+No routed database, GDS, ECO or full ``signoff run`` of full1 exists yet.

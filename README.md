@@ -14,12 +14,16 @@ built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 **Status: not signed off.** The RTL is frozen at commit `3d704f6`, with the
 outline of section 11.1 of the specification (die 358.560 x 92.880 um).
-The frozen RTL routes globally without overflow (run route5), but the slew
-repair after global routing added 733 buffers whose incremental route
-overflowed, so no detailed route, routed database, GDS or full
-`signoff run` of the frozen RTL exists yet. An older RTL (`77851f7`) was
-routed globally without overflow and repaired to one setup miss of
--110.5 ps (run route1). Every miss measured so far stands in
+The frozen RTL routes globally without overflow (runs route5 and full1).
+In route5 the slew repair after global routing added 733 buffers whose
+incremental route overflowed, so the flow now skips that repair and
+repairs slew and timing on the routed layout (`make flow-eco`). Run full1,
+`make signoff` from a clean checkout of `ad5bc16`, reached detailed
+routing with no global overflow; its detailed route had 1,383 violations
+in iteration 11 when these figures were written, so no routed database,
+GDS or full `signoff run` of the frozen RTL exists yet. An older RTL
+(`77851f7`) was routed globally without overflow and repaired to one setup
+miss of -110.5 ps (run route1). Every miss measured so far stands in
 `signoff/pending` with its figure.
 
 ## Targets and results
@@ -41,7 +45,7 @@ the SRAMs rests on their abstract, typical-only models and is an estimate.
 | Starting utilization | 52% | 34.8% (missed, pending) | route2 |
 | Scan chain length | <= 500 flops | 19 chains of 402 or 403 (clk), 1 of 137 (aclk) | route2 |
 | Scan shift through every chain | all 20 | 20 of 20 on the placed netlist | route1 |
-| Global routing overflow | 0 before detailed routing | 0 after 30 iterations, then an overflow after the slew repair | route5 |
+| Global routing overflow | 0 before detailed routing | 0 after 30 iterations, with the repair on global routes skipped | full1 |
 | Static IR drop per rail | <= 2% | not yet measured | |
 | RTL line and branch coverage | >= 90% | 99.6% / 99.3% | signoff coverage, RTL `3d704f6` |
 | Mutants caught, all / control | >= 85% / 70% | 86.7% / 100% (26 of 30, 20 of 20) | signoff mutants, RTL `3d704f6` |
