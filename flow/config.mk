@@ -184,6 +184,12 @@ export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route.tcl
 # routed layout (eco.tcl, make flow-eco).
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Detailed routing of run full1 was at 1,383 violations in iteration 11
+# after two hours, then worked on one thread for 50 minutes without ending.
+# A first full pass must reach the final database, so routing stops after
+# iteration 16 and what it leaves is counted by sign-off's DRC.
+export DETAILED_ROUTE_END_ITERATION = 16
+
 
 # M8 and M9 carry only the grid, and need resistance for the flow's reports
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/layer_rc.tcl
