@@ -30,9 +30,10 @@ foreach corner $::env(CORNERS) {
   }
 }
 
+# Only the corners of this session: a single-corner session has no other.
 proc read_parasitics {} {
-  dict for {corner path} $::routed_spef {
-    read_spef -corner $corner $path
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [dict get $::routed_spef $corner]
   }
 }
 
