@@ -5,6 +5,10 @@
 include = "signoff/srl.limits.toml"
 design  = "design.json"
 
+# A flat block of about 50,000 cells and 20 RAMs: the gate simulation of the
+# routed netlist and the decks on its GDS get three times the stock time-outs
+patience = 3
+
 # aclk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "aclk"]]
 
