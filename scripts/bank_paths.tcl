@@ -43,11 +43,28 @@ lassign [worst_path -from $response_registers -to $response_ports] output_slack 
 # Banks
 # -----------------------------------------------------------------------------
 
+# The flat netlist keeps the hierarchy in escaped names, gen_bank\[3\].u_bank.
+# and so on, which get_cells patterns do not match: names are compared
+# with their escapes taken out.
+set all_rams      [get_cells * -filter "ref_name == fakeram7_128x64"]
+set all_registers [get_cells * -filter "ref_name =~ SDF*"]
+
+proc bank_cells {bank cells} {
+  set prefix "gen_bank\[$bank\].u_bank."
+  set found {}
+  foreach cell $cells {
+    if {[string first $prefix [string map {\\ ""} [get_full_name $cell]]] == 0} {
+      lappend found $cell
+    }
+  }
+  return $found
+}
+
 set rows {}
 set failures 0
 for {set bank 0} {$bank < 8} {incr bank} {
-  set rams      [get_cells -quiet "gen_bank\\\[$bank\\\].u_bank.*" -filter "ref_name == fakeram7_128x64"]
-  set registers [get_cells -quiet "gen_bank\\\[$bank\\\].u_bank.*" -filter "ref_name =~ SDF*"]
+  set rams      [bank_cells $bank $all_rams]
+  set registers [bank_cells $bank $all_registers]
   if {[llength $rams] != 2 || ![llength $registers]} {
     puts "FAIL bank$bank: [llength $rams] RAMs and [llength $registers] registers found"
     incr failures
