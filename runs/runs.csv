@@ -23,4 +23,4 @@ route4,2026-12-22,uncommitted (ec1dc64 without bank regions; study),5_1 global r
 route2 rerun,2026-12-22,ec1dc64 (RTL 3d704f6),5_1 global route (fourth round of 30 iterations; stopped),not read,not read,not read,not read,not routed,not read,not read
 route5,2026-12-22,d7c5b4f (RTL 3d704f6),5_1 global route (repair's incremental route stopped with GRT-0116),not read,not read,not read,0 (GRT iteration 30; before the repair),not routed,not read,not read
 dens1,2026-12-22,817f06b (RTL 3d704f6; PLACE_DENSITY 0.55 on the command line; study),5_1 global route stopped (GRT-0116),not read,not read,not read,29 (GRT iteration 30),not routed,not read,not read
-full1,2026-12-22,ad5bc16 (RTL 3d704f6),5_2 detailed route (make signoff from a clean checkout; 1383 violations in iteration 11 when landed; still running),not read,not read,not read,0 (GRT iteration 30),1383 (DRT iteration 11),not read,not read
+full1,2026-12-22,ad5bc16 (RTL 3d704f6),5_2 detailed route (make signoff from a clean checkout; 1383 violations in iteration 11; stopped with the session),not read,not read,not read,0 (GRT iteration 30),1383 (DRT iteration 11),not read,not read
