@@ -182,7 +182,7 @@ clock-report:
 ECO_VARIANT  ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS  := $(FLOW_WORK)/results/asap7/srl/$(ECO_VARIANT)
 ECO_REPORTS  := $(FLOW_WORK)/reports/asap7/srl/$(ECO_VARIANT)
-ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/full/parasitics
+ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/srl/parasitics
 
 flow-eco:
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
