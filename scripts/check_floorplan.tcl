@@ -146,7 +146,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     set macro_area [expr {$macro_area + ([microns [$master getWidth]] + 2 * $plan_halo) \
       * ([microns [$master getHeight]] + 2 * $plan_halo)}]
-  } elseif {![string match TAPCELL* [$master getName]]} {
+  } elseif {![string match TAPCELL* [$master getName]] && [$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
@@ -170,7 +170,7 @@ set aspect    [expr {$core_width / $core_height}]
 result [expr {abs($start - $plan_utilization) <= 1.0}] utilization:start \
   [format "%.1f %% of %.0f um2 left by macros and halos (synthesized %.0f um2), plan %.0f %%" \
     $start $free_area $synth_area $plan_utilization] utilization
-puts [format "INFO utilization:placed %.1f %% (%.0f um2 of cells without taps)" $placed $cell_area]
+puts [format "INFO utilization:placed %.1f %% (%.0f um2 of cells without taps and fill)" $placed $cell_area]
 result [expr {abs($aspect - $plan_aspect) <= 0.05}] outline:aspect \
   [format "core %.2f x %.2f um, %.3f to 1" $core_width $core_height $aspect]
 
@@ -430,29 +430,9 @@ result [expr {![llength $unchained]}] chains:coverage \
 # Signal layers
 # -----------------------------------------------------------------------------
 
-set high {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend high [$net getName]
-        break
-      }
-    }
-  }
-  foreach swire [$net getSWires] {
-    foreach shape [$swire getWires] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-        lappend high [$net getName]
-        break
-      }
-    }
-  }
-}
-result [expr {![llength $high]}] layers:signals "[llength $high] signal nets above $plan_top_layer [lrange $high 0 2]"
+# signoff's routing check counts the nets above the top layer itself
+# (routing.top_layer), so no count is made here.
+
 
 puts "check_floorplan: $failures failures, $misses pending misses"
 exit [expr {$failures ? 1 : 0}]
