@@ -24,3 +24,4 @@ route2 rerun,2026-12-22,ec1dc64 (RTL 3d704f6),5_1 global route (fourth round of 
 route5,2026-12-22,d7c5b4f (RTL 3d704f6),5_1 global route (repair's incremental route stopped with GRT-0116),not read,not read,not read,0 (GRT iteration 30; before the repair),not routed,not read,not read
 dens1,2026-12-22,817f06b (RTL 3d704f6; PLACE_DENSITY 0.55 on the command line; study),5_1 global route stopped (GRT-0116),not read,not read,not read,29 (GRT iteration 30),not routed,not read,not read
 full1,2026-12-22,ad5bc16 (RTL 3d704f6),5_2 detailed route (make signoff from a clean checkout; 1383 violations in iteration 11; stopped with the session),not read,not read,not read,0 (GRT iteration 30),1383 (DRT iteration 11),not read,not read
+full2,2026-12-22,2bf6cc1 to 861d5fd (RTL 3d704f6; DETAILED_ROUTE_END_ITERATION=1 on the command line; study),6_final routed database and GDS; signoff run: SIGNOFF FAIL (21 passed; routing ir drc lvs slack clocks electrical failed),-491.8 (SS func; signoff),-171700 (SS func; signoff),-81.6 (FF; signoff),0 (GRT iteration 30),32684 (DRT iteration 1); 1826 deck markers,8801,62351

@@ -10,21 +10,25 @@ committed stores to the L1D in order. It is one flat ASAP7 block at 900 MHz
 with about 55,000 standard cells before the clock tree and 20 SRAM macros,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed layout, run fence1](runs/srl_place.png)
+![Routed layout, run full2](runs/srl_final.png)
 
 **Status: not signed off.** The RTL is frozen at commit `3d704f6`, with the
 outline of section 11.1 of the specification (die 358.560 x 92.880 um).
-The frozen RTL routes globally without overflow (runs route5 and full1).
-In route5 the slew repair after global routing added 733 buffers whose
-incremental route overflowed, so the flow now skips that repair and
-repairs slew and timing on the routed layout (`make flow-eco`). Run full1,
-`make signoff` from a clean checkout of `ad5bc16`, reached detailed
-routing with no global overflow; its detailed route had 1,383 violations
-in iteration 11 when these figures were written, so no routed database,
-GDS or full `signoff run` of the frozen RTL exists yet. An older RTL
-(`77851f7`) was routed globally without overflow and repaired to one setup
-miss of -110.5 ps (run route1). Every miss measured so far stands in
-`signoff/pending` with its figure.
+Run full2, `make signoff` from a clean checkout of `2bf6cc1` (updated to
+`861d5fd` while it ran, in the routed reports and sign-off's time-outs
+only), reached a routed database, the GDS and a full `signoff run` in both
+modes at every corner. Its detailed routing was cut to two iterations as a
+study (`DETAILED_ROUTE_END_ITERATION=1` on make's command line), since the
+committed 17 iterations did not end within a working session: iterations 0
+to 2 alone took 90 minutes and left 34,119 violations. The verdict was
+`SIGNOFF FAIL`: 21 checks passed (among them the bench and the gate
+simulation of the routed netlist, coverage, mutants, equivalence, structure,
+constraints, exceptions and goals), and routing, drc, lvs, slack, clocks,
+electrical and ir failed. Each miss stands in `signoff/pending` with its
+figure, from run full2. The ECO on the routed layout (`make flow-eco`),
+which repairs the slew misses that the skipped repair on global routes
+leaves, has not run yet. The figures below come from commit `2bf6cc1` and
+run full2 unless the table names another run (`runs/full2.rst`).
 
 ## Targets and results
 
@@ -37,16 +41,16 @@ the SRAMs rests on their abstract, typical-only models and is an estimate.
 | Load searches per cycle | >= 2 | 2.0 | signoff bench, RTL `3d704f6` |
 | Stores in / out per cycle, sustained | >= 1 | 1.0 / 1.0 | signoff bench, RTL `3d704f6` |
 | Burst stores per cycle, empty to full | >= 2 | 2.0 (random, sequential, one doubleword, one index RAM) | signoff bench, RTL `3d704f6` |
-| Load latency, each of 8 banks | <= 7 cycles | 7 on the RTL and on the synthesized netlist | signoff bench and gatesim |
-| Setup slack, SS, func, 1,111 ps | >= 0 | +22.3 ps after the clock tree, placement parasitics (estimate) | route2 |
-| Hold slack, func | >= 0 | +2.3 ps after the clock tree, placement parasitics | route2 |
-| Setup slack, SS, shift, 10 ns | >= 0 | +4,329.1 ps after the clock tree | route2 |
+| Load latency, each of 8 banks | <= 7 cycles | 7 on the RTL; the latency test passes on the synthesized and the routed netlist | signoff bench and gatesim, full2 |
+| Setup slack, SS, func, 1,111 ps | >= 0 | -491.8 ps on the routed layout, two routing iterations, no ECO (estimate through the RAMs) | full2 |
+| Hold slack, func | >= 0 | -81.6 ps at FF, -58.9 ps at SS | full2 |
+| Setup slack, SS, shift, 10 ns | >= 0 | +4,202.0 ps | full2 |
 | SLVT share of cells | <= 25% | 7.8% after the clock tree | route1 |
 | Starting utilization | 52% | 34.8% (missed, pending) | route2 |
-| Scan chain length | <= 500 flops | 19 chains of 402 or 403 (clk), 1 of 137 (aclk) | route2 |
-| Scan shift through every chain | all 20 | 20 of 20 on the placed netlist | route1 |
-| Global routing overflow | 0 before detailed routing | 0 after 30 iterations, with the repair on global routes skipped | full1 |
-| Static IR drop per rail | <= 2% | not yet measured | |
+| Scan chain length | <= 500 flops | 19 chains of 402 or 403 (clk), 1 of 137 (aclk) | full2 |
+| Scan shift through every chain | all 20 | 20 of 20 on the routed netlist | full2 |
+| Global routing overflow | 0 before detailed routing | 0 after 30 iterations, with the repair on global routes skipped | full1, full2 |
+| Static IR drop per rail | <= 2% | 3.84% VDD, 3.65% VSS (missed, pending; estimate) | full2 |
 | RTL line and branch coverage | >= 90% | 99.6% / 99.3% | signoff coverage, RTL `3d704f6` |
 | Mutants caught, all / control | >= 85% / 70% | 86.7% / 100% (26 of 30, 20 of 20) | signoff mutants, RTL `3d704f6` |
 
