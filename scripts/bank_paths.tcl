@@ -2,7 +2,7 @@
 # bank_paths.tcl : worst paths from each log bank to the load response
 # =============================================================================
 
-source $::env(FLOW_DIR)/routed_session.tcl
+source [file join [file dirname [file normalize [info script]]] .. flow routed_session.tcl]
 
 # Setup at the slow corner, the one that binds these paths
 set corner [lindex $::env(CORNERS) 0]

@@ -2,7 +2,7 @@
 # clock_report.tcl : insertion delay and skew at the port registers
 # =============================================================================
 
-source $::env(FLOW_DIR)/routed_session.tcl
+source [file join [file dirname [file normalize [info script]]] .. flow routed_session.tcl]
 
 set corner [lindex $::env(CORNERS) 0]
 
