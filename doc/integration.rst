@@ -66,7 +66,8 @@ East     from the top of the bank columns and their halos to the die's top
 =======  ====================================================================
 
 With a spine about 99 um wide, the 517 north pins stand about 0.19 um apart.
-No pin order has been written yet, since no design has been routed.
+No pin order table has been written yet; the routed database of run full2
+holds the pins as the flow placed them (``pins.tcl``).
 
 3 Clocks
 ========
@@ -92,10 +93,24 @@ The functional constraints time ``rst_n``, ``scan_en`` and ``scan_in`` at
 500 ps and ``scan_out`` at 500 ps, and the shift constraints time every
 port at 5,000 ps of a 10 ns period.
 
-The insertion delay is not yet measured. ``make clock-report`` reads it from
-the routed design at the slow and the fast corner, as the mean arrival at the
-port registers with their spread around it, and it will be stated here from
-the first routed run.
+The first routed run, full2, gave the mean clock arrivals at the registers
+in the following table (sign-off's clock figures, routed parasitics). Its
+detailed routing was cut short and no ECO has run, so these figures will
+move; they are not yet for the core's clock plan.
+
+======  ==========  ==========
+Corner  ``clk``     ``aclk``
+======  ==========  ==========
+SS      541.2 ps    448.0 ps
+TT      414.4 ps    323.9 ps
+FF      343.2 ps    250.9 ps
+======  ==========  ==========
+
+``aclk`` arrives 90 to 93 ps before the mean of ``clk`` at every corner, so
+the plan's single figure for both clocks does not hold on full2. The
+port registers of ``clk`` spread 85.5 ps at SS, against sign-off's 55.6 ps.
+Both misses stand in the sign-off pending list. ``make clock-report`` reads
+the same arrivals for each corner from the flow's own extraction.
 
 4 Resets
 ========

@@ -114,3 +114,38 @@ count of nets above M7 called a wire method that the database does not
 have. Sign-off's routing check counts those nets itself (``top_layer``:
 0 nets above M7), so the own count was removed, and the checks were run
 again on the same database. Their results follow.
+
+==========================  ================================================
+Check                       Result on full2
+==========================  ================================================
+floorplan-final             0 failures; utilization 34.8 % against 52 %
+                            (pending); cells without taps and fill 8,801 um2,
+                            41.9 % of the area left by the RAMs and halos;
+                            20 chains of at most 403 flops
+scan-shift                  pass: 20 of 20 chains on ``6_final.v``
+scan-shift-selftest         a broken chain fails as it must
+vt-mix                      SLVT 6.7 % of 62,351 cells (limit 25 %)
+vt-mix-selftest             a third of the cells in SLVT fails as it must
+bank-paths                  worst from each bank at the slow corner: bank 1
+                            -47.9 ps (return into ``gen_load[0]``), the
+                            others +58.9 to +236.0 ps
+clock-report, slow          ``clk`` mean 541.2 ps over 7,647 registers; its
+                            706 port registers 497.3 to 607.4 ps (66.2 ps
+                            off the mean); ``aclk`` mean 448.0 ps; RAM clock
+                            pins 469.6 to 590.3 ps
+clock-report, fast          ``clk`` mean 343.2 ps; port registers 307.7 to
+                            400.0 ps (56.8 ps off the mean); ``aclk`` mean
+                            250.9 ps; RAM clock pins 294.7 to 388.6 ps
+xcheck_reset                pass
+==========================  ================================================
+
+bank-paths and clock-report read the flow's own extraction
+(``6_final.spef``); the sign-off figures above read sign-off's. The bank
+paths' slack goes through the RAMs' abstract models and is an estimate.
+
+5 Not run
+=========
+
+The ECO on the routed layout (``make flow-eco``), the full 17 iterations
+of detailed routing, and ``make views`` have not run on full2. No RTL
+changed.
