@@ -148,4 +148,6 @@ paths' slack goes through the RAMs' abstract models and is an estimate.
 
 The ECO on the routed layout (``make flow-eco``), the full 17 iterations
 of detailed routing, and ``make views`` have not run on full2. No RTL
-changed.
+changed. bank-paths and clock-report have no selftest yet: each was seen to
+fail only on the trial that led to its fixes (bank-paths found 0 of 16 RAMs
+before its names were unescaped).
