@@ -7,17 +7,18 @@
 if {[llength $::env(CORNERS)] != 1} {
   utl::error FLW 991 "the timing view is written with one corner loaded, not $::env(CORNERS)"
 }
-set corner $::env(CORNERS)
+# read_liberty.tcl unsets its own loop variable 'corner', so the name differs
+set view_corner $::env(CORNERS)
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEWS_DB)
-read_spef $::env(VIEWS_DIR)/srl_$corner.spef
+read_spef $::env(VIEWS_DIR)/srl_$view_corner.spef
 
 set ::clock_tree_built 1
 set ::env(SRL_VIEWS) 1
 unset -nocomplain ::env(SCAN_EN_FREE)
 source $::env(SRL_FUNC_SDC)
-read_spef $::env(VIEWS_DIR)/srl_$corner.spef
+read_spef $::env(VIEWS_DIR)/srl_$view_corner.spef
 
-write_timing_model -library_name srl_$corner -cell_name srl $::env(VIEWS_DIR)/srl_$corner.lib
+write_timing_model -library_name srl_$view_corner -cell_name srl $::env(VIEWS_DIR)/srl_$view_corner.lib
