@@ -31,20 +31,22 @@ lock-check:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
-# Full sign-off from a clean checkout, then the project's own checks of
-# what signoff does not judge. Both run even when the first fails.
+# Full sign-off from a clean checkout, on the layout after the ECO (the
+# variant base_eco), then the project's own checks of what signoff does
+# not judge. All run even when the first fails.
 # SIGNOFF_FLAGS=--record also writes runs/signoff.csv.
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS   ?=
+SIGNOFF_VARIANT ?= $(ECO_VARIANT)
 
-signoff: flow-final
+signoff: flow-eco
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory routed-checks || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory routed-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	bash scripts/xcheck_reset.sh || status=1; \
 	exit $$status
 
-signoff-record: flow-final
-	$(SIGNOFF) run $(CONFIG) --record
+signoff-record: flow-eco
+	$(SIGNOFF) run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) --record
 
 clean:
 	rm -rf build/*

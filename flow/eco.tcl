@@ -7,7 +7,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 
-# Sign-off's parasitics for each corner, and the SDC as the tree left it
+# Wire resistance and capacitance for the nets that the repair adds
+# (RSZ-0089 without them)
+source $::env(SET_RC_TCL)
+
+# Parasitics of the routed layout for each corner, and the SDC as the tree left it
 proc read_parasitics {} {
   dict for {corner path} $::env(ECO_SPEF) {
     read_spef -corner $corner $path
@@ -15,7 +19,8 @@ proc read_parasitics {} {
 }
 read_parasitics
 set ::clock_tree_built 1
-unset -nocomplain ::env(SCAN_EN_FREE)
+# scan_en stays free (SCAN_EN_FREE from the flow's settings), as in the
+# flow's own repairs, so that hold repair also covers the shift paths
 source $::env(SRL_FUNC_SDC)
 read_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
@@ -45,6 +50,11 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_signature $net]
 }
 
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [[$inst getMaster] getName]
+}
+
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
@@ -58,7 +68,28 @@ repair_design -verbose
 repair_timing -setup -setup_margin 0 -skip_last_gasp -sequence $::env(SETUP_MOVE_SEQUENCE) \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+puts "srl eco: after the repair, on the parasitics read and estimated"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Only new and resized cells move: the others stay locked through
+# legalization, and are placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 994 "ECO: [llength $locked] unchanged cells locked for legalization."
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 set changed 0
 foreach net [$block getNets] {

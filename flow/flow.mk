@@ -28,7 +28,7 @@ OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 1
         flow-timing flow-image flow-early flow-ci \
         check-floorplan check-floorplan-selftest \
         flow-eco routed-checks floorplan-final scan-shift scan-shift-selftest vt-mix vt-mix-selftest \
-        bank-paths clock-report
+        bank-paths bank-paths-selftest clock-report clock-report-selftest
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -130,7 +130,8 @@ ROUTED_RUN    = $(ORFS) run ROUTED_DB=$(FINAL_DB) ROUTED_SPEF="slow $(FINAL_SPEF
 SCAN_SHIFT    = SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_CHAINS_REPORT=$(FLOW_REPORTS)/scan_chains.rpt \
                 SCAN_WORK=$(FLOW_WORK)/scan_shift/$(FLOW_VARIANT) bash scripts/scan_shift.sh
 
-routed-checks: floorplan-final scan-shift scan-shift-selftest vt-mix vt-mix-selftest bank-paths clock-report
+routed-checks: floorplan-final scan-shift scan-shift-selftest vt-mix vt-mix-selftest bank-paths bank-paths-selftest \
+                clock-report clock-report-selftest
 
 # Utilization, pin sides, macros and chains on the routed layout
 floorplan-final:
@@ -166,6 +167,16 @@ vt-mix-selftest:
 bank-paths:
 	$(ROUTED_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/bank_paths.tcl RUN_LOG_NAME_STEM=bank_paths
 
+# Bank 5's RAMs renamed out of their bank must fail on bank5.
+bank-paths-selftest:
+	@if $(ROUTED_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/bank_paths.tcl RUN_LOG_NAME_STEM=bank_paths_selftest \
+	    REPORT_MUTATION=lost_bank > /dev/null 2>&1; then \
+	  echo "bank-paths-selftest: a bank without RAMs passed"; exit 1; \
+	fi
+	@grep -q "^FAIL bank5: 0 RAMs" $(FLOW_LOGS)/bank_paths_selftest.log \
+	  || { echo "bank-paths-selftest: failed for another reason"; tail -n 20 $(FLOW_LOGS)/bank_paths_selftest.log; exit 1; }
+	@echo "bank-paths-selftest: a bank without RAMs fails as it must"
+
 # One session for each corner
 clock-report:
 	for corner in slow fast; do \
@@ -173,23 +184,48 @@ clock-report:
 	    RUN_LOG_NAME_STEM=clock_report_$$corner || exit 1; \
 	done
 
+# A session without aclk must fail on aclk.
+clock-report-selftest:
+	@if $(ROUTED_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_selftest \
+	    REPORT_MUTATION=no_aclk > /dev/null 2>&1; then \
+	  echo "clock-report-selftest: a session without aclk passed"; exit 1; \
+	fi
+	@grep -q "^FAIL aclk: no propagated arrival" $(FLOW_LOGS)/clock_report_selftest.log \
+	  || { echo "clock-report-selftest: failed for another reason"; tail -n 20 $(FLOW_LOGS)/clock_report_selftest.log; exit 1; }
+	@echo "clock-report-selftest: a session without aclk fails as it must"
+
 # -----------------------------------------------------------------------------
 # ECO on the routed layout
 # -----------------------------------------------------------------------------
 
-# The ECO repairs the routed layout of FLOW_VARIANT on sign-off's
-# parasitics, in a variant of its own, and writes its final views there.
+# The ECO repairs the routed layout of FLOW_VARIANT in a variant of its
+# own, and writes its final views there. It reads the flow's extraction of
+# the routed layout (6_final.spef, the platform's one set of RC rules) for
+# both corners, so that one sign-off run follows it. Sign-off's parasitics
+# (ECO_SPEF_DIR=build/signoff/srl/parasitics) serve too: its SS, TT and FF
+# files of run full2 were identical.
 ECO_VARIANT  ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS  := $(FLOW_WORK)/results/asap7/srl/$(ECO_VARIANT)
 ECO_REPORTS  := $(FLOW_WORK)/reports/asap7/srl/$(ECO_VARIANT)
-ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/srl/parasitics
+ifdef ECO_SPEF_DIR
+ECO_SPEF     ?= slow $(ECO_SPEF_DIR)/SS.spef fast $(ECO_SPEF_DIR)/FF.spef
+else
+ECO_SPEF     ?= slow $(FLOW_RESULTS)/6_final.spef fast $(FLOW_RESULTS)/6_final.spef
+endif
 
-flow-eco:
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+ECO_SCRIPTS  := $(CURDIR)/flow/eco.tcl $(FLOW_CONFIG) $(CURDIR)/constraints/srl_func.sdc
+
+flow-eco: $(ECO_RESULTS)/6_final.odb
+
+# The ECO variant holds what the later checks read: the synthesized netlist
+# and database, the chains' report, and the final views.
+$(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/srl/$(ECO_VARIANT)
+	rm -f $(ECO_RESULTS)/6_*
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLOW_RESULTS)/1_synth.odb $(ECO_RESULTS)/
 	cp $(FLOW_REPORTS)/scan_chains.rpt $(ECO_REPORTS)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF="slow $(ECO_SPEF_DIR)/SS.spef fast $(ECO_SPEF_DIR)/FF.spef"
+	  ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF="$(ECO_SPEF)"
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 include $(dir $(lastword $(MAKEFILE_LIST)))views.mk

@@ -46,6 +46,16 @@ lassign [worst_path -from $response_registers -to $response_ports] output_slack 
 # The flat netlist keeps the hierarchy in escaped names, gen_bank\[3\].u_bank.
 # and so on, which get_cells patterns do not match: names are compared
 # with their escapes taken out.
+# The selftest's bad input (REPORT_MUTATION=lost_bank): bank 5's RAMs are
+# renamed out of their bank, which must fail on bank5.
+if {[info exists ::env(REPORT_MUTATION)] && $::env(REPORT_MUTATION) eq "lost_bank"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first "gen_bank\[5\].u_bank." [string map {\\ ""} [$inst getName]]] == 0 && [[$inst getMaster] isBlock]} {
+      $inst rename "selftest_ram_[$inst getId]"
+    }
+  }
+}
+
 set all_rams      [get_cells * -filter "ref_name == fakeram7_128x64"]
 set all_registers [get_cells * -filter "ref_name =~ SDF*"]
 

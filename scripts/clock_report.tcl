@@ -6,12 +6,25 @@ source [file join [file dirname [file normalize [info script]]] .. flow routed_s
 
 set corner [lindex $::env(CORNERS) 0]
 
+# The selftest's bad input (REPORT_MUTATION=no_aclk): the cells on aclk's
+# port net pass no timing, so its registers have no arrival, which must
+# fail on aclk. (delete_clock crashed OpenSTA here.)
+if {[info exists ::env(REPORT_MUTATION)] && $::env(REPORT_MUTATION) eq "no_aclk"} {
+  set port_net [[[ord::get_db_block] findBTerm aclk] getNet]
+  foreach pin [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"] {
+    set_disable_timing [get_cells -of_objects $pin]
+  }
+}
+
 # Mean of the early and late arrival of the rising edge at a clock pin
 proc latency {pin} {
   set early [get_property $pin arrival_min_rise]
   set late  [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
-    return ""
+  # An unclocked pin reads INF and -INF, which Tcl takes for doubles
+  foreach value [list $early $late] {
+    if {![string is double -strict $value] || [string match -nocase *inf* $value] || [string match -nocase *nan* $value]} {
+      return ""
+    }
   }
   return [expr {($early + $late) / 2.0}]
 }
