@@ -104,6 +104,17 @@ export POST_PDN_TCL            = $(FLOW_DIR)/floorplan_check.tcl
 export PRE_IO_PLACEMENT_TCL    = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY           = 0.66
 
+# At 66 % the spine's cells stood at 55 to 79 % of the free area after the
+# tree, with the bands over the bank RAMs empty, and detailed routing of run
+# full2 left 65,663 violations after its first iteration, most of them on
+# M2 to M4 in the spine. Two sites of padding in global placement and one in
+# legalization spread the spine to 40 to 55 % and into those bands; global
+# routing then ended without overflow in 23 minutes (run pad1). A density
+# of 50 % alone spread it as far, but global routing took 43 minutes
+# (run dens2).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 # The routability loop did not reach its target within a 9-minute global
 # placement, which the CI budget cannot hold. Congestion is judged at
 # global routing instead.
