@@ -215,7 +215,10 @@ endif
 
 ECO_SCRIPTS  := $(CURDIR)/flow/eco.tcl $(FLOW_CONFIG) $(CURDIR)/constraints/srl_func.sdc
 
-flow-eco: $(ECO_RESULTS)/6_final.odb
+# The flow's final stage first (a no-op once it stands), then the ECO when
+# the routed layout or the ECO's own inputs are newer than its result.
+flow-eco: flow-final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.odb
 
 # The ECO variant holds what the later checks read: the synthesized netlist
 # and database, the chains' report, and the final views.
