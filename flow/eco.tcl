@@ -25,6 +25,15 @@ source $::env(SRL_FUNC_SDC)
 read_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
 
+# As after the tree (cts.tcl): scan_en holds still in functional mode, so
+# its setup paths are not repaired; sign-off's modes hold it by case
+# analysis. Without this the ECO saw 7,337 failing setup endpoints on pad1,
+# most of them scan_en's, against the real misses.
+proc scan_en_exception {} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+scan_en_exception
+
 puts "srl eco: before the repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -61,6 +70,39 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# aclk against clk on the routed layout: the tree's estimate put aclk at the
+# mean of clk, but routed clock wires made clk's arrival about 100 ps later
+# (run full2: 448.0 against 541.2 ps at SS). More of the tree's delay cells
+# go on aclk's pin, as the tree stage placed them, and the SDC is read again,
+# since port budgets count from each clock's mean arrival.
+source /opt/signoff/sdc.tcl
+set delay_cell   $::env(SRL_CLOCK_DELAY_CELL)
+set control_port [$block findBTerm aclk]
+set port_box     [$control_port getBBox]
+set delay_x      [ord::dbu_to_microns [expr {[[$block getCoreArea] xMax] - 2000}]]
+set delay_y      [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set core_mean    [mean_clock_arrival clk slow]
+set control_mean [mean_clock_arrival aclk slow]
+set gap          [expr {$core_mean - $control_mean}]
+set stage_delay  0.0
+set stages       0
+utl::info FLW 992 [format "ECO: mean arrival at the slow corner: clk %.1f, aclk %.1f ps" $core_mean $control_mean]
+while {$stages < $::env(SRL_CLOCK_DELAY_LIMIT) && ($stages == 0 ? $gap > 0 : $gap > $stage_delay / 2)} {
+  incr stages
+  set port_net [$control_port getNet]
+  set buffer [insert_buffer -net [$port_net getName] -buffer_cell $delay_cell -location [list $delay_x $delay_y] \
+    -buffer_name aclk_eco_delay_${stages}_ -net_name aclk_eco_delay_${stages}_]
+  [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+  set control_mean [mean_clock_arrival aclk slow]
+  set stage_delay  [expr {$gap - ($core_mean - $control_mean)}]
+  set gap          [expr {$core_mean - $control_mean}]
+}
+utl::info FLW 993 [format "ECO: aclk delayed by %d more %s, mean arrival %.1f ps against %.1f for clk" \
+  $stages $delay_cell $control_mean $core_mean]
+source $::env(SRL_FUNC_SDC)
+read_parasitics
+scan_en_exception
 
 # Slew and capacitance first: the flow skips the repair on global routes
 # (config.mk), so these misses reach the routed layout.
