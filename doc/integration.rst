@@ -66,8 +66,10 @@ East     from the top of the bank columns and their halos to the die's top
 =======  ====================================================================
 
 With a spine about 99 um wide, the 517 north pins stand about 0.19 um apart.
-No pin order table has been written yet; the routed database of run full2
-holds the pins as the flow placed them (``pins.tcl``).
+``make views`` writes the pin order of each edge (``srl_pin_order.txt``)
+beside the LEF abstract, from the final database. It ran on run full2's
+database (the pins as ``pins.tcl`` placed them, the same in pad1), not
+yet on pad1's or on the ECO's.
 
 3 Clocks
 ========
@@ -93,24 +95,28 @@ The functional constraints time ``rst_n``, ``scan_en`` and ``scan_in`` at
 500 ps and ``scan_out`` at 500 ps, and the shift constraints time every
 port at 5,000 ps of a 10 ns period.
 
-The first routed run, full2, gave the mean clock arrivals at the registers
-in the following table (sign-off's clock figures, routed parasitics). Its
-detailed routing was cut short and no ECO has run, so these figures will
-move; they are not yet for the core's clock plan.
+Run pad1, whose detailed route converged, gave the mean clock arrivals at
+the registers in the following table (sign-off's clock figures, routed
+parasitics, before the ECO). The ECO on the routed layout adds delay cells
+on ``aclk``'s pin and has not been signed off, so these figures will move;
+they are not yet for the core's clock plan.
 
 ======  ==========  ==========
 Corner  ``clk``     ``aclk``
 ======  ==========  ==========
-SS      541.2 ps    448.0 ps
-TT      414.4 ps    323.9 ps
-FF      343.2 ps    250.9 ps
+SS      651.5 ps    549.3 ps
+TT      503.3 ps    396.2 ps
+FF      419.4 ps    305.9 ps
 ======  ==========  ==========
 
-``aclk`` arrives 90 to 93 ps before the mean of ``clk`` at every corner, so
-the plan's single figure for both clocks does not hold on full2. The
-port registers of ``clk`` spread 85.5 ps at SS, against sign-off's 55.6 ps.
-Both misses stand in the sign-off pending list. ``make clock-report`` reads
-the same arrivals for each corner from the flow's own extraction.
+``aclk`` arrives 102 to 114 ps before the mean of ``clk`` at every corner,
+so the plan's single figure for both clocks does not hold on pad1 before
+its ECO. The port registers of ``clk`` spread 75.6 ps at SS, against
+sign-off's 55.6 ps. Both misses stand in the sign-off pending list.
+``make clock-report`` reads the same arrivals for each corner from the
+flow's own extraction. Run full2, whose route was cut short, had 541.2 ps
+for ``clk`` and 448.0 ps for ``aclk`` at SS: spreading the spine in pad1
+lengthened the tree.
 
 4 Resets
 ========

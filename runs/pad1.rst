@@ -92,3 +92,82 @@ with one violation, where full2's first attempt had 34,119 after
 iteration 2 and full1 1,383 after iteration 11. From iteration 7 on, one
 or two workers ran at a time (a load of about 1 on 15 cores). Antenna
 check: 0 net and 0 pin violations.
+
+4 Final stages
+==============
+
+Fill, the final report and the GDS merge took about 7 minutes. The flow's
+own drop analysis read 3.36 % on VDD and 3.61 % on VSS (estimate).
+
+5 Sign-off before the ECO
+=========================
+
+``signoff run signoff/srl.toml -D variant=base --out build/signoff/base``
+(8 cores, not recorded) judged pad1's routed database and GDS before the
+ECO, in both modes at every corner, in about 40 minutes: ``SIGNOFF FAIL``,
+20 checks passed; rtl, drc, lvs and record failed, and routing, ir,
+slack, clocks and electrical stayed open under their pending rows.
+
+=======================  ==============================================
+Check                    Figure (pad1 before the ECO; full2 in brackets)
+=======================  ==============================================
+routing                  1 router marker, no open (38,934)
+drc                      0 markers in the 72 windows drawn (1,826); fails
+                         only since its pending row now stands over nothing
+lvs                      no short and no open (819 shorts); fails only
+                         since its pending row stands over nothing
+slack, setup             -311.7 ps SS, +30.1 ps TT, +173.7 ps FF (func);
+                         shift +4,088.5 ps at SS (-491.8, -49.3, +170.4)
+slack, hold              -39.1 ps SS, -61.2 ps TT, -72.7 ps FF
+                         (-58.9, -75.2, -81.6)
+electrical               2,721 slew and 27 capacitance pins over at SS
+                         (2,336 and 9)
+clocks                   clk latency 651.5 ps at SS (541.2); port-register
+                         skew 75.6 ps against 55.6 (85.5); clock slew
+                         158 ps at TT (140.6)
+ir                       3.79 % VDD, 3.61 % VSS (3.84, 3.65; estimate)
+rtl                      3,079 of 7,768 register next states and 160 RAM
+                         inputs left unmatched or undecided (pass)
+record                   cell area, setup and wire length differ from the
+                         recorded full2 figures
+power                    113.7 mW, 90.0 of it in the RAMs (estimate)
+gatesim, bench           pass; load latency 7 cycles in every bank
+coverage, mutants        99.6 % / 99.3 %; 86.7 %, 4 survivors as before
+=======================  ==============================================
+
+The die is the frozen outline (358.56 x 92.88 um); the design has 48,717
+logic cells and 9,026.2 um2 of cell area, 1,055,289 um of wire and
+1,051,296 vias. Routing, DRC and LVS, which failed on full2's cut route,
+are clean but for one marker; the misses left are those that the ECO is
+for (slew, capacitance, setup and hold), the clock tree's skew and slew,
+the grid's drop, and the rtl comparison.
+
+The rtl comparison passed on full2, whose synthesized netlist is the same
+file. On pad1 it left points unproved, while equiv (the synthesized
+against the final netlist) and the gate simulation of the routed netlist
+passed. Its cause has not been read; it stands as a miss in
+``signoff/pending``.
+
+The setup miss at SS runs again from ``u_index.read_bucket_q`` to
+``gen_load[1].u_load.finding_3``. Spreading the spine lengthened the clock
+tree: clk's mean arrival at SS rose from 541.2 to 651.5 ps, and aclk,
+delayed to clk's mean as the tree stage estimated it, arrives 102.3 ps
+before that mean.
+
+6 ECO
+=====
+
+``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` then started on the
+same database, at commit ``e1cd038``. The ECO (``flow/eco.tcl``) read the
+flow's extraction of pad1 and reported, before any change, setup -311.7 ps
+and hold -72.7 ps (a first start, with scan_en's setup paths still timed,
+saw 7,337 failing endpoints and was stopped; ``e1cd038`` takes them out as
+the flow does after the tree). It put 6 more delay cells on aclk's pin
+(aclk's mean 650.8 ps against clk's 651.5, as its own session read them),
+544 buffers on 657 slew-failing nets, resized 1,990 cells for setup
+(1,595 failing endpoints), and added 4,491 hold buffers. Its session then
+read setup -42.1 ps and hold +10.0 ps on the routed parasitics with the
+new nets estimated. 9,776 nets were routed again; its detailed route
+stood at 23,302 violations 30 % into its first iteration when this record
+was written, so the ECO's route, final views and sign-off are not part of
+this record.

@@ -10,25 +10,29 @@ committed stores to the L1D in order. It is one flat ASAP7 block at 900 MHz
 with about 55,000 standard cells before the clock tree and 20 SRAM macros,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout, run full2](runs/srl_final.png)
+![Routed layout, run pad1](runs/srl_final.png)
 
 **Status: not signed off.** The RTL is frozen at commit `3d704f6`, with the
 outline of section 11.1 of the specification (die 358.560 x 92.880 um).
-Run full2, `make signoff` from a clean checkout of `2bf6cc1` (updated to
-`861d5fd` while it ran, in the routed reports and sign-off's time-outs
-only), reached a routed database, the GDS and a full `signoff run` in both
-modes at every corner. Its detailed routing was cut to two iterations as a
-study (`DETAILED_ROUTE_END_ITERATION=1` on make's command line), since the
-committed 17 iterations did not end within a working session: iterations 0
-to 2 alone took 90 minutes and left 34,119 violations. The verdict was
-`SIGNOFF FAIL`: 21 checks passed (among them the bench and the gate
-simulation of the routed netlist, coverage, mutants, equivalence, structure,
-constraints, exceptions and goals), and routing, drc, lvs, slack, clocks,
-electrical and ir failed. Each miss stands in `signoff/pending` with its
-figure, from run full2. The ECO on the routed layout (`make flow-eco`),
-which repairs the slew misses that the skipped repair on global routes
-leaves, has not run yet. The figures below come from commit `2bf6cc1` and
-run full2 unless the table names another run (`runs/full2.rst`).
+Run pad1 placed the frozen netlist with two sites of cell padding in
+global placement and one in legalization (committed in `cc5f54e`), which
+spread the crowded spine: detailed routing then ended all 17 iterations
+with one violation in 2 h 42 min on 14 threads, where run full2 had 34,119
+after three. A `signoff run` of pad1's routed database and GDS before the
+ECO (both modes, every corner) gave `SIGNOFF FAIL` with 20 checks passed:
+routing is down to one marker, and the deck's DRC and LVS are clean, but
+setup (-311.7 ps at SS), hold (-72.7 ps at FF), slew and capacitance,
+the clock tree's port skew and slew, the IR drop and the rtl comparison
+miss. Each miss stands in `signoff/pending` with its figure from pad1,
+which also lists the record check (`runs/signoff.csv` still holds run
+full2's recorded figures). `make signoff` now runs the ECO on the routed
+layout (`make flow-eco`) and signs off its variant `base_eco`; on pad1
+the ECO's repairs read setup -42.1 ps and hold +10.0 ps in its own
+session, but its route had not finished when these figures were written,
+so no sign-off of the ECO exists yet. Pad1's stages 3 to 5 ran in a
+worktree of `f8cc877` with the padding on make's command line, from
+full2's synthesis and floorplan (the same inputs); the figures below come
+from pad1 unless the table names another run (`runs/pad1.rst`).
 
 ## Targets and results
 
@@ -41,16 +45,17 @@ the SRAMs rests on their abstract, typical-only models and is an estimate.
 | Load searches per cycle | >= 2 | 2.0 | signoff bench, RTL `3d704f6` |
 | Stores in / out per cycle, sustained | >= 1 | 1.0 / 1.0 | signoff bench, RTL `3d704f6` |
 | Burst stores per cycle, empty to full | >= 2 | 2.0 (random, sequential, one doubleword, one index RAM) | signoff bench, RTL `3d704f6` |
-| Load latency, each of 8 banks | <= 7 cycles | 7 on the RTL; the latency test passes on the synthesized and the routed netlist | signoff bench and gatesim, full2 |
-| Setup slack, SS, func, 1,111 ps | >= 0 | -491.8 ps on the routed layout, two routing iterations, no ECO (estimate through the RAMs) | full2 |
-| Hold slack, func | >= 0 | -81.6 ps at FF, -58.9 ps at SS | full2 |
-| Setup slack, SS, shift, 10 ns | >= 0 | +4,202.0 ps | full2 |
+| Load latency, each of 8 banks | <= 7 cycles | 7 on the RTL; the latency test passes on the synthesized and the routed netlist | signoff bench and gatesim, pad1 |
+| Setup slack, SS, func, 1,111 ps | >= 0 | -311.7 ps on the routed layout before the ECO (estimate through the RAMs) | pad1 |
+| Hold slack, func | >= 0 | -72.7 ps at FF, -39.1 ps at SS, before the ECO | pad1 |
+| Setup slack, SS, shift, 10 ns | >= 0 | +4,088.5 ps | pad1 |
 | SLVT share of cells | <= 25% | 7.8% after the clock tree | route1 |
 | Starting utilization | 52% | 34.8% (missed, pending) | route2 |
 | Scan chain length | <= 500 flops | 19 chains of 402 or 403 (clk), 1 of 137 (aclk) | full2 |
 | Scan shift through every chain | all 20 | 20 of 20 on the routed netlist | full2 |
-| Global routing overflow | 0 before detailed routing | 0 after 30 iterations, with the repair on global routes skipped | full1, full2 |
-| Static IR drop per rail | <= 2% | 3.84% VDD, 3.65% VSS (missed, pending; estimate) | full2 |
+| Global routing overflow | 0 before detailed routing | 0 after 30 iterations, with the repair on global routes skipped | pad1 |
+| Detailed routing violations | 0 | 1 after 17 iterations (router); 0 deck markers in the windows drawn | pad1 |
+| Static IR drop per rail | <= 2% | 3.79% VDD, 3.61% VSS (missed, pending; estimate) | pad1 |
 | RTL line and branch coverage | >= 90% | 99.6% / 99.3% | signoff coverage, RTL `3d704f6` |
 | Mutants caught, all / control | >= 85% / 70% | 86.7% / 100% (26 of 30, 20 of 20) | signoff mutants, RTL `3d704f6` |
 
@@ -76,9 +81,9 @@ The targets are listed in the following table.
 | `make check` | sign-off's lock, design, bench, coverage and mutants checks, the four-state reset check, and the flow through global placement with the floorplan and scan check and `signoff run --early` |
 | `make bench`, `make bench-window` | the testbench on the RTL, and the burst and workload runs at 8 and 24 window entries |
 | `make model` | the Murphi models of the ordering and replay rules |
-| `make signoff` | the whole flow to GDS, the full `signoff run`, and the project's own checks of the routed layout |
+| `make signoff` | the whole flow to GDS, the ECO on the routed layout, the full `signoff run` of the ECO's variant `base_eco`, and the project's own checks of that layout |
 | `make signoff-record` | the same sign-off run, writing `runs/signoff.csv` |
-| `make flow-eco` | timing repair of the routed layout on sign-off's parasitics, as a stage of its own |
+| `make flow-eco` | the ECO as a stage of its own: aclk's delay, slew, setup and hold repair of the routed layout on the flow's extraction, and the incremental route, into the variant `base_eco` |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/views/` |
 
 The project's own scripts measure only what `signoff` does not: the scan
@@ -87,7 +92,8 @@ check (`scripts/xcheck_reset.sh`), the SLVT share (`scripts/vt_mix.tcl`),
 utilization against the planned 52%, pin sides, macro placement and chain
 lengths (`scripts/check_floorplan.tcl`), clock insertion and port skew
 (`scripts/clock_report.tcl`), and the worst path from each bank to the load
-response (`scripts/bank_paths.tcl`). A miss that stands in
+response (`scripts/bank_paths.tcl`). Each has a selftest, a bad input
+that must fail (`make routed-checks` runs them). A miss that stands in
 `signoff/pending` under its own key is reported by them as MISS, not
 failed.
 
