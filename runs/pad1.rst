@@ -167,7 +167,42 @@ the flow does after the tree). It put 6 more delay cells on aclk's pin
 544 buffers on 657 slew-failing nets, resized 1,990 cells for setup
 (1,595 failing endpoints), and added 4,491 hold buffers. Its session then
 read setup -42.1 ps and hold +10.0 ps on the routed parasitics with the
-new nets estimated. 9,776 nets were routed again; its detailed route
-stood at 23,302 violations 30 % into its first iteration when this record
-was written, so the ECO's route, final views and sign-off are not part of
-this record.
+new nets estimated. 9,776 nets were routed again, and the ECO's detailed route behaved as a
+whole new route: its first iteration stood at 61,087 violations 80 % in,
+after 28 minutes and 34.8 GB. At that pace it could not end, and be signed
+off, within the session, so it was stopped. The ECO's route, final views
+and sign-off are therefore not part of this record, and ``make signoff``,
+which now runs through the ECO, has not yet reached a verdict.
+
+The cause is the ECO's size rather than its route: 4,491 hold buffers and
+544 slew buffers, legalized around 62,805 locked cells, move routing in
+most of the spine. Hold misses of 72.7 ps at FF after routing, most of
+them into scan inputs, are the bulk. Repairing hold with margin before
+detailed routing (on global-route parasitics, where the flow skips the
+repair today) or with the kit's delay cells in place of buffer chains are
+the next changes to judge.
+
+7 Own checks on pad1 before the ECO
+===================================
+
+``make routed-checks FLOW_VARIANT=base`` on pad1's routed database:
+
+==========================  ================================================
+Check                       Result on pad1
+==========================  ================================================
+floorplan-final             0 failures, 2 pending misses (utilization
+                            34.8 % against 52 %); cells without taps and
+                            fill 9,026 um2, 42.9 % of the area left by the
+                            RAMs and halos; 20 of 20 chains whole
+scan-shift                  pass: 20 of 20 chains on ``6_final.v``
+scan-shift-selftest         a broken chain fails as it must
+vt-mix                      SLVT 6.4 % of cells (limit 25 %)
+vt-mix-selftest             a third of the cells in SLVT fails as it must
+bank-paths                  worst from each bank at the slow corner: bank 2
+                            -11.7 ps (return into ``gen_load[0]``), the
+                            others +39.4 to +334.8 ps (estimate)
+bank-paths-selftest         bank 5's RAMs renamed fails on bank5 as it must
+==========================  ================================================
+
+bank-paths reads the flow's own extraction (``6_final.spef``) and the
+RAMs' abstract models: an estimate.

@@ -28,8 +28,9 @@ which also lists the record check (`runs/signoff.csv` still holds run
 full2's recorded figures). `make signoff` now runs the ECO on the routed
 layout (`make flow-eco`) and signs off its variant `base_eco`; on pad1
 the ECO's repairs read setup -42.1 ps and hold +10.0 ps in its own
-session, but its route had not finished when these figures were written,
-so no sign-off of the ECO exists yet. Pad1's stages 3 to 5 ran in a
+session, but its 4,491 hold buffers made its detailed route a whole new
+route (61,087 violations 80 % into the first iteration), which was
+stopped, so no sign-off of the ECO exists yet. Pad1's stages 3 to 5 ran in a
 worktree of `f8cc877` with the padding on make's command line, from
 full2's synthesis and floorplan (the same inputs); the figures below come
 from pad1 unless the table names another run (`runs/pad1.rst`).
@@ -49,10 +50,10 @@ the SRAMs rests on their abstract, typical-only models and is an estimate.
 | Setup slack, SS, func, 1,111 ps | >= 0 | -311.7 ps on the routed layout before the ECO (estimate through the RAMs) | pad1 |
 | Hold slack, func | >= 0 | -72.7 ps at FF, -39.1 ps at SS, before the ECO | pad1 |
 | Setup slack, SS, shift, 10 ns | >= 0 | +4,088.5 ps | pad1 |
-| SLVT share of cells | <= 25% | 7.8% after the clock tree | route1 |
+| SLVT share of cells | <= 25% | 6.4% on the routed layout | pad1 |
 | Starting utilization | 52% | 34.8% (missed, pending) | route2 |
-| Scan chain length | <= 500 flops | 19 chains of 402 or 403 (clk), 1 of 137 (aclk) | full2 |
-| Scan shift through every chain | all 20 | 20 of 20 on the routed netlist | full2 |
+| Scan chain length | <= 500 flops | 19 chains of 402 or 403 (clk), 1 of 137 (aclk) | pad1 |
+| Scan shift through every chain | all 20 | 20 of 20 on the routed netlist | pad1 |
 | Global routing overflow | 0 before detailed routing | 0 after 30 iterations, with the repair on global routes skipped | pad1 |
 | Detailed routing violations | 0 | 1 after 17 iterations (router); 0 deck markers in the windows drawn | pad1 |
 | Static IR drop per rail | <= 2% | 3.79% VDD, 3.61% VSS (missed, pending; estimate) | pad1 |
