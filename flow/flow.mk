@@ -167,15 +167,22 @@ vt-mix-selftest:
 bank-paths:
 	$(ROUTED_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/bank_paths.tcl RUN_LOG_NAME_STEM=bank_paths
 
+# A report run on a bad input (REPORT_MUTATION) must fail, and for the
+# reason named: $(1) target, $(2) script, $(3) mutation, $(4) expected line,
+# $(5) what the bad input is.
+define report_selftest
+	@if $(ROUTED_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/$(2) RUN_LOG_NAME_STEM=$(1)_selftest \
+	    REPORT_MUTATION=$(3) > /dev/null 2>&1; then \
+	  echo "$(subst _,-,$(1))-selftest: $(5) passed"; exit 1; \
+	fi
+	@grep -q "$(4)" $(FLOW_LOGS)/$(1)_selftest.log \
+	  || { echo "$(subst _,-,$(1))-selftest: failed for another reason"; tail -n 20 $(FLOW_LOGS)/$(1)_selftest.log; exit 1; }
+	@echo "$(subst _,-,$(1))-selftest: $(5) fails as it must"
+endef
+
 # Bank 5's RAMs renamed out of their bank must fail on bank5.
 bank-paths-selftest:
-	@if $(ROUTED_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/bank_paths.tcl RUN_LOG_NAME_STEM=bank_paths_selftest \
-	    REPORT_MUTATION=lost_bank > /dev/null 2>&1; then \
-	  echo "bank-paths-selftest: a bank without RAMs passed"; exit 1; \
-	fi
-	@grep -q "^FAIL bank5: 0 RAMs" $(FLOW_LOGS)/bank_paths_selftest.log \
-	  || { echo "bank-paths-selftest: failed for another reason"; tail -n 20 $(FLOW_LOGS)/bank_paths_selftest.log; exit 1; }
-	@echo "bank-paths-selftest: a bank without RAMs fails as it must"
+	$(call report_selftest,bank_paths,bank_paths.tcl,lost_bank,^FAIL bank5: 0 RAMs,a bank without RAMs)
 
 # One session for each corner
 clock-report:
@@ -186,13 +193,7 @@ clock-report:
 
 # A session without aclk must fail on aclk.
 clock-report-selftest:
-	@if $(ROUTED_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_selftest \
-	    REPORT_MUTATION=no_aclk > /dev/null 2>&1; then \
-	  echo "clock-report-selftest: a session without aclk passed"; exit 1; \
-	fi
-	@grep -q "^FAIL aclk: no propagated arrival" $(FLOW_LOGS)/clock_report_selftest.log \
-	  || { echo "clock-report-selftest: failed for another reason"; tail -n 20 $(FLOW_LOGS)/clock_report_selftest.log; exit 1; }
-	@echo "clock-report-selftest: a session without aclk fails as it must"
+	$(call report_selftest,clock_report,clock_report.tcl,no_aclk,^FAIL aclk: no propagated arrival,a session without aclk)
 
 # -----------------------------------------------------------------------------
 # ECO on the routed layout
