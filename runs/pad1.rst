@@ -202,7 +202,27 @@ bank-paths                  worst from each bank at the slow corner: bank 2
                             -11.7 ps (return into ``gen_load[0]``), the
                             others +39.4 to +334.8 ps (estimate)
 bank-paths-selftest         bank 5's RAMs renamed fails on bank5 as it must
+clock-report, slow          ``clk`` mean 651.5 ps over 7,647 registers; its
+                            706 port registers 592.8 to 703.0 ps (58.8 ps
+                            off the mean); ``aclk`` mean 549.3 ps; 24 RAM
+                            clock pins 586.4 to 702.8 ps
+clock-report, fast          ``clk`` mean 419.4 ps; port registers 370.3 to
+                            462.0 ps (49.1 ps off the mean); ``aclk`` mean
+                            305.9 ps; RAM clock pins 368.3 to 458.8 ps
+clock-report-selftest       aclk's port cells disabled fails on aclk as it
+                            must
+xcheck_reset                pass in CI of this session (it reads the RTL)
 ==========================  ================================================
 
 bank-paths reads the flow's own extraction (``6_final.spef``) and the
 RAMs' abstract models: an estimate.
+
+8 Not run
+=========
+
+The ECO's route, its final views and sign-off (``make signoff`` as
+committed), ``make views`` on pad1, a recorded sign-off run of pad1
+(``runs/signoff.csv`` still holds full2), and a reading of the rtl
+comparison's unproved points. The drop analysis study of this session,
+which set each layer's resistance near zero in turn, gave drops that rose
+instead of falling and was not used.
