@@ -226,3 +226,14 @@ committed), ``make views`` on pad1, a recorded sign-off run of pad1
 comparison's unproved points. The drop analysis study of this session,
 which set each layer's resistance near zero in turn, gave drops that rose
 instead of falling and was not used.
+
+9 Script changes checked on these databases
+===========================================
+
+The aclk delay step, shared by the tree stage and the ECO since
+``b77b5c9`` (``flow/aclk_delay.tcl``), was run again both ways: the tree
+stage on pad1's placed database put 25 delay cells on aclk (524.6 ps
+against 530.1 for clk), as pad1's own tree stage did, and the ECO's step
+on full2's routed database 6 cells (548.9 against 541.2 ps), as before
+the change. The report selftests' shared recipe failed each bad input as
+it must on pad1's database.
