@@ -161,8 +161,8 @@ export SRL_CLOCK_GATE_DELAY_CELL = BUFx4_ASAP7_75t_L
 export SRL_CLOCK_GATE_TOLERANCE  = 10
 
 # The ECO splits clock leaves whose registers spread wider than this, in um
-# (clock_split.tcl). On run grid2's global routes, leaves split at 40 um
-# read a worst clock-pin slew of 37.1 ps at SS, against 107.5 unsplit.
+# (clock_split.tcl). Under the clock gates the tree builder left leaves of
+# a few registers spread over up to 120 um (runs/grt1.rst, section 11).
 export SRL_CLOCK_SPLIT_SPAN      = 40
 
 export SKIP_CTS_REPAIR_TIMING  = 1
@@ -206,8 +206,15 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_repair.tcl
 
 # Hold margin on the global routes (global_route.tcl). The tree stage's
 # margin of 10 ps on placed wires left -72.7 ps at FF once routed (pad1),
-# where the clock's routed arrival was 120 ps later than its estimate.
-export SRL_GRT_HOLD_MARGIN     = 20
+# where the clock's routed arrival was 120 ps later than its estimate. At
+# 20 ps the repair took 60 minutes on 4,144 endpoints and added 2.4 % of
+# cell area (run grid4); at 10 ps, 23 minutes on 1,394 endpoints and 0.9 %
+# (run grid5), each leaving -5.3 ps.
+export SRL_GRT_HOLD_MARGIN     = 10
+
+# Layer adjustment of M4 and M6 for the new route after the repair
+# (global_route_repair.tcl); the first route keeps fastroute.tcl's 0.15.
+export SRL_GRT_REROUTE_ADJUSTMENT = 0.10
 
 # Detailed routing of run full1 was at 1,383 violations in iteration 11
 # after two hours, then worked on one thread for 50 minutes without ending.

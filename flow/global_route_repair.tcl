@@ -17,8 +17,6 @@
 # flow/global_route_restart.tcl then runs the new route from the restart
 # database.
 
-source [file join [file dirname [info script]] clock_rules.tcl]
-
 proc srl_grt_report {label} {
   puts "srl routing: $label"
   report_worst_slack -max -digits 1
@@ -43,21 +41,21 @@ proc srl_grt_repair {} {
 }
 
 proc srl_grt_reroute {} {
-  # The leaf rule (global_route.tcl) comes off for the new route. With it,
-  # run grid4's new route after the repair (2.4 % more cell area) still
-  # overflowed after 30 iterations in 60 minutes, and the router then
-  # began another 30, dropping the rule on one net a round (GRT-0273), as
-  # route2 had done with the tree's own rule. The first route had needed 16
-  # extra iterations with it. Wide clock leaves are split in the ECO
-  # instead (clock_split.tcl). Without the rule, the new route loses what
-  # the repair gained on the first: on grid4's restart database, routed
-  # without overflow with M4 and M6 adjusted to 0.10, setup read -160.4 ps
-  # and the worst clock-pin slew 188.2 ps, against -39.7 ps after the
-  # repair (runs/grt1.rst, section 13). Which rules both routes share is
-  # still open.
-  puts "srl routing: leaf rule cleared on [srl_clear_clock_rules] clock nets for the new route"
+  # The leaf rule (global_route.tcl) stays on for the new route, and the
+  # horizontal layers M4 and M6, where the new routes overflowed, give it
+  # more of their tracks (SRL_GRT_REROUTE_ADJUSTMENT). On run grid5's
+  # restart database (runs/grt1.rst, section 14): with the rule and these
+  # adjustments, no overflow after 8 minutes, setup -106.1 ps, hold
+  # -30.6 ps and a worst clock-pin slew of 103.7 ps; with the rule cleared
+  # and the same adjustments, -144.1 ps, -30.5 ps and 185.0 ps. With the
+  # rule and the first route's adjustments, run grid4's new route still
+  # overflowed after 30 iterations and began another 30 (GRT-0273).
+  foreach layer {M4 M6} {
+    set_global_routing_layer_adjustment $layer $::env(SRL_GRT_REROUTE_ADJUSTMENT)
+  }
+  puts "srl routing: new route with M4 and M6 adjusted to $::env(SRL_GRT_REROUTE_ADJUSTMENT)"
 
-  # The whole block again, with the same settings as the first route
+  # The whole block again, with the first route's other settings
   log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
     {*}$::env(GLOBAL_ROUTE_ARGS)
   log_cmd estimate_parasitics -global_routing

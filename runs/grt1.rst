@@ -457,3 +457,59 @@ the same first route found 1,394 endpoints under the margin instead of
 4,144, run grid5, still running), and the same rules on both routes.
 Grid4 has no 5_1 database of the committed hook, and no layout of the
 current flow has been routed in detail.
+
+14 Run grid5: a smaller hold margin, and the leaf rule on both routes
+=====================================================================
+
+Run grid5 ran the global-route stage of ``e09d2bb`` from grid3's tree
+stage (a worktree, 8 threads) with ``SRL_GRT_HOLD_MARGIN`` at 10 on
+make's command line instead of 20:
+
+- First route, with the leaf rule: no overflow after 30 iterations in
+  21 min 32 s; setup -273.2 ps and hold -53.8 ps before the repair, as
+  on grid4.
+- repair_design: 5 min 31 s. Setup and hold repair: 23 min 5 s instead
+  of grid4's 60; 1,394 endpoints under the 10 ps margin instead of
+  4,144, cell area +0.9 % instead of +2.4 %. After the repair, on the
+  first route: setup -39.7 ps, hold -5.3 ps (the same scan input,
+  ``gen_bank[3].u_bank.result_meta[41]``), as on grid4. The worst hold
+  endpoints on the way were the index RAMs' write data and read enable.
+- New route without the leaf rule (the hook of ``e09d2bb``): 322, 39
+  and 16 congested regions after 5, 10 and 15 iterations; stopped at
+  iteration 15 when the session ended.
+
+Two new routes from grid5's restart database (own script in the
+restart's place, the global-route adjustment of M4 and M6 at 0.10
+instead of 0.15 for the new route, 8 and 7 threads side by side):
+
+======================  ==============  =============
+New route               leaf rule kept  leaf rule off
+======================  ==============  =============
+Overflow                0 (8 min 11 s)  0 (9 min 1 s)
+Setup at SS             -106.1 ps       -144.1 ps
+Setup TNS               -4,742.3 ps     -6,028.2 ps
+Hold                    -30.6 ps        -30.5 ps
+Worst clock-pin slew    103.7 ps        185.0 ps
+Pins over 60/80/100 ps  43 / 22 / 7     113 / 55 / 16
+Wire length             1,192,524 um    1,193,865 um
+======================  ==============  =============
+
+All figures are on each route's own global routes. With the leaf rule
+kept, the new route needed 11 extra iterations; its worst clock-pin slew
+is close to that of grid2's first route (107.5 ps). The setup and hold that the repair
+had reached on the first route (-39.7 and -5.3 ps) are not kept on
+either: on the new route, repair_design found 85 nets over the slew
+limit, and 117 setup and 202 hold endpoints failed.
+
+The commit that adds this section makes these the flow's settings: a hold margin of
+10 ps on the global routes, the leaf rule kept for the new route, and
+``SRL_GRT_REROUTE_ADJUSTMENT`` = 0.10 on M4 and M6 for it. Run grid5k
+is the leaf-rule column above; it is the flow of that commit run in two
+sessions (the restart script loads the repair's restart database), not
+in one.
+
+A repair on grid5k's routes with the router's incremental mode
+(``global_route -start_incremental``, repair_design, repair_timing,
+``-end_incremental``; own script, 2 threads) stopped in the hold repair
+with ``GRT-0183`` (heap underflow), as the tree's own rule had made it
+stop before: the incremental route does not take the leaf rule.
