@@ -212,7 +212,13 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_repair.tcl
 # (run grid5), each leaving -5.3 ps.
 export SRL_GRT_HOLD_MARGIN     = 10
 
-# Layer adjustment of M4 and M6 for the new route after the repair
+# Rounds of repair and new route on the global routes
+# (global_route_repair.tcl). On run grid5 the new route after one repair
+# read setup -106.1 ps and hold -30.6 ps, and after a second -27.3 and
+# -19.5 ps (runs/grt1.rst, section 14).
+export SRL_GRT_ROUNDS          = 2
+
+# Layer adjustment of M4 and M6 for the new routes after the repairs
 # (global_route_repair.tcl); the first route keeps fastroute.tcl's 0.15.
 export SRL_GRT_REROUTE_ADJUSTMENT = 0.10
 

@@ -1,11 +1,18 @@
 # =============================================================================
-# global_route_repair.tcl : repair on the global routes, then a new route
+# global_route_repair.tcl : repairs on the global routes, each with a new route
 # =============================================================================
 #
 # Sourced after the flow's global route (POST_GLOBAL_ROUTE_TCL). Slew,
 # capacitance, setup and hold are repaired on the global routes' parasitics,
 # the new and resized cells are legalized, and the whole block is then
-# routed again from scratch.
+# routed again from scratch. This is done SRL_GRT_ROUNDS times.
+#
+# A repair holds on the routes it was made on; a new route moves the
+# slack. On run grid5 the first repair took setup from -273.2 to -39.7 ps
+# and hold from -53.8 to -5.3 ps, and its new route read -106.1 and
+# -30.6 ps. A second repair on that route met both (+0.7 and +10.1 ps, 394
+# cells in 4 minutes), and its new route read -27.3 and -19.5 ps
+# (runs/grt1.rst, section 14).
 #
 # The flow's own repair (SKIP_INCREMENTAL_REPAIR = 0) ends with an
 # incremental route of the nets that the repair and legalization touched.
@@ -14,8 +21,8 @@
 # of the whole block took 22 to 25 minutes on every run so far.
 #
 # With srl_grt_define_only set, the file defines its procedures only:
-# flow/global_route_restart.tcl then runs the new route from the restart
-# database.
+# flow/global_route_restart.tcl then runs the rounds from the first new
+# route on, from the restart database.
 
 proc srl_grt_report {label} {
   puts "srl routing: $label"
@@ -24,20 +31,17 @@ proc srl_grt_report {label} {
   report_tns -digits 1
 }
 
-proc srl_grt_repair {} {
-  srl_grt_report "before the repair on the global routes"
+proc srl_grt_repair {round} {
+  srl_grt_report "before repair $round on the global routes"
 
   repair_design_helper
   repair_timing_helper
 
-  srl_grt_report "after the repair, on the global routes before the new route"
+  srl_grt_report "after repair $round, on the global routes before the new route"
 
   # New and resized cells onto legal sites
   log_cmd detailed_placement
   check_placement -verbose
-
-  # A restart point, should the new route fail
-  write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
 }
 
 proc srl_grt_reroute {} {
@@ -61,12 +65,25 @@ proc srl_grt_reroute {} {
   log_cmd estimate_parasitics -global_routing
 
   srl_grt_report "after the new route"
+}
 
-  # Guides of the new route (the flow wrote the first route's guides)
+# SRL_GRT_ROUNDS rounds of repair and new route. The first repair writes
+# the restart database; from it (restart = 1) the first repair is skipped.
+proc srl_grt_rounds {restart} {
+  for {set round 1} {$round <= $::env(SRL_GRT_ROUNDS)} {incr round} {
+    if {!($restart && $round == 1)} {
+      srl_grt_repair $round
+      if {$round == 1} {
+        # A restart point, should the new route fail
+        write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
+      }
+    }
+    srl_grt_reroute
+  }
+  # Guides of the last route (the flow wrote the first route's guides)
   write_guides $::env(RESULTS_DIR)/route.guide
 }
 
 if {![info exists ::srl_grt_define_only]} {
-  srl_grt_repair
-  srl_grt_reroute
+  srl_grt_rounds 0
 }

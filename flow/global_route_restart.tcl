@@ -1,9 +1,10 @@
 # =============================================================================
-# global_route_restart.tcl : the new global route from the restart database
+# global_route_restart.tcl : the new global routes from the restart database
 # =============================================================================
 #
-# Runs the second half of global_route_repair.tcl on 5_1_grt_repaired.odb,
-# the database that the repair wrote before its new route, and writes the
+# Runs the rounds of global_route_repair.tcl from the first new route on,
+# from 5_1_grt_repaired.odb, the database that the first repair wrote
+# before its new route, and writes the
 # stage's results as the flow would (5_1_grt.odb, 5_1_grt.sdc). For a run
 # whose new route failed or was stopped:
 #
@@ -26,7 +27,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 
 set ::srl_grt_define_only 1
 source [file join [file dirname [info script]] global_route_repair.tcl]
-srl_grt_reroute
+srl_grt_rounds 1
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -501,15 +501,34 @@ had reached on the first route (-39.7 and -5.3 ps) are not kept on
 either: on the new route, repair_design found 85 nets over the slew
 limit, and 117 setup and 202 hold endpoints failed.
 
-The commit that adds this section makes these the flow's settings: a hold margin of
+Commit ``d9ba8ad`` makes these the flow's settings: a hold margin of
 10 ps on the global routes, the leaf rule kept for the new route, and
 ``SRL_GRT_REROUTE_ADJUSTMENT`` = 0.10 on M4 and M6 for it. Run grid5k
-is the leaf-rule column above; it is the flow of that commit run in two
-sessions (the restart script loads the repair's restart database), not
-in one.
+is the leaf-rule column above, run in a session of its own from the
+repair's restart database.
 
 A repair on grid5k's routes with the router's incremental mode
 (``global_route -start_incremental``, repair_design, repair_timing,
 ``-end_incremental``; own script, 2 threads) stopped in the hold repair
 with ``GRT-0183`` (heap underflow), as the tree's own rule had made it
 stop before: the incremental route does not take the leaf rule.
+
+Run grid5r2 (own script, 2 threads) then repaired grid5k's routes again
+and routed the whole block a third time, with the same rule and
+adjustments:
+
+- repair_design: 124 buffers in 85 nets. Setup: 118 endpoints; hold: 202
+  endpoints, 270 hold buffers. 394 cells in 3 min 49 s. After the
+  repair, on grid5k's routes: setup +0.7 ps, hold +10.1 ps, no TNS.
+- Third route: no overflow after 14 extra iterations in 9 min 28 s;
+  1,197,852 um of wire. On its own global routes: setup -27.3 ps (TNS
+  -707.0 ps), hold -19.5 ps, worst clock-pin slew 106.5 ps with 47 / 26
+  / 5 pins over 60 / 80 / 100 ps.
+
+Each new route moves setup and hold by tens of picoseconds from where the
+repair left them, but the second repair is small, and its route lands
+closer. The commit that adds this paragraph makes two rounds of repair
+and new route the flow (``SRL_GRT_ROUNDS`` = 2); grid5r2 is that flow
+run in two sessions from the restart database. Its database went on to
+detailed routing (14 threads), the first of the current flow.
+

@@ -34,5 +34,6 @@ split1,2026-12-23,9dbff43 with the clock split in the tree stage (study; RTL 3d7
 grid4,2026-12-23,7ebd523 and aae5c8e (RTL 3d704f6; from grid3's tree),5_1 global route; own repair hook; new route after the repair stopped with GRT-0116,-39.7 (global routes; after setup repair),not read,-5.3 (global routes; after hold repair; 20 ps margin),51 (new route after the repair; GRT iteration 30; 56 min),not routed,not read,not read
 grid4m,2026-12-23,aae5c8e with M4 and M6 adjusted to 0.10 for the new route (study; RTL 3d704f6; from grid4's repaired database),5_1 new global route after the repair; study,-160.4 (global routes; after the new route),-9044.0 (global routes; after the new route),-46.4 (global routes; after the new route),0 (GRT iteration 30; 13 min),not routed,not read,not read
 grid5,2026-12-23,e09d2bb with SRL_GRT_HOLD_MARGIN=10 on the command line (RTL 3d704f6; from grid3's tree),5_1 global route and own repair hook; new route without the leaf rule stopped at iteration 15 when the session ended,-39.7 (global routes; after setup repair),-2657.1 (global routes; after setup repair),-5.3 (global routes; after hold repair; 10 ps margin),0 (first route; GRT iteration 30; 22 min),not routed,not read,not read
-grid5k,2026-12-23,grid5's restart database with the leaf rule kept and M4 and M6 at 0.10 (the flow of the next commit in two sessions; RTL 3d704f6),5_1 new global route after the repair,-106.1 (global routes; after the new route),-4742.3 (global routes; after the new route),-30.6 (global routes; after the new route),0 (new route; 8 min),routing,not read,not read
+grid5k,2026-12-23,grid5's restart database with the leaf rule kept and M4 and M6 at 0.10 (the flow of the next commit in two sessions; RTL 3d704f6),5_1 new global route after the repair,-106.1 (global routes; after the new route),-4742.3 (global routes; after the new route),-30.6 (global routes; after the new route),0 (new route; 8 min),not routed (its detailed route was stopped for grid5r2's),not read,not read
 grid5c,2026-12-23,grid5's restart database with the leaf rule off and M4 and M6 at 0.10 (study; RTL 3d704f6),5_1 new global route after the repair; study,-144.1 (global routes; after the new route),-6028.2 (global routes; after the new route),-30.5 (global routes; after the new route),0 (new route; 9 min),not routed,not read,not read
+grid5r2,2026-12-23,grid5k's database repaired again and routed a third time (the flow of SRL_GRT_ROUNDS=2 in two sessions; RTL 3d704f6),5_1 third global route after the second repair,-27.3 (global routes; after the third route),-707.0 (global routes; after the third route),-19.5 (global routes; after the third route),0 (third route; 9 min),routing,not read,not read
