@@ -69,6 +69,21 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 
 remove_fillers
+
+# The global routes as the flow left them: its layer adjustments, with M4
+# and M6 as for the new routes after the repairs (global_route_repair.tcl)
+source $::env(FASTROUTE_TCL)
+foreach layer {M4 M6} {
+  set_global_routing_layer_adjustment $layer $::env(SRL_GRT_REROUTE_ADJUSTMENT)
+}
+
+# The clock nets' non-default rules come off: with the leaf rule on, the
+# incremental route stopped with GRT-0183 (heap underflow) inside the hold
+# repair on run grid5k's global routes (runs/grt1.rst, section 14). The
+# routed clock wires keep their width; only nets routed again lose it.
+source [file join [file dirname [info script]] clock_rules.tcl]
+utl::info FLW 996 "ECO: non-default rule cleared on [srl_clear_clock_rules] clock nets."
+
 global_route -start_incremental
 
 # Clock leaves whose registers lie far apart get a buffer for each group
@@ -88,8 +103,8 @@ source $::env(SRL_FUNC_SDC)
 read_parasitics
 scan_en_exception
 
-# Slew and capacitance first: the flow skips the repair on global routes
-# (config.mk), so these misses reach the routed layout.
+# Slew and capacitance first: detailed routing and extraction move them
+# from what the repair on global routes saw.
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -skip_last_gasp -sequence $::env(SETUP_MOVE_SEQUENCE) \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
@@ -130,7 +145,15 @@ foreach net [$block getNets] {
 }
 utl::info FLW 995 "ECO: $changed nets to route again."
 
-global_route -end_incremental
+# With the rules cleared, the incremental route still stopped with GRT-0183
+# on one of the new hold buffers' nets on grid5r2's global routes, each
+# time at the same net; a whole new global route after it ended without
+# overflow in 9 minutes. Its guides then stand for every net, while only
+# the nets listed above have lost their wires.
+if {[catch {global_route -end_incremental} message]} {
+  utl::warn FLW 997 "ECO: incremental global route failed ($message); routing the whole block globally again."
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 

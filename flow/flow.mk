@@ -215,6 +215,7 @@ ECO_SPEF     ?= slow $(FLOW_RESULTS)/6_final.spef fast $(FLOW_RESULTS)/6_final.s
 endif
 
 ECO_SCRIPTS  := $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/clock_split.tcl $(CURDIR)/flow/aclk_delay.tcl \
+                $(CURDIR)/flow/clock_rules.tcl $(CURDIR)/flow/fastroute.tcl \
                 $(FLOW_CONFIG) $(CURDIR)/constraints/srl_func.sdc
 
 # The flow's final stage first (a no-op once it stands), then the ECO when

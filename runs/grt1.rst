@@ -532,3 +532,16 @@ and new route the flow (``SRL_GRT_ROUNDS`` = 2); grid5r2 is that flow
 run in two sessions from the restart database. Its database went on to
 detailed routing (14 threads), the first of the current flow.
 
+
+The ECO (``flow/eco.tcl``) repairs the routed layout in the router's
+incremental mode. Two tests of that mode on grid5r2's global routes (own
+script, 1 thread; a hold repair at 10 ps margin, legalization, then
+``-end_incremental``): with the clock rules cleared, the hold repair
+passed (195 endpoints, 258 buffers, hold +10.0 ps), and
+``-end_incremental`` then stopped with ``GRT-0183`` on net ``net24013``,
+one of the new buffers' nets, in both tests. After the error, in the
+same session, a whole new global route ended without overflow in
+8 min 37 s. The ECO therefore clears the clock rules before its
+incremental start, and falls back to a whole global route when the
+incremental one fails. The router's heap underflow is a known fault of
+its 3D maze stage; later versions recover the edge instead of stopping.
