@@ -222,6 +222,11 @@ export SRL_GRT_ROUNDS          = 2
 # (global_route_repair.tcl); the first route keeps fastroute.tcl's 0.15.
 export SRL_GRT_REROUTE_ADJUSTMENT = 0.10
 
+# The clock leaf rule comes off before detailed routing (detail_route.tcl):
+# with it, detailed routing had twice the violations and took twice as
+# long (run grid5r2).
+export PRE_DETAIL_ROUTE_TCL    = $(FLOW_DIR)/detail_route.tcl
+
 # Detailed routing of run full1 was at 1,383 violations in iteration 11
 # after two hours, then worked on one thread for 50 minutes without ending.
 # A first full pass must reach the final database, so routing stops after

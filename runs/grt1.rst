@@ -545,3 +545,37 @@ same session, a whole new global route ended without overflow in
 incremental start, and falls back to a whole global route when the
 incremental one fails. The router's heap underflow is a known fault of
 its 3D maze stage; later versions recover the edge instead of stopping.
+
+15 Run grid5r2: detailed routing and the leaf rule
+==================================================
+
+Grid5r2's database (the last route of section 14) went to the flow's
+detailed route (``e09d2bb``'s worktree, 14 threads, 16 iterations). Its
+iteration 0 ended with 107,738 violations after 78 min, against pad1's
+49,619 after 28 min; at that pace the route could not end within the
+session, so it was stopped. The host read 20 to 22 % of its CPU time as
+stolen during this and the next run (``top``), which accounts for part of
+the time but not the violations.
+
+Iteration 0 again, on the same database with the clock rules taken off
+(own script, 14 threads, stopped 70 % in):
+
+=============  ========================  ========================  =======================
+Iteration 0    grid5r2, leaf rule on     grid5r2, leaf rule off    pad1, no leaf rule
+=============  ========================  ========================  =======================
+30 % in        29,210 after 7 min 13 s   not read                  12,592 after 5 min 39 s
+60 % in        55,669 after 28 min 36 s  25,329 after 14 min 19 s  24,443 after 14 min 0 s
+Whole          107,738 after 78 min      not run                   49,619 after 28 min
+=============  ========================  ========================  =======================
+
+The leaf rule doubles detailed routing's work; the rest of the flow's
+changes since pad1 (the repair on global routes, the M7 and M8 straps,
+the adjustments of M4 and M6) do not show in iteration 0. The commit
+that adds this section takes the rule off before detailed routing
+(``flow/detail_route.tcl``, ``PRE_DETAIL_ROUTE_TCL``): the global routes
+and their repair keep it, and the leaf nets are routed at the default
+width inside their guides, so their slew will read above the global
+routes' 106.5 ps. Run grid5r2's detailed route was then started again
+that way, with ``DETAILED_ROUTE_END_ITERATION`` = 6 on make's command
+line, so that it can end and be signed off within the session (pad1
+stood at 92 violations after iteration 6).

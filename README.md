@@ -49,18 +49,22 @@ every 5.4 um and M8 straps every 10.8 um (its drop read 1.35 % on VDD and
 `b611c7a` the leaf nets are routed at twice the width on M2 and M3 (on
 run grid2's global routes the worst clock-pin slew at SS fell from 155.2
 to 107.5 ps, still over the limit). No layout after these changes has
-been routed yet: the flow's own repair on global routes ends with an
-incremental route that did not end after its hold repair (runs grt1 and
-grid3), so since `7ebd523` the repair is the project's own hook
+been routed in detail yet. The flow's own repair on global routes ends
+with an incremental route that did not end after its hold repair (runs
+grt1 and grid3), so since `7ebd523` the repair is the project's own hook
 (`flow/global_route_repair.tcl`), which routes the whole block again
-after it. On run grid4 that repair took setup on the global routes to
--39.7 ps and hold to -5.3 ps on its 20 ps margin, but the new route left
-51 overflows, all in one column at the block's middle above the index
-RAMs, where two thirds of the hold buffers stand, and stopped
-(`GRT-0116`; `runs/grt1.rst`, section 13). A study that routed the same
-database without overflow lost the repair's gains (setup -160.4 ps,
-clock-pin slew 188.2 ps on its global routes), since the new route
-lacks the first route's clock leaf rule. The wide
+after it. A repair holds only on the routes it was made on, so since
+`f7c1aac` the hook runs two rounds of repair and new route, with a hold
+margin of 10 ps, the clock leaf rule kept and M4 and M6 adjusted to 0.10
+for the new routes (`d9ba8ad`). On run grid5r2 (from grid3's tree, in
+two sessions) the first repair took setup on the global routes from
+-273.2 to -39.7 ps and hold from -53.8 to -5.3 ps; the route after it
+read -106.1 and -30.6 ps; the second repair (394 cells) met both, and
+the last route read setup -27.3 ps, hold -19.5 ps and a worst clock-pin
+slew of 106.5 ps at SS, without overflow (`runs/grt1.rst`, section 14).
+Its detailed route on 14 threads ended iteration 0 with 107,738
+violations after 78 minutes, against pad1's 49,619 after 28, and could
+not end within the session, so it was stopped (section 15). The wide
 clock leaves are split by the ECO (`flow/clock_split.tcl`, since
 `9dbff43` and `d66616b`): the tree builder left leaves of a few
 registers spread over up to 120 um under the clock gates. Pad1's stages 3 to 5 ran in a worktree of
