@@ -579,3 +579,46 @@ routes' 106.5 ps. Run grid5r2's detailed route was then started again
 that way, with ``DETAILED_ROUTE_END_ITERATION`` = 6 on make's command
 line, so that it can end and be signed off within the session (pad1
 stood at 92 violations after iteration 6).
+
+16 Run grid5r2 routed and signed off, before the ECO
+====================================================
+
+Grid5r2's database, with the leaf rule off (``flow/detail_route.tcl``)
+and ``DETAILED_ROUTE_END_ITERATION`` = 6 on make's command line, was
+routed in detail on 14 threads in 2 h 0 min: 50,749, 19,747, 19,460,
+2,951, 1,152, 647 and 354 violations after iterations 0 to 6 (pad1:
+49,619 after iteration 0, 92 after iteration 6). Fill, final stage and
+GDS followed (``do-5_3_fillcell`` to ``do-gds``, 6 min). The layout
+picture is ``runs/srl_final.png``.
+
+``signoff run signoff/srl.toml -D variant=base --record`` on that layout
+(both modes, every corner, 23 min; ``runs/signoff.csv``): ``SIGNOFF
+FAIL``, 20 checks passed; rtl, ir, drc, lvs and record failed; routing,
+slack, clocks and electrical open. rtl, ir and record failed only
+because nothing failed under their pending rows any more, so those rows
+are removed: the rtl comparison and the grid's static drop pass on this
+layout.
+
+============================  ============================================
+Check                         grid5r2, before the ECO
+============================  ============================================
+Setup, SS, func               -168.5 ps, 775 of 17,306 endpoints
+Hold, FF / TT / SS            -34.0 ps (93) / -24.6 ps (19) / -10.5 ps (2)
+Output hold, FF               -11.0 ps at scan_out[19]
+Clock-pin slew, TT            192.1 ps, 95 of 7,784 pins over 60 ps
+Port-register skew            passes
+Slew over 320 ps, SS          1,027 pins (worst 639.7 ps)
+Router markers                354, at x = 173 to 253 um above the index RAMs
+Deck markers                  10 (M4.S.1 6, M4.S.2 4)
+LVS shorts                    61
+SLVT share (own check)        8.1 %
+Scan shift (own check)        20 of 20 chains
+============================  ============================================
+
+Own checks (``make routed-checks FLOW_VARIANT=base`` and
+``scripts/xcheck_reset.sh`` in the worktree): scan shift passed through
+all 20 chains on the final netlist, chain lengths, pin sides and Vt mix
+passed, and the four-state reset check passed on the RTL. The ECO
+(``make flow-eco``) was not run on this layout, and the flow as
+committed routes 16 iterations: neither a full route nor ``make
+signoff`` from a clean checkout has run on the current flow.

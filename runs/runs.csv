@@ -37,3 +37,4 @@ grid5,2026-12-23,e09d2bb with SRL_GRT_HOLD_MARGIN=10 on the command line (RTL 3d
 grid5k,2026-12-23,grid5's restart database with the leaf rule kept and M4 and M6 at 0.10 (the flow of the next commit in two sessions; RTL 3d704f6),5_1 new global route after the repair,-106.1 (global routes; after the new route),-4742.3 (global routes; after the new route),-30.6 (global routes; after the new route),0 (new route; 8 min),not routed (its detailed route was stopped for grid5r2's),not read,not read
 grid5c,2026-12-23,grid5's restart database with the leaf rule off and M4 and M6 at 0.10 (study; RTL 3d704f6),5_1 new global route after the repair; study,-144.1 (global routes; after the new route),-6028.2 (global routes; after the new route),-30.5 (global routes; after the new route),0 (new route; 9 min),not routed,not read,not read
 grid5r2,2026-12-23,grid5k's database repaired again and routed a third time (the flow of SRL_GRT_ROUNDS=2 in two sessions; RTL 3d704f6),5_1 third global route after the second repair,-27.3 (global routes; after the third route),-707.0 (global routes; after the third route),-19.5 (global routes; after the third route),0 (third route; 9 min),routing,not read,not read
+grid5r2x,2026-12-23,284b05c (grid5r2's global routes; RTL 3d704f6; DETAILED_ROUTE_END_ITERATION=6 on the command line),6_final routed database and GDS (7 DRT iterations); signoff run before the ECO: SIGNOFF FAIL (20 passed; rtl ir drc lvs record failed; routing slack clocks electrical open),-168.5 (SS func; signoff),not read,-34.0 (FF; signoff),0 (third route; 9 min),354 (DRT iteration 6); 10 deck markers,not read,not read
