@@ -229,13 +229,9 @@ export PRE_DETAIL_ROUTE_TCL    = $(FLOW_DIR)/detail_route.tcl
 
 # Detailed routing of run full1 was at 1,383 violations in iteration 11
 # after two hours, then worked on one thread for 50 minutes without ending.
-# On grid5r2's global routes (run grid5r2x, 14 threads) iterations 0 to 6
-# took 2 h 0 min and left 354 violations, from 50,749, 19,747, 19,460,
-# 2,951, 1,152 and 647. A make signoff from a clean checkout must reach
-# its verdict within one working day, so routing stops after iteration 8;
-# the ECO's detailed route continues on what is left, and sign-off's DRC
-# counts the rest.
-export DETAILED_ROUTE_END_ITERATION = 8
+# A first full pass must reach the final database, so routing stops after
+# iteration 16 and what it leaves is counted by sign-off's DRC.
+export DETAILED_ROUTE_END_ITERATION = 16
 
 
 # M8 and M9 carry only the grid, and need resistance for the flow's reports
