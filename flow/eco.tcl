@@ -116,7 +116,14 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Only new and resized cells move: the others stay locked through
-# legalization, and are placed again after it.
+# legalization, and are placed again after it. The new cells keep the
+# flow's padding (CELL_PAD_IN_SITES_DETAIL_PLACEMENT), as every stage of
+# the flow sets it before legalizing: without it they abutted routed
+# cells, and the ECO's detailed route of run clean1 stopped with DRT-1231
+# (no access point) on the scan-enable pin of a register beside them.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -154,8 +161,65 @@ if {[catch {global_route -end_incremental} message]} {
   utl::warn FLW 997 "ECO: incremental global route failed ($message); routing the whole block globally again."
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# A detailed route that stops with DRT-1231 (a pin without an access
+# point) is run again after the wires of every net on the named pins'
+# cells are destroyed, up to three times; a fourth time every signal wire
+# is destroyed and the block is routed again from its guides. The
+# router's output is read for the pins' names.
+proc srl_eco_detailed_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
+
+proc srl_destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+for {set try 1} {1} {incr try} {
+  utl::teeStringBegin
+  set failed [catch {srl_eco_detailed_route} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+    lappend pins $pin
+  }
+  if {[llength $pins] == 0 || $try > 4} {
+    utl::error FLW 998 "ECO: detailed route failed on try $try: $message"
+  }
+  if {$try <= 3} {
+    set nets {}
+    foreach pin $pins {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 999 "ECO: no cell for the pin $pin named by the router"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    set count [srl_destroy_wires [lsort -unique $nets]]
+    utl::warn FLW 988 "ECO: detailed route try $try stopped with $message at [join $pins {, }]; wires of $count nets on their cells destroyed."
+  } else {
+    set count [srl_destroy_wires [$block getNets]]
+    utl::warn FLW 989 "ECO: detailed route try $try stopped with $message at [join $pins {, }]; wires of all $count signal nets destroyed."
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Fill and write
