@@ -118,9 +118,7 @@ report_tns -digits 1
 # Only new and resized cells move: the others stay locked through
 # legalization, and are placed again after it. The new cells keep the
 # flow's padding (CELL_PAD_IN_SITES_DETAIL_PLACEMENT), as every stage of
-# the flow sets it before legalizing: without it they abutted routed
-# cells, and the ECO's detailed route of run clean1 stopped with DRT-1231
-# (no access point) on the scan-enable pin of a register beside them.
+# the flow sets it before legalizing.
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -139,18 +137,49 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-set changed 0
+set changed {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
+    lappend changed $net
   }
 }
-utl::info FLW 995 "ECO: $changed nets to route again."
+
+# Every net on a cell that a changed net reaches loses its wires too. On
+# run clean1 the detailed route with only the changed nets unrouted
+# stopped with DRT-1231 (a pin without an access point): on the
+# scan-enable pin of a register whose other pins kept their wires, and,
+# once those were destroyed, on a data pin of a RAM whose neighbouring
+# pins kept theirs. Destroying the wires of the named cells' nets and
+# running the route again in the same session made it go on, but it then
+# stood above 31,000 violations from iteration 3 to 5, where the flow's
+# own route had 2,427 after iteration 3, and it was stopped.
+set cells {}
+foreach net $changed {
+  foreach iterm [$net getITerms] {
+    dict set cells [[$iterm getInst] getName] [$iterm getInst]
+  }
+}
+set unrouted {}
+foreach net $changed {
+  dict set unrouted [$net getName] $net
+}
+dict for {name inst} $cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set unrouted [$net getName] $net
+  }
+}
+set destroyed 0
+dict for {name net} $unrouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 995 "ECO: [llength $changed] nets changed; [dict size $unrouted] nets on their [dict size $cells] cells to route again ($destroyed had wires)."
 
 # With the rules cleared, the incremental route still stopped with GRT-0183
 # on one of the new hold buffers' nets on grid5r2's global routes, each
@@ -162,63 +191,21 @@ if {[catch {global_route -end_incremental} message]} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 }
 
-# A detailed route that stops with DRT-1231 (a pin without an access
-# point) is run again after the wires of every net on the named pins'
-# cells are destroyed, up to three times; a fourth time every signal wire
-# is destroyed and the block is routed again from its guides. The
-# router's output is read for the pins' names.
-proc srl_eco_detailed_route {} {
+# One try: a second detailed route in the same session did not converge
+# (see above), so a pin without an access point ends the ECO with the
+# pins named.
+utl::teeStringBegin
+set failed [catch {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-}
-
-proc srl_destroy_wires {nets} {
-  set count 0
-  foreach net $nets {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-
-for {set try 1} {1} {incr try} {
-  utl::teeStringBegin
-  set failed [catch {srl_eco_detailed_route} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
+} message]
+set output [utl::teeStringEnd]
+if {$failed} {
   set pins {}
   foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
     lappend pins $pin
   }
-  if {[llength $pins] == 0 || $try > 4} {
-    utl::error FLW 998 "ECO: detailed route failed on try $try: $message"
-  }
-  if {$try <= 3} {
-    set nets {}
-    foreach pin $pins {
-      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-      }
-      if {$inst eq "NULL"} {
-        utl::error FLW 999 "ECO: no cell for the pin $pin named by the router"
-      }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          lappend nets [$iterm getNet]
-        }
-      }
-    }
-    set count [srl_destroy_wires [lsort -unique $nets]]
-    utl::warn FLW 988 "ECO: detailed route try $try stopped with $message at [join $pins {, }]; wires of $count nets on their cells destroyed."
-  } else {
-    set count [srl_destroy_wires [$block getNets]]
-    utl::warn FLW 989 "ECO: detailed route try $try stopped with $message at [join $pins {, }]; wires of all $count signal nets destroyed."
-  }
+  utl::error FLW 998 "ECO: detailed route stopped with $message (pins without access point: [join $pins {, }])"
 }
 
 # -----------------------------------------------------------------------------
