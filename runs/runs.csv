@@ -38,3 +38,5 @@ grid5k,2026-12-23,grid5's restart database with the leaf rule kept and M4 and M6
 grid5c,2026-12-23,grid5's restart database with the leaf rule off and M4 and M6 at 0.10 (study; RTL 3d704f6),5_1 new global route after the repair; study,-144.1 (global routes; after the new route),-6028.2 (global routes; after the new route),-30.5 (global routes; after the new route),0 (new route; 9 min),not routed,not read,not read
 grid5r2,2026-12-23,grid5k's database repaired again and routed a third time (the flow of SRL_GRT_ROUNDS=2 in two sessions; RTL 3d704f6),5_1 third global route after the second repair,-27.3 (global routes; after the third route),-707.0 (global routes; after the third route),-19.5 (global routes; after the third route),0 (third route; 9 min),routing,not read,not read
 grid5r2x,2026-12-23,284b05c (grid5r2's global routes; RTL 3d704f6; DETAILED_ROUTE_END_ITERATION=6 on the command line),6_final routed database and GDS (7 DRT iterations); signoff run before the ECO: SIGNOFF FAIL (20 passed; rtl ir drc lvs record failed; routing slack clocks electrical open),-168.5 (SS func; signoff),not read,-34.0 (FF; signoff),0 (third route; 9 min),354 (DRT iteration 6); 10 deck markers,not read,not read
+clean1,2026-12-24,7f7ebf2 (make signoff THREADS=14 in a fresh clone; RTL 3d704f6),6_final routed database and GDS (17 DRT iterations); signoff run -D variant=base --record before the ECO: SIGNOFF FAIL (22 passed; routing drc lvs failed only on their pending rows; slack clocks electrical open),-178.7 (SS func; signoff),-24750 (SS func; signoff),-12.4 (FF; signoff),0 (each of the three global routes),0 (DRT iteration 16); deck markers none in 72 windows,9141.9 (signoff cell_area_um2),not read
+clean1-eco,2026-12-24,8a2f566 and 82fd233 (clean1's routed layout),ECO: repair then detailed route; stopped with DRT-1231 (no access point) and then without converging (31006 violations after iteration 5); see runs/clean1.rst section 5,-33.6 (flow's estimate after the repair),-1150.3 (flow's estimate after the repair),10.0 (flow's estimate after the repair),not run,not routed,not read,not read
