@@ -117,7 +117,7 @@ routes once, ending with the pins named if DRT-1231 comes again. Its
 first run was killed by the kernel for memory in iteration 0 (the
 sign-off run of section 6 shared the machine, and the ECO had been made
 the first to go); it was started again after the sign-off run, and
-section 7 says how far it got.
+section 8 says how far it got.
 
 6 Sign-off of the routed layout before the ECO
 ==============================================
@@ -150,5 +150,27 @@ Router markers                  0
 Deck markers, LVS               none
 ==============================  ================================================
 
-Own checks on the same layout (``make routed-checks FLOW_VARIANT=base``
-and ``scripts/xcheck_reset.sh``): see section 7.
+7 Own checks of the routed layout before the ECO
+================================================
+
+``make routed-checks FLOW_VARIANT=base`` and ``scripts/xcheck_reset.sh``
+in the same checkout, each selftest failing on its bad input as it must:
+
+- Scan shift: a pattern passed through all 20 chains on the routed
+  netlist (``SCAN SHIFT PASS: 20 chains``); 19 chains of 402 or 403 flops
+  on clk and one of 137 on aclk, 7,784 flops, none off a chain.
+- SLVT share 8.1 % of cells (limit 25 %); pins: 805 signal ports, none off
+  its side; RAM positions, orientations and halos as planned.
+- Utilization: 34.8 % of the 21,026 um2 left by macros and halos (planned
+  52 %), a miss under its pending row.
+- Worst setup slack from each log bank to the load response at the slow
+  corner on the flow's extraction: 173.5 ps (bank 2) to 304.1 ps (bank 4);
+  the answer stage 484.9 ps and the output stage 304.1 ps.
+- Clock insertion, mean of early and late arrival, slow corner: clk
+  607.1 ps over 7,647 registers, its 706 port registers 565.1 to
+  654.2 ps; aclk 549.8 ps over 137 registers; the 24 RAM clock pins 556.4
+  to 713.2 ps. Fast corner: clk 380.5, aclk 306.0, RAM pins 342.0 to
+  467.1 ps. Some RAM pins are clocked after the registers' mean (up to
+  713.2 against 607.1 ps), where the plan clocks them one level ahead of
+  the register leaves.
+- Four-state reset check: ``XCHECK PASS``.

@@ -49,10 +49,10 @@ the SRAMs rests on their abstract, typical-only models and is an estimate.
 | Setup slack, SS, func, 1,111 ps | >= 0 | -178.7 ps on the routed layout before the ECO, 621 endpoints (estimate through the RAMs); +71.4 ps at TT | clean1 |
 | Hold slack, func and shift | >= 0 | -12.4 ps at FF (31 endpoints), +3.5 ps at TT, +16.1 ps at SS, before the ECO | clean1 |
 | Setup slack, SS, shift, 10 ns | >= 0 | +4,224.3 ps | clean1 |
-| SLVT share of cells | <= 25% | 6.4% on the routed layout | pad1 |
+| SLVT share of cells | <= 25% | 8.1% on the routed layout before the ECO | clean1 |
 | Starting utilization | 52% | 34.8% (missed, pending) | route2 |
 | Scan chain length | <= 500 flops | 19 chains of 402 or 403 (clk), 1 of 137 (aclk) | clean1 |
-| Scan shift through every chain | all 20 | 20 of 20 on the routed netlist | pad1 |
+| Scan shift through every chain | all 20 | 20 of 20 on the routed netlist before the ECO | clean1 |
 | Global routing overflow | 0 before detailed routing | 0 after each of the three routes (first route and two rounds of repair and new route) | clean1 |
 | Detailed routing violations | 0 | 0 after 17 iterations (router); sign-off's routing, DRC (72 of 360 windows) and LVS trace pass | clean1 before the ECO |
 | Static IR drop per rail | <= 2% | 1.60% VDD, 1.63% VSS (estimate) | clean1 |
