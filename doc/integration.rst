@@ -67,9 +67,10 @@ East     from the top of the bank columns and their halos to the die's top
 
 With a spine about 99 um wide, the 517 north pins stand about 0.19 um apart.
 ``make views`` writes the pin order of each edge (``srl_pin_order.txt``)
-beside the LEF abstract, from the final database. It ran on run full2's
-database (the pins as ``pins.tcl`` placed them, the same in pad1), not
-yet on pad1's or on the ECO's.
+beside the LEF abstract, from the final database. It ran on run clean1's
+routed layout before the ECO (``make views FLOW_VARIANT=base``: 517 pins
+north, 139 east, 119 south and 30 west), not yet on a layout after the
+ECO.
 
 3 Clocks
 ========
@@ -95,28 +96,28 @@ The functional constraints time ``rst_n``, ``scan_en`` and ``scan_in`` at
 500 ps and ``scan_out`` at 500 ps, and the shift constraints time every
 port at 5,000 ps of a 10 ns period.
 
-Run pad1, whose detailed route converged, gave the mean clock arrivals at
-the registers in the following table (sign-off's clock figures, routed
+Run clean1 (``make signoff`` from a clean checkout, whose detailed route
+ended without a violation) gave the mean clock arrivals at the port
+registers in the following table (sign-off's port-skew figures, routed
 parasitics, before the ECO). The ECO on the routed layout adds delay cells
-on ``aclk``'s pin and has not been signed off, so these figures will move;
-they are not yet for the core's clock plan.
+on ``aclk``'s pin and has not yet ended on this layout, so these figures
+will move; they are not yet for the core's clock plan.
 
 ======  ==========  ==========
 Corner  ``clk``     ``aclk``
 ======  ==========  ==========
-SS      651.5 ps    549.3 ps
-TT      503.3 ps    396.2 ps
-FF      419.4 ps    305.9 ps
+SS      607.1 ps    549.8 ps
+TT      462.3 ps    396.4 ps
+FF      380.5 ps    306.0 ps
 ======  ==========  ==========
 
-``aclk`` arrives 102 to 114 ps before the mean of ``clk`` at every corner,
-so the plan's single figure for both clocks does not hold on pad1 before
-its ECO. The port registers of ``clk`` spread 75.6 ps at SS, against
-sign-off's 55.6 ps. Both misses stand in the sign-off pending list.
-``make clock-report`` reads the same arrivals for each corner from the
-flow's own extraction. Run full2, whose route was cut short, had 541.2 ps
-for ``clk`` and 448.0 ps for ``aclk`` at SS: spreading the spine in pad1
-lengthened the tree.
+``aclk`` arrives 57 to 75 ps before the mean of ``clk`` at every corner,
+so the plan's single figure for both clocks does not hold on clean1 before
+its ECO. The port registers of ``clk`` spread 60.8 ps at SS (2 of 734 over
+sign-off's 55.6 ps), and are within it at TT and FF. Both misses stand in
+the sign-off pending list. ``make clock-report`` reads the same arrivals
+for each corner from the flow's own extraction. Run pad1 had 651.5 ps for
+``clk`` and 549.3 ps for ``aclk`` at SS, and run full2 541.2 and 448.0 ps.
 
 4 Resets
 ========
@@ -170,7 +171,10 @@ drop are not yet measured.
 
 ``make views`` builds the views from the routed database of the flow's
 variant (``6_final.odb``) into ``build/views/``. They are listed in the
-following table. None has been built yet.
+following table. All were built from run clean1's routed layout before
+the ECO (``make views FLOW_VARIANT=base``, 5 min); its timing does not
+yet meet the block's targets (``signoff/pending``), so they serve to try
+the integration, not to close it.
 
 ========================  ========================================================
 File                      View
@@ -195,8 +199,8 @@ Every input is captured in a register and every output is driven from one
 and hold checks and clock-to-output arcs against ``clk`` and ``aclk``, and no
 arc from an input to an output. It is written without the drivers and loads of
 the block's constraints, which the reading level supplies. The scan chain
-lengths come from the flow's scan chain report. Run route2 gave 19 ``clk`` chains
-of 402 or 403 flops and one ``aclk`` chain of 137.
+lengths come from the flow's scan chain report. Runs route2 and clean1 gave 19
+``clk`` chains of 402 or 403 flops and one ``aclk`` chain of 137.
 
 7 What rests on the abstract SRAM models
 ========================================
