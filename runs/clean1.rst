@@ -174,3 +174,21 @@ in the same checkout, each selftest failing on its bad input as it must:
   713.2 against 607.1 ps), where the plan clocks them one level ahead of
   the register leaves.
 - Four-state reset check: ``XCHECK PASS``.
+
+8 ECO after 82fd233
+===================
+
+``make signoff THREADS=12`` in the same checkout, after ``82fd233`` was
+pulled, redid the ECO alone. The repair gave the same figures as in
+section 5 (setup -33.6 ps and hold +10.0 ps on the parasitics read and
+estimated); 916 nets had changed, and the 9,358 nets on their 3,833 cells
+were unrouted (8,906 had wires). Iteration 0 of the detailed route ended
+after 11 min 43 s with 70,864 violations (the flow's own route: 49,887)
+and no pin without access; iteration 1 stopped with DRT-1231 on the same
+RAM pin as the earlier second try,
+``gen_bank[4].u_bank.u_meta.u_ram/wd_in[10]``, although all 137 nets of
+that RAM had been unrouted, so the wires of the RAM's own nets are not
+the cause there. ``make signoff`` ended with FLW-0998, and no layout
+after the ECO exists. What blocks that pin's access in the ECO's session,
+where the flow's own route reached it, has not been found; it is the
+first item for the next run of the ECO.
