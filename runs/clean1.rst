@@ -191,4 +191,11 @@ that RAM had been unrouted, so the wires of the RAM's own nets are not
 the cause there. ``make signoff`` ended with FLW-0998, and no layout
 after the ECO exists. What blocks that pin's access in the ECO's session,
 where the flow's own route reached it, has not been found; it is the
-first item for the next run of the ECO.
+first item for the next run of the ECO. The router's pin access found an
+access point for every macro pin (1,944, all planar on the pin's layer,
+none by via), so the pin had one when the route began. One cause that
+fits, and has not been tested: the incremental global route gives the
+changed nets guides that do not reach the planar access point beside
+the RAM's edge, as the flow's first global route, made before any
+detailed route, did. A whole global route in the ECO (its fallback after
+GRT-0183) would test it.

@@ -30,8 +30,10 @@ drop, gate simulation, bench, coverage and mutants pass; setup (-178.7 ps
 at SS), hold (-12.4 ps at FF), the clock tree's slew and port skew, and
 slew and capacitance miss. Each miss stands in `signoff/pending` with its
 figure. The ECO now unroutes every net on the cells that a changed net
-reaches and routes once (`82fd233`); it has not yet ended on this
-layout, so no sign-off of the layout after the ECO exists. The history
+reaches and routes once (`82fd233`); on clean1 its route then ended
+iteration 0 but stopped in iteration 1 with DRT-1231 on a RAM's data
+pin, so no layout after the ECO, and no sign-off of one, exists yet
+(`runs/clean1.rst`, sections 5 and 8). The history
 of the layout, from run1 to grid5r2, is in `runs/` and `runs/runs.csv`.
 
 ## Targets and results
