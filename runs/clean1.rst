@@ -17,12 +17,13 @@ with ``build/`` linked to an empty folder, ran one command::
 
 It built every stage from the RTL: synthesis, floorplan, placement, the
 clock tree, global routing with two rounds of repair and new route,
-detailed routing (16 iterations at most), fill and GDS, then the ECO on the
-routed layout into the variant ``base_eco`` (``make flow-eco``), then
-``signoff run signoff/srl.toml -D variant=base_eco`` (both modes, every
-corner), the project's own checks of the routed layout (``make
-routed-checks``) and the four-state reset check. The machine had 15 cores
-and 47 GiB, and no other run shared it. A first start from ``4d041e3``,
+detailed routing (16 iterations at most), fill and GDS, and then started
+the ECO on the routed layout into the variant ``base_eco`` (``make
+flow-eco``). The ECO's detailed route stopped with an error (section 5),
+so ``make signoff`` ended there, before its ``signoff run`` of
+``base_eco`` and the project's own checks; those ran by hand on the
+routed layout before the ECO (sections 6 and 7). The machine had 15 cores
+and 47 GiB, and no other run shared it until the ECO. A first start from ``4d041e3``,
 which capped detailed routing at iteration 8, was stopped during global
 routing once its first route had taken 10 min 18 s (21.5 min on the
 machine of the earlier runs); ``7f7ebf2`` took the cap back.
