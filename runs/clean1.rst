@@ -200,3 +200,18 @@ changed nets guides that do not reach the planar access point beside
 the RAM's edge, as the flow's first global route, made before any
 detailed route, did. A whole global route in the ECO (its fallback after
 GRT-0183) would test it.
+
+9 Study: a whole global route in the ECO
+========================================
+
+To test the cause named in section 8, the ECO was run once more in the
+same checkout with one line added by hand, not committed: after
+``global_route -end_incremental`` succeeded, a whole ``global_route``
+with the flow's arguments followed, as in the fallback after GRT-0183.
+The repair and unrouting gave the figures of section 8. The whole route
+then saw 3,098,683 tracks of resource on M2 to M7 (the flow's routes saw
+4,560,076, the routed wires of the nets kept now taking their share) and
+ended with an overflow of 337 (GRT-0116), which stopped the ECO before
+detailed routing. So the ECO's fallback to a whole global route does not
+serve on a routed layout whose other wires stand, and the cause in
+section 8 remains untested.
