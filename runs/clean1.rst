@@ -21,7 +21,7 @@ detailed routing (16 iterations at most), fill and GDS, and then started
 the ECO on the routed layout into the variant ``base_eco`` (``make
 flow-eco``). The ECO's detailed route stopped with an error (section 5),
 so ``make signoff`` ended there, before its ``signoff run`` of
-``base_eco`` and the project's own checks; those ran by hand on the
+``base_eco`` and the project's own checks; those ran as commands of their own on the
 routed layout before the ECO (sections 6 and 7). The machine had 15 cores
 and 47 GiB, and no other run shared it until the ECO. A first start from ``4d041e3``,
 which capped detailed routing at iteration 8, was stopped during global
@@ -205,7 +205,7 @@ GRT-0183) would test it.
 ========================================
 
 To test the cause named in section 8, the ECO was run once more in the
-same checkout with one line added by hand, not committed: after
+same checkout with one line added to a scratch copy of ``flow/eco.tcl``, not committed: after
 ``global_route -end_incremental`` succeeded, a whole ``global_route``
 with the flow's arguments followed, as in the fallback after GRT-0183.
 The repair and unrouting gave the figures of section 8. The whole route
