@@ -43,17 +43,18 @@ After the incremental global route, the wires of all 63,933 routed signal
 nets were destroyed and the detailed route ran on the kept guides with
 the flow's arguments (``flow/eco.tcl`` since ``ca524c9``). No pin lacked
 an access point. 17 iterations (0 to 16) took 1 h 12 min on 14 threads,
-at 35.9 GB of peak memory:
+at 35.9 GB of peak memory. Violations after each iteration, as the
+router counts them (DRT-0199):
 
 =========  ==========  =========  ==========  =========  ==========
 Iteration  Violations  Iteration  Violations  Iteration  Violations
 =========  ==========  =========  ==========  =========  ==========
-0          44,398      6          394         12         24
-1          20,280      7          335         13         21
-2          18,867      8          296         14         32
-3          3,373       9          265         15         32
-4          1,315       10         142         16         32
-5          601         11         69
+0          50,613      6          394         12         51
+1          20,659      7          335         13         34
+2          19,206      8          296         14         33
+3          3,408       9          265         15         32
+4          1,341       10         142         16         32
+5          601         11         71
 =========  ==========  =========  ==========  =========  ==========
 
 The flow's own route of clean1 ended at 0 after iteration 16; this one
