@@ -96,27 +96,32 @@ The functional constraints time ``rst_n``, ``scan_en`` and ``scan_in`` at
 500 ps and ``scan_out`` at 500 ps, and the shift constraints time every
 port at 5,000 ps of a 10 ns period.
 
-Run clean1 (``make signoff`` from a clean checkout, whose detailed route
-ended without a violation) gave the mean clock arrivals at the port
-registers in the following table (sign-off's port-skew figures, routed
-parasitics, before the ECO). The ECO on the routed layout adds delay cells
-on ``aclk``'s pin and has not yet ended on this layout, so these figures
-will move; they are not yet for the core's clock plan.
+Run clean3 (``make signoff`` from a fresh clone, with the ECO and the
+route fix as stages) gave the mean clock arrivals at the port registers
+in the following table: sign-off's port-skew figures, from its own
+extraction of the final layout. The ECO delays ``aclk`` at its pin by
+four buffers towards the mean of ``clk``.
 
 ======  ==========  ==========
 Corner  ``clk``     ``aclk``
 ======  ==========  ==========
-SS      607.1 ps    549.8 ps
-TT      462.3 ps    396.4 ps
-FF      380.5 ps    306.0 ps
+SS      611.5 ps    626.5 ps
+TT      465.8 ps    451.5 ps
+FF      383.5 ps    348.1 ps
 ======  ==========  ==========
 
-``aclk`` arrives 57 to 75 ps before the mean of ``clk`` at every corner,
-so the plan's single figure for both clocks does not hold on clean1 before
-its ECO. The port registers of ``clk`` spread 60.8 ps at SS (2 of 734 over
-sign-off's 55.6 ps), and are within it at TT and FF. Both misses stand in
-the sign-off pending list. ``make clock-report`` reads the same arrivals
-for each corner from the flow's own extraction. Run pad1 had 651.5 ps for
+``aclk`` arrives 15.0 ps after the mean of ``clk`` at SS, 14.3 ps before
+it at TT and 35.4 ps before it at FF, so the plan's single figure for
+both clocks holds to within 35.4 ps on this layout; the balance stands
+in the pending list (``clock_balance``). Sign-off's limits on port skew
+(55.6 ps for ``clk``, 111.1 ps for ``aclk``) are met by ``aclk`` at
+every corner (3.4 ps at most) and by ``clk`` at TT (50.1 ps) and FF
+(44.1 ps); at SS 3 of 734 ``clk`` port registers spread over it (62.1 ps,
+``u_index.read_bucket_q[0][10]``), a miss in the pending list. Before
+the ECO, run clean1 had ``aclk`` 57 to 75 ps before the mean of ``clk``
+at every corner (SS: 607.1 against 549.8 ps). The RAMs' clock pins load
+the tree through their abstract models, so these figures are estimates.
+``make clock-report`` reads the same arrivals for each corner from the flow's own extraction. Run pad1 had 651.5 ps for
 ``clk`` and 549.3 ps for ``aclk`` at SS, and run full2 541.2 and 448.0 ps.
 
 4 Resets

@@ -10,33 +10,28 @@ committed stores to the L1D in order. It is one flat ASAP7 block at 900 MHz
 with about 55,000 standard cells before the clock tree and 20 SRAM macros,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout after the ECO and the route fix, run clean2-fix](runs/srl_final.png)
+![Routed layout after the ECO and the route fix, run clean3](runs/srl_final.png)
 
 **Status: not signed off.** The RTL is frozen at commit `3d704f6`, with the
 outline of section 11.1 of the specification (die 358.560 x 92.880 um).
-The figures below come from run clean2 unless the table names another
-run (`runs/clean2.rst`). Run clean1 (`runs/clean1.rst`), `make signoff
-THREADS=14` in a fresh clone of `7f7ebf2`, built every stage from the RTL
-to a routed layout and GDS in 2 h 15 min, with no overflow in global
-routing and no violation after detailed routing, and then stopped in the
-ECO's detailed route with DRT-1231. Run clean2 is `make signoff
-THREADS=14` again in that checkout at `a03f064`: the flow's stages stood,
-and the ECO, which now routes the whole block again on its guides,
-repaired and routed the layout (32 router violations left after 17
-iterations), and `make signoff` reached its verdict on the layout after
-the ECO for the first time: `SIGNOFF FAIL`, 23 checks passed, with
-routing (21 markers) and the LVS trace (4 shorts) failed, and setup
-(-113.7 ps at SS), hold (-10.0 ps at FF), the clock tree's slew and port
-skew, and slew missed. The route fix (`flow/eco_route_fix.tcl`, a stage
-of its own since `539ad92`) routed the 19 nets of those violations again
-and ended with none after 9 iterations; it ran by hand on clean2's ECO
-layout as variant `base_eco_fix` (run clean2-fix), and `signoff run
---record` of that layout gave `SIGNOFF OPEN`: 25 checks passed, routing,
-LVS trace and DRC among them, and only slack, clocks and electrical open
-under their pending rows. `make signoff` has not yet run the route fix as
-its stage (`runs/clean2.rst`, section 5). Each miss stands in
-`signoff/pending` with its figure. The history of the layout, from run1
-on, is in `runs/` and `runs/runs.csv`.
+The figures below come from run clean3 unless the table names another
+run (`runs/clean3.rst`). Run clean3 is `make signoff THREADS=14` in a
+fresh clone of `43abfc4`, with `build/` empty: in 4 h 53 min it built
+every stage from the RTL to the routed layout and GDS (no overflow in
+global routing, no violation after 17 detailed-route iterations), ran the
+ECO on that layout (timing repair, then a whole detailed route on the
+kept guides, which left 32 violations), the route fix as its own stage
+(`flow/eco_route_fix.tcl`: the 19 nets of those violations routed again,
+none left after 9 iterations), fill and GDS, then the whole `signoff run`
+in both modes and every corner, and the project's own checks. The
+verdict is `SIGNOFF OPEN`: 26 checks passed, none failed, routing, the LVS
+trace and DRC among them; slack (setup -113.7 ps at SS, hold -10.4 ps at
+FF), clocks (clock-pin slew, clk port skew) and electrical (slew) are open
+under their pending rows. Its final layout is byte for byte that of run
+clean2-fix, where the same route fix ran by hand (`runs/clean2.rst`), so
+`runs/signoff.csv`, recorded from clean2-fix, matched all 62 figures. Each
+miss stands in `signoff/pending` with its figure. The history of the
+layout, from run1 on, is in `runs/` and `runs/runs.csv`.
 
 ## Targets and results
 
@@ -49,17 +44,17 @@ the SRAMs rests on their abstract, typical-only models and is an estimate.
 | Load searches per cycle | >= 2 | 2.0 | signoff bench, RTL `3d704f6` |
 | Stores in / out per cycle, sustained | >= 1 | 1.0 / 1.0 | signoff bench, RTL `3d704f6` |
 | Burst stores per cycle, empty to full | >= 2 | 2.0 (random, sequential, one doubleword, one index RAM) | signoff bench, RTL `3d704f6` |
-| Load latency, each of 8 banks | <= 7 cycles | 7 on the RTL; the latency test passes on the synthesized and the routed netlist | signoff bench and gatesim, clean2 after the ECO |
-| Setup slack, SS, func, 1,111 ps | >= 0 | -113.7 ps after the ECO, 175 endpoints (estimate through the RAMs); +162.0 ps at TT; -178.7 ps before the ECO (clean1) | clean2 |
-| Hold slack, func and shift | >= 0 | -10.0 ps at FF (21 endpoints), -0.8 ps at TT (1), +6.8 ps at SS, after the ECO | clean2 |
-| Setup slack, SS, shift, 10 ns | >= 0 | +4,283.4 ps | clean2 |
-| SLVT share of cells | <= 25% | 9.3% on the routed layout after the ECO | clean2 |
+| Load latency, each of 8 banks | <= 7 cycles | 7 on the RTL; the latency test passes on the synthesized and the routed netlist | signoff bench and gatesim, clean3 |
+| Setup slack, SS, func, 1,111 ps | >= 0 | -113.7 ps after the ECO and the route fix, 173 endpoints, TNS -3,213 ps (estimate through the RAMs); +162.0 ps at TT; -178.7 ps before the ECO (clean1) | clean3 |
+| Hold slack, func and shift | >= 0 | -10.4 ps at FF (21 endpoints), -1.3 ps at TT (1), +6.8 ps at SS | clean3 |
+| Setup slack, SS, shift, 10 ns | >= 0 | +4,284.1 ps | clean3 |
+| SLVT share of cells | <= 25% | 9.3% on the final layout | clean3 |
 | Starting utilization | 52% | 34.8% (missed, pending) | route2 |
-| Scan chain length | <= 500 flops | 19 chains of 402 or 403 (clk), 1 of 137 (aclk) | clean2 |
-| Scan shift through every chain | all 20 | 20 of 20 on the routed netlist after the ECO | clean2 |
-| Global routing overflow | 0 before detailed routing | 0 after each of the three routes (first route and two rounds of repair and new route) | clean1 |
-| Detailed routing violations | 0 | 0 after 17 iterations before the ECO (clean1); 32 after the ECO's 17 (sign-off: 21 markers, 4 LVS shorts); 0 after the route fix by hand, where sign-off's routing, LVS trace and DRC (72 of 360 windows) pass | clean2, clean2-fix |
-| Static IR drop per rail | <= 2% | 1.63% on the worse rail (estimate) | clean2 |
+| Scan chain length | <= 500 flops | 19 chains of 402 or 403 (clk), 1 of 137 (aclk) | clean3 |
+| Scan shift through every chain | all 20 | 20 of 20 on the final routed netlist | clean3 |
+| Global routing overflow | 0 before detailed routing | 0 after each of the three routes (first route and two rounds of repair and new route) | clean1, clean3 |
+| Detailed routing violations | 0 | 0 after the flow's 17 iterations; 32 after the ECO's 17; 0 after the route fix's 9, where sign-off's routing, LVS trace and DRC (72 of 360 windows) pass | clean3 |
+| Static IR drop per rail | <= 2% | 1.63% on the worse rail (estimate) | clean3 |
 | RTL line and branch coverage | >= 90% | 99.6% / 99.3% | signoff coverage, RTL `3d704f6` |
 | Mutants caught, all / control | >= 85% / 70% | 86.7% / 100% (26 of 30, 20 of 20) | signoff mutants, RTL `3d704f6` |
 
