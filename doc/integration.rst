@@ -67,10 +67,11 @@ East     from the top of the bank columns and their halos to the die's top
 
 With a spine about 99 um wide, the 517 north pins stand about 0.19 um apart.
 ``make views`` writes the pin order of each edge (``srl_pin_order.txt``)
-beside the LEF abstract, from the final database. It ran on run clean1's
-routed layout before the ECO (``make views FLOW_VARIANT=base``: 517 pins
-north, 139 east, 119 south and 30 west), not yet on a layout after the
-ECO.
+beside the LEF abstract, from the final database. It ran on run clean3's
+final layout, after the ECO and the route fix (``make views
+FLOW_VARIANT=base_eco``: 517 pins north, 139 east, 119 south and 30
+west), and wrote the GDS, netlist, LEF, both corners' Liberty and SPEF,
+and both modes' SDC in 6 minutes.
 
 3 Clocks
 ========
