@@ -171,6 +171,25 @@ result [expr {abs($start - $plan_utilization) <= 1.0}] utilization:start \
   [format "%.1f %% of %.0f um2 left by macros and halos (synthesized %.0f um2), plan %.0f %%" \
     $start $free_area $synth_area $plan_utilization] utilization
 puts [format "INFO utilization:placed %.1f %% (%.0f um2 of cells without taps and fill)" $placed $cell_area]
+# Die area against the locked goal, read from the limits file
+set limits_path [expr {[info exists ::env(LIMITS_FILE)] ? $::env(LIMITS_FILE) \
+  : [file join [file dirname [info script]] .. signoff srl.limits.toml]}]
+set die_goal ""
+if {[file readable $limits_path]} {
+  set file [open $limits_path]
+  set text [read $file]
+  close $file
+  regexp {figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([0-9.]+)} $text -> die_goal
+}
+set die_box  [$block getDieArea]
+set die_area [expr {[microns [$die_box dx]] * [microns [$die_box dy]]}]
+if {$die_goal eq ""} {
+  result 0 outline:die_area "no die_area_um2 goal in $limits_path"
+} else {
+  result [expr {$die_area <= $die_goal}] outline:die_area \
+    [format "die %.3f x %.3f um, %.1f um2, goal at most %.1f um2" \
+      [microns [$die_box dx]] [microns [$die_box dy]] $die_area $die_goal] srl:goals:die_area_um2
+}
 result [expr {abs($aspect - $plan_aspect) <= 0.05}] outline:aspect \
   [format "core %.2f x %.2f um, %.3f to 1" $core_width $core_height $aspect]
 

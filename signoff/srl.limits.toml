@@ -129,3 +129,13 @@ max = 7
 [[goal]]
 figure = "bench_load_latency_bank7"
 max = 7
+
+# Outline, fixed at RTL freeze: 4:1, sized from a starting utilization of 52%
+# of the core area left by the macros and their 2 um halos (10,345.9 um2).
+# With the 7,315.6 um2 of cells at freeze this is a core of about
+# 312.5 x 78.1 um and, with 2.16 um margins, a die of about 26,120 um2; the
+# bound adds 1.5% for rounding to rows and sites and for the cells of a
+# bus change. The starting utilization itself is measured by the project.
+[[goal]]
+figure = "die_area_um2"
+max = 26500

@@ -73,12 +73,3 @@ ports  = ["scan_in*", "scan_out*"]
 hold   = { scan_en = 0 }
 stage  = "layout"
 reason = "the scan ports stand unused in the RTL, with scan_out tied low; the flow stitches the 20 chains between them after global placement"
-
-# -----------------------------------------------------------------------------
-# Outline, fixed at RTL freeze
-# -----------------------------------------------------------------------------
-
-# Die of 358.560 x 92.880 um, from a starting utilization of 35 %
-[[goal]]
-figure = "die_area_um2"
-max    = 33303.1
