@@ -249,3 +249,4 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_routed.odb $(CURDIR)/flow/eco_rou
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 include $(dir $(lastword $(MAKEFILE_LIST)))views.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))crossing.mk
