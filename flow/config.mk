@@ -78,6 +78,7 @@ export SRL_CORE_MARGIN         = 2.16
 export SRL_MACRO_HALO          = 2
 export SRL_BANK_CHANNEL        = 14
 export SRL_INDEX_CHANNEL       = 10
+export SRL_WINDOW_REGIONS      ?= 0
 export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan.tcl
 
 # Synthesis buffers go at the floorplan. Setup repair waits for the

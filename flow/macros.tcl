@@ -102,8 +102,10 @@ foreach bank {0 1 2 3 4 5 6 7} {
 # The registers of each bank pair must stand in the pair's channel. Left
 # free, the placer put the result registers of banks 0 to 3 east of the
 # spine, up to 250 um from their RAMs, and the read path of cycle 4 missed
-# by up to 510 ps on global routes (run route1). Other cells may use the
-# channel too.
+# by up to 510 ps on global routes (run route1). Global placement keeps
+# every other cell out of a region, and the bank registers alone filled 14 %
+# of their channels at 52 %, so with SRL_WINDOW_REGIONS the store window
+# slots of the pair's banks (slot s writes bank s mod 8) join them there.
 set ram_top [expr {$meta_y + $ram_height + $halo}]
 foreach pair {{0 1} {2 3} {4 5} {6 7}} {
   lassign $pair west east
@@ -117,14 +119,21 @@ foreach pair {{0 1} {2 3} {4 5} {6 7}} {
   set group [odb::dbGroup_create $region $name]
 
   set members 0
+  set slots 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
-    if {[regexp {^gen_bank\\?\[(\d+)\\?\]\.u_bank\.} [$inst getName] -> bank] && $bank in $pair} {
+    set inst_name [$inst getName]
+    if {[regexp {^gen_bank\\?\[(\d+)\\?\]\.u_bank\.} $inst_name -> bank] && $bank in $pair} {
       $group addInst $inst
       incr members
+    } elseif {$::env(SRL_WINDOW_REGIONS) && [regexp {^u_window\.gen_slot\\?\[(\d+)\\?\]\.} $inst_name -> slot] \
+                && $slot % 8 in $pair} {
+      $group addInst $inst
+      incr slots
     }
   }
-  puts [format "srl region: %-12s %8.3f %8.3f %8.3f %8.3f  %d cells" $name $left $core_bottom $right $ram_top $members]
+  puts [format "srl region: %-12s %8.3f %8.3f %8.3f %8.3f  %d bank and %d window cells" \
+    $name $left $core_bottom $right $ram_top $members $slots]
 }
 
 # -----------------------------------------------------------------------------
