@@ -783,36 +783,31 @@ The macro sizes are those of the abstract LEF views, so every figure below is
 an estimate. Every halo is counted as a full 2 um ring, which overstates the
 macros' share slightly where a macro sits on the edge.
 
-The target is ``U`` = 52%. That outline does not route: global
-routing overflowed by 42,176 at 52% (run 8), by 17,780 with the index RAMs on
-the south edge (run 9) and by 5,058 at 45% (run 10), nearly all of it on the
-horizontal layers M2, M4 and M6 over the RAM columns. The RAMs block M1 to
-M4, so only M6 runs horizontally over the 51 um of a bank column, and about
-2,200 nets cross each vertical cut between the banks and the spine. The
-outline is therefore sized at ``U`` = 35%, which left two overflows at global
-routing (run 11). The miss against 52% stands in the sign-off pending list.
-The outline is compared with the plan in the following table.
+The target is ``U`` = 52%, and the die area is held by the sign-off goal
+``die_area_um2`` of at most 26,500 um2, the 52% outline of the frozen cell
+area with 1.5% for rounding to rows and sites. The layouts up to run clean3
+were built at ``U`` = 35%, since the first attempts at 52% kept a floorplan
+and bus arrangement whose crossing overflowed global routing (section 11.3).
+Both outlines are compared with the plan in the following table.
 
-==============================  ================  ============================
-Item                            Plan estimate     Frozen outline
-==============================  ================  ============================
-Macro area without halos        6,902.0 um2       6,902.0 um2
-Macro area with halos           10,345.9 um2      10,345.9 um2
-Standard cells                  about 50,000      54,695 (run route2)
-Cell area                       8,000 um2         7,315.6 um2 (run route2)
-Starting utilization            52%               34.8%
-Core outline                    320.8 x 80.2 um   354.240 x 88.560 um
-Core area                       25,730 um2        31,371.5 um2
-Die outline                     --                358.560 x 92.880 um
-Die area                        --                33,303.1 um2
-==============================  ================  ============================
+==============================  ================  ==================  ===================
+Item                            Plan estimate     Layouts to clean3   52% (placement u52)
+==============================  ================  ==================  ===================
+Macro area with halos           10,345.9 um2      10,345.9 um2        10,345.9 um2
+Standard cells                  about 50,000      54,695              54,695
+Cell area (synthesized)         8,000 um2         7,315.6 um2         7,315.6 um2
+Starting utilization            52%               34.8%               51.6%
+Core outline                    320.8 x 80.2 um   354.240 x 88.560    313.254 x 78.300
+Core area                       25,730 um2        31,371.5 um2        24,527.8 um2
+Die outline                     --                358.560 x 92.880    317.574 x 82.620
+Die area                        --                33,303.1 um2        26,238.0 um2
+==============================  ================  ==================  ===================
 
 The flow computes the outline from the synthesized cell area by the same
 formula, rounded up to whole rows and sites, with a 2.16 um margin between
 die and core, and stops when the result cannot hold the RAM arrangement of
-section 11.2. The outline above is fixed at RTL freeze (section 16), and the
-die area joins the sign-off limits as the goal ``die_area_um2`` of at most
-33,303.1 um2.
+section 11.2. The floorplan check reports the starting utilization against
+52% and the die area against the goal.
 
 11.2 Placement
 --------------
@@ -858,6 +853,114 @@ South    drain                                               119
 West     checkpoint, rewind and parity error                 30
 East     AXI4-Lite, clocks, resets and scan                  139
 =======  ==================================================  =====
+
+11.3 Area and crossing budgets
+------------------------------
+
+At 52% the floorplan is planned against two budgets, measured on a placed
+database by the crossing report (``make crossing-report``). The cuts are
+vertical lines over the core height: the boundary between the bank pairs on
+each side, both spine edges, the centre line between index RAMs 1 and 2, and
+the middle of the channel between each facing pair of index RAMs. A signal
+net crosses a cut when it has pins on both sides. The tracks at a cut are the
+horizontal tracks of M2, M4 and M6 that no RAM obstruction or supply wire
+blocks, times one less the global router's layer adjustment (0.25 on M2,
+0.15 above). The crossing budget of every cut is 60% of those tracks, which
+leaves the rest for detours, the clock and the repair buffers. The area
+budget of every region is 65% of its free area at placement, before the
+clock tree and hold buffers.
+
+The placement of the frozen RTL at 52% (u52) is measured against the
+budgets in the following table. At the bank-pair cuts the RAMs block M2 and
+M4 below 51.4 um, so 2,108 tracks remain, and the 4 um gap between a bank's
+two RAMs is not counted.
+
+============  ========  ======  =====  =====  ======  ========
+Cut           x (um)    Tracks  Nets   Ratio  Budget  u52
+============  ========  ======  =====  =====  ======  ========
+pair_west     55.610    2,108   1,206  57%    1,265   met
+spine_west    111.060   2,108   2,129  101%   1,265   over
+index_west    141.394   3,579   2,062  58%    2,147   met
+centre        158.728   2,428   2,140  88%    1,457   over
+index_east    176.062   3,579   2,192  61%    2,147   over
+spine_east    206.494   2,108   2,229  106%   1,265   over
+pair_east     261.944   2,108   1,141  54%    1,265   met
+============  ========  ======  =====  =====  ======  ========
+
+The store window's own logic is the largest group at every cut over its
+budget (534 nets at the west spine edge, 510 at the east, 423 at the centre
+line). It is also the largest unit: 3,675 of the 8,221 um2 of placed cells,
+of which 2,182 um2 stood in the spine. The regions are given with their
+free area and the cell area placed there in the following table. The bank
+channels hold only the bank registers, and global placement keeps every
+other cell out of a region, so 2,764 um2 of channel stood 15 to 17% full
+while the spine and the bands above the banks ran at 61 to 70%.
+
+==============================  =========  =========  =======
+Region                          Free um2   Cells um2  Density
+==============================  =========  =========  =======
+Channels, banks 0-1 and 2-3     1,382      229        17%
+Bands above banks 0-3           3,166      1,954      62%
+Spine beside index RAMs         1,639      928        57%
+Spine above index RAMs          4,075      2,769      68%
+Bands above banks 4-7           3,166      2,133      67%
+Channels, banks 4-5 and 6-7     1,382      208        15%
+==============================  =========  =========  =======
+
+The change that the budgets call for takes the store window out of the
+spine. Slot ``s`` always writes bank ``s mod 8``, so the window is built as
+two sides, one for the slots of banks 0 to 3 and one for banks 4 to 7. Each
+side holds its slots, the load search of its slots, its youngest match and
+data selection per lane, its drain lookup and the write selection of its
+four banks. The slot registers of each bank pair stand in that pair's
+channel with the bank registers, so the write buses stay inside the
+channel and the channels fill. The retire allocation and the search
+address are broadcast to both sides, and each side returns one result per
+lane, of which the youngest is chosen on the centre line. Load results and
+drain reads are merged bank to bank within a side, so one result per lane
+and one drain read cross each spine edge. The budget for a spine edge after
+the change, counted from the RTL's widths, is given in the following table.
+
+==========================================  ======
+Group crossing one spine edge               Nets
+==========================================  ======
+Load request broadcast to the banks         129
+Drain read request and grants               24
+Load results, merged per lane               136
+Drain read, merged                          118
+Retire allocation broadcast and tail        250
+Window search address and mask              108
+Window results per lane                     160
+Window position and drain lookups           177
+Checkpoint effects and bucket writes        83
+Total, against a budget of 1,265            1,185
+==========================================  ======
+
+No register is added at a channel end. It would change no crossing, the
+bank-to-response paths met with 143.4 ps or more at 35%, and the 768 flops
+would cost area, scan length and RAM input hold. The load, write and drain
+grants stay answered in their cycle, since a registered drain grant halves
+the drain rate. The index RAMs stay on the south edge of the spine, and
+the points where the west and east buses meet (lane answers, drain queue,
+write selection) stand on the centre line.
+
+11.4 Attempts at 52%
+--------------------
+
+Each attempt at the 52% outline aims at a measured cause, and is judged
+by the crossing report at placement and by global routing before any
+detailed route. They are listed in the following table. Runs 8 to 11 kept
+the floorplan and bus arrangement of the first layout and are not counted.
+
+=======  ==========================================  ============================
+Run      Change and measured cause                   Result
+=======  ==========================================  ============================
+u52      frozen RTL and floorplan at 52% (baseline)  spine edges 101% and 106%
+u52w     window slots in the bank channels, frozen   channels 45-48% full, spine
+         RTL, one site of global placement padding   edges 142% and 146%: the
+                                                     search and selection logic
+                                                     stayed central (study)
+=======  ==========================================  ============================
 
 12 Power grid and IR budget
 ===========================
