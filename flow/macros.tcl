@@ -99,6 +99,18 @@ foreach bank {0 1 2 3 4 5 6 7} {
 # Bank logic regions
 # -----------------------------------------------------------------------------
 
+# Bank of a window slot register: slot s of the whole window, or local
+# slot j of side k (four banks a side), writes bank s mod 8 or 4k + j mod 4
+proc srl_window_bank {name} {
+  if {[regexp {^u_window\.gen_side\\?\[(\d+)\\?\]\.u_side\.gen_slot\\?\[(\d+)\\?\]\.} $name -> side slot]} {
+    return [expr {4 * $side + $slot % 4}]
+  }
+  if {[regexp {^u_window\.gen_slot\\?\[(\d+)\\?\]\.} $name -> slot]} {
+    return [expr {$slot % 8}]
+  }
+  return -1
+}
+
 # The registers of each bank pair must stand in the pair's channel. Left
 # free, the placer put the result registers of banks 0 to 3 east of the
 # spine, up to 250 um from their RAMs, and the read path of cycle 4 missed
@@ -126,8 +138,7 @@ foreach pair {{0 1} {2 3} {4 5} {6 7}} {
     if {[regexp {^gen_bank\\?\[(\d+)\\?\]\.u_bank\.} $inst_name -> bank] && $bank in $pair} {
       $group addInst $inst
       incr members
-    } elseif {$::env(SRL_WINDOW_REGIONS) && [regexp {^u_window\.gen_slot\\?\[(\d+)\\?\]\.} $inst_name -> slot] \
-                && $slot % 8 in $pair} {
+    } elseif {$::env(SRL_WINDOW_REGIONS) && [srl_window_bank $inst_name] in $pair} {
       $group addInst $inst
       incr slots
     }
