@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 1
 
-.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-final \
+.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-grt flow-final \
         flow-timing flow-image flow-early flow-ci \
         check-floorplan check-floorplan-selftest \
         flow-eco routed-checks floorplan-final scan-shift scan-shift-selftest vt-mix vt-mix-selftest \
@@ -45,6 +45,10 @@ flow-global-place:
 
 flow-place:
 	$(ORFS) place
+
+# Clock tree and global routing, where a floorplan is judged
+flow-grt:
+	$(ORFS) grt
 
 flow-final:
 	$(ORFS) finish
