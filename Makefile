@@ -18,6 +18,7 @@ deps:
 
 # Fragments by area
 include tb/bench.mk
+include tb/exit.mk
 include model/model.mk
 include flow/flow.mk
 
