@@ -130,7 +130,9 @@ flow-early:
 
 FINAL_DB     ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF   ?= $(FLOW_RESULTS)/6_final.spef
-ROUTED_RUN    = $(ORFS) run ROUTED_DB=$(FINAL_DB) ROUTED_SPEF="slow $(FINAL_SPEF) fast $(FINAL_SPEF)"
+SLOW_SPEF    ?= $(FINAL_SPEF)
+FAST_SPEF    ?= $(FINAL_SPEF)
+ROUTED_RUN    = $(ORFS) run ROUTED_DB=$(FINAL_DB) ROUTED_SPEF="slow $(SLOW_SPEF) fast $(FAST_SPEF)"
 SCAN_SHIFT    = SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_CHAINS_REPORT=$(FLOW_REPORTS)/scan_chains.rpt \
                 SCAN_WORK=$(FLOW_WORK)/scan_shift/$(FLOW_VARIANT) bash scripts/scan_shift.sh
 
@@ -167,9 +169,12 @@ vt-mix-selftest:
 	  || { echo "vt-mix-selftest: failed for another reason"; cat $(FLOW_LOGS)/vt_mix_selftest.log; exit 1; }
 	@echo "vt-mix-selftest: a third of the cells in SLVT fails as it must"
 
-# Setup at the slow corner alone
+# Setup at the slow corner and hold at the fast one, a session each
 bank-paths:
-	$(ROUTED_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/bank_paths.tcl RUN_LOG_NAME_STEM=bank_paths
+	for corner in slow fast; do \
+	  $(ROUTED_RUN) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/scripts/bank_paths.tcl \
+	    RUN_LOG_NAME_STEM=bank_paths_$$corner || exit 1; \
+	done
 
 # A report run on a bad input (REPORT_MUTATION) must fail, and for the
 # reason named: $(1) target, $(2) script, $(3) mutation, $(4) expected line,

@@ -4,11 +4,20 @@
 
 source [file join [file dirname [file normalize [info script]]] .. flow routed_session.tcl]
 
-# Setup at the slow corner, the one that binds these paths
-set corner [lindex $::env(CORNERS) 0]
+# One corner a session: setup at the slow corner, hold at the fast one
+if {[llength $::env(CORNERS)] != 1} {
+  puts "FAIL inputs: one corner a session, not $::env(CORNERS)"
+  exit 1
+}
+set corner $::env(CORNERS)
+switch $corner {
+  slow    { set delay max; set check setup }
+  fast    { set delay min; set check hold }
+  default { puts "FAIL inputs: no check for the $corner corner"; exit 1 }
+}
 
 proc worst_path {args} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1 -corner $::corner {*}$args]
+  set paths [find_timing_paths -path_delay $::delay -group_path_count 1 -corner $::corner {*}$args]
   if {![llength $paths]} {
     return [list "" "-"]
   }
@@ -36,8 +45,15 @@ if {![llength $response_registers] || ![llength $lane_registers]} {
 }
 
 # Stages after the banks, shared by all eight
+set failures 0
 lassign [worst_path -from $lane_registers -to [data_pins $response_registers]] answer_slack answer_end
 lassign [worst_path -from $response_registers -to $response_ports] output_slack output_end
+foreach stage {answer output} {
+  if {[set ${stage}_slack] eq ""} {
+    puts "FAIL $stage: no $check path"
+    incr failures
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Banks
@@ -71,7 +87,6 @@ proc bank_cells {bank cells} {
 }
 
 set rows {}
-set failures 0
 for {set bank 0} {$bank < 8} {incr bank} {
   set rams      [bank_cells $bank $all_rams]
   set registers [bank_cells $bank $all_registers]
@@ -84,14 +99,21 @@ for {set bank 0} {$bank < 8} {incr bank} {
   # RAM read into the bank's result registers, then the return into the lanes
   lassign [worst_path -from $rams] read_slack read_end
   lassign [worst_path -from $registers -to [data_pins $lane_registers]] return_slack return_end
+  if {$read_slack eq "" || $return_slack eq ""} {
+    puts "FAIL bank$bank: no $check path through the read or the return"
+    incr failures
+    continue
+  }
 
-  set slacks {}
-  foreach slack [list $read_slack $return_slack $answer_slack $output_slack] {
-    if {$slack ne ""} {
-      lappend slacks $slack
+  set worst_stage ""
+  foreach stage {read return answer output} {
+    set slack [set ${stage}_slack]
+    if {$slack ne "" && ($worst_stage eq "" || $slack < $worst_slack)} {
+      set worst_stage $stage
+      set worst_slack $slack
     }
   }
-  lappend rows [list $bank $read_slack $read_end $return_slack $return_end [tcl::mathfunc::min {*}$slacks]]
+  lappend rows [list $bank $read_slack $read_end $return_slack $return_end $worst_slack $worst_stage]
 }
 
 # -----------------------------------------------------------------------------
@@ -104,13 +126,13 @@ proc slack_text {slack} {
 
 set spef [lmap {name path} $::routed_spef {file tail $path}]
 puts ""
-puts "Worst setup slack (ps) from each log bank to the load response, $corner corner, parasitics [lsort -unique $spef]"
+puts "Worst $check slack (ps) from each log bank to the load response, $corner corner, parasitics [lsort -unique $spef]"
 puts ""
-puts [format "%-4s  %8s  %8s  %8s  %8s  %8s  %s" bank read return answer output worst "read endpoint; return endpoint"]
+puts [format "%-4s  %8s  %8s  %8s  %8s  %8s  %-6s  %s" bank read return answer output worst stage "read endpoint; return endpoint"]
 foreach row $rows {
-  lassign $row bank read_slack read_end return_slack return_end worst
-  puts [format "%-4d  %8s  %8s  %8s  %8s  %8s  %s; %s" $bank [slack_text $read_slack] [slack_text $return_slack] \
-    [slack_text $answer_slack] [slack_text $output_slack] [slack_text $worst] $read_end $return_end]
+  lassign $row bank read_slack read_end return_slack return_end worst_slack worst_stage
+  puts [format "%-4d  %8s  %8s  %8s  %8s  %8s  %-6s  %s; %s" $bank [slack_text $read_slack] [slack_text $return_slack] \
+    [slack_text $answer_slack] [slack_text $output_slack] [slack_text $worst_slack] $worst_stage $read_end $return_end]
 }
 puts ""
 puts "answer: lane registers to the response registers, worst endpoint $answer_end"
