@@ -208,7 +208,65 @@ the block's constraints, which the reading level supplies. The scan chain
 lengths come from the flow's scan chain report. Runs route2 and clean1 gave 19
 ``clk`` chains of 402 or 403 flops and one ``aclk`` chain of 137.
 
-7 What rests on the abstract SRAM models
+7 Load response
+===============
+
+A load is answered seven cycles after its request, from any bank
+(specification, section 4.1). The testbench's latency run measured 7
+cycles from each of the eight banks on the RTL and on run clean3's routed
+netlist. The netlist figures come from sign-off's gate simulation, which
+has no cell delays and uses the behavioural RAM models
+(``runs/exit_clean3.txt``).
+
+The route from a bank to the response pins crosses four register stages,
+cycles 4 to 7 of the load pipeline. ``make bank-paths`` reports the worst
+setup slack of each stage at the slow corner and the worst hold slack at
+the fast corner, in one session for each corner, from the flow's
+extraction of the final layout. On run clean3 (variant ``base_eco``) this
+extraction is identical, past its header, to sign-off's SS and FF
+parasitics, because the kit has one set of extraction rules, and both gave
+the same slacks.
+
+The stages of each bank are the RAM read into the bank's result registers
+(cycle 4) and the return into the lane registers (cycle 5). The following
+table gives the worse of the two for each bank, with its endpoint, in ps.
+Figures of the read stage rest on the abstract SRAM models and are marked
+as estimates.
+
+====  ==========  ==========================================  =========  ==========================================
+Bank  Setup, SS   Setup endpoint                              Hold, FF   Hold endpoint
+====  ==========  ==========================================  =========  ==========================================
+0     178.7       ``gen_load[0].u_load.answer_data[16]``      112.1      ``gen_load[0].u_load.match_6``
+1     236.6       ``gen_load[1].u_load.answer_data[16]``      131.7 (e)  ``gen_bank[1].u_bank.result_data[12]``
+2     143.4       ``gen_load[0].u_load.answer_data[16]``      110.9 (e)  ``gen_bank[2].u_bank.result_meta[12]``
+3     195.4       ``gen_load[0].u_load.answer_data[14]``      101.3 (e)  ``gen_bank[3].u_bank.result_meta[15]``
+4     376.9 (e)   ``gen_bank[4].u_bank.result_parity_error``  18.6       ``gen_load[0].u_load.log_error_6``
+5     212.5 (e)   ``gen_bank[5].u_bank.result_parity_error``  17.4       ``gen_load[0].u_load.log_error_6``
+6     253.4 (e)   ``gen_bank[6].u_bank.result_parity_error``  26.1       ``gen_load[0].u_load.log_error_6``
+7     307.0       ``gen_load[1].u_load.answer_data[16]``      43.3       ``gen_load[0].u_load.match_6``
+====  ==========  ==========================================  =========  ==========================================
+
+(e) estimate, through the abstract SRAM model.
+
+The two later stages are shared by all eight banks. The answer runs from
+the lane registers into the response registers (cycle 6), and the
+response registers drive the pins against the 560 ps output delay
+(cycle 7). Their slacks on run clean3 are shown in the following table,
+in ps.
+
+=====  ==========  =============================  =========  =============================
+Cycle  Setup, SS   Setup endpoint                 Hold, FF   Hold endpoint
+=====  ==========  =============================  =========  =============================
+6      478.5       ``ld1_rsp_cause[0]`` register  19.8       ``ld0_rsp_data[20]`` register
+7      303.7       ``ld0_rsp_tag[3]`` pin         13.2       ``ld0_rsp_data[19]`` pin
+=====  ==========  =============================  =========  =============================
+
+The worst setup slack on the whole route is therefore 143.4 ps, from bank
+2 into lane 0, and the worst hold slack is 13.2 ps at the pins, the same
+for every bank. The setup and hold misses that run clean3 left open lie
+off this route.
+
+8 What rests on the abstract SRAM models
 ========================================
 
 The 20 macros are the kit's ``fakeram7_128x64`` and ``fakeregfile_128x64``,
