@@ -34,7 +34,8 @@ function:
 
 # Full sign-off from a clean checkout, on the layout after the ECO (the
 # variant base_eco), then the project's own checks of what signoff does
-# not judge. All run even when the first fails.
+# not judge and the exit figures from its gate-level runs. All run even
+# when the first fails.
 # SIGNOFF_FLAGS=--record also writes runs/signoff.csv.
 SIGNOFF_FLAGS   ?=
 SIGNOFF_VARIANT ?= $(ECO_VARIANT)
@@ -43,6 +44,7 @@ signoff: flow-eco
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory routed-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory exit-figures exit-figures-selftest || status=1; \
 	bash scripts/xcheck_reset.sh || status=1; \
 	exit $$status
 
