@@ -21,4 +21,16 @@ unset -nocomplain ::env(SCAN_EN_FREE)
 source $::env(SRL_FUNC_SDC)
 read_spef $::env(VIEWS_DIR)/srl_$view_corner.spef
 
+# The model's constraints, kept beside the log. write_timing_model puts port
+# delays, loads and derates aside, but would count a port driver into
+# every arc, so a driver or load here stops the view.
+set model_sdc $::env(LOG_DIR)/views_timing_$view_corner.sdc
+write_sdc -no_timestamp $model_sdc
+set file [open $model_sdc]
+set constraints [read $file]
+close $file
+if {[regexp -line {^set_(driving_cell|drive|load)\M.*$} $constraints line]} {
+  utl::error FLW 992 "the timing view's constraints hold a port driver or load: $line"
+}
+
 write_timing_model -library_name srl_$view_corner -cell_name srl $::env(VIEWS_DIR)/srl_$view_corner.lib
