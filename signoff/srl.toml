@@ -73,3 +73,29 @@ ports  = ["scan_in*", "scan_out*"]
 hold   = { scan_en = 0 }
 stage  = "layout"
 reason = "the scan ports stand unused in the RTL, with scan_out tied low; the flow stitches the 20 chains between them after global placement"
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# make signoff builds the views from the final layout before the run, and
+# the committed views must equal them (make views-commit renews them)
+[[rebuilt]]
+committed = "views/srl.lef"
+built     = "build/views/srl.lef"
+
+[[rebuilt]]
+committed = "views/srl_pin_order.txt"
+built     = "build/views/srl_pin_order.txt"
+
+[[rebuilt]]
+committed = "views/srl_*.lib"
+built     = "build/views/srl_*.lib"
+
+[[rebuilt]]
+committed = "views/srl_*.sdc"
+built     = "build/views/srl_*.sdc"
+
+[[rebuilt]]
+committed = "doc/pin_order.inc"
+built     = "build/views/pin_order.inc"
