@@ -33,19 +33,23 @@ function:
 
 # Full sign-off from a clean checkout, on the layout after the ECO (the
 # variant base_eco), then the project's own checks of what signoff does
-# not judge. All run even when the first fails.
+# not judge. The hand-off views are built first, since sign-off compares
+# the committed ones with them. All run even when the first fails.
 # SIGNOFF_FLAGS=--record also writes runs/signoff.csv.
 SIGNOFF_FLAGS   ?=
 SIGNOFF_VARIANT ?= $(ECO_VARIANT)
 
 signoff: flow-eco
 	status=0; \
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	$(SIGNOFF) run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory routed-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory views-check views-check-selftest FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	bash scripts/xcheck_reset.sh || status=1; \
 	exit $$status
 
 signoff-record: flow-eco
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(SIGNOFF_VARIANT)
 	$(SIGNOFF) run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) --record
 
 clean:

@@ -21,7 +21,8 @@ VIEWS_RUN_NAME ?= $(shell sed -n 's/^# From run \([^ ,]*\),.*/\1/p' views/srl.le
 VIEWS_TEXT     := srl.lef srl_pin_order.txt $(foreach corner,$(VIEWS_CORNERS),srl_$(corner).lib) \
                   $(foreach mode,$(VIEWS_MODES),srl_$(mode).sdc)
 
-.PHONY: views views-layout views-parasitics views-liberty views-sdc views-commit views-run-name
+.PHONY: views views-layout views-parasitics views-liberty views-sdc views-commit views-run-name \
+        views-check views-check-selftest
 
 views: views-layout views-parasitics views-liberty views-sdc
 
@@ -101,3 +102,70 @@ views-commit:
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_TEXT)) views/
 	cp $(VIEWS_DIR)/pin_order.inc doc/pin_order.inc
 
+# -----------------------------------------------------------------------------
+# Check of the views
+# -----------------------------------------------------------------------------
+
+VIEWS_CHECK_DIR     ?= $(VIEWS_DIR)
+VIEWS_CHECK_CORNERS ?= $(VIEWS_CORNERS)
+VIEWS_CHECK_WORK    := $(CURDIR)/build/views_check
+VIEWS_CHECK_RUN      = $(ORFS) run ROUTED_DB=$(FINAL_DB) \
+                       ROUTED_SPEF="slow $(FINAL_SPEF) typical $(FINAL_SPEF) fast $(FINAL_SPEF)" \
+                       TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+                       RUN_SCRIPT=$(CURDIR)/scripts/views_check.tcl
+
+# The LEF's pins against their planned edges, then each corner's Liberty
+# view against the routed block at that corner, one session each
+views-check:
+	@mkdir -p $(VIEWS_CHECK_WORK)
+	tclsh scripts/pin_order.tcl $(VIEWS_CHECK_DIR)/srl.lef $(VIEWS_CHECK_WORK)/srl_pin_order.txt \
+	  $(VIEWS_CHECK_WORK)/pin_order.inc
+	@status=0; \
+	for corner in $(VIEWS_CHECK_CORNERS); do \
+	  log=$(FLOW_LOGS)/views_check_$$corner.log; \
+	  $(VIEWS_CHECK_RUN) CORNERS=$$corner VIEWS_LIB=$(VIEWS_CHECK_DIR)/srl_$$corner.lib \
+	    RUN_LOG_NAME_STEM=views_check_$$corner > /dev/null 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|NOTE) " $$log || { tail -n 20 $$log; status=1; }; \
+	  grep -q "^PASS views_check" $$log || status=1; \
+	done; \
+	exit $$status
+
+# Three bad inputs, each of which must fail for its own reason: the slow
+# view with the clock-to-output of ret_ready 10 % late, the LEF with
+# ret0_valid moved to the south edge, and a timing view written from
+# constraints that drive the inputs.
+views-check-selftest:
+	@mkdir -p $(VIEWS_CHECK_WORK)/selftest
+	awk '/pin\("ret_ready"\)/ { pin = 1 } pin && /cell_rise\(/ { table = 1 } \
+	     table && /values\(/ { match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ","); \
+	       line = ""; for (i = 1; i <= count; i++) line = line (i > 1 ? "," : "") sprintf("%.5f", values[i] * 1.1); \
+	       sub(/"[^"]*"/, "\"" line "\""); pin = 0; table = 0 } { print }' \
+	  $(VIEWS_CHECK_DIR)/srl_slow.lib > $(VIEWS_CHECK_WORK)/selftest/srl_slow.lib
+	@log=$(FLOW_LOGS)/views_check_selftest.log; \
+	if $(VIEWS_CHECK_RUN) CORNERS=slow VIEWS_LIB=$(VIEWS_CHECK_WORK)/selftest/srl_slow.lib \
+	     RUN_LOG_NAME_STEM=views_check_selftest > /dev/null 2>&1; then \
+	  echo "views-check-selftest: a clock-to-output 10 % late passed"; exit 1; \
+	fi; \
+	grep -q "^FAIL arc: ret_ready clk output rise" $$log \
+	  || { echo "views-check-selftest: the late clock-to-output failed for another reason"; tail -n 20 $$log; exit 1; }; \
+	echo "views-check-selftest: a clock-to-output 10 % late fails as it must"
+	awk '/^  PIN ret0_valid$$/ { pin = 1 } pin && /RECT/ { $$3 = 0; $$5 = 0.084 } pin && /^  END ret0_valid$$/ { pin = 0 } { print }' \
+	  $(VIEWS_CHECK_DIR)/srl.lef > $(VIEWS_CHECK_WORK)/selftest/srl.lef
+	@log=$(VIEWS_CHECK_WORK)/selftest/pin_order.log; \
+	if tclsh scripts/pin_order.tcl $(VIEWS_CHECK_WORK)/selftest/srl.lef $(VIEWS_CHECK_WORK)/selftest/srl_pin_order.txt \
+	     $(VIEWS_CHECK_WORK)/selftest/pin_order.inc > $$log 2>&1; then \
+	  echo "views-check-selftest: a north pin on the south edge passed"; exit 1; \
+	fi; \
+	grep -q "^FAIL pins: ret0_valid on the south edge" $$log \
+	  || { echo "views-check-selftest: the moved pin failed for another reason"; cat $$log; exit 1; }; \
+	echo "views-check-selftest: a north pin on the south edge fails as it must"
+	ln -sf $(VIEWS_DIR)/srl_slow.spef $(VIEWS_CHECK_WORK)/selftest/srl_slow.spef
+	@log=$(FLOW_LOGS)/views_timing_selftest.log; \
+	if $(ORFS) run VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_CHECK_WORK)/selftest CORNERS=slow \
+	     SRL_FUNC_SDC=$(CURDIR)/tests/cases/views_driven_inputs.sdc RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl \
+	     RUN_LOG_NAME_STEM=views_timing_selftest > /dev/null 2>&1; then \
+	  echo "views-check-selftest: a timing view from driven inputs passed"; exit 1; \
+	fi; \
+	grep -q "FLW-0992" $$log \
+	  || { echo "views-check-selftest: the driven inputs failed for another reason"; tail -n 20 $$log; exit 1; }; \
+	echo "views-check-selftest: a timing view from driven inputs fails as it must"
