@@ -31,21 +31,22 @@ a figure that no run has produced is marked as not yet measured.
 ---------
 
 The ports are grouped by side, following the data flow from the LSU in the
-north to the L1D in the south. The sides, pin counts and layers are shown in
-the following table.
+north to the L1D in the south. The side of each port group is shown in the
+following table.
 
-=======  =====================================================  =====  ======
-Edge     Ports                                                  Pins   Layer
-=======  =====================================================  =====  ======
-North    ``ret*``, ``ld*``                                      517    M5
-South    ``drn*``                                               119    M5
-West     ``ckpt*``, ``rwd*``, ``perr*``                         30     M4
-East     ``s_axi_*``, ``clk``, ``aclk``, ``rst_n``,             139    M4
-         ``aresetn``, ``scan_*``
-=======  =====================================================  =====  ======
+=======  =====================================================
+Edge     Ports
+=======  =====================================================
+North    ``ret*``, ``ld*``
+South    ``drn*``
+West     ``ckpt*``, ``rwd*``, ``perr*``
+East     ``s_axi_*``, ``clk``, ``aclk``, ``rst_n``, ``aresetn``,
+         ``scan_*``
+=======  =====================================================
 
-Supply pins are the M9 straps of section 5. The LEF abstract gives the exact
-position and layer of every pin.
+Supply pins are the M9 straps of section 5. The pin counts, layers and
+positions below are read from the LEF abstract, which stops the build of
+the views when a pin stands on another edge than its group's.
 
 2.2 Order
 ---------
@@ -53,8 +54,7 @@ position and layer of every pin.
 The flow gives each side a span, shown in the following table, and the pin
 placer orders the pins within it to shorten the wires to their port
 registers. The order is therefore a result of the layout and not a fixed
-list. ``make views`` writes it, edge by edge with each pin's layer and
-position, next to the LEF abstract (section 6).
+list.
 
 =======  ====================================================================
 Edge     Span
@@ -65,13 +65,14 @@ West     from the top of the bank columns and their halos to the die's top
 East     from the top of the bank columns and their halos to the die's top
 =======  ====================================================================
 
-With a spine about 99 um wide, the 517 north pins stand about 0.19 um apart.
-``make views`` writes the pin order of each edge (``srl_pin_order.txt``)
-beside the LEF abstract, from the final database. It ran on run clean3's
-final layout, after the ECO and the route fix (``make views
-FLOW_VARIANT=base_eco``: 517 pins north, 139 east, 119 south and 30
-west), and wrote the GDS, netlist, LEF, both corners' Liberty and SPEF,
-and both modes' SDC in 6 minutes.
+The tables below are generated from the committed LEF abstract
+(``views/srl.lef``) by ``scripts/pin_order.tcl``, which ``make views``
+runs, and ``make views-commit`` copies them here with the views
+(section 6). They are those of run clean3's final layout, after the ECO
+and the route fix. A position is the pin's centre in um from the die's
+origin.
+
+.. include:: pin_order.inc
 
 3 Clocks
 ========
@@ -175,38 +176,132 @@ drop are not yet measured.
 6 Hand-off views
 ================
 
-``make views`` builds the views from the routed database of the flow's
-variant (``6_final.odb``) into ``build/views/``. They are listed in the
-following table. All were built from run clean1's routed layout before
-the ECO (``make views FLOW_VARIANT=base``, 5 min); its timing does not
-yet meet the block's targets (``signoff/pending``), so they serve to try
-the integration, not to close it.
+6.1 Files
+---------
 
-========================  ========================================================
-File                      View
-========================  ========================================================
-``srl.gds``               layout, with an empty cell for the register file,
-                          for which the kit ships no layout
-``srl.lef``               abstract, with the occupied layers blocked
-``srl_pin_order.txt``     pins of each edge in order, with layer and position
-``srl.v``                 routed netlist
-``srl_slow.spef``         parasitics extracted from the routed design
-``srl_fast.spef``         the same parasitics, since the kit has one set of
-                          extraction rules
-``srl_slow.lib``          Liberty timing model of the ports, slow corner
-``srl_fast.lib``          Liberty timing model of the ports, fast corner
-``srl_func.sdc``          constraints of the functional mode, as timed on the
-                          routed design
-``srl_shift.sdc``         constraints of the scan shift mode
-========================  ========================================================
+``make views`` builds the views from the routed database of the flow's
+variant (``6_final.odb``) into ``build/views/``. Those that integration
+reads as text are committed in ``views/`` and are never edited by hand.
+``make views views-commit FLOW_VARIANT=base_eco VIEWS_RUN_NAME=RUN`` builds
+them and copies them there, with the pin tables of section 2.2, and each
+names its generator, its make target and the run of its layout in its
+first lines. Without ``VIEWS_RUN_NAME`` the views name the run of the
+committed ones, so that a rebuild of the same layout compares equal, and
+``make views-commit`` refuses them. ``make signoff`` builds the views before
+the sign-off run,
+which compares the committed views with them (``[[rebuilt]]``), so a
+committed view that no longer follows from the layout fails sign-off.
+
+The committed views are those of run clean3's final layout, after the ECO
+and the route fix (``make views FLOW_VARIANT=base_eco``, 10 minutes on 3
+threads). The LEF, the slow and fast Liberty, both SDC files and the pin
+order equal byte for byte those that run clean3 itself built, below their
+first lines. The timing of this layout does not yet meet the block's
+targets (``signoff/pending``), so the views serve to try the integration,
+not to close it. The files are listed in the following table.
+
+=============================  =========  ==================================================
+File                           Committed  View
+=============================  =========  ==================================================
+``srl.gds``                    no         layout, with an empty cell for the register
+                                          file, for which the kit ships no layout
+``srl.lef``                    yes        abstract, with the occupied layers blocked
+``srl_pin_order.txt``          yes        pins of each edge in order, with layer and
+                                          position
+``srl.v``                      no         routed netlist
+``srl_slow.spef``,             no         parasitics extracted from the routed design, the
+``srl_typical.spef``,                     same in all three files, since the kit has one
+``srl_fast.spef``                         set of extraction rules
+``srl_slow.lib``,              yes        Liberty timing model of the ports at the
+``srl_typical.lib``,                      sign-off corners SS, TT and FF, each written in
+``srl_fast.lib``                          an openroad session with that corner alone
+``srl_func.sdc``               yes        constraints of the functional mode, as timed on
+                                          the routed design
+``srl_shift.sdc``              yes        constraints of the scan shift mode
+=============================  =========  ==================================================
+
+The scan chain lengths come from the flow's scan chain report. Runs route2
+and clean1 gave 19 ``clk`` chains of 402 or 403 flops and one ``aclk``
+chain of 137.
+
+6.2 Timing model
+----------------
 
 Every input is captured in a register and every output is driven from one
 (specification, section 10.3). The Liberty model therefore holds only setup
-and hold checks and clock-to-output arcs against ``clk`` and ``aclk``, and no
-arc from an input to an output. It is written without the drivers and loads of
-the block's constraints, which the reading level supplies. The scan chain
-lengths come from the flow's scan chain report. Runs route2 and clean1 gave 19
-``clk`` chains of 402 or 403 flops and one ``aclk`` chain of 137.
+and hold checks and clock-to-output arcs against ``clk`` and ``aclk``, no
+arc from an input to an output, and the insertion delay of each clock as
+its clock tree path arcs. It is written from the functional constraints
+without their drivers and loads, which the reading level supplies, and
+OpenSTA's ``write_timing_model`` leaves out the 5% OCV derates, so the
+chip applies its own. The timing view stops when its constraints hold a
+driver or a load. The points below matter to the reading level.
+
+- The clock-to-output arcs count from the block's clock pin and include
+  its insertion delay. The chip must time the block's clock pins as
+  propagated sinks (section 3). With ideal clocks the reading timer takes
+  the insertion delay off again.
+- A clock-to-output table is indexed by the whole load on the port's net.
+  The reading timer adds the pin's own capacitance, which stands for the
+  block's wire to the pin, to the chip's load.
+- The model holds the latest clock-to-output only. The chip's hold checks
+  at the block's outputs must allow for the spread to the earliest, given
+  in section 6.3.
+
+6.3 Check of the timing model
+-----------------------------
+
+``make views-check`` compares each corner's Liberty model with the routed
+block's own timing at that corner. For each corner one openroad session
+reads the final database, the flow's extraction (``6_final.spef``) and the
+functional sign-off SDC, and then drops the derates, as the model does. For
+every input it takes the worst setup and the worst hold over the registers
+that the port reaches, rise and fall apart. For every output it takes the
+latest arrival after the launching clock edge, with the SDC's 4 fF on the
+port, and reads the model's table at that load plus the pin's capacitance.
+The SDC drives every input, the clock pins too, through a
+``BUFx4_ASAP7_75t_R`` whose delay the model leaves to the reading level, so
+the session's times count from the first pin behind each port. The check
+fails on an arc beyond the tolerance, an arc without a path or a path
+without an arc, an arc type that it does not compare, or a view that it
+cannot read. It also reads the pins of the LEF abstract against their
+sides (section 2.1).
+
+The tolerance is 22.2 ps, 2% of the ``clk`` period, the share within which
+sign-off holds a slack to its record. Two effects remain between the model
+and the block, and both stay inside it. The model is written with ideal
+edges at its pins, where the sign-off driver gives the first stage behind
+each port a slow edge. The model also reads the chip's load as a lumped
+capacitance at the port buffer, while on the block it hangs behind the
+buffer's wire to the pin, so the model is optimistic for the ports with
+the longest wires. ``make views-check-selftest`` runs the check on three
+bad inputs, each of which must fail for its own reason: the slow model with
+the clock-to-output of ``ret_ready`` 10% late, the LEF with ``ret0_valid``
+moved to the south edge, and a timing view written from constraints that
+drive the inputs.
+
+The check ran on run clean3's views (slow and fast as run clean3 built
+them, typical as built here from the same layout), with the results in the
+following table. Every figure rests on the clock insertion delay through
+the abstract RAM models and is an estimate.
+
+Each corner compared 2,494 arcs: 894 setup, 894 hold and 706
+clock-to-output. A difference is the model's figure less the block's, so a
+negative clock-to-output is optimistic. The spread is the widest between
+the earliest and the latest clock-to-output of one output.
+
+======  ===========  ===========  ============================  ============================
+Corner  Setup        Hold         Clock-to-output               Spread
+======  ===========  ===========  ============================  ============================
+SS      -6.5 ps      +6.8 ps      -18.1 ps (``drn_addr[24]``)   32.9 ps (``s_axi_arready``)
+TT      -7.4 ps      +8.0 ps      -14.3 ps (``drn_addr[24]``)   21.0 ps (``s_axi_arready``)
+FF      -7.6 ps      +8.0 ps      -12.7 ps (``drn_addr[24]``)   15.7 ps (``drn_valid``)
+======  ===========  ===========  ============================  ============================
+
+The largest setup and hold differences are those of ``ld1_req_addr[22]`` at
+every corner. ``scan_en``, held at 0 in the functional mode, and the two
+constant response bits ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` have
+neither a timed path nor an arc.
 
 7 What rests on the abstract SRAM models
 ========================================
@@ -224,13 +319,17 @@ Item                             What the abstract model supplies
 outline and macro placement      macro sizes, 16.72 x 21.6 um and 8.36 x 33.6 um
 load pipeline timing             218 ps clock to output, 50 ps setup, at every
                                  corner
+Liberty views, every arc         the RAM clock pins on the clock tree, whose
+                                 insertion delay every arc includes
 hold buffers                     50 ps hold on every RAM input
 IR drop                          the stated 1.5 mW and 1.2 mW for each RAM, and
                                  supply pins on M4
-GDS, DRC and LVS                 no layout inside the RAMs
+GDS view, DRC and LVS            no layout inside the RAMs
 routing over the RAMs            blockage of M1 to M4 only
 ===============================  ================================================
 
-With real memories the load pipeline's cycles 2 and 4, the RAM hold fix, the
-outline and the IR drop must be checked again. The port budgets do not depend
+The views hold no power model, and the power figures of section 5 rest on
+the stated RAM powers. With real memories the load pipeline's cycles 2 and 4,
+the RAM hold fix, the outline, the IR drop and the Liberty views must be
+checked again. The port budgets do not depend
 on the memories, because no port path passes through one.
