@@ -236,6 +236,7 @@ set worst   [dict create setup {0 ""} hold {0 ""} output {0 ""}]
 set extreme [dict create]
 set counts  [dict create setup 0 hold 0 output 0]
 set misses  0
+set unmatched 0
 foreach key $keys {
   lassign $key pin clock type
   foreach edge {rise fall} {
@@ -244,12 +245,14 @@ foreach key $keys {
       if {[dict exists $measured $key $edge]} {
         puts "FAIL arc: $label: the block has a path, the view no arc"
         incr misses
+        incr unmatched
       }
       continue
     }
     if {![dict exists $measured $key $edge]} {
       puts "FAIL arc: $label: the view has an arc, the block no path"
       incr misses
+      incr unmatched
       continue
     }
     set view [dict get $arcs $key $edge]
@@ -312,7 +315,7 @@ if {[llength $unclocked]} {
 
 set compared [tcl::mathop::+ {*}[dict values $counts]]
 if {$misses} {
-  puts [format "FAIL views_check %s: %d of %d arcs differ from the routed block by more than %.1f ps" $corner $misses [expr {$compared + $misses}] $tolerance]
+  puts [format "FAIL views_check %s: %d of %d arcs differ from the routed block by more than %.1f ps" $corner $misses [expr {$compared + $unmatched}] $tolerance]
   exit 1
 }
 puts [format "PASS views_check %s: %d arcs within %.1f ps of the routed block" $corner $compared $tolerance]
