@@ -45,3 +45,4 @@ clean2-fix,2026-12-24,539ad92's eco_route_fix.tcl by hand on clean2's ECO layout
 clean3,2026-12-24,43abfc4 (make signoff THREADS=14 in a fresh clone; RTL 3d704f6),flow to GDS then ECO (whole detailed route) and route fix (19 nets) as stages; make signoff's signoff run of base_eco: SIGNOFF OPEN (26 passed; none failed; slack clocks electrical open),-113.7 (SS func; signoff),-3213 (SS func; signoff),-10.4 (FF; signoff),0 (each of the flow's three global routes),0 (route fix iteration 8; flow 0 after iteration 16; ECO 32 after iteration 16); 0 sign-off markers; LVS and DRC pass,9197.6 (signoff cell_area_um2),65011 (placed)
 u52,2026-12-24,9c15490 with SRL_CORE_UTILIZATION=52 on the command line (RTL 3d704f6),3_5 detailed placement with placed repair (crossing report runs/crossing_u52.rpt),-55.9,-10594.3,not read,not routed,not routed,not read,not read
 u52w,2026-12-24,8141cc0 with SRL_CORE_UTILIZATION=52 SRL_WINDOW_REGIONS=1 CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=1 on the command line (RTL 3d704f6; study),3_5 detailed placement with placed repair (crossing report: spine edges 2995 and 3086 nets),-29.5,-3694.9,not read,not routed,not routed,not read,not read
+u52p,2026-12-24,22f734f with SRL_CORE_UTILIZATION=52 CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=1 CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 SRL_GRT_ROUNDS=1 on the command line (RTL 3d704f6; baseline),5_1 global route of the frozen RTL at 52 % (stopped in extra iteration 11),-23.1 (placed),-1577.2 (placed),not read,"24,760 (GRT extra iteration 5); 25,826 (iteration 10)",not routed,not read,not read
