@@ -212,6 +212,16 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_repair.tcl
 # (run grid5), each leaving -5.3 ps.
 export SRL_GRT_HOLD_MARGIN     = 10
 
+# Wire resistance and capacitance of M3 to M7 for the estimates on the
+# global routes (estimate_rc.tcl), as a factor on the platform's values.
+# On run clean3's last global routes the flow read setup -38.2 ps at SS,
+# and the routed layout -178.7 ps on the same netlist and placement: the
+# extraction gives 19 to 31 % more capacitance per um than the platform on
+# M3 to M7, twice the vias, and longer branches to the far sinks of wide
+# nets. At 1.3 the same global routes read -168.9 ps, and 87 of the 100
+# worst routed endpoints within 25 ps (runs/correlation.rst).
+export SRL_GRT_RC_SCALE        = 1.3
+
 # Rounds of repair and new route on the global routes
 # (global_route_repair.tcl). On run grid5 the new route after one repair
 # read setup -106.1 ps and hold -30.6 ps, and after a second -27.3 and

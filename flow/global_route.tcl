@@ -4,6 +4,9 @@
 
 source [file join [file dirname [info script]] fastroute.tcl]
 
+# Wire values for the estimates on the global routes (config.mk)
+source [file join [file dirname [info script]] estimate_rc.tcl]
+
 # Clock rules
 # Global routing dropped the clock nets' double-spacing rule one net a
 # round of 30 iterations to clear its last few overflows, and stopped after

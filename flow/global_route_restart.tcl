@@ -17,6 +17,7 @@ erase_non_stage_variables grt
 load_design 5_1_grt_repaired.odb 4_cts.sdc
 
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] estimate_rc.tcl]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
