@@ -43,3 +43,4 @@ clean1-eco,2026-12-24,8a2f566 and 82fd233 (clean1's routed layout),ECO: repair t
 clean2,2026-12-24,a03f064 (make signoff THREADS=14 in clean1's checkout; flow stages stood; RTL 3d704f6),ECO with whole detailed route (17 iterations) and GDS; make signoff's signoff run of base_eco: SIGNOFF FAIL (23 passed; routing lvs record failed; slack clocks electrical open),-113.7 (SS func; signoff),-3249 (SS func; signoff),-10.0 (FF; signoff),0 (incremental global route),32 (DRT iteration 16); 21 sign-off markers and 4 LVS shorts,9197.6 (signoff cell_area_um2),65011 (placed)
 clean2-fix,2026-12-24,539ad92's eco_route_fix.tcl by hand on clean2's ECO layout (variant base_eco_fix),route fix (19 nets rerouted; 9 iterations) and GDS; signoff run --record: SIGNOFF OPEN (25 passed; slack clocks electrical open),-113.7 (SS func; signoff),-3213 (SS func; signoff),-10.4 (FF; signoff),not run,0 (DRT iteration 8); 0 sign-off markers; LVS and DRC pass,9197.6 (signoff cell_area_um2),65011 (placed)
 clean3,2026-12-24,43abfc4 (make signoff THREADS=14 in a fresh clone; RTL 3d704f6),flow to GDS then ECO (whole detailed route) and route fix (19 nets) as stages; make signoff's signoff run of base_eco: SIGNOFF OPEN (26 passed; none failed; slack clocks electrical open),-113.7 (SS func; signoff),-3213 (SS func; signoff),-10.4 (FF; signoff),0 (each of the flow's three global routes),0 (route fix iteration 8; flow 0 after iteration 16; ECO 32 after iteration 16); 0 sign-off markers; LVS and DRC pass,9197.6 (signoff cell_area_um2),65011 (placed)
+correlation,2026-12-24,3ab2469 (clean3 databases re-timed at SS; no flow stage ran),5_1 global routes of clean3 re-timed with SRL_GRT_RC_SCALE 1.3 against the routed extraction (runs/correlation.rst),-168.9 (SS func; estimate on the global routes; -38.2 with the platform values; -178.7 routed),-28327 (SS func; estimate on the global routes),14.9 (SS; estimate on the global routes),not run,not routed,not read,not read
