@@ -46,3 +46,4 @@ clean3,2026-12-24,43abfc4 (make signoff THREADS=14 in a fresh clone; RTL 3d704f6
 u52,2026-12-24,9c15490 with SRL_CORE_UTILIZATION=52 on the command line (RTL 3d704f6),3_5 detailed placement with placed repair (crossing report runs/crossing_u52.rpt),-55.9,-10594.3,not read,not routed,not routed,not read,not read
 u52w,2026-12-24,8141cc0 with SRL_CORE_UTILIZATION=52 SRL_WINDOW_REGIONS=1 CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=1 on the command line (RTL 3d704f6; study),3_5 detailed placement with placed repair (crossing report: spine edges 2995 and 3086 nets),-29.5,-3694.9,not read,not routed,not routed,not read,not read
 u52p,2026-12-24,22f734f with SRL_CORE_UTILIZATION=52 CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=1 CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 SRL_GRT_ROUNDS=1 on the command line (RTL 3d704f6; baseline),5_1 global route of the frozen RTL at 52 % (stopped in extra iteration 11),-23.1 (placed),-1577.2 (placed),not read,"24,760 (GRT extra iteration 5); 25,826 (iteration 10)",not routed,not read,not read
+correlation,2026-12-24,3ab2469 (clean3 databases re-timed at SS; no flow stage ran),5_1 global routes of clean3 re-timed with SRL_GRT_RC_SCALE 1.3 against the routed extraction (runs/correlation.rst),-168.9 (SS func; estimate on the global routes; -38.2 with the platform values; -178.7 routed),-28327 (SS func; estimate on the global routes),14.9 (SS; estimate on the global routes),not run,not routed,not read,not read
