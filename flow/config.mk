@@ -78,7 +78,14 @@ export SRL_CORE_MARGIN         = 2.16
 export SRL_MACRO_HALO          = 2
 export SRL_BANK_CHANNEL        = 14
 export SRL_INDEX_CHANNEL       = 10
+
+# Window slots with their banks in the channels, and each window side's
+# other logic in a strip of the band over its banks at this density
+# (macros.tcl). Off: at 52 % neither lowered the crossing at the spine
+# edges (runs/outline52.rst).
 export SRL_WINDOW_REGIONS      ?= 0
+export SRL_WINDOW_DENSITY      ?= 0.6
+
 export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan.tcl
 
 # Synthesis buffers go at the floorplan. Setup repair waits for the

@@ -148,6 +148,51 @@ foreach pair {{0 1} {2 3} {4 5} {6 7}} {
 }
 
 # -----------------------------------------------------------------------------
+# Store window sides
+# -----------------------------------------------------------------------------
+
+# The rest of each side's logic (its search, youngest match, data selection
+# and lookups) stands in a strip of the band over its banks, sized for
+# SRL_WINDOW_DENSITY. Left free, the placer spread that logic along the
+# path to the centre, and every slot's data crossed the spine edge (a1).
+if {$::env(SRL_WINDOW_REGIONS)} {
+  source [file join [file dirname [info script]] window_cells.tcl]
+  set side_of [srl_window_side_cells $block 16 40]
+
+  set core_top [ord::dbu_to_microns [$core yMax]]
+  set west_right [expr {$bank_x(3) + $ram_width + $halo}]
+  set east_left  [expr {$bank_x(4) - $halo}]
+  foreach side {0 1} {
+    set side_cells($side) {}
+    set side_area($side) 0.0
+  }
+  dict for {inst side} $side_of {
+    if {[$inst getGroup] ne "NULL"} continue
+    lappend side_cells($side) $inst
+    set master [$inst getMaster]
+    set side_area($side) [expr {$side_area($side) + [ord::dbu_to_microns [$master getWidth]] \
+      * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+
+  foreach side {0 1} name {window_west window_east} left [list $core_left $east_left] \
+      right [list $west_right $core_right] {
+    if {[llength $side_cells($side)] == 0} continue
+    set height [expr {$side_area($side) / $::env(SRL_WINDOW_DENSITY) / ($right - $left)}]
+    set top    [expr {min($ram_top + $height, $core_top)}]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $ram_top] \
+      [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $side_cells($side) {
+      $group addInst $inst
+    }
+    puts [format "srl region: %-12s %8.3f %8.3f %8.3f %8.3f  %d cells, %.0f um2" \
+      $name $left $ram_top $right $top [llength $side_cells($side)] $side_area($side)]
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Index RAMs
 # -----------------------------------------------------------------------------
 
