@@ -936,6 +936,16 @@ Checkpoint effects and bucket writes        83
 Total, against a budget of 1,265            1,185
 ==========================================  ======
 
+The first attempt (runs a1 and a2) measured that estimate as too low. The
+split RTL's side unit has 628 input and 672 output bits besides its bank
+write buses, since the bucket writes carry 224 position bits a side and the
+centre needs the slots' allocation, valid, written, blocking and age
+vectors, so a side's own interface is about 1,300 nets against a spine
+edge's budget of 1,242. Synthesis also leaves the merge gates of the bank
+results unnamed, and the placer put those of banks 2 and 3 in the spine,
+so 589 result nets of banks 0 to 3 crossed the west spine edge. Both
+spine edges stood at 145 to 150% of their tracks at placement.
+
 No register is added at a channel end. It would change no crossing, the
 bank-to-response paths met with 143.4 ps or more at 35%, and the 768 flops
 would cost area, scan length and RAM input hold. The load, write and drain
@@ -949,18 +959,30 @@ write selection) stand on the centre line.
 
 Each attempt at the 52% outline aims at a measured cause, and is judged
 by the crossing report at placement and by global routing before any
-detailed route. They are listed in the following table. Runs 8 to 11 kept
-the floorplan and bus arrangement of the first layout and are not counted.
+detailed route. They are listed in the following table, with their
+records in ``runs/outline52.rst``. Runs 8 to 11 kept the floorplan and
+bus arrangement of the first layout and are not counted.
 
 =======  ==========================================  ============================
 Run      Change and measured cause                   Result
 =======  ==========================================  ============================
-u52      frozen RTL and floorplan at 52% (baseline)  spine edges 101% and 106%
-u52w     window slots in the bank channels, frozen   channels 45-48% full, spine
-         RTL, one site of global placement padding   edges 142% and 146%: the
-                                                     search and selection logic
-                                                     stayed central (study)
+u52      frozen RTL and flow at 52% (baseline)       spine edges 101% and 106%
+                                                     of their tracks, top level
+                                                     of global placement at 92%
+u52p     frozen RTL, one site of padding in global   spine edges 105% and 101%,
+         placement and none in legalization          global routing overflow
+         (baseline)                                  24,760 and rising, stopped
+u52w     window slots in the bank channels, frozen   channels 45 to 48% full,
+         RTL (study)                                 spine edges 142% and 146%
+a1, a2   attempt 1: window split by side, slots      spine edges 145 to 150% at
+         in the channels, each side's logic over     placement, not routed
+         its banks (a2)
 =======  ==========================================  ============================
+
+Attempts 2 and 3 are still to be made. They must narrow the side
+interface below the spine edge's budget (bucket writes by slot rather than
+by position, fewer state vectors at the centre) and hold the merge gates of
+the bank results with their banks, or move the cut.
 
 12 Power grid and IR budget
 ===========================
