@@ -43,14 +43,29 @@ report_tns -digits 1
 # Nets before the repair
 # -----------------------------------------------------------------------------
 
-# A net whose pins change or move loses its wires and is routed again.
+# A net whose pins change, move or change shape loses its wires and is
+# routed again. The pin boxes are compared, not the cells' origins: on run
+# clean1 the origins missed cells that a resize had widened in place, and
+# a swap of threshold voltage keeps every box, so it changes no net.
+proc pin_box {iterm} {
+  set box [$iterm getBBox]
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[$box xMin],[$box yMin],[$box xMax],[$box yMax]"
+}
+
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    lappend pins [pin_box $iterm]
   }
   return [lsort $pins]
+}
+
+proc cell_signature {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    lappend pins [pin_box $iterm]
+  }
+  return $pins
 }
 
 set before [dict create]
@@ -60,8 +75,10 @@ foreach net [$block getNets] {
 }
 
 set before_cells [dict create]
+set before_pins [dict create]
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [[$inst getMaster] getName]
+  dict set before_pins [$inst getName] [cell_signature $inst]
 }
 
 # -----------------------------------------------------------------------------
@@ -146,6 +163,14 @@ foreach net [$block getNets] {
   }
 }
 
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [cell_signature $inst]} {
+    lappend moved $inst
+  }
+}
+
 # With the rules cleared, the incremental route still stopped with GRT-0183
 # on one of the new hold buffers' nets on grid5r2's global routes, each
 # time at the same net; a whole new global route after it ended without
@@ -155,25 +180,79 @@ if {[catch {global_route -end_incremental} message]} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 }
 
-# Every signal net loses its wires, and the detailed route runs on the
-# guides of the incremental global route, as the flow's own route does.
-# On run clean1, routes that kept the other nets' wires stopped with
-# DRT-1231 (a pin without an access point) twice: with only the changed
-# nets unrouted, on the scan-enable pin of a register whose net was not
-# changed; with every net on their cells unrouted as well (9,358 nets),
-# on a data pin of a RAM, after iteration 0 had ended at 70,864
-# violations. Destroying the named nets' wires and routing again in the
-# same session went on, but stood above 31,000 violations from iteration
-# 3 to 5 (runs/clean1.rst, sections 5 and 8).
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
 # The wires go after the incremental global route: destroyed before it,
 # on clean1 they made it route every net again, and it was still in its
 # maze routing on one thread after 22 minutes when it was stopped.
 source [file join [file dirname [info script]] route_args.tcl]
-set destroyed [srl_destroy_wires [$block getNets]]
-utl::info FLW 995 "ECO: [llength $changed] nets changed; wires of all $destroyed routed signal nets destroyed, guides kept."
+source [file join [file dirname [info script]] eco_nets.tcl]
+set route_mode incremental
+if {[info exists ::env(SRL_ECO_ROUTE)] && $::env(SRL_ECO_ROUTE) ne ""} {
+  set route_mode $::env(SRL_ECO_ROUTE)
+}
+if {$route_mode ni {incremental whole}} {
+  utl::error FLW 976 "ECO route: SRL_ECO_ROUTE is $route_mode, not incremental or whole"
+}
+
+# Incremental: the changed nets lose their wires, and so do the nets whose
+# wires or vias on M1 and M2 stand over a new, moved or reshaped cell
+# (within ECO_ROUTE_MARGIN), since those take the tracks to the cell's pins.
+# A pin that an earlier try found without access point (DRT-1231, listed in
+# eco_access_pins.txt) adds its net and its cell. The router keeps every
+# other wire: its first three iterations route only nets without wires.
+# Whole: every signal net loses its wires, and the route runs on the kept
+# guides, as the flow's own route does.
+set access_file $::env(REPORTS_DIR)/eco_access_pins.txt
+if {$route_mode eq "incremental"} {
+  set unrouted [dict create]
+  foreach net $changed {
+    dict set unrouted [$net getName] $net
+  }
+  set access_pins {}
+  if {[file readable $access_file]} {
+    set fh [open $access_file r]
+    set access_pins [lsort -unique [split [string trim [read $fh]] "\n"]]
+    close $fh
+  }
+  foreach pin $access_pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 977 "ECO route: pin $pin of $access_file is not in the database"
+    }
+    lappend moved [$iterm getInst]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set unrouted [$net getName] $net
+    }
+  }
+  set margin [expr {round($::env(ECO_ROUTE_MARGIN) * [$block getDbUnitsPerMicron])}]
+  set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set bins [srl_box_bins $moved $margin $bin]
+  set blocking [srl_blocking_nets $block $bins $bin $unrouted]
+  set destroyed [srl_destroy_wires [concat [dict values $unrouted] $blocking]]
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      incr kept
+    }
+  }
+  utl::info FLW 995 "ECO route: incremental; [llength $changed] nets changed, [llength $access_pins] pins from earlier tries,\
+    [llength $moved] cells new, moved or reshaped, [llength $blocking] nets with wires over them;\
+    wires of $destroyed nets destroyed, $kept routed nets kept."
+} else {
+  set destroyed [srl_destroy_wires [$block getNets]]
+  utl::info FLW 995 "ECO route: whole reroute; [llength $changed] nets changed; wires of all $destroyed routed signal nets destroyed, guides kept."
+}
 
 # The flow's detailed route (detail_route.tcl of the flow scripts): the
 # same arguments, and its antenna repair with a route after each round.
+# A pin without access point ends the session: the router keeps its own
+# copy of the layout between calls, so a second call here would start
+# from the failed one's partial routes. The pin goes to eco_access_pins.txt
+# for the next try, which the ECO's rule starts in a new session.
 set route_args [srl_route_args $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(RESULTS_DIR)/eco_maze.log]
 utl::teeStringBegin
 set failed [catch {detailed_route {*}$route_args} message]
@@ -183,8 +262,23 @@ if {$failed} {
   foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
     lappend pins $pin
   }
-  utl::error FLW 998 "ECO: detailed route stopped with $message (pins without access point: [join $pins {, }])"
+  if {$route_mode eq "incremental" && [llength $pins] > 0} {
+    set fh [open $access_file a]
+    puts $fh [join $pins "\n"]
+    close $fh
+  }
+  utl::error FLW 998 "ECO route: $route_mode detailed route stopped with $message (pins without access point: [join $pins {, }])"
 }
+
+# An incremental route that ends far above the whole reroute's count (32
+# on run clean3) is taken as failed, so that the rule routes the whole
+# block instead.
+set violations [drt::detailed_route_num_drvs]
+utl::info FLW 979 "ECO route: $route_mode detailed route ended with $violations violations."
+if {$route_mode eq "incremental" && $violations > $::env(ECO_ROUTE_VIOLATION_LIMIT)} {
+  utl::error FLW 978 "ECO route: incremental route left $violations violations, over $::env(ECO_ROUTE_VIOLATION_LIMIT)"
+}
+
 set skip_antennas [expr {[info exists ::env(SKIP_ANTENNA_REPAIR_POST_DRT)] && $::env(SKIP_ANTENNA_REPAIR_POST_DRT)}]
 if {!$skip_antennas && [info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)]
     && $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) ne ""} {

@@ -227,7 +227,20 @@ else
 ECO_SPEF     ?= slow $(FLOW_RESULTS)/6_final.spef fast $(FLOW_RESULTS)/6_final.spef
 endif
 
-ECO_SCRIPTS  := $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/route_args.tcl $(CURDIR)/flow/clock_split.tcl $(CURDIR)/flow/aclk_delay.tcl \
+# The ECO's detailed route is incremental unless SRL_ECO_ROUTE=whole
+# (eco.tcl): the changed nets and the nets with wires on M1 or M2 over the
+# new and moved cells, grown by ECO_ROUTE_MARGIN um, are routed again. A
+# try that stops on a pin without access point is repeated in a new
+# session with that pin's net and cell added, up to ECO_ROUTE_TRIES tries;
+# one that fails otherwise, or leaves more than ECO_ROUTE_VIOLATION_LIMIT
+# violations, is followed by the whole reroute.
+SRL_ECO_ROUTE             ?= incremental
+ECO_ROUTE_MARGIN          ?= 0
+ECO_ROUTE_TRIES           ?= 3
+ECO_ROUTE_VIOLATION_LIMIT ?= 500
+
+ECO_SCRIPTS  := $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/route_args.tcl $(CURDIR)/flow/eco_nets.tcl \
+                $(CURDIR)/flow/clock_split.tcl $(CURDIR)/flow/aclk_delay.tcl \
                 $(CURDIR)/flow/clock_rules.tcl $(CURDIR)/flow/fastroute.tcl \
                 $(FLOW_CONFIG) $(CURDIR)/constraints/srl_func.sdc
 
@@ -241,13 +254,24 @@ flow-eco: flow-final
 # routed database (eco_routed.odb); the route fix then routes the nets of
 # the violations that the ECO's route left again and fills
 # (eco_route_fix.tcl), each a stage that restarts from the one before.
+ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+  ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF="$(ECO_SPEF)" \
+  ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) ECO_ROUTE_VIOLATION_LIMIT=$(ECO_ROUTE_VIOLATION_LIMIT)
+
 $(ECO_RESULTS)/eco_routed.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/srl/$(ECO_VARIANT)
 	rm -f $(ECO_RESULTS)/6_* $@
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLOW_RESULTS)/1_synth.odb $(ECO_RESULTS)/
 	cp $(FLOW_REPORTS)/scan_chains.rpt $(ECO_REPORTS)/
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF="$(ECO_SPEF)"
+	rm -f $(ECO_REPORTS)/eco_access_pins.txt
+	mode=$(SRL_ECO_ROUTE); try=0; \
+	while [ $$mode = incremental ] && [ $$try -lt $(ECO_ROUTE_TRIES) ]; do \
+	  try=$$((try + 1)); \
+	  pins=$$(cat $(ECO_REPORTS)/eco_access_pins.txt 2>/dev/null | wc -l); \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_incremental_$$try SRL_ECO_ROUTE=incremental && exit 0; \
+	  [ $$(cat $(ECO_REPORTS)/eco_access_pins.txt 2>/dev/null | wc -l) -gt $$pins ] || break; \
+	done; \
+	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_whole SRL_ECO_ROUTE=whole
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_routed.odb $(CURDIR)/flow/eco_route_fix.tcl \
                             $(CURDIR)/flow/route_args.tcl $(FLOW_CONFIG)
