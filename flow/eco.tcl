@@ -189,7 +189,22 @@ if {[catch {global_route -end_incremental} message]} {
 # maze routing on one thread after 22 minutes when it was stopped.
 source [file join [file dirname [info script]] route_args.tcl]
 source [file join [file dirname [info script]] eco_nets.tcl]
-set route_mode incremental
+
+# Whole, the default: every signal net loses its wires, and the route runs
+# on the kept guides, as the flow's own route does (clean3: 17 iterations,
+# 1 h 23 min on 14 threads, 36.6 GB, 32 violations left for the route fix).
+# Incremental (SRL_ECO_ROUTE=incremental): the changed nets lose their
+# wires, and so do the nets whose wires or vias on M1 and M2 stand over a
+# new, moved or reshaped cell (within ECO_ROUTE_MARGIN um; off by default).
+# A pin that an earlier try found without access point (DRT-1231, listed in
+# eco_access_pins.txt) adds its net and its cell. The router keeps every
+# other wire: its iterations 0 to 2 route only nets without wires and
+# leave the kept ones in place. It is not the default because on clean3's
+# layout that first iteration ran into the kept wires everywhere: 16,649
+# violations at 30 % of iteration 0 with 2,275 nets unrouted (935 changed,
+# 1,340 over 493 new or moved cells), where the whole route counts 50,613
+# after all of it, and at 31.7 GB on 4 threads (runs/eco_incremental.rst).
+set route_mode whole
 if {[info exists ::env(SRL_ECO_ROUTE)] && $::env(SRL_ECO_ROUTE) ne ""} {
   set route_mode $::env(SRL_ECO_ROUTE)
 }
@@ -197,14 +212,6 @@ if {$route_mode ni {incremental whole}} {
   utl::error FLW 976 "ECO route: SRL_ECO_ROUTE is $route_mode, not incremental or whole"
 }
 
-# Incremental: the changed nets lose their wires, and so do the nets whose
-# wires or vias on M1 and M2 stand over a new, moved or reshaped cell
-# (within ECO_ROUTE_MARGIN), since those take the tracks to the cell's pins.
-# A pin that an earlier try found without access point (DRT-1231, listed in
-# eco_access_pins.txt) adds its net and its cell. The router keeps every
-# other wire: its first three iterations route only nets without wires.
-# Whole: every signal net loses its wires, and the route runs on the kept
-# guides, as the flow's own route does.
 set access_file $::env(REPORTS_DIR)/eco_access_pins.txt
 if {$route_mode eq "incremental"} {
   set unrouted [dict create]
@@ -228,11 +235,15 @@ if {$route_mode eq "incremental"} {
       dict set unrouted [$net getName] $net
     }
   }
-  set margin [expr {round($::env(ECO_ROUTE_MARGIN) * [$block getDbUnitsPerMicron])}]
-  set bin [expr {2 * [$block getDbUnitsPerMicron]}]
-  set bins [srl_box_bins $moved $margin $bin]
-  set blocking [srl_blocking_nets $block $bins $bin $unrouted]
-  set destroyed [srl_destroy_wires [concat [dict values $unrouted] $blocking]]
+  set blocking {}
+  if {$::env(ECO_ROUTE_MARGIN) ne "off"} {
+    set margin [expr {round($::env(ECO_ROUTE_MARGIN) * [$block getDbUnitsPerMicron])}]
+    set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set bins [srl_box_bins $moved $margin $bin]
+    set blocking [srl_blocking_nets $block $bins $bin $unrouted]
+  }
+  set unrouted_nets [concat [dict values $unrouted] $blocking]
+  set destroyed [srl_destroy_wires $unrouted_nets]
   set kept 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -241,10 +252,15 @@ if {$route_mode eq "incremental"} {
   }
   utl::info FLW 995 "ECO route: incremental; [llength $changed] nets changed, [llength $access_pins] pins from earlier tries,\
     [llength $moved] cells new, moved or reshaped, [llength $blocking] nets with wires over them;\
-    wires of $destroyed nets destroyed, $kept routed nets kept."
+    [llength $unrouted_nets] nets to route ($destroyed had wires), $kept routed nets kept."
 } else {
+  set reason "selected"
+  if {[info exists ::env(SRL_ECO_ROUTE_AFTER)] && $::env(SRL_ECO_ROUTE_AFTER) eq "incremental"} {
+    set reason "fallback after the incremental route failed"
+  }
   set destroyed [srl_destroy_wires [$block getNets]]
-  utl::info FLW 995 "ECO route: whole reroute; [llength $changed] nets changed; wires of all $destroyed routed signal nets destroyed, guides kept."
+  utl::info FLW 995 "ECO route: whole reroute ($reason); [llength $changed] nets changed;\
+    wires of all $destroyed routed signal nets destroyed, guides kept."
 }
 
 # The flow's detailed route (detail_route.tcl of the flow scripts): the
@@ -275,8 +291,9 @@ if {$failed} {
 # block instead.
 set violations [drt::detailed_route_num_drvs]
 utl::info FLW 979 "ECO route: $route_mode detailed route ended with $violations violations."
-if {$route_mode eq "incremental" && $violations > $::env(ECO_ROUTE_VIOLATION_LIMIT)} {
-  utl::error FLW 978 "ECO route: incremental route left $violations violations, over $::env(ECO_ROUTE_VIOLATION_LIMIT)"
+set limit $::env(ECO_ROUTE_VIOLATION_LIMIT)
+if {$route_mode eq "incremental" && $violations > $limit} {
+  utl::error FLW 978 "ECO route: incremental route left $violations violations, over $limit"
 }
 
 set skip_antennas [expr {[info exists ::env(SKIP_ANTENNA_REPAIR_POST_DRT)] && $::env(SKIP_ANTENNA_REPAIR_POST_DRT)}]

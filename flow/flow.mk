@@ -227,15 +227,16 @@ else
 ECO_SPEF     ?= slow $(FLOW_RESULTS)/6_final.spef fast $(FLOW_RESULTS)/6_final.spef
 endif
 
-# The ECO's detailed route is incremental unless SRL_ECO_ROUTE=whole
-# (eco.tcl): the changed nets and the nets with wires on M1 or M2 over the
-# new and moved cells, grown by ECO_ROUTE_MARGIN um, are routed again. A
+# The ECO's detailed route routes the whole block again unless
+# SRL_ECO_ROUTE=incremental (eco.tcl gives the measured reason). The
+# incremental route unroutes the changed nets, and with ECO_ROUTE_MARGIN
+# set (um) the nets with wires on M1 or M2 over the new and moved cells. A
 # try that stops on a pin without access point is repeated in a new
 # session with that pin's net and cell added, up to ECO_ROUTE_TRIES tries;
 # one that fails otherwise, or leaves more than ECO_ROUTE_VIOLATION_LIMIT
 # violations, is followed by the whole reroute.
-SRL_ECO_ROUTE             ?= incremental
-ECO_ROUTE_MARGIN          ?= 0
+SRL_ECO_ROUTE             ?= whole
+ECO_ROUTE_MARGIN          ?= off
 ECO_ROUTE_TRIES           ?= 3
 ECO_ROUTE_VIOLATION_LIMIT ?= 500
 
@@ -271,7 +272,7 @@ $(ECO_RESULTS)/eco_routed.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_incremental_$$try SRL_ECO_ROUTE=incremental && exit 0; \
 	  [ $$(cat $(ECO_REPORTS)/eco_access_pins.txt 2>/dev/null | wc -l) -gt $$pins ] || break; \
 	done; \
-	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_whole SRL_ECO_ROUTE=whole
+	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_whole SRL_ECO_ROUTE=whole SRL_ECO_ROUTE_AFTER=$$mode
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_routed.odb $(CURDIR)/flow/eco_route_fix.tcl \
                             $(CURDIR)/flow/route_args.tcl $(FLOW_CONFIG)
