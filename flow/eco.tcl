@@ -194,16 +194,20 @@ source [file join [file dirname [info script]] eco_nets.tcl]
 # on the kept guides, as the flow's own route does (clean3: 17 iterations,
 # 1 h 23 min on 14 threads, 36.6 GB, 32 violations left for the route fix).
 # Incremental (SRL_ECO_ROUTE=incremental): the changed nets lose their
-# wires, and so do the nets whose wires or vias on M1 and M2 stand over a
-# new, moved or reshaped cell (within ECO_ROUTE_MARGIN um; off by default).
-# A pin that an earlier try found without access point (DRT-1231, listed in
-# eco_access_pins.txt) adds its net and its cell. The router keeps every
-# other wire: its iterations 0 to 2 route only nets without wires and
-# leave the kept ones in place. It is not the default because on clean3's
-# layout that first iteration ran into the kept wires everywhere: 16,649
-# violations at 30 % of iteration 0 with 2,275 nets unrouted (935 changed,
-# 1,340 over 493 new or moved cells), where the whole route counts 50,613
-# after all of it, and at 31.7 GB on 4 threads (runs/eco_incremental.rst).
+# wires, and with ECO_ROUTE_MARGIN set (um) so do the nets whose wires or
+# vias on M1 and M2 stand over a new, moved or reshaped cell. A pin that an
+# earlier try found without access point (DRT-1231, in eco_access_pins.txt)
+# adds its net and the nets over its cell. The router keeps every other
+# wire: its iterations 0 to 2 route only the nets without wires and leave
+# the kept ones in place.
+# The incremental route is not the default. On clean3's layout, with 944
+# nets to route, iteration 0 ended at 31,676 violations (the whole route:
+# 50,613) after 26.6 min on 4 threads at 26.6 GB, since every iteration
+# still visits the whole die, and iteration 1 stood at 19,069 when it
+# stopped on DRT-1231 at a RAM pin of a kept net; the first try had
+# stopped the same way at a register's scan enable, also on a kept net.
+# Unrouting the nets over the moved cells as well made it worse (16,649
+# against 10,312 at 30 % of iteration 0).
 set route_mode whole
 if {[info exists ::env(SRL_ECO_ROUTE)] && $::env(SRL_ECO_ROUTE) ne ""} {
   set route_mode $::env(SRL_ECO_ROUTE)
@@ -224,23 +228,28 @@ if {$route_mode eq "incremental"} {
     set access_pins [lsort -unique [split [string trim [read $fh]] "\n"]]
     close $fh
   }
+  set access_cells {}
   foreach pin $access_pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL"} {
       utl::error FLW 977 "ECO route: pin $pin of $access_file is not in the database"
     }
-    lappend moved [$iterm getInst]
+    lappend access_cells [$iterm getInst]
     set net [$iterm getNet]
     if {$net ne "NULL"} {
       dict set unrouted [$net getName] $net
     }
   }
-  set blocking {}
+  set covered $access_cells
+  set margin 0
   if {$::env(ECO_ROUTE_MARGIN) ne "off"} {
+    set covered [concat $moved $access_cells]
     set margin [expr {round($::env(ECO_ROUTE_MARGIN) * [$block getDbUnitsPerMicron])}]
+  }
+  set blocking {}
+  if {[llength $covered] > 0} {
     set bin [expr {2 * [$block getDbUnitsPerMicron]}]
-    set bins [srl_box_bins $moved $margin $bin]
-    set blocking [srl_blocking_nets $block $bins $bin $unrouted]
+    set blocking [srl_blocking_nets $block [srl_box_bins $covered $margin $bin] $bin $unrouted]
   }
   set unrouted_nets [concat [dict values $unrouted] $blocking]
   set destroyed [srl_destroy_wires $unrouted_nets]
@@ -250,8 +259,8 @@ if {$route_mode eq "incremental"} {
       incr kept
     }
   }
-  utl::info FLW 995 "ECO route: incremental; [llength $changed] nets changed, [llength $access_pins] pins from earlier tries,\
-    [llength $moved] cells new, moved or reshaped, [llength $blocking] nets with wires over them;\
+  utl::info FLW 995 "ECO route: incremental; [llength $changed] nets changed, [llength $moved] cells new, moved or reshaped,\
+    [llength $access_pins] pins from earlier tries, [llength $blocking] nets with wires over the cells covered;\
     [llength $unrouted_nets] nets to route ($destroyed had wires), $kept routed nets kept."
 } else {
   set reason "selected"

@@ -232,9 +232,9 @@ endif
 # incremental route unroutes the changed nets, and with ECO_ROUTE_MARGIN
 # set (um) the nets with wires on M1 or M2 over the new and moved cells. A
 # try that stops on a pin without access point is repeated in a new
-# session with that pin's net and cell added, up to ECO_ROUTE_TRIES tries;
-# one that fails otherwise, or leaves more than ECO_ROUTE_VIOLATION_LIMIT
-# violations, is followed by the whole reroute.
+# session with that pin's net and the nets over its cell added, up to
+# ECO_ROUTE_TRIES tries; one that fails otherwise, or leaves more than
+# ECO_ROUTE_VIOLATION_LIMIT violations, is followed by the whole reroute.
 SRL_ECO_ROUTE             ?= whole
 ECO_ROUTE_MARGIN          ?= off
 ECO_ROUTE_TRIES           ?= 3
