@@ -45,3 +45,6 @@ clean2-fix,2026-12-24,539ad92's eco_route_fix.tcl by hand on clean2's ECO layout
 clean3,2026-12-24,43abfc4 (make signoff THREADS=14 in a fresh clone; RTL 3d704f6),flow to GDS then ECO (whole detailed route) and route fix (19 nets) as stages; make signoff's signoff run of base_eco: SIGNOFF OPEN (26 passed; none failed; slack clocks electrical open),-113.7 (SS func; signoff),-3213 (SS func; signoff),-10.4 (FF; signoff),0 (each of the flow's three global routes),0 (route fix iteration 8; flow 0 after iteration 16; ECO 32 after iteration 16); 0 sign-off markers; LVS and DRC pass,9197.6 (signoff cell_area_um2),65011 (placed)
 u52,2026-12-24,9c15490 with SRL_CORE_UTILIZATION=52 on the command line (RTL 3d704f6),3_5 detailed placement with placed repair (crossing report runs/crossing_u52.rpt),-55.9,-10594.3,not read,not routed,not routed,not read,not read
 u52w,2026-12-24,8141cc0 with SRL_CORE_UTILIZATION=52 SRL_WINDOW_REGIONS=1 CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=1 on the command line (RTL 3d704f6; study),3_5 detailed placement with placed repair (crossing report: spine edges 2995 and 3086 nets),-29.5,-3694.9,not read,not routed,not routed,not read,not read
+eco-inc1,2026-12-24,8305f9f's eco.tcl (scratch copy that also wrote the repaired database) with THREADS=4 on clean3's base layout,ECO repair then incremental detailed route of 2275 nets (935 changed and 1340 over 493 moved cells); stopped by hand 30 % into iteration 0,-33.6 (ECO estimate after repair),-1150.3 (ECO estimate),+10.0 (ECO estimate),not read,16649 at 30 % of DRT iteration 0,not read,not read
+eco-inc2,2026-12-24,eco-inc1's repaired database in a route session of its own (8305f9f's eco_nets.tcl; THREADS=4),incremental detailed route of the 935 changed nets; DRT-1231 on a kept net (register scan enable) after 30 % of iteration 0,-33.6 (ECO estimate; eco-inc1's repair),-1150.3 (ECO estimate),+10.0 (ECO estimate),not read,10239 at 30 % of DRT iteration 0,not read,not read
+eco-inc3,2026-12-24,eco-inc1's repaired database in a route session of its own with eco-inc2's pin added (8305f9f's eco_nets.tcl; THREADS=4),incremental detailed route of 944 nets; iteration 0 ended; DRT-1231 on a kept net (RAM pin) after 60 % of iteration 1,-33.6 (ECO estimate; eco-inc1's repair),-1150.3 (ECO estimate),+10.0 (ECO estimate),not read,31676 (DRT iteration 0); 19069 at 60 % of iteration 1,not read,not read
