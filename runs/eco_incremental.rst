@@ -159,6 +159,10 @@ No incremental route ran past iteration 1, so its later iterations, its
 final count, its antenna repair and the route fix after it were not
 measured. The whole reroute was not run again; its figures are clean3's.
 The ECO's make rule with its retry loop and fallback was checked with
-``make -n`` only, and no layout of these runs was written or signed off.
+``make -n`` only. The route section of the committed ``eco.tcl`` ran on
+the repaired database with the router replaced by a stub that raises
+DRT-1231: it wrote the pin, read it back in the next session and routed
+its net again, and the whole mode logged the fallback line above. No
+layout of these runs was written or signed off.
 Every memory figure here was taken with another job's global route on the
 machine.
