@@ -47,3 +47,6 @@ u52,2026-12-24,9c15490 with SRL_CORE_UTILIZATION=52 on the command line (RTL 3d7
 u52w,2026-12-24,8141cc0 with SRL_CORE_UTILIZATION=52 SRL_WINDOW_REGIONS=1 CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=1 on the command line (RTL 3d704f6; study),3_5 detailed placement with placed repair (crossing report: spine edges 2995 and 3086 nets),-29.5,-3694.9,not read,not routed,not routed,not read,not read
 u52p,2026-12-24,22f734f with SRL_CORE_UTILIZATION=52 CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=1 CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 SRL_GRT_ROUNDS=1 on the command line (RTL 3d704f6; baseline),5_1 global route of the frozen RTL at 52 % (stopped in extra iteration 11),-23.1 (placed),-1577.2 (placed),not read,"24,760 (GRT extra iteration 5); 25,826 (iteration 10)",not routed,not read,not read
 correlation,2026-12-24,3ab2469 (clean3 databases re-timed at SS; no flow stage ran),5_1 global routes of clean3 re-timed with SRL_GRT_RC_SCALE 1.3 against the routed extraction (runs/correlation.rst),-168.9 (SS func; estimate on the global routes; -38.2 with the platform values; -178.7 routed),-28327 (SS func; estimate on the global routes),14.9 (SS; estimate on the global routes),not run,not routed,not read,not read
+eco-inc1,2026-12-24,8305f9f's eco.tcl (scratch copy that also wrote the repaired database) with THREADS=4 on clean3's base layout,ECO repair then incremental detailed route of 2275 nets (935 changed and 1340 over 493 moved cells); stopped by hand 30 % into iteration 0,-33.6 (ECO estimate after repair),-1150.3 (ECO estimate),+10.0 (ECO estimate),not read,16649 at 30 % of DRT iteration 0,not read,not read
+eco-inc2,2026-12-24,eco-inc1's repaired database in a route session of its own (8305f9f's eco_nets.tcl; THREADS=4),incremental detailed route of the 935 changed nets; DRT-1231 on a kept net (register scan enable) after 30 % of iteration 0,-33.6 (ECO estimate; eco-inc1's repair),-1150.3 (ECO estimate),+10.0 (ECO estimate),not read,10239 at 30 % of DRT iteration 0,not read,not read
+eco-inc3,2026-12-24,eco-inc1's repaired database in a route session of its own with eco-inc2's pin added (8305f9f's eco_nets.tcl; THREADS=4),incremental detailed route of 944 nets; iteration 0 ended; DRT-1231 on a kept net (RAM pin) after 60 % of iteration 1,-33.6 (ECO estimate; eco-inc1's repair),-1150.3 (ECO estimate),+10.0 (ECO estimate),not read,31676 (DRT iteration 0); 19069 at 60 % of iteration 1,not read,not read
