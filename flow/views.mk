@@ -130,6 +130,17 @@ views-check:
 	done; \
 	exit $$status
 
+# A bad input's run must fail, and its log name the reason: $(1) the run,
+# $(2) its log, $(3) the line expected there, $(4) what the bad input is.
+define must_fail
+	@if $(strip $(1)); then \
+	  echo "views-check-selftest: $(strip $(4)) passed"; exit 1; \
+	fi; \
+	grep -q "$(strip $(3))" $(strip $(2)) \
+	  || { echo "views-check-selftest: $(strip $(4)) failed for another reason"; tail -n 20 $(strip $(2)); exit 1; }; \
+	echo "views-check-selftest: $(strip $(4)) fails as it must"
+endef
+
 # Three bad inputs, each of which must fail for its own reason: the slow
 # view with the clock-to-output of ret_ready 10 % late, the LEF with
 # ret0_valid moved to the south edge, and a timing view written from
@@ -141,31 +152,17 @@ views-check-selftest:
 	       line = ""; for (i = 1; i <= count; i++) line = line (i > 1 ? "," : "") sprintf("%.5f", values[i] * 1.1); \
 	       sub(/"[^"]*"/, "\"" line "\""); pin = 0; table = 0 } { print }' \
 	  $(VIEWS_CHECK_DIR)/srl_slow.lib > $(VIEWS_CHECK_WORK)/selftest/srl_slow.lib
-	@log=$(FLOW_LOGS)/views_check_selftest.log; \
-	if $(VIEWS_CHECK_RUN) CORNERS=slow VIEWS_LIB=$(VIEWS_CHECK_WORK)/selftest/srl_slow.lib \
-	     RUN_LOG_NAME_STEM=views_check_selftest > /dev/null 2>&1; then \
-	  echo "views-check-selftest: a clock-to-output 10 % late passed"; exit 1; \
-	fi; \
-	grep -q "^FAIL arc: ret_ready clk output rise" $$log \
-	  || { echo "views-check-selftest: the late clock-to-output failed for another reason"; tail -n 20 $$log; exit 1; }; \
-	echo "views-check-selftest: a clock-to-output 10 % late fails as it must"
+	$(call must_fail,$(VIEWS_CHECK_RUN) CORNERS=slow VIEWS_LIB=$(VIEWS_CHECK_WORK)/selftest/srl_slow.lib \
+	  RUN_LOG_NAME_STEM=views_check_selftest > /dev/null 2>&1,$(FLOW_LOGS)/views_check_selftest.log,\
+	  ^FAIL arc: ret_ready clk output rise,a clock-to-output 10 % late)
 	awk '/^  PIN ret0_valid$$/ { pin = 1 } pin && /RECT/ { $$3 = 0; $$5 = 0.084 } pin && /^  END ret0_valid$$/ { pin = 0 } { print }' \
 	  $(VIEWS_CHECK_DIR)/srl.lef > $(VIEWS_CHECK_WORK)/selftest/srl.lef
-	@log=$(VIEWS_CHECK_WORK)/selftest/pin_order.log; \
-	if tclsh scripts/pin_order.tcl $(VIEWS_CHECK_WORK)/selftest/srl.lef $(VIEWS_CHECK_WORK)/selftest/srl_pin_order.txt \
-	     $(VIEWS_CHECK_WORK)/selftest/pin_order.inc > $$log 2>&1; then \
-	  echo "views-check-selftest: a north pin on the south edge passed"; exit 1; \
-	fi; \
-	grep -q "^FAIL pins: ret0_valid on the south edge" $$log \
-	  || { echo "views-check-selftest: the moved pin failed for another reason"; cat $$log; exit 1; }; \
-	echo "views-check-selftest: a north pin on the south edge fails as it must"
+	$(call must_fail,tclsh scripts/pin_order.tcl $(VIEWS_CHECK_WORK)/selftest/srl.lef \
+	  $(VIEWS_CHECK_WORK)/selftest/srl_pin_order.txt $(VIEWS_CHECK_WORK)/selftest/pin_order.inc \
+	  > $(VIEWS_CHECK_WORK)/selftest/pin_order.log 2>&1,$(VIEWS_CHECK_WORK)/selftest/pin_order.log,\
+	  ^FAIL pins: ret0_valid on the south edge,a north pin on the south edge)
 	ln -sf $(VIEWS_DIR)/srl_slow.spef $(VIEWS_CHECK_WORK)/selftest/srl_slow.spef
-	@log=$(FLOW_LOGS)/views_timing_selftest.log; \
-	if $(ORFS) run VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_CHECK_WORK)/selftest CORNERS=slow \
-	     SRL_FUNC_SDC=$(CURDIR)/tests/cases/views_driven_inputs.sdc RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl \
-	     RUN_LOG_NAME_STEM=views_timing_selftest > /dev/null 2>&1; then \
-	  echo "views-check-selftest: a timing view from driven inputs passed"; exit 1; \
-	fi; \
-	grep -q "FLW-0992" $$log \
-	  || { echo "views-check-selftest: the driven inputs failed for another reason"; tail -n 20 $$log; exit 1; }; \
-	echo "views-check-selftest: a timing view from driven inputs fails as it must"
+	$(call must_fail,$(ORFS) run VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_CHECK_WORK)/selftest CORNERS=slow \
+	  SRL_FUNC_SDC=$(CURDIR)/tests/cases/views_driven_inputs.sdc RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl \
+	  RUN_LOG_NAME_STEM=views_timing_selftest > /dev/null 2>&1,$(FLOW_LOGS)/views_timing_selftest.log,\
+	  FLW-0992,a timing view from driven inputs)
