@@ -19,9 +19,12 @@ Only faults that could be shown with a failing case were kept.
 Rows 1 to 11 come from the first review of the plan and rows 12 to 16 from a
 second review. Rows 17 to 24 are faults that later work found against the
 plan, in the testbench, the RTL and the protocol models, and row 25 from the
-first global routing of the full design. Every case failed
-against the plan or the specification as it then stood, and every fix is now
-in the Scorpius-SRL specification or the Scorpius-SRL interface specification.
+first global routing of the full design. Rows 26 to 30 are faults found in
+the plan's floorplan at 52%, and rows 31 to 35 are gaps that the sign-off
+of run clean3 left. Rows 26, 27 and 32 to 34 are still open. Every case failed
+against the plan or the specification as it then stood. The fixes of rows 1
+to 30 are in the Scorpius-SRL specification or the Scorpius-SRL interface
+specification, and those of rows 31 and 35 in the flow.
 
 2 Tests
 =======
@@ -340,3 +343,97 @@ Scorpius-SRL specification unless the interface specification is named.
        * run route1, global routing without overflow (runs/route1.rst)
        * run route5, global routing of the frozen RTL without overflow,
          then a stop in the repair after it (runs/route2.rst)
+   * - 26
+     - At 52% one side's bank interface is about 1,180 nets across the
+       spine edge, and merging results and sharing write buses removes only
+       520 to 650 of the 2,590 measured, which leaves 88 to 94% of the
+       tracks against a target of 60%.
+     - high
+     - Every group crossing each cut is measured and budgeted before the
+       RTL changes (section 11.3), with the crossing report on the placed
+       database.
+     - * ``make crossing-report`` on runs u52, u52p, u52w and a1 to a3
+         (runs/outline52.rst): no arrangement so far meets the budget,
+         which stays open
+   * - 27
+     - At 52% the spine holds about 5,250 um2 free beside the index RAMs
+       while about 6,500 um2 of cells belong there, so half of it spills
+       over the bank bands and the cut runs through it. The bank channels,
+       which global placement keeps for the bank registers, stood 15 to
+       17% full (u52).
+     - high
+     - An area budget per region (section 11.3), and units with narrow
+       interfaces in the bands above their banks, the store window first.
+     - * the crossing report's regions on u52 (spine 65%, bands 61 to
+         70%, channels 15 to 17%) and u52w and a1 (channels 45 to 48%)
+       * the crossing at the spine edges rose with the window moved out
+         (runs/outline52.rst, section 4), so the fix is not yet shown
+   * - 28
+     - Write buses shared per side lose a committed store: from an even
+       tail the two slots of an allocation lie in one bank pair, and with
+       8 window entries one load that takes bank 0 in the only free cycle
+       leaves position 3 unwritten when its slot is allocated again.
+     - critical
+     - No write bus is shared (each bank has its own), and an assertion
+       forbids allocating a slot whose store's log write is not made.
+     - * the assertion in every bench run, and the burst run with loads
+         at 8 window entries (``make bench-window``)
+   * - 29
+     - Registers at the channel ends change no crossing, and 768 more
+       flops would lift the die to about 26,576 um2, the chains to about
+       514 flops at 24 entries, and add RAM input hold. A registered drain
+       grant halves the drain rate.
+     - medium
+     - No channel-end registers, and the grants are answered in their
+       cycle (section 11.3).
+     - * workload run (drain rate 1.0 a cycle)
+       * chain lengths at 24 entries not yet measured
+   * - 30
+     - The channels between the facing index RAMs hold about 400 RAM pins
+       each, and above the index RAMs at 52% the horizontal tracks fall by
+       about 16% where every net between the two halves crosses.
+     - high
+     - The index RAMs stay on the south edge, both channels and the centre
+       line are budgeted as cuts, and the meeting points of the west and
+       east buses stand on the centre line.
+     - * the crossing report's cuts index_west, centre and index_east on
+         u52 to a3 (centre at 88 to 133% of its tracks)
+   * - 31
+     - The flow's own setup figures did not predict sign-off's: +21.0 ps
+       placed, -27.3 ps on global routes, -178.7 ps at sign-off before the
+       ECO (clean1), and the ECO's estimate of -33.6 ps against -113.7 ps.
+     - high
+     - The estimate on the global routes uses 1.3 times the platform's
+       wire resistance and capacitance on M3 to M7, fitted to the routed
+       extraction (``SRL_GRT_RC_SCALE``).
+     - * re-timing of clean3's databases (runs/correlation.rst): -168.9 ps
+         estimated against -178.7 ps routed; no flow has run with it
+   * - 32
+     - Hold at FF (-10.4 ps, 21 endpoints) and TT (-1.3 ps) after the ECO.
+     - medium
+     - Open: repair at each corner that sign-off reads, one corner loaded
+       at a time.
+     - * sign-off's slack check (run clean3), pending
+   * - 33
+     - Signal slew over 320 ps on 269, 111 and 119 pins at SS, TT and FF.
+     - medium
+     - Open: slew and capacitance repair on the routed layout's
+       extraction as a scripted stage.
+     - * sign-off's electrical check (run clean3), pending
+   * - 34
+     - Clock-pin slew of 88.8 ps at TT against 60, clk port skew of 62.1
+       against 55.6 ps, and aclk 35.4 ps before clk's mean at FF.
+     - medium
+     - Open: a shorter trunk and tree in the 52% outline, leaves sized for
+       their loads, and aclk balanced at every corner.
+     - * sign-off's clocks check and the project's clock report (run
+         clean3), pending
+   * - 35
+     - The ECO destroys every signal wire and routes the whole block
+       again, which cannot serve a metal-only change.
+     - medium
+     - An incremental route of the changed nets, retried on DRT-1231
+       pins, with the whole reroute as the named fallback. The whole
+       reroute stays the default until the incremental route converges.
+     - * runs eco-inc1 to eco-inc3 (runs/eco_incremental.rst): 31,676
+         violations after iteration 0, then DRT-1231 on unchanged nets

@@ -50,3 +50,6 @@ correlation,2026-12-24,3ab2469 (clean3 databases re-timed at SS; no flow stage r
 eco-inc1,2026-12-24,8305f9f's eco.tcl (scratch copy that also wrote the repaired database) with THREADS=4 on clean3's base layout,ECO repair then incremental detailed route of 2275 nets (935 changed and 1340 over 493 moved cells); stopped by hand 30 % into iteration 0,-33.6 (ECO estimate after repair),-1150.3 (ECO estimate),+10.0 (ECO estimate),not read,16649 at 30 % of DRT iteration 0,not read,not read
 eco-inc2,2026-12-24,eco-inc1's repaired database in a route session of its own (8305f9f's eco_nets.tcl; THREADS=4),incremental detailed route of the 935 changed nets; DRT-1231 on a kept net (register scan enable) after 30 % of iteration 0,-33.6 (ECO estimate; eco-inc1's repair),-1150.3 (ECO estimate),+10.0 (ECO estimate),not read,10239 at 30 % of DRT iteration 0,not read,not read
 eco-inc3,2026-12-24,eco-inc1's repaired database in a route session of its own with eco-inc2's pin added (8305f9f's eco_nets.tcl; THREADS=4),incremental detailed route of 944 nets; iteration 0 ended; DRT-1231 on a kept net (RAM pin) after 60 % of iteration 1,-33.6 (ECO estimate; eco-inc1's repair),-1150.3 (ECO estimate),+10.0 (ECO estimate),not read,31676 (DRT iteration 0); 19069 at 60 % of iteration 1,not read,not read
+a1,2026-12-24,8b91684 with RTL b761472 (window split) with SRL_CORE_UTILIZATION=52 SRL_WINDOW_REGIONS=1 CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=1 CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 on the command line,3_5 detailed placement with placed repair (crossing: spine edges 3001 and 2979 nets; attempt 1),-23.5,-3790.1,not read,not routed,not routed,not read,not read
+a2,2026-12-24,94cb8a6's flow on RTL b761472 with a1's settings,3_5 detailed placement with placed repair (each window side's logic in a strip over its banks; crossing: spine edges 3106 and 3069 nets; attempt 1),-41.2,-4977.0,not read,not routed,not routed,not read,not read
+a3,2026-12-24,as a2 with GPL_TIMING_DRIVEN=0 (study),3_3 global placement (placed repair stopped at -1522.9 ps; crossing at global placement: spine edges 3115 and 3110 nets),not read,not read,not read,not routed,not routed,not read,not read

@@ -1,0 +1,151 @@
+..
+   ============================================================================
+   outline52.rst : the 52 % outline, baseline and first attempt
+   ============================================================================
+
+==========================================================================
+Runs u52 to a3: the 52% outline, its baseline and the first attempt
+==========================================================================
+
+1 What ran
+==========
+
+Each run below built synthesis through detailed placement at the
+specification's 52% starting utilization, with ``SRL_CORE_UTILIZATION=52``
+and the other settings named on make's command line, and the crossing
+report (``make crossing-report``) read the placed database. Run u52p went on
+through the clock tree into global routing. The runs shared the machine
+with other work and used 4 or 6 threads. They are listed in the following
+table, and the crossing reports of u52, u52p, u52w, a1 and a2 are committed
+beside this record.
+
+=======  ===========================  =========================================
+Run      RTL                          Change against the flow as committed
+=======  ===========================  =========================================
+u52      ``3d704f6`` (frozen)         none (baseline)
+u52p     ``3d704f6``                  one site of padding in global placement,
+                                      none in legalization, one round of repair
+                                      on the global routes
+u52w     ``3d704f6``                  one site of padding in global placement,
+                                      and the window slots of each bank pair in
+                                      that pair's channel (study)
+a1       window split (``b761472``)   padding as u52p, and the window slots of
+                                      each bank pair in that pair's channel
+a2       window split                 as a1, and each side's other logic in a
+                                      strip of the band over its banks
+a3       window split                 as a2, global placement not timing driven
+                                      (study; stopped after global placement)
+=======  ===========================  =========================================
+
+2 Baseline
+==========
+
+The frozen RTL gives a core of 313.254 x 78.300 um and a die of
+26,238.0 um2 at 52%, under the goal of 26,500 um2. Placed with the flow as
+committed (u52), the top level of global placement stood at 92% of its
+area, since two sites of padding on every cell add about 2,600 um2, and
+the bank channels, which global placement keeps for the bank registers,
+were 15 to 17% full. Both spine edges carried more nets than they have
+tracks (2,129 and 2,229 against 2,108), and the store window's own logic was
+the largest group at every cut over budget (specification, section 11.3).
+
+With one site of padding in global placement and the tree stage's
+legalization without padding (u52p), the top level stood at 73%. With
+padding in legalization the tree's 3,748 hold buffers did not legalize
+(DPL-0036 on 327 cells), and without it the tree's 3,805 buffers did.
+Global routing did not converge, as the following lines of its congestion
+reports show; it was stopped in extra iteration 11.
+
+::
+
+   extra iteration 5:   overflow 24,760  (horizontal 24,559, vertical 201)
+   extra iteration 10:  overflow 25,826  (horizontal 25,732, vertical 94)
+   by x, iteration 10:  80-100 um 1,853   100-120 um 3,029   120-140 um 3,068
+                        140-160 um 1,274  160-180 um 2,477   180-200 um 4,465
+                        200-220 um 7,474  220-240 um 2,179
+
+3 Window slots in the channels (u52w)
+=====================================
+
+Slot ``s`` writes bank ``s mod 8``, so the slot registers of each bank
+pair were placed in that pair's channel with the bank registers
+(``SRL_WINDOW_REGIONS=1``). The channels rose to 45 to 48% full and every
+region stood between 45 and 63%, but the spine edges' crossing rose to
+2,995 and 3,086 nets. The search and data selection of the window stayed in
+the spine, so every slot's contents crossed the spine edge.
+
+4 First attempt: the window split by side (a1 to a3)
+====================================================
+
+The RTL of the first attempt builds the store window as two side units,
+one for the slots of banks 0 to 3 and one for banks 4 to 7, each holding
+its slots, its load search and youngest match per lane, its drain and
+position lookups, its bucket writes and the write selection of its four
+banks, and merges load results per lane and drain reads per side. Its
+synthesized cell area is 7,052.2 um2 against the frozen 7,315.6, which gives
+a core of 310.014 x 77.490 um and a die of 25,715.7 um2. The crossing at
+each cut is compared in the following table.
+
+============  =====  =====  =====  =====  =====  =====  ======
+Cut           u52    u52p   u52w   a1     a2     a3     Tracks
+============  =====  =====  =====  =====  =====  =====  ======
+pair_west     1,206  1,216  1,719  1,776  1,982  1,931  2,070
+spine_west    2,129  2,219  2,995  3,001  3,106  3,115  2,070
+centre        2,140  2,264  3,171  2,890  3,181  2,900  2,390
+spine_east    2,229  2,137  3,086  2,979  3,069  3,110  2,070
+pair_east     1,141  1,140  1,854  1,851  2,001  1,859  2,070
+============  =====  =====  =====  =====  =====  =====  ======
+
+The tracks are those of the split RTL's outline; u52 to u52w had 2,108 at
+the spine edges and 2,428 at the centre. The a3 figures are from its global
+placement, since its placed repair (not timing driven) was stopped at
+-1,522.9 ps. Worst setup slack after placed repair was -55.9 ps on u52,
+-23.1 ps on u52p, -29.5 ps on u52w, -23.5 ps on a1 and -41.2 ps on a2.
+
+In a2 each side's logic other than the slot registers was found from the
+registers by connectivity (``flow/window_cells.tcl``: 6,724 cells and
+853 um2 west, 6,890 cells and 870 um2 east) and held in a strip of the band
+over its banks at 60% density. That did not lower the crossing. Without
+timing-driven global placement (a3), whose buffers stand outside every
+region, it stayed within 4% of a2's, so those buffers are not the cause.
+
+The nets across the west spine edge in a3 were sorted by the unit of their
+driver and loads, with the window's cells found as in a2. The largest
+classes are given in the following table.
+
+=====================================================  =====
+Nets across x = 111.06 um (a3, global placement)       Nets
+=====================================================  =====
+West window side to logic outside it                   782
+Broadcasts to both window sides (retire, search)       309
+Result registers of banks 0 to 3 to logic east of it   589
+East window side to logic west of the edge             236
+Other nets                                             1,199
+Total                                                  3,115
+=====================================================  =====
+
+5 Causes
+========
+
+The west side's own ports, without its bank write buses, are 628 input
+and 672 output bits, so its interface alone needs about 1,300 nets across
+the spine edge against a budget of 1,242 (60% of 2,070 tracks). The
+budget of section 11.3 of the specification counted 1,185 nets for the
+side and the banks together, because it left out the bucket writes (224
+position bits a side), the slot state vectors that the centre needs
+(allocation, valid, written, blocking and age, about 100 bits) and the
+lookups. A split by side therefore cannot meet the budget at the spine
+edge with this interface.
+
+The merge of the bank results does not happen where the RTL draws it.
+Synthesis leaves the merge gates unnamed, and with only the registers held
+in the channels the placer put the gates of banks 2 and 3 in the spine, so
+589 result nets of banks 0 to 3 crossed the edge instead of one merged
+result per lane.
+
+6 Not run
+=========
+
+No layout of the split RTL reached the clock tree or global routing, since
+every spine edge was 45 to 50% over its tracks at placement, where u52p
+with 5% over did not converge. No detailed route ran at 52%.
