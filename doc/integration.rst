@@ -170,8 +170,28 @@ The block's static IR drop is held to 2% of the supply on each rail at the
 slow corner, 12.6 mV of 0.63 V, counted from its M9 pins. The drop in the
 core's grid above those pins adds to it and must be budgeted by the chip. The
 20 macros are counted at 28.8 mW together (1.5 mW for each log RAM and 1.2 mW
-for each index RAM), all active at once. The standard-cell power and the IR
-drop are not yet measured.
+for each index RAM), all active at once.
+
+Sign-off's power and IR checks on run clean3's final layout give the figures
+in the following table. The power is that of the testbench's workload run
+(two load searches, one store in and one out a cycle) in functional mode at
+the slow corner, with activity from a simulation without cell delays, so
+glitch power is left out. The drop is static, with ideal supplies on the 17
+M9 pin shapes of each rail. The macro power rests on the abstract RAM
+models, so the total and the drop are estimates.
+
+==============================  ====================================
+Figure (run clean3)             Value
+==============================  ====================================
+Total power                     114.4 mW
+Macros                          90.0 mW
+Combinational cells             12.3 mW
+Registers                       6.6 mW
+Clock network                   5.6 mW
+Leakage, included above         3.5 mW
+IR drop, VSS                    1.63% (10.3 mV, at index RAM 2)
+IR drop, VDD                    1.60% (10.1 mV, at index RAM 2)
+==============================  ====================================
 
 6 Hand-off views
 ================
