@@ -178,7 +178,9 @@ in the following table. The power is that of the testbench's workload run
 the slow corner, with activity from a simulation without cell delays, so
 glitch power is left out. The drop is static, with ideal supplies on the 17
 M9 pin shapes of each rail. The macro power rests on the abstract RAM
-models, so the total and the drop are estimates.
+models, so the total and the drop are estimates. Sign-off's 90.0 mW for the
+macros is far above the 28.8 mW counted above, and neither is a figure of
+a real memory.
 
 ==============================  ====================================
 Figure (run clean3)             Value
