@@ -6,6 +6,7 @@ rtl/srl_hash.sv
 rtl/srl_return_tree.sv
 rtl/srl_log_bank.sv
 rtl/srl_index.sv
+rtl/srl_window_side.sv
 rtl/srl_store_window.sv
 rtl/srl_load_pipe.sv
 rtl/srl_ckpt.sv

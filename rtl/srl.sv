@@ -609,42 +609,69 @@ module srl
   end
 
   // ===========================================================================
-  // Return trees
+  // Return chains
   // ===========================================================================
 
-  for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : gen_return
-    logic [BANKS-1:0]                        select;
-    logic [BANKS-1:0][LOAD_RETURN_BITS-1:0]  value;
+  // Each side merges its four banks, outer bank first, so one result a
+  // requester leaves each side for the spine.
+  localparam int SIDE_BANKS = BANKS / 2;
 
-    for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
-      assign select[bank] = result_load[bank][lane];
-      assign value[bank]  = {result_match[bank][lane], result_cover[bank][lane], result_parity_error[bank], result_data[bank]};
+  function automatic int chain_bank(input int side, input int step);
+    return (side == 0) ? step : BANKS - 1 - step;
+  endfunction
+
+  logic [LOAD_LANES-1:0][1:0][LOAD_RETURN_BITS-1:0] side_load_return;
+
+  for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : gen_return
+    for (genvar side = 0; side < 2; side++) begin : gen_side
+      logic [SIDE_BANKS-1:0]                        select;
+      logic [SIDE_BANKS-1:0][LOAD_RETURN_BITS-1:0]  value;
+
+      for (genvar step = 0; step < SIDE_BANKS; step++) begin : gen_bank
+        localparam int BANK = chain_bank(side, step);
+
+        assign select[step] = result_load[BANK][lane];
+        assign value[step]  = {result_match[BANK][lane], result_cover[BANK][lane], result_parity_error[BANK],
+                               result_data[BANK]};
+      end
+
+      srl_return_tree #(
+        .WIDTH (LOAD_RETURN_BITS)
+      ) u_return (
+        .select (select),
+        .value  (value),
+        .merged (side_load_return[lane][side])
+      );
+    end
+
+    assign load_return[lane] = side_load_return[lane][0] | side_load_return[lane][1];
+  end
+
+  logic [1:0][DRAIN_RETURN_BITS-1:0] side_drain_return;
+  logic [DRAIN_RETURN_BITS-1:0]      drain_return;
+
+  for (genvar side = 0; side < 2; side++) begin : gen_drain_return
+    logic [SIDE_BANKS-1:0]                         select;
+    logic [SIDE_BANKS-1:0][DRAIN_RETURN_BITS-1:0]  value;
+
+    for (genvar step = 0; step < SIDE_BANKS; step++) begin : gen_bank
+      localparam int BANK = chain_bank(side, step);
+
+      assign select[step] = result_drain[BANK];
+      assign value[step]  = {result_parity_error[BANK], result_meta[BANK][META_MASK_LSB +: MASK_BITS],
+                             result_meta[BANK][META_ADDR_LSB +: ADDR_BITS], result_data[BANK]};
     end
 
     srl_return_tree #(
-      .WIDTH (LOAD_RETURN_BITS)
+      .WIDTH (DRAIN_RETURN_BITS)
     ) u_return (
       .select (select),
       .value  (value),
-      .merged (load_return[lane])
+      .merged (side_drain_return[side])
     );
   end
 
-  logic [BANKS-1:0][DRAIN_RETURN_BITS-1:0] drain_value;
-  logic [DRAIN_RETURN_BITS-1:0]            drain_return;
-
-  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_drain_value
-    assign drain_value[bank] = {result_parity_error[bank], result_meta[bank][META_MASK_LSB +: MASK_BITS],
-                                result_meta[bank][META_ADDR_LSB +: ADDR_BITS], result_data[bank]};
-  end
-
-  srl_return_tree #(
-    .WIDTH (DRAIN_RETURN_BITS)
-  ) u_drain_return (
-    .select (result_drain),
-    .value  (drain_value),
-    .merged (drain_return)
-  );
+  assign drain_return = side_drain_return[0] | side_drain_return[1];
 
   // ===========================================================================
   // Drain

@@ -1,5 +1,5 @@
 // =============================================================================
-// srl_store_window.sv : store window, load CAM and write selection
+// srl_store_window.sv : store window allocation, side merge and row pick
 // =============================================================================
 
 module srl_store_window
@@ -69,13 +69,15 @@ module srl_store_window
   output logic                                                     empty
 );
 
-  localparam int SLOTS     = WINDOW_ENTRIES;
-  localparam int GROUPS    = SLOTS / BANKS;
-  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int SLOTS      = WINDOW_ENTRIES;
+  localparam int SIDES      = 2;
+  localparam int SIDE_SLOTS = SLOTS / SIDES;
+  localparam int SIDE_BANKS = BANKS / SIDES;
+  localparam int SLOT_BITS  = $clog2(SLOTS);
 
-
-  typedef logic [SLOTS-1:0]     slot_vector_t;
-  typedef logic [SLOT_BITS-1:0] slot_index_t;
+  typedef logic [SLOTS-1:0]      slot_vector_t;
+  typedef logic [SIDE_SLOTS-1:0] side_vector_t;
+  typedef logic [SLOT_BITS-1:0]  slot_index_t;
 
   // ===========================================================================
   // Slot arithmetic
@@ -126,16 +128,6 @@ module srl_store_window
     return mask;
   endfunction
 
-  // Lowest and highest set slot, each bit decided by its own OR tree
-  function automatic slot_vector_t lowest_of(input slot_vector_t search);
-    slot_vector_t choice;
-
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      choice[slot] = search[slot] && ((search & ((slot_vector_t'(1) << slot) - 1'b1)) == '0);
-    end
-    return choice;
-  endfunction
-
   function automatic slot_vector_t highest_of(input slot_vector_t search);
     slot_vector_t choice;
 
@@ -143,14 +135,6 @@ module srl_store_window
       choice[slot] = search[slot] && ((search >> slot) == slot_vector_t'(1));
     end
     return choice;
-  endfunction
-
-  // Oldest set slot, counting from the allocation slot upwards with wrap
-  function automatic slot_vector_t oldest_of(input slot_vector_t candidates, input slot_vector_t younger_half);
-    slot_vector_t upper;
-
-    upper = candidates & ~younger_half;
-    return lowest_of(upper) | (lowest_of(candidates) & {SLOTS{upper == '0}});
   endfunction
 
   // Youngest set slot, counting from the allocation slot downwards with wrap
@@ -173,56 +157,25 @@ module srl_store_window
     return index;
   endfunction
 
-  // ===========================================================================
-  // Slot state
-  // ===========================================================================
-
-  // Written at allocation, behind a clock gate
-  logic [POS_BITS-1:0]                 slot_pos [SLOTS];
-  logic [ADDR_BITS-1:0]                slot_addr [SLOTS];
-  logic [DATA_BITS-1:0]                slot_data [SLOTS];
-  logic [MASK_BITS-1:0]                slot_mask [SLOTS];
-  logic [BUCKET_BITS-1:0]              slot_bucket [SLOTS];
-  logic [SLOTS-1:0]                    slot_parity;
-  logic [SLOTS-1:0]                    slot_pos_parity;
-
-  // Status
-  slot_vector_t                        valid;
-  slot_vector_t                        settled;
-  slot_vector_t                        log_done;
-  slot_vector_t                        in_epoch;
-  slot_vector_t                        superseded;
-  slot_vector_t                        covered;
-  slot_vector_t                        blocked;
-  slot_vector_t                        bucket_written;
-  slot_index_t [SLOTS-1:0]             cover_slot;
-  slot_index_t [SLOTS-1:0]             block_slot;
-  logic [CKPT_TAG_BITS-1:0]            slot_tag [SLOTS];
-  slot_index_t                         alloc_slot;
-  slot_vector_t                        slot_lane;
-
-  assign empty = valid == '0;
-
-  // Distance of each slot's store below the tail, 1 to SLOTS
-  logic [SLOTS-1:0][POS_BITS-1:0] slot_age;
-
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_index_t distance;
-
-      distance       = slot_distance(slot_index_t'(slot), alloc_slot);
-      slot_age[slot] = (distance == '0) ? POS_BITS'(SLOTS) : POS_BITS'(distance);
-    end
-  end
+  // Slot of a side's local slot: banks 0 to 3 west, 4 to 7 east
+  function automatic int global_of(input int side, input int local_slot);
+    return (local_slot / SIDE_BANKS) * BANKS + side * SIDE_BANKS + local_slot % SIDE_BANKS;
+  endfunction
 
   // ===========================================================================
   // Allocation
   // ===========================================================================
 
+  slot_index_t                 alloc_slot;
+  slot_index_t                 alloc_slot_next;
   logic [1:0][BUCKET_BITS-1:0] alloc_bucket;
   logic [1:0]                  alloc_parity;
+  logic [1:0][POS_BITS-1:0]    alloc_pos;
+  logic [1:0]                  alloc_pos_parity;
   slot_index_t [1:0]           alloc_target;
   slot_vector_t                alloc_write;
+  slot_vector_t                slot_lane;
+  slot_vector_t                needed;
 
   for (genvar lane = 0; lane < 2; lane++) begin : gen_retire
     srl_hash u_hash (
@@ -231,7 +184,9 @@ module srl_store_window
       .bucket (alloc_bucket[lane])
     );
 
-    assign alloc_parity[lane] = ^{alloc_addr[lane], alloc_mask[lane], alloc_data[lane]};
+    assign alloc_parity[lane]     = ^{alloc_addr[lane], alloc_mask[lane], alloc_data[lane]};
+    assign alloc_pos[lane]        = tail + POS_BITS'(lane);
+    assign alloc_pos_parity[lane] = ^alloc_pos[lane];
   end
 
   assign alloc_target[0] = alloc_slot;
@@ -239,15 +194,23 @@ module srl_store_window
 
   always_comb begin
     alloc_write = '0;
+    slot_lane   = '0;
     for (int lane = 0; lane < 2; lane++) begin
       if (alloc_valid[lane]) begin
         alloc_write[alloc_target[lane]] = 1'b1;
       end
     end
+    if (alloc_valid[1]) begin
+      slot_lane[alloc_target[1]] = 1'b1;
+    end
   end
 
-  slot_index_t                 alloc_slot_next;
-  slot_vector_t                younger;
+  // The next allocation's two slots take their bank ahead of loads
+  always_comb begin
+    needed                          = '0;
+    needed[alloc_slot]              = 1'b1;
+    needed[slot_add(alloc_slot, 1)] = 1'b1;
+  end
 
   always_comb begin
     if (rewind_apply) begin
@@ -261,89 +224,22 @@ module srl_store_window
     end
   end
 
-  // Slots below the allocation slot hold the younger half of the ring
   always_ff @(posedge clk) begin
     if (reset) begin
       alloc_slot <= '0;
-      younger    <= '0;
     end else begin
       alloc_slot <= alloc_slot_next;
-      younger    <= below(alloc_slot_next);
     end
   end
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
-    logic                   slot_clock;
-    logic                   lane;
-    logic [POS_BITS-1:0]    pos_held;
-    logic [ADDR_BITS-1:0]   addr_held;
-    logic [DATA_BITS-1:0]   data_held;
-    logic [MASK_BITS-1:0]   mask_held;
-    logic [BUCKET_BITS-1:0] bucket_held;
-    logic                   parity_held;
-    logic [POS_BITS-1:0]    pos_next;
-    logic                   pos_parity_held;
-
-    assign lane = alloc_valid[1] && (alloc_target[1] == slot_index_t'(slot));
-
-    srl_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (alloc_write[slot]),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clock)
-    );
-
-    assign pos_next = tail + POS_BITS'(lane);
-
-    always_ff @(posedge slot_clock) begin
-      pos_held        <= pos_next;
-      pos_parity_held <= ^pos_next;
-      addr_held       <= alloc_addr[lane];
-      data_held       <= alloc_data[lane];
-      mask_held       <= alloc_mask[lane];
-      bucket_held     <= alloc_bucket[lane];
-      parity_held     <= alloc_parity[lane];
-    end
-
-    assign slot_lane[slot]       = lane;
-    assign slot_pos[slot]        = pos_held;
-    assign slot_addr[slot]       = addr_held;
-    assign slot_data[slot]       = data_held;
-    assign slot_mask[slot]       = mask_held;
-    assign slot_bucket[slot]     = bucket_held;
-    assign slot_parity[slot]     = parity_held;
-    assign slot_pos_parity[slot] = pos_parity_held;
-  end
-
-  // ===========================================================================
-  // Load search, cycle 1
-  // ===========================================================================
-
-  // The address compare is made one cycle ahead, against each slot as it
-  // will stand in cycle 2, so a slot written on this edge is compared with
-  // the store that enters it.
-  logic [1:0]   retire_match [LOAD_LANES];
-  slot_vector_t search_next [LOAD_LANES];
-  slot_vector_t search_match [LOAD_LANES];
+  // Each retire store against each load address, for slots written now
+  logic [LOAD_LANES-1:0][1:0] retire_match;
 
   always_comb begin
     for (int lane = 0; lane < LOAD_LANES; lane++) begin
       for (int retire = 0; retire < 2; retire++) begin
         retire_match[lane][retire] = alloc_addr[retire] == search_addr[lane];
       end
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (alloc_write[slot]) begin
-          search_next[lane][slot] = retire_match[lane][slot_lane[slot]];
-        end else begin
-          search_next[lane][slot] = slot_addr[slot] == search_addr[lane];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LOAD_LANES; lane++) begin
-      search_match[lane] <= search_next[lane];
     end
   end
 
@@ -354,11 +250,10 @@ module srl_store_window
   logic [1:0]                  settle_valid;
   slot_index_t [1:0]           settle_target;
   logic [1:0][BUCKET_BITS-1:0] settle_bucket;
-  slot_vector_t                settling;
-  slot_vector_t                older_in_epoch;
-  slot_vector_t                same_bucket [2];
+  logic                        settle_pair;
   slot_vector_t                blockers [2];
-  slot_vector_t                youngest_blocker [2];
+  logic [1:0]                  block_found;
+  slot_index_t [1:0]           block_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -373,88 +268,262 @@ module srl_store_window
     settle_bucket <= alloc_bucket;
   end
 
+  assign settle_pair = settle_valid[1] && settle_valid[0] && (settle_bucket[1] == settle_bucket[0]);
+
+  // The youngest blocker over both sides
   always_comb begin
-    settling = '0;
     for (int lane = 0; lane < 2; lane++) begin
-      if (settle_valid[lane]) begin
-        settling[settle_target[lane]] = 1'b1;
-      end
+      block_found[lane] = blockers[lane] != '0;
+      block_slot[lane]  = index_of(youngest_of(blockers[lane], below(settle_target[0])));
     end
-  end
-
-  // A take applied now sits between the settling stores and every older one
-  assign older_in_epoch = take_apply ? '0 : (in_epoch & ~settling);
-
-  for (genvar lane = 0; lane < 2; lane++) begin : gen_settle
-    slot_vector_t lane_same;
-    slot_vector_t lane_blockers;
-
-    always_comb begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        lane_same[slot]     = valid[slot] && !settling[slot] && (slot_bucket[slot] == settle_bucket[lane]);
-        lane_blockers[slot] = lane_same[slot] && !older_in_epoch[slot] && !superseded[slot] &&
-                              !bucket_written[slot] && !alloc_write[slot];
-      end
-    end
-
-    assign same_bucket[lane]      = lane_same;
-    assign blockers[lane]         = lane_blockers;
-    assign youngest_blocker[lane] = youngest_of(lane_blockers, below(settle_target[0]));
   end
 
   // ===========================================================================
-  // Log writes
+  // Slots leaving by rewind and drain
   // ===========================================================================
 
-  slot_vector_t log_candidates;
-  slot_vector_t log_choice;
-  slot_vector_t needed;
-  slot_vector_t log_written_now;
-
-  assign log_candidates = valid & settled & ~log_done;
-
-  // The next allocation's two slots take their bank ahead of loads
-  always_comb begin
-    needed                          = '0;
-    needed[alloc_slot]              = 1'b1;
-    needed[slot_add(alloc_slot, 1)] = 1'b1;
-  end
-
-  always_comb begin
-    log_choice = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      slot_vector_t         in_bank;
-      slot_vector_t         choice;
-      slot_index_t          chosen;
-      logic [DATA_BITS-1:0] meta;
-
-      in_bank = '0;
-      for (int group = 0; group < GROUPS; group++) begin
-        in_bank[group * BANKS + bank] = log_candidates[group * BANKS + bank];
-      end
-      choice             = oldest_of(in_bank, younger);
-      chosen             = index_of(choice);
-      log_choice         = log_choice | choice;
-      write_valid[bank]  = in_bank != '0;
-      write_forced[bank] = (choice & needed) != '0;
-      write_row[bank]    = slot_pos[chosen][ENTRY_BITS-1:BANK_BITS];
-      write_data[bank]   = slot_data[chosen];
-
-      // Meta word: address, mask, tag and parity over both words
-      meta                                = '0;
-      meta[META_ADDR_LSB +: ADDR_BITS]    = slot_addr[chosen];
-      meta[META_MASK_LSB +: MASK_BITS]    = slot_mask[chosen];
-      meta[META_TAG_LSB +: CKPT_TAG_BITS] = slot_tag[chosen];
-      meta[META_PARITY]                   = slot_parity[chosen] ^ (^slot_tag[chosen]);
-      write_meta[bank]                    = meta;
-    end
-  end
+  // A rewind empties the slots from the restored position up to the tail
+  slot_vector_t flush;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      log_written_now[slot] = log_choice[slot] && write_grant[slot % BANKS];
+      slot_index_t         distance;
+      logic [POS_BITS-1:0] age;
+
+      distance    = slot_distance(slot_index_t'(slot), alloc_slot);
+      age         = (distance == '0) ? POS_BITS'(SLOTS) : POS_BITS'(distance);
+      flush[slot] = rewind_apply && (age <= rewind_span);
     end
   end
+
+  // A store drained in cycle d is live for loads requested up to cycle d, so
+  // the search of cycle t + 2 skips stores drained three or more cycles ago.
+  slot_vector_t drained_now;
+
+  always_comb begin
+    logic [POS_BITS-1:0] distance;
+    slot_index_t         head_slot;
+
+    distance    = tail - drain_head;
+    head_slot   = slot_back(alloc_slot, distance);
+    drained_now = '0;
+    if (drain_transfer && (distance != '0) && (distance <= POS_BITS'(SLOTS))) begin
+      drained_now[head_slot] = 1'b1;
+    end
+  end
+
+  // ===========================================================================
+  // Position lookups
+  // ===========================================================================
+
+  slot_vector_t lookup_select [LOAD_LANES];
+  slot_vector_t drain_select;
+
+  always_comb begin
+    for (int lane = 0; lane < LOAD_LANES; lane++) begin
+      logic [POS_BITS-1:0] distance;
+
+      distance            = tail - lookup_pos[lane];
+      lookup_select[lane] = '0;
+      if ((distance != '0) && (distance <= POS_BITS'(SLOTS))) begin
+        lookup_select[lane][slot_back(alloc_slot, distance)] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    logic [POS_BITS-1:0] distance;
+
+    distance     = tail - drain_pos;
+    drain_select = '0;
+    if ((distance != '0) && (distance <= POS_BITS'(SLOTS))) begin
+      drain_select[slot_back(alloc_slot, distance)] = 1'b1;
+    end
+  end
+
+  // ===========================================================================
+  // Sides
+  // ===========================================================================
+
+  // Slot vectors cut into each side's slots and joined again
+  side_vector_t [SIDES-1:0]                 side_alloc_write;
+  side_vector_t [SIDES-1:0]                 side_alloc_lane;
+  side_vector_t [SIDES-1:0]                 side_younger_next;
+  side_vector_t [SIDES-1:0]                 side_needed;
+  side_vector_t [SIDES-1:0]                 side_flush;
+  side_vector_t [SIDES-1:0]                 side_drained_now;
+  side_vector_t [SIDES-1:0]                 side_drain_select;
+  side_vector_t [SIDES-1:0][LOAD_LANES-1:0] side_lookup_select;
+  side_vector_t [SIDES-1:0][1:0]            side_blockers;
+  side_vector_t [SIDES-1:0]                 side_valid;
+  side_vector_t [SIDES-1:0]                 side_written;
+  slot_vector_t                             valid_all;
+  slot_vector_t                             written_all;
+  slot_vector_t                             younger_next;
+
+  assign younger_next = below(alloc_slot_next);
+
+  always_comb begin
+    for (int side = 0; side < SIDES; side++) begin
+      for (int slot = 0; slot < SIDE_SLOTS; slot++) begin
+        slot_index_t window_slot;
+
+        window_slot                       = slot_index_t'(global_of(side, slot));
+        side_alloc_write[side][slot]      = alloc_write[window_slot];
+        side_alloc_lane[side][slot]       = slot_lane[window_slot];
+        side_younger_next[side][slot]     = younger_next[window_slot];
+        side_needed[side][slot]           = needed[window_slot];
+        side_flush[side][slot]            = flush[window_slot];
+        side_drained_now[side][slot]      = drained_now[window_slot];
+        side_drain_select[side][slot]     = drain_select[window_slot];
+        side_lookup_select[side][0][slot] = lookup_select[0][window_slot];
+        side_lookup_select[side][1][slot] = lookup_select[1][window_slot];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int side = 0; side < SIDES; side++) begin
+      for (int slot = 0; slot < SIDE_SLOTS; slot++) begin
+        slot_index_t window_slot;
+
+        window_slot              = slot_index_t'(global_of(side, slot));
+        valid_all[window_slot]   = side_valid[side][slot];
+        written_all[window_slot] = side_written[side][slot];
+        blockers[0][window_slot] = side_blockers[side][0][slot];
+        blockers[1][window_slot] = side_blockers[side][1][slot];
+      end
+    end
+  end
+
+  assign empty = valid_all == '0;
+
+  logic [SIDES-1:0][LOAD_LANES-1:0]                                    match_hit;
+  logic [SIDES-1:0][LOAD_LANES-1:0]                                    match_younger;
+  logic [SIDES-1:0][LOAD_LANES-1:0][SLOT_BITS-1:0]                     match_slot;
+  logic [SIDES-1:0][LOAD_LANES-1:0][POS_BITS-1:0]                      match_pos;
+  logic [SIDES-1:0][LOAD_LANES-1:0]                                    match_cover;
+  logic [SIDES-1:0][LOAD_LANES-1:0][DATA_BITS-1:0]                     match_data;
+  logic [SIDES-1:0][LOAD_LANES-1:0]                                    side_lookup_hit;
+  logic [SIDES-1:0]                                                    side_drain_hit;
+  logic [SIDES-1:0][ADDR_BITS-1:0]                                     side_drain_addr;
+  logic [SIDES-1:0][DATA_BITS-1:0]                                     side_drain_data;
+  logic [SIDES-1:0][MASK_BITS-1:0]                                     side_drain_mask;
+  logic [SIDES-1:0][INDEX_RAMS-1:0][BUCKETS_PER_ROW-1:0]               side_index_mask;
+  logic [SIDES-1:0][INDEX_RAMS-1:0][BUCKETS_PER_ROW-1:0][POS_BITS-1:0] side_index_pos;
+  logic [SIDES-1:0][INDEX_RAMS-1:0][BUCKETS_PER_ROW-1:0]               side_index_pos_parity;
+  logic [SIDES-1:0][INDEX_RAMS-1:0]                                    first_found;
+  logic [SIDES-1:0][INDEX_RAMS-1:0]                                    first_younger;
+  logic [SIDES-1:0][INDEX_RAMS-1:0][SLOT_BITS-1:0]                     first_slot;
+  logic [SIDES-1:0][INDEX_RAMS-1:0][ROW_BITS-1:0]                      first_row;
+  logic [SIDES-1:0][1:0]                                               side_drop_valid;
+  logic [SIDES-1:0][1:0][INDEX_RAM_BITS-1:0]                           side_drop_ram;
+  logic [SIDES-1:0][1:0][POS_BITS-1:0]                                 side_drop_pos;
+  logic [INDEX_RAMS-1:0]                                               row_picked;
+  logic [INDEX_RAMS-1:0][ROW_BITS-1:0]                                 picked_row;
+
+  // West side gen_side[0] with banks 0 to 3, east side gen_side[1] with 4 to 7
+  for (genvar side = 0; side < SIDES; side++) begin : gen_side
+    srl_window_side #(
+      .WINDOW_ENTRIES (WINDOW_ENTRIES),
+      .SIDE           (side)
+    ) u_side (
+      .clk               (clk),
+      .reset             (reset),
+      .scan_en           (scan_en),
+      .alloc_write       (side_alloc_write[side]),
+      .alloc_lane        (side_alloc_lane[side]),
+      .alloc_write_all   (alloc_write),
+      .alloc_pos         (alloc_pos),
+      .alloc_pos_parity  (alloc_pos_parity),
+      .alloc_addr        (alloc_addr),
+      .alloc_data        (alloc_data),
+      .alloc_mask        (alloc_mask),
+      .alloc_bucket      (alloc_bucket),
+      .alloc_parity      (alloc_parity),
+      .younger_next      (side_younger_next[side]),
+      .needed            (side_needed[side]),
+      .take_apply        (take_apply),
+      .settle_tag        (settle_tag),
+      .rewind_apply      (rewind_apply),
+      .flush             (side_flush[side]),
+      .settle_valid      (settle_valid),
+      .settle_target     (settle_target),
+      .settle_bucket     (settle_bucket),
+      .settle_pair       (settle_pair),
+      .blockers          (side_blockers[side]),
+      .block_found       (block_found),
+      .block_slot_chosen (block_slot),
+      .valid_out         (side_valid[side]),
+      .written_out       (side_written[side]),
+      .valid_all         (valid_all),
+      .written_all       (written_all),
+      .retire_match      (retire_match),
+      .search_addr       (search_addr),
+      .cam_mask          (cam_mask),
+      .drained_now       (side_drained_now[side]),
+      .match_hit         (match_hit[side]),
+      .match_younger     (match_younger[side]),
+      .match_slot        (match_slot[side]),
+      .match_pos         (match_pos[side]),
+      .match_cover       (match_cover[side]),
+      .match_data        (match_data[side]),
+      .lookup_select     (side_lookup_select[side]),
+      .lookup_pos        (lookup_pos),
+      .lookup_hit        (side_lookup_hit[side]),
+      .drain_select      (side_drain_select[side]),
+      .drain_pos         (drain_pos),
+      .drain_hit         (side_drain_hit[side]),
+      .drain_addr        (side_drain_addr[side]),
+      .drain_data        (side_drain_data[side]),
+      .drain_mask        (side_drain_mask[side]),
+      .write_valid       (write_valid[side * SIDE_BANKS +: SIDE_BANKS]),
+      .write_forced      (write_forced[side * SIDE_BANKS +: SIDE_BANKS]),
+      .write_row         (write_row[side * SIDE_BANKS +: SIDE_BANKS]),
+      .write_meta        (write_meta[side * SIDE_BANKS +: SIDE_BANKS]),
+      .write_data        (write_data[side * SIDE_BANKS +: SIDE_BANKS]),
+      .write_grant       (write_grant[side * SIDE_BANKS +: SIDE_BANKS]),
+      .row_picked        (row_picked),
+      .picked_row        (picked_row),
+      .index_ready       (index_ready),
+      .index_mask        (side_index_mask[side]),
+      .index_pos         (side_index_pos[side]),
+      .index_pos_parity  (side_index_pos_parity[side]),
+      .first_found       (first_found[side]),
+      .first_younger     (first_younger[side]),
+      .first_slot        (first_slot[side]),
+      .first_row         (first_row[side]),
+      .drop_valid        (side_drop_valid[side]),
+      .drop_ram          (side_drop_ram[side]),
+      .drop_pos          (side_drop_pos[side])
+    );
+  end
+
+  // ===========================================================================
+  // Youngest match of the two sides, cycle 2
+  // ===========================================================================
+
+  // A slot in the younger half is younger than any other, and within a half
+  // the higher slot is younger.
+  always_comb begin
+    for (int lane = 0; lane < LOAD_LANES; lane++) begin
+      logic east_younger;
+      logic pick_east;
+
+      east_younger    = {match_younger[1][lane], match_slot[1][lane]} > {match_younger[0][lane], match_slot[0][lane]};
+      pick_east       = match_hit[1][lane] && (!match_hit[0][lane] || east_younger);
+      cam_hit[lane]   = cam_valid[lane] && (match_hit[0][lane] || match_hit[1][lane]);
+      cam_pos[lane]   = pick_east ? match_pos[1][lane] : match_pos[0][lane];
+      cam_cover[lane] = pick_east ? match_cover[1][lane] : match_cover[0][lane];
+      cam_data[lane]  = pick_east ? match_data[1][lane] : match_data[0][lane];
+    end
+  end
+
+  assign lookup_hit = side_lookup_hit[0] | side_lookup_hit[1];
+  assign drain_hit  = side_drain_hit[0] || side_drain_hit[1];
+  assign drain_addr = side_drain_addr[0] | side_drain_addr[1];
+  assign drain_data = side_drain_data[0] | side_drain_data[1];
+  assign drain_mask = side_drain_mask[0] | side_drain_mask[1];
 
   // ===========================================================================
   // Bucket writes
@@ -462,91 +531,27 @@ module srl_store_window
 
   // Each index RAM writes the row picked in the cycle before, with every
   // waiting bucket of that row in one masked write, and picks the row of the
-  // oldest store left waiting for the next cycle.
-  slot_vector_t                        bucket_candidates;
-  slot_vector_t                        bucket_written_now;
-  logic [INDEX_RAMS-1:0]               row_picked;
-  logic [INDEX_RAMS-1:0][ROW_BITS-1:0] picked_row;
+  // oldest store left waiting on either side for the next cycle.
   logic [INDEX_RAMS-1:0]               row_picked_next;
   logic [INDEX_RAMS-1:0][ROW_BITS-1:0] picked_row_next;
 
-  // A blocker that has written, left or been replaced no longer blocks. The
-  // blocked register lags this by a cycle, which only delays a write.
-  slot_vector_t still_blocked;
-
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      still_blocked[slot] = blocked[slot] && valid[block_slot[slot]] && !bucket_written[block_slot[slot]];
-    end
-  end
-
-  assign bucket_candidates = valid & settled & ~superseded & ~blocked & ~bucket_written;
-
-  slot_vector_t written_by_ram [INDEX_RAMS];
-
-  for (genvar ram = 0; ram < INDEX_RAMS; ram++) begin : gen_index_write
-    slot_vector_t               in_ram;
-    slot_vector_t               chosen;
-    slot_vector_t               first;
-    logic [BUCKETS_PER_ROW-1:0] mask;
-    logic [BUCKETS_PER_ROW-1:0] pos_parity;
-    logic [POS_BITS-1:0]        pos [BUCKETS_PER_ROW];
-    logic [ROW_BITS-1:0]        next_row;
-
-    always_comb begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        in_ram[slot] = bucket_candidates[slot] && (slot_bucket[slot][INDEX_RAM_BITS-1:0] == INDEX_RAM_BITS'(ram));
-        chosen[slot] = in_ram[slot] && row_picked[ram] && (slot_bucket[slot][8:2] == picked_row[ram]);
-      end
-    end
-
-    always_comb begin
-      for (int entry = 0; entry < BUCKETS_PER_ROW; entry++) begin
-        mask[entry]       = 1'b0;
-        pos[entry]        = '0;
-        pos_parity[entry] = 1'b0;
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          if (chosen[slot] && (slot_bucket[slot][10:9] == 2'(entry))) begin
-            mask[entry]       = 1'b1;
-            pos[entry]        = pos[entry] | slot_pos[slot];
-            pos_parity[entry] = pos_parity[entry] | slot_pos_parity[slot];
-          end
-        end
-      end
-    end
-
-    // The next row leaves out the buckets written now
-    always_comb begin
-      if (index_ready[ram]) begin
-        first = oldest_of(in_ram & ~chosen, younger);
-      end else begin
-        first = oldest_of(in_ram, younger);
-      end
-      next_row = '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (first[slot]) begin
-          next_row = next_row | slot_bucket[slot][8:2];
-        end
-      end
-    end
-
-    assign index_valid[ram]      = chosen != '0;
-    assign index_row[ram]        = picked_row[ram];
-    assign index_mask[ram]       = mask;
-    assign index_pos_parity[ram] = pos_parity;
-    assign written_by_ram[ram]   = index_ready[ram] ? chosen : '0;
-    assign row_picked_next[ram]  = first != '0;
-    assign picked_row_next[ram]  = next_row;
-
-    for (genvar entry = 0; entry < BUCKETS_PER_ROW; entry++) begin : gen_entry
-      assign index_pos[ram][entry] = pos[entry];
-    end
-  end
-
-  always_comb begin
-    bucket_written_now = '0;
     for (int ram = 0; ram < INDEX_RAMS; ram++) begin
-      bucket_written_now = bucket_written_now | written_by_ram[ram];
+      logic east_older;
+
+      index_mask[ram]       = side_index_mask[0][ram] | side_index_mask[1][ram];
+      index_pos_parity[ram] = side_index_pos_parity[0][ram] | side_index_pos_parity[1][ram];
+      for (int entry = 0; entry < BUCKETS_PER_ROW; entry++) begin
+        index_pos[ram][entry] = side_index_pos[0][ram][entry] | side_index_pos[1][ram][entry];
+      end
+      index_valid[ram] = index_mask[ram] != '0;
+      index_row[ram]   = picked_row[ram];
+
+      east_older = first_found[1][ram] &&
+                   (!first_found[0][ram] ||
+                    ({first_younger[1][ram], first_slot[1][ram]} < {first_younger[0][ram], first_slot[0][ram]}));
+      row_picked_next[ram] = first_found[0][ram] || first_found[1][ram];
+      picked_row_next[ram] = east_older ? first_row[1][ram] : first_row[0][ram];
     end
   end
 
@@ -562,207 +567,19 @@ module srl_store_window
     picked_row <= picked_row_next;
   end
 
-  // ===========================================================================
-  // Leaving
-  // ===========================================================================
-
-  slot_vector_t bucket_done;
-  slot_vector_t cover_done;
-  slot_vector_t leaving;
-  slot_vector_t dropped;
-  slot_vector_t flush;
-
-  // A superseded store is done once the store that covers it has written
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      cover_done[slot]  = covered[slot] || bucket_written[cover_slot[slot]];
-      bucket_done[slot] = bucket_written[slot] || (superseded[slot] && cover_done[slot]);
-    end
-  end
-
-  assign leaving = valid & (log_done | log_written_now) & bucket_done;
-  assign dropped = valid & alloc_write & ~bucket_done;
-
+  // Dropped writes in lane order, lane 1 last
   always_comb begin
     drop_valid = '0;
     drop_pos   = '0;
     for (int lane = 0; lane < 2; lane++) begin
-      slot_index_t               target;
       logic [INDEX_RAM_BITS-1:0] ram;
 
-      target = alloc_target[lane];
-      ram    = slot_bucket[target][INDEX_RAM_BITS-1:0];
-      if (dropped[target]) begin
+      ram = side_drop_ram[0][lane] | side_drop_ram[1][lane];
+      if (side_drop_valid[0][lane] || side_drop_valid[1][lane]) begin
         drop_valid[ram] = 1'b1;
-        drop_pos[ram]   = slot_pos[target];
+        drop_pos[ram]   = side_drop_pos[0][lane] | side_drop_pos[1][lane];
       end
     end
-  end
-
-  // A rewind empties the slots from the restored position up to the tail
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      flush[slot] = rewind_apply && (slot_age[slot] <= rewind_span);
-    end
-  end
-
-  // ===========================================================================
-  // Status registers
-  // ===========================================================================
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      valid <= '0;
-    end else begin
-      valid <= alloc_write | (valid & ~leaving & ~flush);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (alloc_write[slot]) begin
-        settled[slot]        <= 1'b0;
-        log_done[slot]       <= 1'b0;
-        in_epoch[slot]       <= 1'b0;
-        superseded[slot]     <= 1'b0;
-        covered[slot]        <= 1'b0;
-        blocked[slot]        <= 1'b0;
-        bucket_written[slot] <= 1'b0;
-      end else begin
-        log_done[slot] <= log_done[slot] || log_written_now[slot];
-
-        // Bucket written on this edge, visible to reads from the next
-        bucket_written[slot] <= bucket_written[slot] || bucket_written_now[slot];
-
-        // Covering store written, or replaced after a drop
-        covered[slot] <= superseded[slot] && (cover_done[slot] || alloc_write[cover_slot[slot]]);
-
-        // Blocker written, left or replaced
-        blocked[slot] <= still_blocked[slot] && !alloc_write[block_slot[slot]];
-
-        // Epochs
-        if (rewind_apply) begin
-          in_epoch[slot] <= 1'b0;
-        end else if (settling[slot]) begin
-          in_epoch[slot] <= 1'b1;
-        end else begin
-          in_epoch[slot] <= older_in_epoch[slot];
-        end
-
-        // Settling stores take their tag, blocker and covering store
-        if (settling[slot]) begin
-          settled[slot]  <= 1'b1;
-          slot_tag[slot] <= settle_tag;
-          for (int lane = 0; lane < 2; lane++) begin
-            if (settle_valid[lane] && (settle_target[lane] == slot_index_t'(slot)) && (blockers[lane] != '0)) begin
-              blocked[slot]    <= 1'b1;
-              block_slot[slot] <= index_of(youngest_blocker[lane]);
-            end
-          end
-        end
-
-        // The younger of two settling stores with one bucket covers the older
-        for (int lane = 0; lane < 2; lane++) begin
-          if (settle_valid[lane] && same_bucket[lane][slot] && older_in_epoch[slot]) begin
-            superseded[slot] <= 1'b1;
-            cover_slot[slot] <= settle_target[lane];
-          end
-        end
-        if (settle_valid[1] && settle_valid[0] && (settle_target[0] == slot_index_t'(slot)) &&
-            (settle_bucket[1] == settle_bucket[0])) begin
-          superseded[slot] <= 1'b1;
-          cover_slot[slot] <= settle_target[1];
-        end
-      end
-    end
-  end
-
-  // ===========================================================================
-  // Load search, cycle 2
-  // ===========================================================================
-
-  // A store drained in cycle d is live for loads requested up to cycle d, so
-  // the search of cycle t + 2 skips stores drained three or more cycles ago.
-  slot_vector_t drained_now;
-  slot_vector_t drained_1;
-  slot_vector_t drained_2;
-  slot_vector_t drained_3;
-
-  always_comb begin
-    logic [POS_BITS-1:0] distance;
-    slot_index_t         head_slot;
-
-    distance    = tail - drain_head;
-    head_slot   = slot_back(alloc_slot, distance);
-    drained_now = '0;
-    if (drain_transfer && (distance != '0) && (distance <= POS_BITS'(SLOTS))) begin
-      drained_now[head_slot] = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      drained_1 <= '0;
-      drained_2 <= '0;
-      drained_3 <= '0;
-    end else begin
-      drained_1 <= (drained_1 | drained_now) & ~alloc_write;
-      drained_2 <= drained_1 & ~alloc_write;
-      drained_3 <= drained_2 & ~alloc_write;
-    end
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < LOAD_LANES; lane++) begin
-      slot_vector_t matching;
-      slot_vector_t covering;
-      slot_vector_t youngest;
-
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        matching[slot] = valid[slot] && !drained_3[slot] && search_match[lane][slot];
-        covering[slot] = (cam_mask[lane] & ~slot_mask[slot]) == '0;
-      end
-      youngest = youngest_of(matching, younger);
-
-      cam_data[lane] = '0;
-      cam_pos[lane]  = '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (youngest[slot]) begin
-          cam_data[lane] = cam_data[lane] | slot_data[slot];
-          cam_pos[lane]  = cam_pos[lane] | slot_pos[slot];
-        end
-      end
-      cam_hit[lane]   = cam_valid[lane] && (matching != '0);
-      cam_cover[lane] = (youngest & covering) != '0;
-    end
-  end
-
-  // ===========================================================================
-  // Position lookups
-  // ===========================================================================
-
-  always_comb begin
-    for (int lane = 0; lane < LOAD_LANES; lane++) begin
-      logic [POS_BITS-1:0] distance;
-      slot_index_t         slot;
-
-      distance         = tail - lookup_pos[lane];
-      slot             = slot_back(alloc_slot, distance);
-      lookup_hit[lane] = (distance != '0) && (distance <= POS_BITS'(SLOTS)) && valid[slot] &&
-                         (slot_pos[slot] == lookup_pos[lane]);
-    end
-  end
-
-  always_comb begin
-    logic [POS_BITS-1:0] distance;
-    slot_index_t         slot;
-
-    distance   = tail - drain_pos;
-    slot       = slot_back(alloc_slot, distance);
-    drain_hit  = (distance != '0) && (distance <= POS_BITS'(SLOTS)) && valid[slot] && (slot_pos[slot] == drain_pos);
-    drain_addr = slot_addr[slot];
-    drain_data = slot_data[slot];
-    drain_mask = slot_mask[slot];
   end
 
 endmodule
