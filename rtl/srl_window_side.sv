@@ -546,6 +546,20 @@ module srl_window_side
   end
 
   // ===========================================================================
+  // Checks
+  // ===========================================================================
+
+  // A slot is allocated again only once its store is in the log, because
+  // the log write is the store's only way to the drain.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SIDE_SLOTS; slot++) begin
+      if (!reset && alloc_write[slot] && valid[slot]) begin
+        unwritten_reuse : assert (log_done[slot] || log_written_now[slot]);
+      end
+    end
+  end
+
+  // ===========================================================================
   // Load search, cycle 2
   // ===========================================================================
 
