@@ -313,35 +313,6 @@ module srl_store_window
   end
 
   // ===========================================================================
-  // Position lookups
-  // ===========================================================================
-
-  slot_vector_t lookup_select [LOAD_LANES];
-  slot_vector_t drain_select;
-
-  always_comb begin
-    for (int lane = 0; lane < LOAD_LANES; lane++) begin
-      logic [POS_BITS-1:0] distance;
-
-      distance            = tail - lookup_pos[lane];
-      lookup_select[lane] = '0;
-      if ((distance != '0) && (distance <= POS_BITS'(SLOTS))) begin
-        lookup_select[lane][slot_back(alloc_slot, distance)] = 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
-    logic [POS_BITS-1:0] distance;
-
-    distance     = tail - drain_pos;
-    drain_select = '0;
-    if ((distance != '0) && (distance <= POS_BITS'(SLOTS))) begin
-      drain_select[slot_back(alloc_slot, distance)] = 1'b1;
-    end
-  end
-
-  // ===========================================================================
   // Sides
   // ===========================================================================
 
@@ -352,8 +323,6 @@ module srl_store_window
   side_vector_t [SIDES-1:0]                 side_needed;
   side_vector_t [SIDES-1:0]                 side_flush;
   side_vector_t [SIDES-1:0]                 side_drained_now;
-  side_vector_t [SIDES-1:0]                 side_drain_select;
-  side_vector_t [SIDES-1:0][LOAD_LANES-1:0] side_lookup_select;
   side_vector_t [SIDES-1:0][1:0]            side_blockers;
   side_vector_t [SIDES-1:0]                 side_valid;
   side_vector_t [SIDES-1:0]                 side_written;
@@ -375,9 +344,6 @@ module srl_store_window
         side_needed[side][slot]           = needed[window_slot];
         side_flush[side][slot]            = flush[window_slot];
         side_drained_now[side][slot]      = drained_now[window_slot];
-        side_drain_select[side][slot]     = drain_select[window_slot];
-        side_lookup_select[side][0][slot] = lookup_select[0][window_slot];
-        side_lookup_select[side][1][slot] = lookup_select[1][window_slot];
       end
     end
   end
@@ -468,10 +434,8 @@ module srl_store_window
       .match_pos         (match_pos[side]),
       .match_cover       (match_cover[side]),
       .match_data        (match_data[side]),
-      .lookup_select     (side_lookup_select[side]),
       .lookup_pos        (lookup_pos),
       .lookup_hit        (side_lookup_hit[side]),
-      .drain_select      (side_drain_select[side]),
       .drain_pos         (drain_pos),
       .drain_hit         (side_drain_hit[side]),
       .drain_addr        (side_drain_addr[side]),

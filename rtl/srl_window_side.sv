@@ -59,11 +59,9 @@ module srl_window_side
   output logic [LOAD_LANES-1:0]                                       match_cover,
   output logic [LOAD_LANES-1:0][DATA_BITS-1:0]                        match_data,
 
-  // Position lookups, slot picked by the centre
-  input  logic [LOAD_LANES-1:0][WINDOW_ENTRIES/2-1:0]                 lookup_select,
+  // Position lookups
   input  logic [LOAD_LANES-1:0][POS_BITS-1:0]                         lookup_pos,
   output logic [LOAD_LANES-1:0]                                       lookup_hit,
-  input  logic [WINDOW_ENTRIES/2-1:0]                                 drain_select,
   input  logic [POS_BITS-1:0]                                         drain_pos,
   output logic                                                        drain_hit,
   output logic [ADDR_BITS-1:0]                                        drain_addr,
@@ -611,42 +609,36 @@ module srl_window_side
   // Position lookups
   // ===========================================================================
 
+  // Each slot compares its own position, so no slot number is decoded from
+  // the tail on the way. The positions in the window are distinct, and a
+  // valid slot always lies within WINDOW_ENTRIES below the tail.
   always_comb begin
     for (int lane = 0; lane < LOAD_LANES; lane++) begin
-      logic [POS_BITS-1:0] pos;
-      logic                present;
+      side_vector_t found;
 
-      pos     = '0;
-      present = 1'b0;
       for (int slot = 0; slot < SIDE_SLOTS; slot++) begin
-        if (lookup_select[lane][slot]) begin
-          pos     = pos | slot_pos[slot];
-          present = present | valid[slot];
-        end
+        found[slot] = valid[slot] && (slot_pos[slot] == lookup_pos[lane]);
       end
-      lookup_hit[lane] = present && (pos == lookup_pos[lane]);
+      lookup_hit[lane] = found != '0;
     end
   end
 
-  always_comb begin
-    logic [POS_BITS-1:0] pos;
-    logic                present;
+  side_vector_t drain_found;
 
-    pos        = '0;
-    present    = 1'b0;
+  always_comb begin
     drain_addr = '0;
     drain_data = '0;
     drain_mask = '0;
     for (int slot = 0; slot < SIDE_SLOTS; slot++) begin
-      if (drain_select[slot]) begin
-        pos        = pos | slot_pos[slot];
-        present    = present | valid[slot];
+      drain_found[slot] = valid[slot] && (slot_pos[slot] == drain_pos);
+      if (drain_found[slot]) begin
         drain_addr = drain_addr | slot_addr[slot];
         drain_data = drain_data | slot_data[slot];
         drain_mask = drain_mask | slot_mask[slot];
       end
     end
-    drain_hit = present && (pos == drain_pos);
   end
+
+  assign drain_hit = drain_found != '0;
 
 endmodule
