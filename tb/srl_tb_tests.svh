@@ -304,6 +304,7 @@ task automatic test_hammer();
   end
   case_slot_reuse();
   case_drop_drain();
+  case_drop_each_slot();
   case_window_drain();
   case_hammer_pairs();
   case_window_take();
@@ -1439,6 +1440,60 @@ task automatic case_drop_drain();
     for (int step = 18; step < 54; step++) begin
       void'(put_load(0, (step < 28) ? burst[2 * (step - 10)] : a, 8'hFF));
       void'(put_load(1, (step < 28) ? burst[2 * (step - 10) + 1] : burst[step - 18], 8'hFF));
+      cycle();
+    end
+    run_cycles(10);
+  end
+endtask
+
+// A single dropped bucket write in each window slot, its store kept from draining
+task automatic case_drop_each_slot();
+  logic [ADDR_BITS-1:0] busy [$];
+  logic [ADDR_BITS-1:0] others [$];
+  int                   ram;
+  int                   next;
+
+  note("directed case 40: one dropped bucket write in each window slot, then loads of it while the drain is held");
+  for (int offset = 0; offset < 16; offset++) begin
+    drain_all(400);
+    drain_mode = READY_LOW;
+    ram = offset % INDEX_RAMS;
+    ram_addresses(ram, 10, busy);
+    ram_addresses((ram + 1) % INDEX_RAMS, 40, others);
+    wait_retire();
+
+    // Single stores of another index RAM move the burst to the next slot
+    next = 0;
+    while (model.tail[3:0] != 4'(offset)) begin
+      if (ret_ready) begin
+        put_store(0, others[next], random64(), 8'hFF);
+        next++;
+      end
+      cycle();
+    end
+
+    // Ten stores two a cycle to rows of one index RAM, which writes one row a
+    // cycle, so the tenth is written only on the edge that takes its slot
+    // again. A load that reads its bucket on that edge misses it in the
+    // window and in the index, and only the drop record of that RAM gives
+    // the replay.
+    for (int step = 0; step < 5; step++) begin
+      put_store(0, busy[2 * step], random64(), 8'hFF);
+      put_store(1, busy[2 * step + 1], random64(), 8'hFF);
+      cycle();
+    end
+    for (int step = 0; step < 9; step++) begin
+      if (ret_ready) begin
+        put_store(0, others[next], random64(), 8'hFF);
+        put_store(1, others[next + 1], random64(), 8'hFF);
+        next += 2;
+      end
+      void'(put_load(0, busy[9], 8'hFF));
+      cycle();
+    end
+    for (int step = 0; step < 10; step++) begin
+      void'(put_load(0, busy[9], 8'hFF));
+      void'(put_load(1, busy[step], 8'hFF));
       cycle();
     end
     run_cycles(10);
