@@ -305,6 +305,7 @@ task automatic test_hammer();
   case_slot_reuse();
   case_drop_drain();
   case_drop_each_slot();
+  case_lone_bucket();
   case_window_drain();
   case_hammer_pairs();
   case_window_take();
@@ -1497,6 +1498,56 @@ task automatic case_drop_each_slot();
       cycle();
     end
     run_cycles(10);
+  end
+endtask
+
+// A lone waiting bucket write in each index RAM from both sides of the window
+task automatic case_lone_bucket();
+  logic [ADDR_BITS-1:0] others [$];
+  logic [ADDR_BITS-1:0] lone [$];
+  int                   ram;
+  int                   next;
+
+  note("directed case 41: a lone store of one index RAM in slots of both window sides, forwarded from the log after its slot is taken again");
+  for (int offset = 0; offset < 16; offset++) begin
+    drain_all(400);
+    drain_mode = READY_LOW;
+    ram = offset % INDEX_RAMS;
+    ram_addresses(ram, 1, lone);
+    others.delete();
+    for (int step = 0; step < 60; step++) begin
+      logic [ADDR_BITS-1:0] address;
+
+      address = random_address();
+      if (index_ram_of(bucket_of(address, model.seed)) != ram) begin
+        others.push_back(address);
+      end
+    end
+    wait_retire();
+
+    next = 0;
+    while (model.tail[3:0] != 4'(offset)) begin
+      if (ret_ready) begin
+        put_store(0, others[next], random64(), 8'hFF);
+        next++;
+      end
+      cycle();
+    end
+
+    // The store is the only one waiting for its index RAM, so only the row
+    // pick of its own side can write its bucket before its slot is reused
+    put_store(0, lone[0], random64(), 8'hFF);
+    cycle();
+    for (int step = 0; step < 9; step++) begin
+      if (ret_ready) begin
+        put_store(0, others[next], random64(), 8'hFF);
+        put_store(1, others[next + 1], random64(), 8'hFF);
+        next += 2;
+      end
+      cycle();
+    end
+    run_cycles(24);
+    probe(0, lone[0], 8'hFF, STATUS_FORWARD, CAUSE_NONE);
   end
 endtask
 
