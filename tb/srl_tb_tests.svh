@@ -1508,11 +1508,14 @@ task automatic case_lone_bucket();
   int                   ram;
   int                   next;
 
-  note("directed case 41: a lone store of one index RAM in slots of both window sides, forwarded from the log after its slot is taken again");
-  for (int offset = 0; offset < 16; offset++) begin
+  note("directed case 41: a lone store of each index RAM in every window slot, forwarded from the log after its slot is taken again");
+  for (int round = 0; round < 16 * INDEX_RAMS; round++) begin
+    int offset;
+
+    offset = round % 16;
     drain_all(400);
     drain_mode = READY_LOW;
-    ram = offset % INDEX_RAMS;
+    ram = round / 16;
     ram_addresses(ram, 1, lone);
     others.delete();
     for (int step = 0; step < 60; step++) begin
