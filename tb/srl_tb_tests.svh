@@ -304,6 +304,8 @@ task automatic test_hammer();
   end
   case_slot_reuse();
   case_drop_drain();
+  case_drop_each_slot();
+  case_lone_bucket();
   case_window_drain();
   case_hammer_pairs();
   case_window_take();
@@ -1442,6 +1444,113 @@ task automatic case_drop_drain();
       cycle();
     end
     run_cycles(10);
+  end
+endtask
+
+// A single dropped bucket write in each window slot, its store kept from draining
+task automatic case_drop_each_slot();
+  logic [ADDR_BITS-1:0] busy [$];
+  logic [ADDR_BITS-1:0] others [$];
+  int                   ram;
+  int                   next;
+
+  note("directed case 40: one dropped bucket write in each window slot, then loads of it while the drain is held");
+  for (int offset = 0; offset < 16; offset++) begin
+    drain_all(400);
+    drain_mode = READY_LOW;
+    ram = offset % INDEX_RAMS;
+    ram_addresses(ram, 10, busy);
+    ram_addresses((ram + 1) % INDEX_RAMS, 40, others);
+    wait_retire();
+
+    // Single stores of another index RAM move the burst to the next slot
+    next = 0;
+    while (model.tail[3:0] != 4'(offset)) begin
+      if (ret_ready) begin
+        put_store(0, others[next], random64(), 8'hFF);
+        next++;
+      end
+      cycle();
+    end
+
+    // Ten stores two a cycle to rows of one index RAM, which writes one row a
+    // cycle, so the tenth is written only on the edge that takes its slot
+    // again. A load that reads its bucket on that edge misses it in the
+    // window and in the index, and only the drop record of that RAM gives
+    // the replay.
+    for (int step = 0; step < 5; step++) begin
+      put_store(0, busy[2 * step], random64(), 8'hFF);
+      put_store(1, busy[2 * step + 1], random64(), 8'hFF);
+      cycle();
+    end
+    for (int step = 0; step < 9; step++) begin
+      if (ret_ready) begin
+        put_store(0, others[next], random64(), 8'hFF);
+        put_store(1, others[next + 1], random64(), 8'hFF);
+        next += 2;
+      end
+      void'(put_load(0, busy[9], 8'hFF));
+      cycle();
+    end
+    for (int step = 0; step < 10; step++) begin
+      void'(put_load(0, busy[9], 8'hFF));
+      void'(put_load(1, busy[step], 8'hFF));
+      cycle();
+    end
+    run_cycles(10);
+  end
+endtask
+
+// A lone waiting bucket write in each index RAM from both sides of the window
+task automatic case_lone_bucket();
+  logic [ADDR_BITS-1:0] others [$];
+  logic [ADDR_BITS-1:0] lone [$];
+  int                   ram;
+  int                   next;
+
+  note("directed case 41: a lone store of each index RAM in every window slot, forwarded from the log after its slot is taken again");
+  for (int round = 0; round < 16 * INDEX_RAMS; round++) begin
+    int offset;
+
+    offset = round % 16;
+    drain_all(400);
+    drain_mode = READY_LOW;
+    ram = round / 16;
+    ram_addresses(ram, 1, lone);
+    others.delete();
+    for (int step = 0; step < 60; step++) begin
+      logic [ADDR_BITS-1:0] address;
+
+      address = random_address();
+      if (index_ram_of(bucket_of(address, model.seed)) != ram) begin
+        others.push_back(address);
+      end
+    end
+    wait_retire();
+
+    next = 0;
+    while (model.tail[3:0] != 4'(offset)) begin
+      if (ret_ready) begin
+        put_store(0, others[next], random64(), 8'hFF);
+        next++;
+      end
+      cycle();
+    end
+
+    // The store is the only one waiting for its index RAM, so only the row
+    // pick of its own side can write its bucket before its slot is reused
+    put_store(0, lone[0], random64(), 8'hFF);
+    cycle();
+    for (int step = 0; step < 9; step++) begin
+      if (ret_ready) begin
+        put_store(0, others[next], random64(), 8'hFF);
+        put_store(1, others[next + 1], random64(), 8'hFF);
+        next += 2;
+      end
+      cycle();
+    end
+    run_cycles(24);
+    probe(0, lone[0], 8'hFF, STATUS_FORWARD, CAUSE_NONE);
   end
 endtask
 
