@@ -1248,3 +1248,9 @@ and the load latency are unchanged, and every run of ``make bench`` prints
 the same figures as on the frozen RTL. Synthesis (``make flow-synth
 FLOW_VARIANT=rtl52``) gives 7,050.6 um2 of cells against 7,315.6 um2 for the
 frozen RTL, with the same 7,784 flops.
+
+Placed at 52% (runs a1 and a2, ``runs/outline52.rst``), the change did not
+lower the crossing: both spine edges stood at 145 to 150% of their tracks,
+since a side's own interface to the centre is about 1,300 nets (section
+11.3). No layout of this RTL has been routed, and the routed figures of the
+project's records are those of the frozen RTL.
