@@ -12,26 +12,34 @@ built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout after the ECO and the route fix, run clean3](runs/srl_final.png)
 
-**Status: not signed off.** The RTL is frozen at commit `3d704f6`, with the
-outline of section 11.1 of the specification (die 358.560 x 92.880 um).
-The figures below come from run clean3 unless the table names another
-run (`runs/clean3.rst`). Run clean3 is `make signoff THREADS=14` in a
-fresh clone of `43abfc4`, with `build/` empty: in 4 h 53 min it built
-every stage from the RTL to the routed layout and GDS (no overflow in
-global routing, no violation after 17 detailed-route iterations), ran the
-ECO on that layout (timing repair, then a whole detailed route on the
-kept guides, which left 32 violations), the route fix as its own stage
-(`flow/eco_route_fix.tcl`: the 19 nets of those violations routed again,
-none left after 9 iterations), fill and GDS, then the whole `signoff run`
-in both modes and every corner, and the project's own checks. The
-verdict is `SIGNOFF OPEN`: 26 checks passed, none failed, routing, the LVS
-trace and DRC among them; slack (setup -113.7 ps at SS, hold -10.4 ps at
-FF), clocks (clock-pin slew, clk port skew) and electrical (slew) are open
-under their pending rows. Its final layout is byte for byte that of run
-clean2-fix, where the same route fix ran by hand (`runs/clean2.rst`), so
-`runs/signoff.csv`, recorded from clean2-fix, matched all 62 figures. Each
-miss stands in `signoff/pending` with its figure. The history of the
-layout, from run1 on, is in `runs/` and `runs/runs.csv`.
+**Status: not signed off.** The routed layout is that of the RTL frozen
+at commit `3d704f6`, with an outline at 34.8% starting utilization (die
+358.560 x 92.880 um, 33,303.1 um2), while the specification asks for 52%
+and the sign-off limits now hold the die to at most 26,500 um2
+(`die_area_um2`, pending). The layout figures below come from run clean3
+unless the table names another run (`runs/clean3.rst`). Run clean3 is
+`make signoff THREADS=14` in a fresh clone of `43abfc4`, with `build/`
+empty: in 4 h 53 min it built every stage from the RTL to the routed
+layout and GDS, ran the ECO on that layout and the route fix as its own
+stage, then the whole `signoff run` in both modes and every corner, and
+the project's own checks. The verdict is `SIGNOFF OPEN`: 26 checks passed,
+none failed, routing, the LVS trace and DRC among them; slack (setup
+-113.7 ps at SS, hold -10.4 ps at FF), clocks (clock-pin slew, clk port
+skew) and electrical (slew) are open under their pending rows.
+
+The 52% outline does not route yet. With the frozen RTL, global routing
+overflowed by 24,760 and rising (run u52p), and the first attempt, which
+divides the store window into a west and an east side unit (RTL change
+`b761472` to `57c1ad1`, specification section 16), left both spine edges
+at 145 to 150% of their tracks at placement (runs a1 and a2,
+`runs/outline52.rst`, and section 11 of the specification). That RTL
+change is in this tree and passes the bench, coverage and mutants checks,
+but no layout of it has been routed: a `make signoff` of this commit builds
+a layout that no run has made yet, and its views and figures will differ
+from the committed views and `runs/signoff.csv`, which are run clean3's
+(pending rows `srl:rebuilt` and `srl:record`). Each miss stands in
+`signoff/pending` with its figure. The history of the layout, from run1
+on, is in `runs/` and `runs/runs.csv`.
 
 ## Targets and results
 
@@ -41,22 +49,25 @@ the SRAMs rests on their abstract, typical-only models and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Load searches per cycle | >= 2 | 2.0 | signoff bench, RTL `3d704f6` |
-| Stores in / out per cycle, sustained | >= 1 | 1.0 / 1.0 | signoff bench, RTL `3d704f6` |
-| Burst stores per cycle, empty to full | >= 2 | 2.0 (random, sequential, one doubleword, one index RAM) | signoff bench, RTL `3d704f6` |
-| Load latency, each of 8 banks | <= 7 cycles | 7 on the RTL; the latency test passes on the synthesized and the routed netlist | signoff bench and gatesim, clean3 |
+| Load searches per cycle | >= 2 | 2.0 on the RTL; 2.000 on the routed netlist | signoff bench, RTL `57c1ad1` and `3d704f6`; signoff gatesim, clean3 (`runs/exit_clean3.txt`) |
+| Stores in / out per cycle, sustained | >= 1 | 1.0 / 1.0 on the RTL; 1.000 / 1.000 on the routed netlist | signoff bench, RTL `57c1ad1` and `3d704f6`; signoff gatesim, clean3 |
+| Burst stores per cycle, empty to full | >= 2 | 2.0 (random, sequential, one doubleword, one index RAM) on the RTL and the routed netlist | signoff bench, RTL `57c1ad1` and `3d704f6`; signoff gatesim, clean3 |
+| Load latency, each of 8 banks | <= 7 cycles | 7 on the RTL and on the routed netlist | signoff bench, RTL `57c1ad1` and `3d704f6`; signoff gatesim, clean3 |
+| Worst path from a bank to the load response | >= 0 | setup +143.4 ps at SS, hold +13.2 ps at FF (read stage an estimate) | clean3 (`make bank-paths`, integration notes section 7) |
 | Setup slack, SS, func, 1,111 ps | >= 0 | -113.7 ps after the ECO and the route fix, 173 endpoints, TNS -3,213 ps (estimate through the RAMs); +162.0 ps at TT; -178.7 ps before the ECO (clean1) | clean3 |
 | Hold slack, func and shift | >= 0 | -10.4 ps at FF (21 endpoints), -1.3 ps at TT (1), +6.8 ps at SS | clean3 |
 | Setup slack, SS, shift, 10 ns | >= 0 | +4,284.1 ps | clean3 |
 | SLVT share of cells | <= 25% | 9.3% on the final layout | clean3 |
-| Starting utilization | 52% | 34.8% (missed, pending) | route2 |
+| Starting utilization | 52% | 34.8% (missed, pending); at 51.6% the frozen RTL overflowed global routing and the window split left the spine edges at 145 to 150% of their tracks | clean3; u52p, a1, a2 (`runs/outline52.rst`) |
+| Die area | <= 26,500 um2 | 33,303.1 um2 (missed, pending); 26,238.0 um2 placed at 52% (frozen RTL), 25,715.7 um2 (window split), neither routed | clean3; u52, a1 |
 | Scan chain length | <= 500 flops | 19 chains of 402 or 403 (clk), 1 of 137 (aclk) | clean3 |
 | Scan shift through every chain | all 20 | 20 of 20 on the final routed netlist | clean3 |
 | Global routing overflow | 0 before detailed routing | 0 after each of the three routes (first route and two rounds of repair and new route) | clean1, clean3 |
 | Detailed routing violations | 0 | 0 after the flow's 17 iterations; 32 after the ECO's 17; 0 after the route fix's 9, where sign-off's routing, LVS trace and DRC (72 of 360 windows) pass | clean3 |
 | Static IR drop per rail | <= 2% | 1.63% on the worse rail (estimate) | clean3 |
-| RTL line and branch coverage | >= 90% | 99.6% / 99.3% | signoff coverage, RTL `3d704f6` |
-| Mutants caught, all / control | >= 85% / 70% | 86.7% / 100% (26 of 30, 20 of 20) | signoff mutants, RTL `3d704f6` |
+| RTL line and branch coverage | >= 90% | 99.64% / 99.35% | signoff coverage, RTL `57c1ad1` |
+| Mutants caught, all / control | >= 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | signoff mutants, RTL `57c1ad1` |
+| Liberty model against the block's own timing at the ports | within 22.2 ps | setup -6.5 to -7.6 ps, hold +6.8 to +8.0 ps, clock to output -12.7 to -18.1 ps at SS, TT and FF | clean3's views (`make views-check`) |
 
 ## Tools
 
@@ -80,19 +91,28 @@ The targets are listed in the following table.
 | `make check` | sign-off's lock, design, bench, coverage and mutants checks, the four-state reset check, and the flow through global placement with the floorplan and scan check and `signoff run --early` |
 | `make bench`, `make bench-window` | the testbench on the RTL, and the burst and workload runs at 8 and 24 window entries |
 | `make model` | the Murphi models of the ordering and replay rules |
-| `make signoff` | the whole flow to GDS, the ECO on the routed layout, the full `signoff run` of the ECO's variant `base_eco`, and the project's own checks of that layout |
+| `make signoff` | the whole flow to GDS, the ECO on the routed layout, the views, the full `signoff run` of the ECO's variant `base_eco`, and the project's own checks of that layout |
 | `make signoff-record` | the same sign-off run, writing `runs/signoff.csv` |
-| `make flow-eco` | the ECO as stages of their own, into the variant `base_eco`: aclk's delay, slew, setup and hold repair of the routed layout on the flow's extraction, the incremental global route and a whole detailed route on its guides (`flow/eco.tcl`); then the route fix, which routes the nets of any violation left again, and fill (`flow/eco_route_fix.tcl`) |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/views/` |
+| `make flow-eco` | the ECO as stages of their own, into the variant `base_eco`: aclk's delay, slew, setup and hold repair of the routed layout on the flow's extraction, the incremental global route and a whole detailed route on its guides (`flow/eco.tcl`; `SRL_ECO_ROUTE=incremental` routes only the changed nets, which has not converged, `runs/eco_incremental.rst`); then the route fix, which routes the nets of any violation left again, and fill (`flow/eco_route_fix.tcl`) |
+| `make views` | the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of each mode, pin order) under `build/views/`; those read as text are committed in `views/` (`make views-commit`), and sign-off compares them with the ones built (`[[rebuilt]]`) |
+| `make views-check` | each corner's Liberty model against the block's own timing of the routed layout at the ports, and the LEF's pins against their edges |
+| `make crossing-report` | the signal nets across each floorplan cut against the horizontal tracks there, and the cell area of each region, on a placed database |
+| `make bank-paths` | the worst setup (SS) and hold (FF) slack of each stage from each log bank to the load response, on the routed layout |
+| `make exit-figures` | the latency, workload and burst figures of the routed netlist, from sign-off's gate-level runs |
+| `make flow-grt` | the flow through the clock tree and global routing, where a floorplan is judged |
 
 The project's own scripts measure only what `signoff` does not: the scan
 shift through every chain (`scripts/scan_shift.sh`), the four-state reset
 check (`scripts/xcheck_reset.sh`), the SLVT share (`scripts/vt_mix.tcl`),
 utilization against the planned 52%, pin sides, macro placement and chain
 lengths (`scripts/check_floorplan.tcl`), clock insertion and port skew
-(`scripts/clock_report.tcl`), and the worst path from each bank to the load
-response (`scripts/bank_paths.tcl`). Each has a selftest, a bad input
-that must fail (`make routed-checks` runs them). A miss that stands in
+(`scripts/clock_report.tcl`), the worst path from each bank to the load
+response (`scripts/bank_paths.tcl`), the crossing at each floorplan cut
+(`scripts/crossing_report.tcl`), the Liberty model against the block's
+timing and the pin order of each edge (`scripts/views_check.tcl`,
+`scripts/pin_order.tcl`), and the exit figures read from sign-off's logs
+(`scripts/exit_figures.sh`). Each has a selftest, a bad input that must
+fail (`make routed-checks` and `make signoff` run them). A miss that stands in
 `signoff/pending` under its own key is reported by them as MISS, not
 failed.
 
