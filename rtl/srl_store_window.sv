@@ -235,11 +235,9 @@ module srl_store_window
   // Each retire store against each load address, for slots written now
   logic [LOAD_LANES-1:0][1:0] retire_match;
 
-  always_comb begin
-    for (int lane = 0; lane < LOAD_LANES; lane++) begin
-      for (int retire = 0; retire < 2; retire++) begin
-        retire_match[lane][retire] = alloc_addr[retire] == search_addr[lane];
-      end
+  for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : gen_retire_match
+    for (genvar retire = 0; retire < 2; retire++) begin : gen_retire_lane
+      assign retire_match[lane][retire] = alloc_addr[retire] == search_addr[lane];
     end
   end
 
@@ -332,33 +330,21 @@ module srl_store_window
 
   assign younger_next = below(alloc_slot_next);
 
-  always_comb begin
-    for (int side = 0; side < SIDES; side++) begin
-      for (int slot = 0; slot < SIDE_SLOTS; slot++) begin
-        slot_index_t window_slot;
+  // Constant indices throughout, which four-state simulators need here
+  for (genvar side = 0; side < SIDES; side++) begin : gen_side_map
+    for (genvar slot = 0; slot < SIDE_SLOTS; slot++) begin : gen_slot_map
+      localparam int WINDOW_SLOT = global_of(side, slot);
 
-        window_slot                       = slot_index_t'(global_of(side, slot));
-        side_alloc_write[side][slot]      = alloc_write[window_slot];
-        side_alloc_lane[side][slot]       = slot_lane[window_slot];
-        side_younger_next[side][slot]     = younger_next[window_slot];
-        side_needed[side][slot]           = needed[window_slot];
-        side_flush[side][slot]            = flush[window_slot];
-        side_drained_now[side][slot]      = drained_now[window_slot];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int side = 0; side < SIDES; side++) begin
-      for (int slot = 0; slot < SIDE_SLOTS; slot++) begin
-        slot_index_t window_slot;
-
-        window_slot              = slot_index_t'(global_of(side, slot));
-        valid_all[window_slot]   = side_valid[side][slot];
-        written_all[window_slot] = side_written[side][slot];
-        blockers[0][window_slot] = side_blockers[side][0][slot];
-        blockers[1][window_slot] = side_blockers[side][1][slot];
-      end
+      assign side_alloc_write[side][slot]  = alloc_write[WINDOW_SLOT];
+      assign side_alloc_lane[side][slot]   = slot_lane[WINDOW_SLOT];
+      assign side_younger_next[side][slot] = younger_next[WINDOW_SLOT];
+      assign side_needed[side][slot]       = needed[WINDOW_SLOT];
+      assign side_flush[side][slot]        = flush[WINDOW_SLOT];
+      assign side_drained_now[side][slot]  = drained_now[WINDOW_SLOT];
+      assign valid_all[WINDOW_SLOT]        = side_valid[side][slot];
+      assign written_all[WINDOW_SLOT]      = side_written[side][slot];
+      assign blockers[0][WINDOW_SLOT]      = side_blockers[side][0][slot];
+      assign blockers[1][WINDOW_SLOT]      = side_blockers[side][1][slot];
     end
   end
 
@@ -505,9 +491,6 @@ module srl_store_window
 
       index_mask[ram]       = side_index_mask[0][ram] | side_index_mask[1][ram];
       index_pos_parity[ram] = side_index_pos_parity[0][ram] | side_index_pos_parity[1][ram];
-      for (int entry = 0; entry < BUCKETS_PER_ROW; entry++) begin
-        index_pos[ram][entry] = side_index_pos[0][ram][entry] | side_index_pos[1][ram][entry];
-      end
       index_valid[ram] = index_mask[ram] != '0;
       index_row[ram]   = picked_row[ram];
 
@@ -516,6 +499,12 @@ module srl_store_window
                     ({first_younger[1][ram], first_slot[1][ram]} < {first_younger[0][ram], first_slot[0][ram]}));
       row_picked_next[ram] = first_found[0][ram] || first_found[1][ram];
       picked_row_next[ram] = east_older ? first_row[1][ram] : first_row[0][ram];
+    end
+  end
+
+  for (genvar ram = 0; ram < INDEX_RAMS; ram++) begin : gen_index_pos
+    for (genvar entry = 0; entry < BUCKETS_PER_ROW; entry++) begin : gen_index_entry
+      assign index_pos[ram][entry] = side_index_pos[0][ram][entry] | side_index_pos[1][ram][entry];
     end
   end
 

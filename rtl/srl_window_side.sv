@@ -244,15 +244,10 @@ module srl_window_side
   side_vector_t search_next [LOAD_LANES];
   side_vector_t search_match [LOAD_LANES];
 
-  always_comb begin
-    for (int lane = 0; lane < LOAD_LANES; lane++) begin
-      for (int slot = 0; slot < SIDE_SLOTS; slot++) begin
-        if (alloc_write[slot]) begin
-          search_next[lane][slot] = retire_match[lane][alloc_lane[slot]];
-        end else begin
-          search_next[lane][slot] = slot_addr[slot] == search_addr[lane];
-        end
-      end
+  for (genvar lane = 0; lane < LOAD_LANES; lane++) begin : gen_search_lane
+    for (genvar slot = 0; slot < SIDE_SLOTS; slot++) begin : gen_search_slot
+      assign search_next[lane][slot] = alloc_write[slot] ? retire_match[lane][alloc_lane[slot]]
+                                                         : slot_addr[slot] == search_addr[lane];
     end
   end
 
@@ -283,13 +278,11 @@ module srl_window_side
 
   assign older_in_epoch = take_apply ? '0 : (in_epoch & ~settling);
 
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      for (int slot = 0; slot < SIDE_SLOTS; slot++) begin
-        same_bucket[lane][slot] = valid[slot] && !settling[slot] && (slot_bucket[slot] == settle_bucket[lane]);
-        blockers[lane][slot]    = same_bucket[lane][slot] && !older_in_epoch[slot] && !superseded[slot] &&
-                                  !bucket_written[slot] && !alloc_write[slot];
-      end
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_settle_lane
+    for (genvar slot = 0; slot < SIDE_SLOTS; slot++) begin : gen_settle_slot
+      assign same_bucket[lane][slot] = valid[slot] && !settling[slot] && (slot_bucket[slot] == settle_bucket[lane]);
+      assign blockers[lane][slot]    = same_bucket[lane][slot] && !older_in_epoch[slot] && !superseded[slot] &&
+                                       !bucket_written[slot] && !alloc_write[slot];
     end
   end
 
