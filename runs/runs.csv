@@ -53,3 +53,4 @@ eco-inc3,2026-12-24,eco-inc1's repaired database in a route session of its own w
 a1,2026-12-24,8b91684 with RTL b761472 (window split) with SRL_CORE_UTILIZATION=52 SRL_WINDOW_REGIONS=1 CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=1 CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 on the command line,3_5 detailed placement with placed repair (crossing: spine edges 3001 and 2979 nets; attempt 1),-23.5,-3790.1,not read,not routed,not routed,not read,not read
 a2,2026-12-24,94cb8a6's flow on RTL b761472 with a1's settings,3_5 detailed placement with placed repair (each window side's logic in a strip over its banks; crossing: spine edges 3106 and 3069 nets; attempt 1),-41.2,-4977.0,not read,not routed,not routed,not read,not read
 a3,2026-12-24,as a2 with GPL_TIMING_DRIVEN=0 (study),3_3 global placement (placed repair stopped at -1522.9 ps; crossing at global placement: spine edges 3115 and 3110 nets),not read,not read,not read,not routed,not routed,not read,not read
+split35,2026-12-25,b08ea36 (window split RTL; SRL_GRT_RC_SCALE 1.3; THREADS=10),5_1 first global route (stopped in its third round of 30 iterations; no repair ran),-34.0 (placed; scan_en),-2314.0 (placed),not read,"9 (round 1, iteration 25); 4 (round 2, iteration 25); 139 (round 3, iteration 5)",not routed,not read,not read

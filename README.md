@@ -37,7 +37,10 @@ change is in this tree and passes the bench, coverage and mutants checks,
 but no layout of it has been routed: a `make signoff` of this commit builds
 a layout that no run has made yet, and its views and figures will differ
 from the committed views and `runs/signoff.csv`, which are run clean3's
-(pending rows `srl:rebuilt` and `srl:record`). Each miss stands in
+(pending rows `srl:rebuilt` and `srl:record`). At 35% with the flow as committed,
+the split RTL's first global route had not ended without overflow after
+three rounds, where the frozen RTL's ended in one (run split35,
+`runs/split35.rst`), so a `make signoff` of this commit may stop there. Each miss stands in
 `signoff/pending` with its figure. The history of the layout, from run1
 on, is in `runs/` and `runs/runs.csv`.
 
