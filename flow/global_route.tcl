@@ -4,6 +4,16 @@
 
 source [file join [file dirname [info script]] fastroute.tcl]
 
+# The first route gives M4 and M6 the new routes' adjustment too
+# (global_route_repair.tcl). With fastroute.tcl's 0.15 the window split RTL's
+# first route kept 4 to 9 overflows of one track above the index RAMs after
+# two rounds of 30 iterations (run split35), as grid4's new route had done
+# before the new routes got 0.10.
+foreach layer {M4 M6} {
+  set_global_routing_layer_adjustment $layer $::env(SRL_GRT_REROUTE_ADJUSTMENT)
+}
+puts "srl routing: first route with M4 and M6 adjusted to $::env(SRL_GRT_REROUTE_ADJUSTMENT)"
+
 # Wire values for the estimates on the global routes (config.mk)
 source [file join [file dirname [info script]] estimate_rc.tcl]
 
