@@ -86,6 +86,17 @@ export SRL_INDEX_CHANNEL       = 10
 export SRL_WINDOW_REGIONS      ?= 0
 export SRL_WINDOW_DENSITY      ?= 0.6
 
+# Return chain cells with their banks in the channels (macros.tcl). Flat
+# synthesis merged results of both sides in one gate (an OA22 of banks 1
+# and 6), so the chains keep their own modules for this.
+export SRL_RETURN_REGIONS      ?= 0
+RETURN_CHAINS            = gen_return[0].gen_side[0] gen_return[0].gen_side[1] \
+                           gen_return[1].gen_side[0] gen_return[1].gen_side[1] \
+                           gen_drain_return[0] gen_drain_return[1]
+ifeq ($(SRL_RETURN_REGIONS),1)
+export SYNTH_KEEP_MODULES = $(foreach chain,$(RETURN_CHAINS),srl_return_tree$$srl.$(chain).u_return)
+endif
+
 export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan.tcl
 
 # Synthesis buffers go at the floorplan. Setup repair waits for the

@@ -119,6 +119,17 @@ proc srl_window_bank {name} {
 # of their channels at 52 %, so with SRL_WINDOW_REGIONS the store window
 # slots of the pair's banks (slot s writes bank s mod 8) join them there.
 set ram_top [expr {$meta_y + $ram_height + $halo}]
+
+# With SRL_RETURN_REGIONS the cells of each side's return chain join the
+# pair of the bank that they merge. Left free, the placer put those of
+# banks 2 and 3 in the spine, and 589 result nets crossed its west edge
+# instead of one merged result a requester (run a3).
+set return_of [dict create]
+if {$::env(SRL_RETURN_REGIONS)} {
+  source [file join [file dirname [info script]] return_cells.tcl]
+  set return_of [srl_return_chain_cells $block 16]
+}
+
 foreach pair {{0 1} {2 3} {4 5} {6 7}} {
   lassign $pair west east
   set left   [expr {$bank_x($west) + $ram_width + $halo}]
@@ -132,6 +143,13 @@ foreach pair {{0 1} {2 3} {4 5} {6 7}} {
 
   set members 0
   set slots 0
+  set returns 0
+  dict for {inst bank} $return_of {
+    if {$bank in $pair} {
+      $group addInst $inst
+      incr returns
+    }
+  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set inst_name [$inst getName]
@@ -143,8 +161,8 @@ foreach pair {{0 1} {2 3} {4 5} {6 7}} {
       incr slots
     }
   }
-  puts [format "srl region: %-12s %8.3f %8.3f %8.3f %8.3f  %d bank and %d window cells" \
-    $name $left $core_bottom $right $ram_top $members $slots]
+  puts [format "srl region: %-12s %8.3f %8.3f %8.3f %8.3f  %d bank, %d return and %d window cells" \
+    $name $left $core_bottom $right $ram_top $members $returns $slots]
 }
 
 # -----------------------------------------------------------------------------
