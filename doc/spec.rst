@@ -989,12 +989,27 @@ u52w     window slots in the bank channels, frozen   channels 45 to 48% full,
 a1, a2   attempt 1: window split by side, slots      spine edges 145 to 150% at
          in the channels, each side's logic over     placement, not routed
          its banks (a2)
+att2     attempt 2: return chains kept as modules    merged results cross, spine
+         and held with their banks, window as a2     edges 157% and 150%
+att3     attempt 3: return chains as att2, window    spine edges 93% and 87%,
+         sides left in the spine                     global routing overflow
+                                                     619 after 25 iterations,
+                                                     stopped
+att4     as att3, bank channels of 8 um in place     spine edges 83% and 80%,
+         of 14, so the spine is 24 um wider          first global route without
+                                                     overflow, repair on it not
+                                                     finished
 =======  ==========================================  ============================
 
-Attempts 2 and 3 are still to be made. They must narrow the side
-interface below the spine edge's budget (bucket writes by slot rather than
-by position, fewer state vectors at the centre) and hold the merge gates of
-the bank results with their banks, or move the cut.
+The first attempt split the window by side, but a side's own interface is
+wider than the bank write buses that it kept inside the channels. Flat
+synthesis also merged the results of both sides in single gates. The
+return chains now keep their own modules and stand with their banks
+(``SRL_RETURN_REGIONS``), and the window stays by the centre that reads it.
+The spine then held more logic than its free area, and the bank channels
+stood 21% full, so the channels were narrowed to widen the spine. Every
+cut of att4 is still above the 60% budget, which section 11.3 set to leave
+room for detours, the tree and the repair buffers.
 
 12 Power grid and IR budget
 ===========================

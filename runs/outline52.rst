@@ -1,10 +1,10 @@
 ..
    ============================================================================
-   outline52.rst : the 52 % outline, baseline and first attempt
+   outline52.rst : the 52 % outline, its baseline and attempts
    ============================================================================
 
 ==========================================================================
-Runs u52 to a3: the 52% outline, its baseline and the first attempt
+Runs u52 to att4: the 52% outline, its baseline and attempts
 ==========================================================================
 
 1 What ran
@@ -13,11 +13,13 @@ Runs u52 to a3: the 52% outline, its baseline and the first attempt
 Each run below built synthesis through detailed placement at the
 specification's 52% starting utilization, with ``SRL_CORE_UTILIZATION=52``
 and the other settings named on make's command line, and the crossing
-report (``make crossing-report``) read the placed database. Run u52p went on
-through the clock tree into global routing. The runs shared the machine
-with other work and used 4 or 6 threads. They are listed in the following
-table, and the crossing reports of u52, u52p, u52w, a1 and a2 are committed
-beside this record.
+report (``make crossing-report``) read the placed database. Runs u52p, att3
+and att4 went on through the clock tree into global routing. The runs
+shared the machine with other work and used 3 to 6 threads. They are listed
+in the following table, and the crossing reports of u52, u52p, u52w, a1,
+a2, att2, att3 and att4 are committed beside this record. Runs att2 to att4
+used the flow of ``190114e`` (RTL ``5a9d009``, the window split with
+constant indices), with the global route of ``425866c``.
 
 =======  ===========================  =========================================
 Run      RTL                          Change against the flow as committed
@@ -35,6 +37,13 @@ a2       window split                 as a1, and each side's other logic in a
                                       strip of the band over its banks
 a3       window split                 as a2, global placement not timing driven
                                       (study; stopped after global placement)
+att2     window split (``5a9d009``)   as a2, and the return chains kept as
+                                      modules and held with their banks
+                                      (``SRL_RETURN_REGIONS=1``)
+att3     window split                 padding as u52p, return chains as att2,
+                                      no window regions
+att4     window split                 as att3, and bank channels of 8 um in
+                                      place of 14 (``SRL_BANK_CHANNEL=8``)
 =======  ===========================  =========================================
 
 2 Baseline
@@ -143,9 +152,102 @@ in the channels the placer put the gates of banks 2 and 3 in the spine, so
 589 result nets of banks 0 to 3 crossed the edge instead of one merged
 result per lane.
 
-6 Not run
+6 Second attempt: return chains held with their banks (att2)
+============================================================
+
+Flat synthesis does not keep the return chains of the RTL. In run a3's
+netlist the bit-5 merge of lane 0 was an ``OA22x2`` of the results of
+banks 1 and 6, so one gate joined the two sides, and no placement of the
+gates could keep a side's results on its side. With
+``SRL_RETURN_REGIONS=1`` each of the six return chains
+(``srl_return_tree``) keeps its own module in synthesis
+(``SYNTH_KEEP_MODULES``), and ``flow/return_cells.tcl`` finds the chain
+cells from the bank result registers by connectivity and puts each with
+the innermost bank among its inputs, in that bank pair's channel (502
+cells a pair). The cell area rose from 7,050.6 to 7,210.4 um2, which gives
+a core of 312.120 x 78.030 um, a die of 26,058.8 um2 and a starting
+utilization of 51.5% (check_floorplan on att3).
+
+Run att2 kept attempt 1's window regions (``SRL_WINDOW_REGIONS=1``). The
+merged results crossed the west spine edge as 128 load and 118 drain
+nets, but the spine edges rose to 3,291 and 3,140 nets (157 and 150%), so
+the side interface stayed the larger cause.
+
+7 Third attempt: the window back in the spine (att3)
+====================================================
+
+Run att3 left the window sides to the placer (``SRL_WINDOW_REGIONS=0``),
+so a side's slots stand by the centre that reads them, and only the bank
+write buses (about 120 nets a bank) cross to the banks. The spine edges
+fell to 1,941 and 1,821 nets (93 and 87% of their tracks), the first
+placement at 52% under its tracks, and placed repair ended at +1.7 ps.
+The tree added 3,517 hold buffers. Global routing did not converge, as its
+congestion reports show, and it was stopped in the second round.
+
+::
+
+   round 1, iterations 5, 10, 15, 20, 25:  1,925  1,252  829  996  619
+   round 2, iteration 5:                   1,103 (stopped)
+
+All but 1% of the overflow was horizontal, and in round 2 it stood at
+x = 120 to 140 um over the whole height, in the spine's west part. The
+crossing report showed why: the spine stood at 55 to 68% of its free area
+while the bank channels stood at 21%, and 699 um2 of the window had spilled
+west of the spine edge into the band over banks 2 and 3, so 593 window
+nets crossed that edge.
+
+8 Fourth run: narrower bank channels (att4)
+===========================================
+
+The bank channels hold only the bank registers and the return chains,
+about 150 um2 a pair. Run att4 narrowed them from 14 to 8 um
+(``SRL_BANK_CHANNEL=8``), which widens the spine by 24 um, from 94.3 to
+118.3 um, on the same core. The channels rose to 36% and the spine regions
+stood at 50 to 63%. The crossing at each cut is compared in the following
+table.
+
+============  =====  =====  =====  =====  ======
+Cut           a1     att2   att3   att4   Tracks
+============  =====  =====  =====  =====  ======
+pair_west     1,776  2,296  1,109  988    2,095
+spine_west    3,001  3,291  1,941  1,746  2,095
+centre        2,890  3,005  1,681  1,858  2,415
+spine_east    2,979  3,140  1,821  1,669  2,095
+pair_east     1,851  2,010  1,150  1,029  2,095
+============  =====  =====  =====  =====  ======
+
+The tracks are those of the att runs' outline (a1 had 2,070 and 2,390).
+The spine edges stood at 83 and 80% and the centre at 77%, still above
+the 60% budget of the specification, section 11.3. Placed repair ended at
++20.3 ps, and the tree added 3,561 hold buffers.
+
+The first global route of att4 ended without overflow, the first at 52%.
+It needed two rounds of 30 iterations, since the router gave up the clock
+leaf rule on one net after the first, and took 31 minutes on 6 threads.
+Its congestion reports read as follows, and the last overflows of each
+round stood over index RAM 0 (x = 123 to 134 um, below y = 36 um), where
+the placer had put logic on both sides of the RAM and only M6 crosses it.
+
+::
+
+   round 1, iterations 5, 10, 15, 20, 25:  900  296  112  26  12
+   round 2, iterations 5, 10, 15, 20:       78   43   12   7
+   round 2, end:                            0
+
+On that route the flow's estimate read setup -388.7 ps (TNS -101,967 ps)
+and hold -108.1 ps, against -442.0 ps (TNS -198,439 ps) and -98.6 ps on
+split35b's first route at 35% (``runs/split35b.rst``). The repair on the
+global routes then ran slowly: its design repair routes each changed net
+again, and at 52% those routes met the same congestion and gave up leaf
+rules (GRT-0273), so after 35 minutes it had worked through 18,000 of
+about 61,000 nets. The stage was stopped there.
+
+9 Not run
 =========
 
-No layout of the split RTL reached the clock tree or global routing, since
-every spine edge was 45 to 50% over its tracks at placement, where u52p
-with 5% over did not converge. No detailed route ran at 52%.
+The repair rounds on the global routes of att4 did not finish, so no
+52% layout has timing repaired on its global routes. Run att4d took
+att4's clock tree database into a first route and detailed routing
+without repair (``SRL_GRT_ROUNDS=0``), to show whether the 52% outline
+routes in detail. The leaf rule during the repair's own routes,
+and the logic split around index RAM 0, are the next causes to take.

@@ -54,3 +54,7 @@ a1,2026-12-24,8b91684 with RTL b761472 (window split) with SRL_CORE_UTILIZATION=
 a2,2026-12-24,94cb8a6's flow on RTL b761472 with a1's settings,3_5 detailed placement with placed repair (each window side's logic in a strip over its banks; crossing: spine edges 3106 and 3069 nets; attempt 1),-41.2,-4977.0,not read,not routed,not routed,not read,not read
 a3,2026-12-24,as a2 with GPL_TIMING_DRIVEN=0 (study),3_3 global placement (placed repair stopped at -1522.9 ps; crossing at global placement: spine edges 3115 and 3110 nets),not read,not read,not read,not routed,not routed,not read,not read
 split35,2026-12-25,b08ea36 (window split RTL; SRL_GRT_RC_SCALE 1.3; THREADS=10),5_1 first global route (stopped in its third round of 30 iterations; no repair ran),-34.0 (placed; scan_en),-2314.0 (placed),not read,"9 (round 1, iteration 25); 4 (round 2, iteration 25); 139 (round 3, iteration 5)",not routed,not read,not read
+att2,2026-12-25,190114e with RTL 5a9d009 with SRL_CORE_UTILIZATION=52 SRL_WINDOW_REGIONS=1 SRL_RETURN_REGIONS=1 CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=1 CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 on the command line,3_5 detailed placement with placed repair (crossing: spine edges 3291 and 3140 nets; attempt 2),-53.7,-1212.0,not read,not routed,not routed,not read,not read
+att3,2026-12-25,190114e with RTL 5a9d009 with att2's settings but SRL_WINDOW_REGIONS=0,5_1 global route stopped in round 2 (crossing: spine edges 1941 and 1821 nets; attempt 3),1.7 (placed),0 (placed),not read,"619 (GRT round 1 iteration 25); 1,103 (round 2 iteration 5)",not routed,not read,not read
+split35b,2026-12-25,425866c (RTL 5a9d009; first route with M4 and M6 at 0.10; THREADS=8),5_1 global route stopped in the second new route (runs/split35b.rst),-202.4 (SS; estimate after repair 2 on the global routes),-2618.0 (estimate after repair 2),-30.8 (estimate after repair 2),"0 (first route, 5 min 49 s); 0 (new route 1); 2,886 (new route 2 iteration 25)",not routed,7002.1 (synthesized),not read
+att4,2026-12-25,190114e with RTL 5a9d009 with att3's settings and SRL_BANK_CHANNEL=8,5_1 global route: first route without overflow; repair on it stopped after 35 minutes (crossing: spine edges 1746 and 1669 nets),-388.7 (SS; estimate on the first global route),-101967.1 (estimate on the first global route),-108.1 (estimate on the first global route),0 (first route after two rounds of 30 iterations),not routed,7210.4 (synthesized),not read
