@@ -352,9 +352,11 @@ Scorpius-SRL specification unless the interface specification is named.
      - Every group crossing each cut is measured and budgeted before the
        RTL changes (section 11.3), with the crossing report on the placed
        database.
-     - * ``make crossing-report`` on runs u52, u52p, u52w and a1 to a3
-         (runs/outline52.rst): no arrangement so far meets the budget,
-         which stays open
+     - * ``make crossing-report`` on runs u52, u52p, u52w, a1 to a3 and
+         att2 to att4 (runs/outline52.rst): the best, att4, has its spine
+         edges at 83 and 80% and its centre at 77%, so no arrangement yet
+         meets the budget, which stays open
+       * att4's first global route ended without overflow
    * - 27
      - At 52% the spine holds about 5,250 um2 free beside the index RAMs
        while about 6,500 um2 of cells belong there, so half of it spills
@@ -367,7 +369,9 @@ Scorpius-SRL specification unless the interface specification is named.
      - * the crossing report's regions on u52 (spine 65%, bands 61 to
          70%, channels 15 to 17%) and u52w and a1 (channels 45 to 48%)
        * the crossing at the spine edges rose with the window moved out
-         (runs/outline52.rst, section 4), so the fix is not yet shown
+         (runs/outline52.rst, section 4), so the window stays in the spine
+       * bank channels of 8 um in place of 14 widened the spine by 24 um
+         (att4: spine 50 to 63%, channels 36%)
    * - 28
      - Write buses shared per side lose a committed store: from an even
        tail the two slots of an allocation lie in one bank pair, and with
@@ -397,7 +401,9 @@ Scorpius-SRL specification unless the interface specification is named.
        line are budgeted as cuts, and the meeting points of the west and
        east buses stand on the centre line.
      - * the crossing report's cuts index_west, centre and index_east on
-         u52 to a3 (centre at 88 to 133% of its tracks)
+         u52 to a3 (centre at 88 to 133% of its tracks) and att4 (77%)
+       * att4's last global-route overflows stood over index RAM 0, where
+         the placer put logic on both sides of the RAM; not yet fixed
    * - 31
      - The flow's own setup figures did not predict sign-off's: +21.0 ps
        placed, -27.3 ps on global routes, -178.7 ps at sign-off before the
@@ -437,3 +443,13 @@ Scorpius-SRL specification unless the interface specification is named.
        reroute stays the default until the incremental route converges.
      - * runs eco-inc1 to eco-inc3 (runs/eco_incremental.rst): 31,676
          violations after iteration 0, then DRT-1231 on unchanged nets
+   * - 36
+     - Flat synthesis does not keep the per-side return chains: one
+       ``OA22x2`` merged the results of banks 1 and 6, so no placement
+       could hold a side's results on its side, and 589 result nets of
+       banks 0 to 3 crossed the west spine edge (a3).
+     - high
+     - Each return chain keeps its own module in synthesis, and its cells
+       stand with the banks that they merge (``SRL_RETURN_REGIONS``).
+     - * crossing reports of att2 to att4: 128 load and 116 to 118 drain
+         result nets at the west spine edge

@@ -71,7 +71,10 @@ export ABC_CLOCK_PERIOD_IN_PS  = 1111
 # Outline from the synthesized netlist (floorplan.tcl). The plan's 52 %
 # overflowed global routing on the horizontal layers over the RAMs by
 # 42,176 (run 8), and 45 % by 5,058 (run 10). At 35 % two overflows were
-# left (run 11).
+# left (run 11). At 52 % with SRL_RETURN_REGIONS=1, SRL_BANK_CHANNEL=8, one
+# site of padding in global placement and none in legalization, the first
+# global route ended without overflow (att4), but no such layout is yet
+# routed with timing (runs/outline52.rst).
 export SRL_CORE_UTILIZATION    = 35
 export SRL_ASPECT_RATIO        = 4
 export SRL_CORE_MARGIN         = 2.16
