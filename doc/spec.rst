@@ -1007,8 +1007,10 @@ synthesis also merged the results of both sides in single gates. The
 return chains now keep their own modules and stand with their banks
 (``SRL_RETURN_REGIONS``), and the window stays by the centre that reads it.
 The spine then held more logic than its free area, and the bank channels
-stood 21% full, so the channels were narrowed to widen the spine. Every
-cut of att4 is still above the 60% budget, which section 11.3 set to leave
+stood 21% full, so the channels were narrowed to widen the spine. A
+detailed route of att4's first global route without repair still had
+17,830 violations after five iterations (att4d). Every cut of att4 is
+still above the 60% budget, which section 11.3 set to leave
 room for detours, the tree and the repair buffers.
 
 12 Power grid and IR budget

@@ -242,12 +242,41 @@ again, and at 52% those routes met the same congestion and gave up leaf
 rules (GRT-0273), so after 35 minutes it had worked through 18,000 of
 about 61,000 nets. The stage was stopped there.
 
-9 Not run
-=========
+9 Detailed route without repair (att4d)
+=======================================
+
+Run att4d copied att4's clock tree database into a variant of its own and
+ran the flow's first global route on 8 threads (again without overflow,
+after two rounds) and detailed routing on 14, with ``SRL_GRT_ROUNDS=0``,
+so no repair was made on the global routes. It was to show whether the 52%
+outline routes in detail at all. Its violation counts after each
+iteration are compared with run clean3's at 35% in the following table.
+
+=========  =========  =========
+Iteration  att4d      clean3
+=========  =========  =========
+0             68,378     49,887
+1             39,798     19,644
+2             40,788     18,128
+3             21,543      2,427
+4             17,830        850
+=========  =========  =========
+
+After iteration 3, 18,600 of the 21,543 violations were on M2 to M4 and
+the vias between them (end-of-line keep-out, shorts and spacing), where
+the pins of the denser placement are reached. The run was stopped in
+iteration 5, after 80 minutes, so that this record could land. At 52%
+the router removes violations far more slowly than at 35%, so the
+placement density on M2 to M4 is a cause to take, besides the repair on
+the global routes.
+
+10 Not run
+==========
 
 The repair rounds on the global routes of att4 did not finish, so no
 52% layout has timing repaired on its global routes. Run att4d took
 att4's clock tree database into a first route and detailed routing
 without repair (``SRL_GRT_ROUNDS=0``), to show whether the 52% outline
-routes in detail. The leaf rule during the repair's own routes,
-and the logic split around index RAM 0, are the next causes to take.
+routes in detail (section 9). No 52% layout reached sign-off. The leaf
+rule during the repair's own routes, the logic split around index RAM 0
+and the pin density on M2 to M4 are the next causes to take.

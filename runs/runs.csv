@@ -58,3 +58,4 @@ att2,2026-12-25,190114e with RTL 5a9d009 with SRL_CORE_UTILIZATION=52 SRL_WINDOW
 att3,2026-12-25,190114e with RTL 5a9d009 with att2's settings but SRL_WINDOW_REGIONS=0,5_1 global route stopped in round 2 (crossing: spine edges 1941 and 1821 nets; attempt 3),1.7 (placed),0 (placed),not read,"619 (GRT round 1 iteration 25); 1,103 (round 2 iteration 5)",not routed,not read,not read
 split35b,2026-12-25,425866c (RTL 5a9d009; first route with M4 and M6 at 0.10; THREADS=8),5_1 global route stopped in the second new route (runs/split35b.rst),-202.4 (SS; estimate after repair 2 on the global routes),-2618.0 (estimate after repair 2),-30.8 (estimate after repair 2),"0 (first route, 5 min 49 s); 0 (new route 1); 2,886 (new route 2 iteration 25)",not routed,7002.1 (synthesized),not read
 att4,2026-12-25,190114e with RTL 5a9d009 with att3's settings and SRL_BANK_CHANNEL=8,5_1 global route: first route without overflow; repair on it stopped after 35 minutes (crossing: spine edges 1746 and 1669 nets),-388.7 (SS; estimate on the first global route),-101967.1 (estimate on the first global route),-108.1 (estimate on the first global route),0 (first route after two rounds of 30 iterations),not routed,7210.4 (synthesized),not read
+att4d,2026-12-25,190114e with att4's settings and SRL_GRT_ROUNDS=0 (att4's clock tree database; first route on 8 threads and detailed route on 14),5_2 detailed route without repair on the global routes; stopped in iteration 5 (runs/outline52.rst section 9),not read,not read,not read,0 (first route),"68,378 after iteration 0; 17,830 after iteration 4",7210.4 (synthesized),not read

@@ -27,22 +27,33 @@ none failed, routing, the LVS trace and DRC among them; slack (setup
 -113.7 ps at SS, hold -10.4 ps at FF), clocks (clock-pin slew, clk port
 skew) and electrical (slew) are open under their pending rows.
 
-The 52% outline does not route yet. With the frozen RTL, global routing
-overflowed by 24,760 and rising (run u52p), and the first attempt, which
-divides the store window into a west and an east side unit (RTL change
-`b761472` to `5a9d009`, specification section 16), left both spine edges
-at 145 to 150% of their tracks at placement (runs a1 and a2,
-`runs/outline52.rst`, and section 11 of the specification). That RTL
-change is in this tree and passes the bench, coverage and mutants checks,
-but no layout of it has been routed: a `make signoff` of this commit builds
-a layout that no run has made yet, and its views and figures will differ
-from the committed views and `runs/signoff.csv`, which are run clean3's
-(pending rows `srl:rebuilt` and `srl:record`). At 35% with the flow as committed,
-the split RTL's first global route had not ended without overflow after
-three rounds, where the frozen RTL's ended in one (run split35,
-`runs/split35.rst`), so a `make signoff` of this commit may stop there. Each miss stands in
-`signoff/pending` with its figure. The history of the layout, from run1
-on, is in `runs/` and `runs/runs.csv`.
+The 52% outline is not yet routed with timing. Three attempts, each aimed
+at a cause that the crossing report measured, are recorded in
+`runs/outline52.rst` and section 11.4 of the specification. Splitting the
+store window by side (RTL `b761472` to `5a9d009`, runs a1 and a2) left
+both spine edges at 145 to 150% of their tracks at placement. Keeping each
+bank return chain as its own module and holding it with its banks (att2)
+merged the results as planned but left the edges at 150 to 157%, since a
+window side's interface is wider than the bank write buses. With the
+window sides back in the spine (att3) the edges fell to 87 to 93%, and
+global routing still overflowed by 619 after 25 iterations. Bank channels
+of 8 um in place of 14 (att4) widened the spine, put the edges at 80 to
+83%, and gave the first global route at 52% that ended without overflow,
+on a die of 26,058.8 um2. Its repair on the global routes was stopped
+after 35 minutes with a third of the nets done. A detailed route of that
+first route without repair (att4d) still had 17,830 violations after five
+iterations, where run clean3 had 850 at 35%, and was stopped.
+
+At 35%, the window split RTL's first global route now ends without
+overflow (`425866c`), but in run split35b the second new route after the
+repairs overflowed east of the spine (`runs/split35b.rst`). The flow's
+defaults stay at 35% until a 52% layout routes with timing, so a
+`make signoff` of this commit may stop in global routing. The settings of
+att4 are given on make's command line (`runs/outline52.rst`, section 1).
+The committed views and `runs/signoff.csv` are run clean3's (pending rows
+`srl:rebuilt` and `srl:record`). Each miss stands in `signoff/pending` with
+its figure. The history of the layout, from run1 on, is in `runs/` and
+`runs/runs.csv`.
 
 ## Targets and results
 
@@ -61,8 +72,8 @@ the SRAMs rests on their abstract, typical-only models and is an estimate.
 | Hold slack, func and shift | >= 0 | -10.4 ps at FF (21 endpoints), -1.3 ps at TT (1), +6.8 ps at SS | clean3 |
 | Setup slack, SS, shift, 10 ns | >= 0 | +4,284.1 ps | clean3 |
 | SLVT share of cells | <= 25% | 9.3% on the final layout | clean3 |
-| Starting utilization | 52% | 34.8% (missed, pending); at 51.6% the frozen RTL overflowed global routing and the window split left the spine edges at 145 to 150% of their tracks | clean3; u52p, a1, a2 (`runs/outline52.rst`) |
-| Die area | <= 26,500 um2 | 33,303.1 um2 (missed, pending); 26,238.0 um2 placed at 52% (frozen RTL), 25,715.7 um2 (window split), neither routed | clean3; u52, a1 |
+| Starting utilization | 52% | 34.8% (missed, pending); at 51.5% with the return chains held with their banks and 8 um bank channels, the first global route ended without overflow, not yet repaired or routed with timing | clean3; att4, att4d (`runs/outline52.rst`) |
+| Die area | <= 26,500 um2 | 33,303.1 um2 (missed, pending); 26,058.8 um2 at 52% with the return chains kept as modules, through its first global route | clean3; att4 |
 | Scan chain length | <= 500 flops | 19 chains of 402 or 403 (clk), 1 of 137 (aclk) | clean3 |
 | Scan shift through every chain | all 20 | 20 of 20 on the final routed netlist | clean3 |
 | Global routing overflow | 0 before detailed routing | 0 after each of the three routes (first route and two rounds of repair and new route) | clean1, clean3 |
