@@ -451,5 +451,5 @@ Scorpius-SRL specification unless the interface specification is named.
      - high
      - Each return chain keeps its own module in synthesis, and its cells
        stand with the banks that they merge (``SRL_RETURN_REGIONS``).
-     - * crossing reports of att2 to att4: 128 load and 116 to 118 drain
-         result nets at the west spine edge
+     - * crossing reports of att2 to att4: 128 to 134 load and 116 to
+         118 drain result nets at the west spine edge

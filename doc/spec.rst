@@ -1003,15 +1003,16 @@ att4     as att3, bank channels of 8 um in place     spine edges 83% and 80%,
 
 The first attempt split the window by side, but a side's own interface is
 wider than the bank write buses that it kept inside the channels. Flat
-synthesis also merged the results of both sides in single gates. The
-return chains now keep their own modules and stand with their banks
-(``SRL_RETURN_REGIONS``), and the window stays by the centre that reads it.
-The spine then held more logic than its free area, and the bank channels
-stood 21% full, so the channels were narrowed to widen the spine. A
-detailed route of att4's first global route without repair still had
-17,830 violations after five iterations (att4d). Every cut of att4 is
-still above the 60% budget, which section 11.3 set to leave
-room for detours, the tree and the repair buffers.
+synthesis also merged the results of both sides in single gates. With
+``SRL_RETURN_REGIONS`` the return chains keep their own modules and stand
+with their banks, and in att3 and att4 the window stays by the centre that
+reads it. In att3 the spine stood 55 to 68% full and the bank channels
+21%, so att4 narrowed the channels to widen the spine. A detailed route of
+att4's first global route without repair still had 17,830 violations after
+five iterations (att4d). Every cut of att4 is still above the 60% budget,
+which section 11.3 set to leave room for detours, the tree and the repair
+buffers. The flow's defaults stay at 35% until a 52% layout routes with
+timing.
 
 12 Power grid and IR budget
 ===========================

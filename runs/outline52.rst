@@ -164,12 +164,13 @@ gates could keep a side's results on its side. With
 (``SYNTH_KEEP_MODULES``), and ``flow/return_cells.tcl`` finds the chain
 cells from the bank result registers by connectivity and puts each with
 the innermost bank among its inputs, in that bank pair's channel (502
-cells a pair). The cell area rose from 7,050.6 to 7,210.4 um2, which gives
+cells a pair). The cell area rose from 7,002.1 um2 (run split35b, the same
+RTL) to 7,210.4 um2, which gives
 a core of 312.120 x 78.030 um, a die of 26,058.8 um2 and a starting
 utilization of 51.5% (check_floorplan on att3).
 
 Run att2 kept attempt 1's window regions (``SRL_WINDOW_REGIONS=1``). The
-merged results crossed the west spine edge as 128 load and 118 drain
+merged results crossed the west spine edge as 134 load and 118 drain
 nets, but the spine edges rose to 3,291 and 3,140 nets (157 and 150%), so
 the side interface stayed the larger cause.
 
