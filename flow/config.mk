@@ -207,6 +207,10 @@ export SKIP_LAST_GASP          = 1
 # Routing
 # -----------------------------------------------------------------------------
 
+# Layer adjustments of M2 and M3 on the global routes (fastroute.tcl)
+export SRL_GRT_M2_ADJUSTMENT  ?= 0.25
+export SRL_GRT_M3_ADJUSTMENT  ?= 0.15
+
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
@@ -243,6 +247,14 @@ export SRL_GRT_HOLD_MARGIN     = 10
 # nets. At 1.3 the same global routes read -168.9 ps, and 87 of the 100
 # worst routed endpoints within 25 ps (runs/correlation.rst).
 export SRL_GRT_RC_SCALE        = 1.3
+
+# Leaf clock nets at twice the width on the global routes (global_route.tcl)
+export SRL_CLOCK_LEAF_RULE    ?= 1
+
+# Iterations of the repair's own incremental routes, which may end
+# congested, since a whole new route follows each repair
+# (global_route_repair.tcl)
+export SRL_GRT_REPAIR_ITERATIONS ?= 5
 
 # Rounds of repair and new route on the global routes
 # (global_route_repair.tcl). On run grid5 the new route after one repair

@@ -36,6 +36,13 @@ proc srl_is_clock_sink {iterm} {
   if {[$master isBlock]} { return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}] }
   return [expr {[string match SDF* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
 }
+#
+# SRL_CLOCK_LEAF_RULE = 0 leaves the leaf nets at the default width. At 52 %
+# the rule's wider routes did not fit: the first route and every incremental
+# route of the repair gave up the rule net by net after 30 to 50 iterations
+# (GRT-0273, run att4), and detailed routing clears it anyway
+# (detail_route.tcl).
+if {$::env(SRL_CLOCK_LEAF_RULE)} {
 set tech  [ord::get_db_tech]
 set units [$tech getDbUnitsPerMicron]
 set widths {}
@@ -56,6 +63,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "srl routing: leaf rule ($widths um) on $leaves clock nets"
+} else {
+  puts "srl routing: no leaf rule (SRL_CLOCK_LEAF_RULE = 0)"
+}
 
 # The repair on the global routes keeps its own hold margin (config.mk)
 set ::env(HOLD_SLACK_MARGIN) $::env(SRL_GRT_HOLD_MARGIN)

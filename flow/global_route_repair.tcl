@@ -34,6 +34,18 @@ proc srl_grt_report {label} {
 proc srl_grt_repair {round} {
   srl_grt_report "before repair $round on the global routes"
 
+  # The repair routes each net that it changes again, to estimate its
+  # wires. Those incremental routes take the iteration count of the last
+  # global_route call (50 after the flow's own incremental call), and at
+  # 52 % each of them met the congestion and ran all of its iterations:
+  # after 35 minutes run att4's repair had worked through 18,000 of 61,000
+  # nets. Their routes serve only the repair's estimates, since the whole
+  # block is routed again after it (srl_grt_reroute), so they get
+  # SRL_GRT_REPAIR_ITERATIONS iterations and may end congested.
+  grt::set_congestion_iterations $::env(SRL_GRT_REPAIR_ITERATIONS)
+  grt::set_allow_congestion 1
+  puts "srl routing: incremental routes of the repair with $::env(SRL_GRT_REPAIR_ITERATIONS) iterations, congestion allowed"
+
   repair_design_helper
   repair_timing_helper
 
