@@ -46,6 +46,10 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 973 "Clock gates to $::env(SRL_CLOCK_GATE_CELL): $gates."
 
+# Gates whose registers lie far apart get copies near them
+source [file join [file dirname [info script]] clock_gate_split.tcl]
+srl_split_clock_gates $::env(SRL_CLOCK_GATE_SPAN)
+
 # -----------------------------------------------------------------------------
 # Spine tap
 # -----------------------------------------------------------------------------

@@ -169,6 +169,10 @@ export SRL_CLOCK_TRUNK_CELL    = BUFx16f_ASAP7_75t_L
 export SRL_CLOCK_TRUNK_STEP    = 60
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
 export SRL_CLOCK_GATE_CELL     = ICGx4_ASAP7_75t_L
+
+# Clock gates whose registers span more than this in x, in um, are copied
+# for each group of registers (clock_gate_split.tcl); 0 copies none.
+export SRL_CLOCK_GATE_SPAN    ?= 0
 export SRL_CLOCK_RAM_CELL      = BUFx12_ASAP7_75t_L
 
 # Clusters sized by the buffer's load limit held 30 registers and more,
