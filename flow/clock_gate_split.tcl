@@ -106,6 +106,6 @@ proc srl_split_clock_gates {span_um} {
       incr copies
     }
   }
-  utl::info FLW 961 "Clock gates split: $split_gates of [llength $gates] gates copied $copies times (span $span_um um)."
+  utl::info FLW 963 "Clock gates split: $split_gates of [llength $gates] gates copied $copies times (span $span_um um)."
   return $copies
 }

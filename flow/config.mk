@@ -260,6 +260,12 @@ export SRL_CLOCK_LEAF_RULE    ?= 1
 # (global_route_repair.tcl)
 export SRL_GRT_REPAIR_ITERATIONS ?= 5
 
+# Iterations of every whole global route. With the flow's 30, the first
+# route of the split clock gates' tree ended with 2 overflows on M4 and
+# stopped (GRT-0116, run att6), where att4 had gone on to a second round
+# only because the router gave up a leaf rule.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+
 # Rounds of repair and new route on the global routes
 # (global_route_repair.tcl). On run grid5 the new route after one repair
 # read setup -106.1 ps and hold -30.6 ps, and after a second -27.3 and
