@@ -68,18 +68,20 @@ export ABC_CLOCK_PERIOD_IN_PS  = 1111
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Outline from the synthesized netlist (floorplan.tcl). The plan's 52 %
-# overflowed global routing on the horizontal layers over the RAMs by
-# 42,176 (run 8), and 45 % by 5,058 (run 10). At 35 % two overflows were
-# left (run 11). At 52 % with SRL_RETURN_REGIONS=1, SRL_BANK_CHANNEL=8, one
-# site of padding in global placement and none in legalization, the first
-# global route ended without overflow (att4), but no such layout is yet
-# routed with timing (runs/outline52.rst).
-export SRL_CORE_UTILIZATION    = 35
+# Outline from the synthesized netlist (floorplan.tcl), at the plan's 52 %.
+# The frozen floorplan overflowed global routing there by 42,176 (run 8).
+# With the return chains held with their banks (SRL_RETURN_REGIONS), bank
+# channels of 8 um, one site of padding in global placement and in
+# legalization, and the clock gates split (SRL_CLOCK_GATE_SPAN), the first
+# global route ended without overflow (att7). No 52 % layout is yet routed
+# with timing; the last one that was, clean3, stood at 35 % (34.8 %)
+# (runs/outline52.rst).
+export SRL_CORE_UTILIZATION    = 52
 export SRL_ASPECT_RATIO        = 4
 export SRL_CORE_MARGIN         = 2.16
 export SRL_MACRO_HALO          = 2
-export SRL_BANK_CHANNEL        = 14
+# Bank channels of 8 um widen the spine by 24 um against 14 (att4)
+export SRL_BANK_CHANNEL        = 8
 export SRL_INDEX_CHANNEL       = 10
 
 # Window slots with their banks in the channels, and each window side's
@@ -92,7 +94,7 @@ export SRL_WINDOW_DENSITY      ?= 0.6
 # Return chain cells with their banks in the channels (macros.tcl). Flat
 # synthesis merged results of both sides in one gate (an OA22 of banks 1
 # and 6), so the chains keep their own modules for this.
-export SRL_RETURN_REGIONS      ?= 0
+export SRL_RETURN_REGIONS      ?= 1
 RETURN_CHAINS            = gen_return[0].gen_side[0] gen_return[0].gen_side[1] \
                            gen_return[1].gen_side[0] gen_return[1].gen_side[1] \
                            gen_drain_return[0] gen_drain_return[1]
@@ -134,7 +136,12 @@ export PLACE_DENSITY           = 0.66
 # routing then ended without overflow in 23 minutes (run pad1). A density
 # of 50 % alone spread it as far, but global routing took 43 minutes
 # (run dens2).
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+#
+# At 52 % two sites in global placement filled the top level to 92 % (u52);
+# one site is used. One site in legalization left a gap beside each cell
+# for pin access, where att4d's detailed route without it failed on M2 to
+# M4; with the split clock gates' 2,696 hold buffers it legalized (att7).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # The routability loop did not reach its target within a 9-minute global
@@ -172,7 +179,7 @@ export SRL_CLOCK_GATE_CELL     = ICGx4_ASAP7_75t_L
 
 # Clock gates whose registers span more than this in x, in um, are copied
 # for each group of registers (clock_gate_split.tcl); 0 copies none.
-export SRL_CLOCK_GATE_SPAN    ?= 0
+export SRL_CLOCK_GATE_SPAN    ?= 60
 export SRL_CLOCK_RAM_CELL      = BUFx12_ASAP7_75t_L
 
 # Clusters sized by the buffer's load limit held 30 registers and more,

@@ -88,10 +88,11 @@ check-floorplan:
 	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
 # Each bad input must fail on its own item. A utilization miss fails
-# unless the pending list holds it; a die over a goal of 1,000 um2 fails.
+# unless the pending list holds it (a setting of 35 % with an empty list);
+# a die over a goal of 1,000 um2 fails.
 check-floorplan-selftest:
 	@set -e; \
-	for case in "pin_side|pins:ret0_valid" "settings|settings:MAX_ROUTING_LAYER" "unlisted|utilization:start" \
+	for case in "pin_side|pins:ret0_valid" "settings|settings:MAX_ROUTING_LAYER" "unlisted|settings:SRL_CORE_UTILIZATION" \
 	            "die_goal|outline:die_area"; do \
 	  mutation=$${case%%|*}; item=$${case#*|}; \
 	  settings="$(FLOW_CONFIG)"; \
@@ -99,7 +100,7 @@ check-floorplan-selftest:
 	  limits=signoff/srl.limits.toml; \
 	  if [ "$$mutation" = die_goal ]; then limits=tests/cases/limits_die_goal_small.toml; pending=tests/cases/pending_empty; mutation=; fi; \
 	  if [ "$$mutation" = settings ]; then settings="$$settings tests/cases/floorplan_settings_m8.mk"; mutation=; fi; \
-	  if [ "$$mutation" = unlisted ]; then pending=tests/cases/pending_empty; mutation=; fi; \
+	  if [ "$$mutation" = unlisted ]; then settings="$$settings tests/cases/floorplan_settings_util35.mk"; pending=tests/cases/pending_empty; mutation=; fi; \
 	  log=$(FLOW_LOGS)/check_floorplan_selftest.log; \
 	  if FLOORPLAN_DB=$(CHECK_DB) SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb FLOORPLAN_LEGAL=$(CHECK_LEGAL) PENDING_LIST=$$pending \
 	     LIMITS_FILE=$$limits \
