@@ -336,8 +336,9 @@ Scorpius-SRL specification unless the interface specification is named.
        and the spine, and global routing overflowed by 42,176 (run 8).
      - high
      - The index RAMs stand on the south edge of the spine, and the outline
-       is sized at 35% starting utilization (Scorpius-SRL specification,
-       section 11). The miss against 52% is in the sign-off pending list.
+       was sized at 35% starting utilization up to run clean3 (Scorpius-SRL
+       specification, section 11); the flow now builds at 52% (rows 26 and
+       36 to 38). The miss against 52% is in the sign-off pending list.
        The clock nets' spacing rule is cleared before global routing.
      - * runs 8 to 11 (runs/run6.rst)
        * run route1, global routing without overflow (runs/route1.rst)
@@ -404,6 +405,9 @@ Scorpius-SRL specification unless the interface specification is named.
          u52 to a3 (centre at 88 to 133% of its tracks) and att4 (77%)
        * att4's last global-route overflows stood over index RAM 0, where
          the placer put logic on both sides of the RAM; not yet fixed
+       * att6's first route stalled there at one or two overflows after 30
+         and after 50 iterations; att7, with a site of padding in
+         legalization, ended without overflow after 44
    * - 31
      - The flow's own setup figures did not predict sign-off's: +21.0 ps
        placed, -27.3 ps on global routes, -178.7 ps at sign-off before the
@@ -430,10 +434,17 @@ Scorpius-SRL specification unless the interface specification is named.
      - Clock-pin slew of 88.8 ps at TT against 60, clk port skew of 62.1
        against 55.6 ps, and aclk 35.4 ps before clk's mean at FF.
      - medium
-     - Open: a shorter trunk and tree in the 52% outline, leaves sized for
-       their loads, and aclk balanced at every corner.
+     - A shorter tree: clock gates whose registers span more than 60 um
+       are copied for each group (``SRL_CLOCK_GATE_SPAN``), so the tree
+       builder no longer delays the whole ungated tree to meet their
+       subtrees. Open: leaves sized for their loads, aclk balanced at
+       every corner, and the routed figures.
      - * sign-off's clocks check and the project's clock report (run
          clean3), pending
+       * att6 on att4's placement: mean clk arrival at SS on placed wires
+         396.5 ps against 489.9, hold buffers at the tree 2,671 against
+         3,561; sign-off's ``equiv`` passed the split tree's database; not
+         yet routed in detail
    * - 35
      - The ECO destroys every signal wire and routes the whole block
        again, which cannot serve a metal-only change.
@@ -453,3 +464,31 @@ Scorpius-SRL specification unless the interface specification is named.
        stand with the banks that they merge (``SRL_RETURN_REGIONS``).
      - * crossing reports of att2 to att4: 128 to 134 load and 116 to
          118 drain result nets at the west spine edge
+   * - 37
+     - At 52% the repair on the global routes did not finish: each of its
+       own incremental routes met the congestion and ran all 50 iterations
+       of the flow's last route call (att4: 18,000 of 61,000 nets in 35
+       minutes).
+     - high
+     - The repair's incremental routes get 5 iterations and may end
+       congested (``SRL_GRT_REPAIR_ITERATIONS``), since the whole block is
+       routed again after each repair. Open: the hold repair on the global
+       routes is still slow at 52%.
+     - * att7: design repair of 486 slew and 5 capacitance violations in
+         18 minutes; its hold repair of 1,610 endpoints is the slow step
+         (runs/outline52.rst, section 10)
+   * - 38
+     - At 52% the detailed route failed at the pins: after five iterations
+       of att4d's route 17,830 violations were left, and after the fourth
+       18,600 of 21,543 stood on M2 to M4, with no padding between cells
+       in legalization.
+     - high
+     - One site of padding in legalization (att7), which legalized once
+       the split clock gates had cut the tree's hold buffers to 2,696, did
+       not change the convergence. The violations stand in two spots, the
+       top edge of index RAM 0 and the spine's north-east corner by bank
+       4, where att7's first new route also overflowed. Open: those spots.
+     - * att7d: detailed route of att7's first route without repair,
+         18,051 violations after iteration 4 (att4d 17,830), 15,818 after
+         iteration 5, 14,647 of them in the two spots
+         (``scripts/drc_spots.py``, runs/outline52.rst, section 10)

@@ -800,7 +800,10 @@ The target is ``U`` = 52%, and the die area is held by the sign-off goal
 area with 1.5% for rounding to rows and sites. The layouts up to run clean3
 were built at ``U`` = 35%, since the first attempts at 52% kept a floorplan
 and bus arrangement whose crossing overflowed global routing (section 11.3).
-Both outlines are compared with the plan in the following table.
+The flow now builds at 52% (section 11.4): runs att4 and att7 of the window
+split RTL gave a die of 316.440 x 82.350 um, 26,058.8 um2, at 51.5%, with
+7,210.4 um2 of synthesized cells. The frozen RTL's outlines are compared
+with the plan in the following table.
 
 ==============================  ================  ==================  ===================
 Item                            Plan estimate     Layouts to clean3   52% (placement u52)
@@ -999,6 +1002,17 @@ att4     as att3, bank channels of 8 um in place     spine edges 83% and 80%,
          of 14, so the spine is 24 um wider          first global route without
                                                      overflow, repair on it not
                                                      finished
+att6     as att4, clock gates copied for groups of   mean clk arrival at SS 396.5
+         registers within 60 um, since the tree      ps placed (att4 489.9), first
+         builder delayed the ungated tree to meet    route stalled at 2
+         the gates' wide subtrees                    overflows over index RAM 0
+att7     as att6, one site of padding in             first route without overflow
+         legalization, since att4d's detailed        after 44 iterations; new
+         route failed at the pins on M2 to M4        route after the repair
+                                                     overflowed by 9,488; without
+                                                     repair 18,051 violations
+                                                     after five iterations of
+                                                     detailed routing (att7d)
 =======  ==========================================  ============================
 
 The first attempt split the window by side, but a side's own interface is
@@ -1011,8 +1025,12 @@ reads it. In att3 the spine stood 55 to 68% full and the bank channels
 att4's first global route without repair still had 17,830 violations after
 five iterations (att4d). Every cut of att4 is still above the 60% budget,
 which section 11.3 set to leave room for detours, the tree and the repair
-buffers. The flow's defaults stay at 35% until a 52% layout routes with
-timing.
+buffers. The flow's defaults are att7's settings at 52%, and the 35%
+outline of the last layout taken through sign-off (clean3) stands as a
+miss. No 52% layout is yet routed with timing. The violations of att7d's
+detailed route and the overflow of att7's new route stand in two spots,
+the top edge of index RAM 0 and the spine's north-east corner by bank 4,
+which are the next causes to take.
 
 12 Power grid and IR budget
 ===========================

@@ -4,7 +4,7 @@
    ============================================================================
 
 ==========================================================================
-Runs u52 to att4: the 52% outline, its baseline and attempts
+Runs u52 to att7d: the 52% outline, its baseline and attempts
 ==========================================================================
 
 1 What ran
@@ -271,13 +271,160 @@ the router removes violations far more slowly than at 35%, so the
 placement density on M2 to M4 is a cause to take, besides the repair on
 the global routes.
 
-10 Not run
+10 Runs att5 to att7d: the repair, the clock gates and pin access
+=================================================================
+
+Sections 8 and 9 left three measured causes: the repair on the global
+routes, whose own incremental routes ran all their iterations into the
+congestion; a clock tree whose registers waited for the clock gates'
+subtrees; and a detailed route that failed at the pins on M2 to M4, with
+cells abutting in legalization. Runs att5 to att7d took them one at a time
+from att4's databases, on the flow of ``a4f26b3`` with the settings named
+in the following table on make's command line, 6 or 7 threads each for
+global routing and 14 for detailed routing. att5 to att5c and att6 started
+from att4's clock tree database or its placement, att7 from att4's global
+placement, and att7d from att7's clock tree database.
+
+=======  ====================================  ===============================
+Run      Change against att4                   Result
+=======  ====================================  ===============================
+att5     repair's incremental routes with 5    first route overflow 1,080,
+         iterations, no leaf rule on the       542, 291, 190 and 237 after
+         global routes, M3 adjustment 0.35     iterations 5 to 25 (att4: 900,
+                                               296, 112, 26, 12); stopped
+att5b    as att5, and M2 adjustment 0.35       1,783, 1,444 and 1,149 after
+                                               iterations 5 to 15; stopped
+att5c    att4's first route, repair's          overflows as att4's, which it
+         incremental routes with 5             repeats; stopped in round 2
+         iterations
+att6     att5c, and the clock gates split at   mean clk arrival at SS 396.5 ps
+         60 um (``SRL_CLOCK_GATE_SPAN``)       (att4 489.9), 2,671 hold
+                                               buffers at the tree (3,561);
+                                               first route ended with 2
+                                               overflows after 30 and again
+                                               after 50 iterations
+att7     att6, and one site of padding in      legal, placed +13.5 ps, 2,696
+         legalization                          hold buffers at the tree; first
+                                               route without overflow after
+                                               44 iterations (30 min 55 s)
+att7d    att7's first route, detailed route    see below
+         without repair
+=======  ====================================  ===============================
+
+Raising the adjustment of M3 moved vertical demand, and that of M2 took
+horizontal tracks from the spine edges, whose crossing is limited by
+horizontal tracks (section 7); both routed worse at global route, and the
+flow keeps 0.25 and 0.15. The leaf rule stays on the global routes.
+
+Clock gates. On att4's tree the register nearest the median arrival (520.6
+ps at SS on the placed wires) was reached through the trunk (132 ps), five
+delay buffers that the tree builder put ahead of the whole ungated tree
+(120 ps), and seven levels of the tree. The delay buffers matched the gated
+subtrees: each of the load pipeline's gates drove 71 to 173 registers with
+an average sink wire of 142 to 228 um. ``flow/clock_gate_split.tcl`` copies
+a gate for each group of its registers that spans up to 60 um in x, on the
+same clock, enable and test enable; on att4's placement it copied 26 of the
+42 gates 50 times. One delay buffer was left on the median register's path
+(423.6 ps), and sign-off's ``equiv`` passed the split tree's database
+(``signoff run --only equiv``). The tree stage's script then put 74
+delay buffers ahead of the 92 gates to bring their registers to the mean
+arrival of clk (att4: 32 ahead of 42).
+
+Global routing. att6's first route stalled at one or two overflows over
+the top edge of index RAM 0 (x = 126.5 um, y = 35.3 to 37.1 um), and the
+flow's 30 iterations ended there with GRT-0116; 50 did as well. The flow
+now gives every whole route 50 iterations (``GLOBAL_ROUTE_ARGS``). With
+one site of padding in legalization (att7), the same first route took
+longer to settle (963, 349, 185, 395, 168, 113, 21 and 7 after iterations
+5 to 40) but ended without overflow.
+
+Repair on att7's first route. The estimate read setup -541.0 ps (TNS
+-87,929 ps) and hold -142.6 ps. With 5 iterations for its own routes, the
+design repair took 18 minutes for 486 slew and 5 capacitance violations
+(893 buffers), where att4's had worked through 18,000 of 61,000 nets in 35
+minutes. The setup repair took setup from -483.9 to -234.3 ps, with 507
+endpoints left; its worst endpoints were the log RAMs' write data inputs.
+The hold repair found 1,610 endpoints and was the slow step:
+it ran 2 h 18 min (8,261 s) and took hold from -142.6 to -69.4 ps (TNS
+-33,732 to -1,828 ps), adding 1.6% of cell area. For about 1,000 of its
+iterations the worst endpoint was a write address input of index RAM 3 at
+-114.7 ps; on the placed wires after the tree the same path met hold at FF
+by 13.9 ps, with that RAM's clock buffer fed from a buffer of the tree's
+level 3, so the later clock on the global routes is the likely cause, not
+yet measured. After this repair, legalization moved cells by up to 30 um
+(HPWL +7%), and the estimate read setup -234.3 ps and hold -69.4 ps
+before the first new route, which
+did not converge: its overflow read 10,203, 9,704 and 9,488 after
+iterations 5, 10 and 15, 9,395 of the last horizontal
+(``scripts/drc_spots.py --overflow`` on the congestion report after
+iteration 15). Of it, 8,597 stood at x = 200 to 240 um, at bank 4's
+column (5,346 below y = 50 um, over its RAMs, where only M6 crosses) and in the band
+above them, and 751 at x = 120 to 140 um, mostly over index RAM 0: the x
+spans of the two spots that the detailed route below found. In the
+congested cells at x = 220 to 240 um
+most nets were numbered logic and repair nets, then the load and drain
+return chains, bank words and write data of banks 4 and 5, and the load
+response and return ports. att7 was stopped there, in the new route's
+iteration 16.
+
+Detailed route without repair (att7d). att7d took att7's clock tree database through the same first route
+without repair (``SRL_GRT_ROUNDS=0``) and into detailed routing on 14
+threads, to compare with att4d, which differs only in the padding and the
+clock gates. Its violation counts after each iteration were:
+
+=========  =========  =========  =========
+Iteration  att7d      att4d      clean3
+=========  =========  =========  =========
+0             73,338     68,378     49,887
+1             42,462     39,798     19,644
+2             44,483     40,788     18,128
+3             22,665     21,543      2,427
+4             18,051     17,830        850
+=========  =========  =========  =========
+
+After iterations 3 and 4, 20,466 and 16,330 of the violations stood on M2
+to M4 and the vias V2 to V4, end-of-line keep-out and shorts the largest
+classes. The padding did not change the convergence, so the abutting cells
+were not its cause. The wiring on the lowest layers is: the first route
+used M2 at 59%, M3 at 56% and M4 at 57% of their capacity, against M5 at
+33% and M7 at 11%, and raising M2 and M3's adjustments to push it upwards
+routed worse at global route (att5, att5b). The iterations took 11.5,
+14.4, 14.2, 23.7 and 18.5 minutes, with a peak of 28.8 GB, and iteration 5
+ended at 15,818 after 16.3 minutes. The run was then stopped so that this
+record could land.
+
+The router's report after iteration 5 places the violations in two spots,
+as the following counts by the centre of each violation show
+(``scripts/drc_spots.py`` on that report; spans in
+x across the whole core height, and the part of each spot within the span
+of y given).
+
+==========================================  ======  ======================
+Spot                                        Count   Where
+==========================================  ======  ======================
+x 120 to 140 um                              7,068  y 30 to 50 um: 5,857
+x 200 to 240 um                              7,579  y 50 to 80 um: 7,541
+x 100 to 120 and 140 to 200 um               1,171
+x below 100 and above 240 um (the banks)         0
+==========================================  ======  ======================
+
+The first spot is the top edge of index RAM 0 (x 125.44 to 133.80 um, top
+at 35.76 um) and the spine beside it, where the first global routes had
+stalled (att4, att6). The second is the north-east corner of the spine,
+where it meets the band above bank 4 (the bank RAMs end at 49.39 um and
+the spine's east edge is at 217.35 um). Index RAM 3 and the spine's
+north-west corner, their mirror images, are not among them. The bank
+bands and channels hold no violation. These two spots, not the padding of
+the whole block, are the next cause to take.
+
+11 Not run
 ==========
 
-The repair rounds on the global routes of att4 did not finish, so no
-52% layout has timing repaired on its global routes. Run att4d took
-att4's clock tree database into a first route and detailed routing
-without repair (``SRL_GRT_ROUNDS=0``), to show whether the 52% outline
-routes in detail (section 9). No 52% layout reached sign-off. The leaf
-rule during the repair's own routes, the logic split around index RAM 0
-and the pin density on M2 to M4 are the next causes to take.
+No 52% layout was routed in detail to the end, and none reached sign-off.
+att7's rounds of repair and new route on the global routes did not reach
+detailed routing in this record, and neither att4d nor att7d routed to the
+end. The next causes to take are the wiring demand on M2 to M4 in detailed
+routing (section 10), the hold repair on the global routes, which took
+over two hours at 52%, the clock of the index RAMs on the global routes,
+and the logic on both sides of index RAM 0, where the first routes
+stalled.

@@ -59,3 +59,8 @@ att3,2026-12-25,190114e with RTL 5a9d009 with att2's settings but SRL_WINDOW_REG
 split35b,2026-12-25,425866c (RTL 5a9d009; first route with M4 and M6 at 0.10; THREADS=8),5_1 global route stopped in the second new route (runs/split35b.rst),-202.4 (SS; estimate after repair 2 on the global routes),-2618.0 (estimate after repair 2),-30.8 (estimate after repair 2),"0 (first route, 5 min 49 s); 0 (new route 1); 2,886 (new route 2 iteration 25)",not routed,7002.1 (synthesized),not read
 att4,2026-12-25,190114e with RTL 5a9d009 with att3's settings and SRL_BANK_CHANNEL=8,5_1 global route: first route without overflow; repair on it stopped after 35 minutes (crossing: spine edges 1746 and 1669 nets),-388.7 (SS; estimate on the first global route),-101967.1 (estimate on the first global route),-108.1 (estimate on the first global route),0 (first route after two rounds of 30 iterations),not routed,7210.4 (synthesized),not read
 att4d,2026-12-25,190114e with att4's settings and SRL_GRT_ROUNDS=0 (att4's clock tree database; first route on 8 threads and detailed route on 14),5_2 detailed route without repair on the global routes; stopped in iteration 5 (runs/outline52.rst section 9),not read,not read,not read,0 (first route),"68,378 after iteration 0; 17,830 after iteration 4",7210.4 (synthesized),not read
+att5,2026-12-25,efe8dbb with att4's settings and SRL_CLOCK_LEAF_RULE=0 SRL_GRT_M3_ADJUSTMENT=0.35 (att4's clock tree database),5_1 first global route stopped in round 2 (runs/outline52.rst section 10),not read,not read,not read,"1,080 (iteration 5); 237 (iteration 25)",not routed,7210.4 (synthesized),not read
+att5b,2026-12-25,efe8dbb with att5's settings and SRL_GRT_M2_ADJUSTMENT=0.35,5_1 first global route stopped in round 1,not read,not read,not read,"1,783 (iteration 5); 1,149 (iteration 15)",not routed,7210.4 (synthesized),not read
+att6,2026-12-25,e217516 with att4's settings and SRL_CLOCK_GATE_SPAN=60 (att4's placement),5_1 first global route ended with overflow (GRT-0116) after 30 and after 50 iterations,not read,not read,not read,2 (iteration 50),not routed,7210.4 (synthesized),not read
+att7d,2026-12-25,a4f26b3 with att7's settings and SRL_GRT_ROUNDS=0 (att7's clock tree database; first route on 6 threads and detailed route on 14),5_2 detailed route without repair on the global routes; stopped in iteration 5 (runs/outline52.rst section 10),-541.0 (SS; estimate on the first global route),-87928.9 (estimate on the first global route),-142.6 (estimate on the first global route),0 (first route after 44 iterations),"73,338 after iteration 0; 18,051 after iteration 4",7210.4 (synthesized),not read
+att7,2026-12-25,a4f26b3 with att4's settings and CELL_PAD_IN_SITES_DETAIL_PLACEMENT=1 SRL_CLOCK_GATE_SPAN=60 on the command line (from att4's global placement),5_1 first new route after repair 1 stopped in iteration 16 (runs/outline52.rst section 10),-234.3 (SS; estimate after repair 1; -541.0 on the first route),-24647.8 (estimate after repair 1),-69.4 (estimate after repair 1; -142.6 on the first route),"0 (first route after 44 iterations); 9,488 (new route 1 iteration 15)",not routed,7210.4 (synthesized),not read

@@ -39,17 +39,30 @@ window sides back in the spine (att3) the edges fell to 87 to 93%, and
 global routing still overflowed by 619 after 25 iterations. Bank channels
 of 8 um in place of 14 (att4) widened the spine, put the edges at 80 to
 83%, and gave the first global route at 52% that ended without overflow,
-on a die of 26,058.8 um2. Its repair on the global routes was stopped
-after 35 minutes with a third of the nets done. A detailed route of that
-first route without repair (att4d) still had 17,830 violations after five
-iterations, where run clean3 had 850 at 35%, and was stopped.
+on a die of 26,058.8 um2.
 
-At 35%, the window split RTL's first global route now ends without
-overflow (`425866c`), but in run split35b the second new route after the
-repairs overflowed east of the spine (`runs/split35b.rst`). The flow's
-defaults stay at 35% until a 52% layout routes with timing, so a
-`make signoff` of this commit may stop in global routing. The settings of
-att4 are given on make's command line (`runs/outline52.rst`, section 1).
+Runs att5 to att7d then took the causes that att4 left
+(`runs/outline52.rst`, section 10). The repair on the global routes now
+gives its own incremental routes 5 iterations, and its design repair took
+18 minutes where att4's had not finished in 35; its hold repair still took
+2 h 18 min (att7). Clock gates whose registers span more than 60 um are
+copied near them, which took the mean clk arrival at SS on the placed
+wires from 489.9 to 396.5 ps and the tree's hold buffers from 3,561 to
+2,671 (att6). With one site of padding in legalization the first route
+ended without overflow after 44 iterations (att7). A detailed route of
+that first route without repair (att7d) followed att4d's: 18,051
+violations after five iterations, 16,330 of them on M2 to M4 and their
+vias, where run clean3 had 850 at 35%. So the padding was not the cause:
+14,647 of the 15,818 violations left after iteration 5 stood in two spots,
+the top edge of index RAM 0 and the spine's north-east corner by bank 4,
+where att7's first new route after its repair also overflowed (9,488
+after 15 iterations, stopped). Those spots are the next cause to take.
+
+The flow's defaults are now att7's settings at 52%. A `make signoff` of
+this commit builds the 52% outline, but no run has yet carried it through
+the rounds of repair and new route and a detailed route to the end, so it
+is not known to reach a verdict. The last layout taken through sign-off is
+clean3's at 35%, whose figures stand below and in `signoff/pending`.
 The committed views and `runs/signoff.csv` are run clean3's (pending rows
 `srl:rebuilt` and `srl:record`). Each miss stands in `signoff/pending` with
 its figure. The history of the layout, from run1 on, is in `runs/` and
@@ -72,8 +85,8 @@ the SRAMs rests on their abstract, typical-only models and is an estimate.
 | Hold slack, func and shift | >= 0 | -10.4 ps at FF (21 endpoints), -1.3 ps at TT (1), +6.8 ps at SS | clean3 |
 | Setup slack, SS, shift, 10 ns | >= 0 | +4,284.1 ps | clean3 |
 | SLVT share of cells | <= 25% | 9.3% on the final layout | clean3 |
-| Starting utilization | 52% | 34.8% (missed, pending); at 51.5% with the return chains held with their banks and 8 um bank channels, the first global route ended without overflow, not yet repaired or routed with timing | clean3; att4, att4d (`runs/outline52.rst`) |
-| Die area | <= 26,500 um2 | 33,303.1 um2 (missed, pending); 26,058.8 um2 at 52% with the return chains kept as modules, through its first global route | clean3; att4 |
+| Starting utilization | 52% | 34.8% (missed, pending); at 51.5% the first global route ended without overflow, but detailed routing without repair left 18,051 violations after five iterations, not yet routed with timing | clean3; att4, att7, att7d (`runs/outline52.rst`) |
+| Die area | <= 26,500 um2 | 33,303.1 um2 (missed, pending); 26,058.8 um2 at 52% with the return chains kept as modules, through its first global route | clean3; att4, att7 |
 | Scan chain length | <= 500 flops | 19 chains of 402 or 403 (clk), 1 of 137 (aclk) | clean3 |
 | Scan shift through every chain | all 20 | 20 of 20 on the final routed netlist | clean3 |
 | Global routing overflow | 0 before detailed routing | 0 after each of the three routes (first route and two rounds of repair and new route) | clean1, clean3 |
