@@ -138,9 +138,11 @@ export PLACE_DENSITY           = 0.66
 # (run dens2).
 #
 # At 52 % two sites in global placement filled the top level to 92 % (u52);
-# one site is used. One site in legalization left a gap beside each cell
-# for pin access, where att4d's detailed route without it failed on M2 to
-# M4; with the split clock gates' 2,696 hold buffers it legalized (att7).
+# one site is used. With one site in legalization the first global route
+# of the split clock gates' tree ended without overflow (att7), where
+# without it it stalled at 2 (att6); it legalized the tree's 2,696 hold
+# buffers. It did not change the detailed route's violations (att7d
+# against att4d, runs/outline52.rst, section 10).
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
