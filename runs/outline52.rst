@@ -417,6 +417,29 @@ north-west corner, their mirror images, are not among them. The bank
 bands and channels hold no violation. These two spots, not the padding of
 the whole block, are the next cause to take.
 
+``scripts/spot_cells.tcl`` on att7's clock tree database (the one that
+att7d routed) counts the cells in each spot and in its mirror image. The
+areas are of the whole rectangle, RAM and halo parts included.
+
+=========================  ==========  =========  ============================
+Rectangle, um              Cell area   Share      Largest named parts
+=========================  ==========  =========  ============================
+NE: x 200-235, y 50-80     742 um2     71%        window 140.5, load units
+                                                  121.2, tree, hold and
+                                                  repair cells 89.9 um2
+NW: x 82-117, y 50-80      574 um2     55%        window 116.1, tree, hold
+                                                  and repair cells 12.4 um2
+RAM0: x 118-140, y 30-50   164 um2     37%        numbered logic 160.7 um2
+RAM3: x 176-198, y 30-50   237 um2     54%        window 52.7, load units
+                                                  38.3 um2
+=========================  ==========  =========  ============================
+
+The north-east corner is the densest spot: it holds the registers of both
+load pipelines and seven times the tree, hold and repair cells of its
+mirror image. Over index RAM 0 the cells are sparser than over RAM 3, so
+its violations come from the wires that pass over the RAM's top edge, not
+from the cells there. Neither cause has been taken yet.
+
 11 Not run
 ==========
 
