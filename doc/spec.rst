@@ -718,8 +718,9 @@ Both clocks enter on the east edge. A pre-placed trunk of buffers carries
 ``clk`` to a tap on the centre line of the spine, just north of the index
 RAMs, from which the tree fans out to the banks, the index RAMs and the port
 registers. The SRAM clock pins are kept off the tree builder. Each RAM gets a
-buffer of its own, fed from the net ahead of the driver of its nearest
-register leaf, so the RAMs lead the registers by one buffer level. Gated
+buffer of its own beside the register leaf driver nearest its clock pins, fed
+from that driver's input net, so the RAMs lead the registers by one buffer
+level and the buffer alone drives the wire to the RAM. Gated
 branches that come out ahead of the other registers are delayed to the mean,
 and ``aclk`` is delayed at its pin to the mean insertion delay of ``clk``. The
 port registers are ungated and balanced to the mean arrival, because the port

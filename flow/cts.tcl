@@ -70,13 +70,33 @@ proc input_iterm {inst} {
 }
 
 # A RAM clock pin loads 25 fF, which would slow every leaf on a tree net.
-# Each RAM gets a buffer of its own instead, fed from the net ahead of the
-# driver of its nearest leaf. The RAM then leads the registers by one
-# buffer level, which pays its input hold from its large setup slack.
+# Each RAM gets a buffer of its own instead, beside the driver of a leaf
+# and fed from that driver's input net. The RAM then leads the registers
+# by one buffer level, which pays its input hold from its large setup
+# slack. The leaf driver nearest the RAM pin is taken, and the buffer
+# drives the wire to the pin alone. Placed at the pin and fed from the
+# net ahead of its nearest leaf's driver, a RAM buffer hung a branch of up
+# to 75 um on a third-level net of 12 loads. On the first global routes
+# of run att7d, index RAMs 2 and 3 were clocked 91 ps after the mean of
+# clk, a hold miss of -133 ps that repair could not fix. Beside the leaf
+# drivers, the same routes clocked them 34 ps before and 5 ps after.
 set ram_pins [dict create]
 foreach entry $::srl_ram_clock_pins {
   lassign $entry inst_name pin_name old_net
   dict lappend ram_pins $inst_name $pin_name
+}
+
+set leaf_drivers {}
+foreach leaf $leaves {
+  set driver [[[input_iterm $leaf] getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver [$driver getInst]
+  if {[regexp {^(BUF|INV)} [[$driver getMaster] getName]] && $driver ni $leaf_drivers} {
+    lappend leaf_drivers $driver
+  }
+}
+if {![llength $leaf_drivers]} {
+  set leaf_drivers $leaves
 }
 
 set ram_buffer [[ord::get_db] findMaster $::env(SRL_CLOCK_RAM_CELL)]
@@ -92,21 +112,15 @@ dict for {inst_name pin_names} $ram_pins {
 
   set best ""
   set best_distance 1e12
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
+  foreach driver $leaf_drivers {
+    lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $leaf
+      set best $driver
       set best_distance $distance
     }
   }
-
-  # The net ahead of the leaf's driver, or the leaf's own net at the top
   set source [[input_iterm $best] getNet]
-  set driver [$source getFirstOutput]
-  if {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
-    set source [[input_iterm [$driver getInst]] getNet]
-  }
 
   regsub -all {[^A-Za-z0-9_]+} [string map {".u_ram" ""} $inst_name] _ label
   set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$label]
@@ -117,11 +131,11 @@ dict for {inst_name pin_names} $ram_pins {
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $net
   }
-  $buffer setLocation [expr {$pin_x - [$ram_buffer getWidth] / 2}] [expr {$pin_y - [$ram_buffer getHeight] / 2}]
+  $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
 
-  puts [format "srl clock: %-40s %-10s from %-40s two levels above %s" $inst_name [join $pin_names ,] \
-    [$source getName] [$best getName]]
+  puts [format "srl clock: %-40s %-10s from %-40s beside %s, %.1f um from the pins" $inst_name \
+    [join $pin_names ,] [$source getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # -----------------------------------------------------------------------------

@@ -46,8 +46,12 @@ proc srl_grt_repair {round} {
   grt::set_allow_congestion 1
   puts "srl routing: incremental routes of the repair with $::env(SRL_GRT_REPAIR_ITERATIONS) iterations, congestion allowed"
 
+  # Setup and hold in calls of their own, so that the log times each. On
+  # run att7 one call of both took 2 h 18 min, and a hold repair alone on
+  # run att7d's first route 130 s.
   repair_design_helper
-  repair_timing_helper
+  repair_timing_helper -setup
+  repair_timing_helper -hold
 
   srl_grt_report "after repair $round, on the global routes before the new route"
 
