@@ -248,8 +248,13 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_repair.tcl
 # where the clock's routed arrival was 120 ps later than its estimate. At
 # 20 ps the repair took 60 minutes on 4,144 endpoints and added 2.4 % of
 # cell area (run grid4); at 10 ps, 23 minutes on 1,394 endpoints and 0.9 %
-# (run grid5), each leaving -5.3 ps.
-export SRL_GRT_HOLD_MARGIN     = 10
+# (run grid5), each leaving -5.3 ps. At 52 % a margin of 10 ps took 3,057
+# buffers (1.8 % of cell area) on att7's first route, and none took about
+# 1,800 (1.2 %, att7t), whose new route settled faster (723 overflows after
+# 10 iterations, against 983). The estimate on the global routes reads the
+# clock later than routed (estimate_rc.tcl), so hold is left to the repair
+# on the routed layout.
+export SRL_GRT_HOLD_MARGIN     = 0
 
 # Wire resistance and capacitance of M3 to M7 for the estimates on the
 # global routes (estimate_rc.tcl), as a factor on the platform's values.
@@ -275,11 +280,21 @@ export SRL_GRT_REPAIR_ITERATIONS ?= 5
 # only because the router gave up a leaf rule.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
+# Sites of padding when the repair's new and resized cells are legalized
+# (global_route_round.tcl). With the placement's one site, legalization
+# after att7's repair moved cells by up to 30.9 um and added 7% to the
+# wirelength, and the new route read 10,662, 10,021 and 9,870 overflows
+# after iterations 5, 10 and 15 (att7r). With none it moved them by up to
+# 18.8 um and added 1 %, and the new route read 1,351, 983 and 892 (att7s).
+export SRL_GRT_REPAIR_PADDING  = 0
+
 # Rounds of repair and new route on the global routes
 # (global_route_repair.tcl). On run grid5 the new route after one repair
 # read setup -106.1 ps and hold -30.6 ps, and after a second -27.3 and
 # -19.5 ps (runs/grt1.rst, section 14).
-export SRL_GRT_ROUNDS          = 2
+# At 52 % a round takes about an hour, most of it the new route, so one
+# round is made, and detailed routing starts from its new route (att9).
+export SRL_GRT_ROUNDS          = 1
 
 # Layer adjustment of M4 and M6 for the new routes after the repairs
 # (global_route_repair.tcl); the first route keeps fastroute.tcl's 0.15.
@@ -294,7 +309,10 @@ export PRE_DETAIL_ROUTE_TCL    = $(FLOW_DIR)/detail_route.tcl
 # after two hours, then worked on one thread for 50 minutes without ending.
 # A first full pass must reach the final database, so routing stops after
 # iteration 16 and what it leaves is counted by sign-off's DRC.
-export DETAILED_ROUTE_END_ITERATION = 16
+# At 52 % an iteration takes 12 to 24 minutes on 14 threads, and after
+# five of them about 16,000 violations were left (att7d), so routing stops
+# after iteration 10.
+export DETAILED_ROUTE_END_ITERATION = 10
 
 
 # M8 and M9 carry only the grid, and need resistance for the flow's reports

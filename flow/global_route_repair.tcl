@@ -20,9 +20,10 @@
 # run grt1, and more than an hour on run grid3, both stopped. A fresh route
 # of the whole block took 22 to 25 minutes on every run so far.
 #
-# With srl_grt_define_only set, the file defines its procedures only:
-# flow/global_route_restart.tcl then runs the rounds from the first new
-# route on, from the restart database.
+# With srl_grt_define_only set, the file defines its procedures only, for
+# flow/global_route_round.tcl and flow/global_route_restart.tcl.
+
+set ::srl_grt_dir [file dirname [file normalize [info script]]]
 
 proc srl_grt_report {label} {
   puts "srl routing: $label"
@@ -35,20 +36,18 @@ proc srl_grt_repair {round} {
   srl_grt_report "before repair $round on the global routes"
 
   # The repair routes each net that it changes again, to estimate its
-  # wires. Those incremental routes take the iteration count of the last
-  # global_route call (50 after the flow's own incremental call), and at
-  # 52 % each of them met the congestion and ran all of its iterations:
-  # after 35 minutes run att4's repair had worked through 18,000 of 61,000
-  # nets. Their routes serve only the repair's estimates, since the whole
-  # block is routed again after it (srl_grt_reroute), so they get
+  # wires. In a process that has routed the block, those incremental routes
+  # take the iteration count of the last global_route call, and at 52 %
+  # each of them met the congestion and ran all of its iterations: after 35
+  # minutes run att4's repair had worked through 18,000 of 61,000 nets.
+  # Their routes serve only the repair's estimates, since the whole block is
+  # routed again after it (srl_grt_reroute), so they get
   # SRL_GRT_REPAIR_ITERATIONS iterations and may end congested.
   grt::set_congestion_iterations $::env(SRL_GRT_REPAIR_ITERATIONS)
   grt::set_allow_congestion 1
   puts "srl routing: incremental routes of the repair with $::env(SRL_GRT_REPAIR_ITERATIONS) iterations, congestion allowed"
 
-  # Setup and hold in calls of their own, so that the log times each. On
-  # run att7 one call of both took 2 h 18 min, and a hold repair alone on
-  # run att7d's first route 130 s.
+  # Setup and hold in calls of their own, so that the log times each
   repair_design_helper
   repair_timing_helper -setup
   repair_timing_helper -hold
@@ -83,23 +82,31 @@ proc srl_grt_reroute {} {
   srl_grt_report "after the new route"
 }
 
-# SRL_GRT_ROUNDS rounds of repair and new route. The first repair writes
-# the restart database; from it (restart = 1) the first repair is skipped.
-proc srl_grt_rounds {restart} {
-  for {set round 1} {$round <= $::env(SRL_GRT_ROUNDS)} {incr round} {
-    if {!($restart && $round == 1)} {
-      srl_grt_repair $round
-      if {$round == 1} {
-        # A restart point, should the new route fail
-        write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
-      }
-    }
-    srl_grt_reroute
-  }
-  # Guides of the last route (the flow wrote the first route's guides)
+# The stage's results, as the flow writes them after this hook
+proc srl_grt_write_stage {} {
   write_guides $::env(RESULTS_DIR)/route.guide
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 }
 
-if {![info exists ::srl_grt_define_only]} {
-  srl_grt_rounds 0
+# Each round of repair and new route runs in a process of its own
+# (global_route_round.tcl), from the database of the round before. In the
+# process that routed the block, the repair routes every net it changes
+# again in the whole block's congestion: on run att7 the first repair took
+# 2 h 36 min. Read from the first route's database in a new process, the
+# same repair took 11.5 minutes and left setup at -232.8 ps and hold at
+# -9.1 ps, against -234.3 and -69.4 ps (run att7r). The last round writes
+# the stage's results.
+proc srl_grt_rounds_from {first} {
+  for {set round $first} {$round <= $::env(SRL_GRT_ROUNDS)} {incr round} {
+    set ::env(SRL_GRT_ROUND) $round
+    exec openroad -exit -no_splash -threads $::env(NUM_CORES) \
+      [file join $::srl_grt_dir global_route_round.tcl] >@ stdout 2>@ stderr
+  }
+}
+
+if {![info exists ::srl_grt_define_only] && $::env(SRL_GRT_ROUNDS) > 0} {
+  write_db $::env(RESULTS_DIR)/5_1_grt_round0.odb
+  srl_grt_rounds_from 1
+  exit
 }
