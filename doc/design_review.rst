@@ -408,6 +408,12 @@ Scorpius-SRL specification unless the interface specification is named.
        * att6's first route stalled there at one or two overflows after 30
          and after 50 iterations; att7, with a site of padding in
          legalization, ended without overflow after 44
+       * the nets that cross index RAM 0 low in the spine are mostly the
+         index RAMs' write data and addresses and the window's lookup
+         results, from logic placed west of the RAM; index channels of
+         18 um did not draw it in (att10), and pins ordered by interface
+         raised those nets from 405 to 628 (att8); open
+         (runs/outline52.rst, section 12)
    * - 31
      - The flow's own setup figures did not predict sign-off's: +21.0 ps
        placed, -27.3 ps on global routes, -178.7 ps at sign-off before the
@@ -470,13 +476,18 @@ Scorpius-SRL specification unless the interface specification is named.
        of the flow's last route call (att4: 18,000 of 61,000 nets in 35
        minutes).
      - high
-     - The repair's incremental routes get 5 iterations and may end
-       congested (``SRL_GRT_REPAIR_ITERATIONS``), since the whole block is
-       routed again after each repair. Open: the hold repair on the global
-       routes is still slow at 52%.
-     - * att7: design repair of 486 slew and 5 capacitance violations in
-         18 minutes; its hold repair of 1,610 endpoints is the slow step
+     - Each round of repair and new route runs in a process of its own,
+       which reads the route from the database, so that the repair's own
+       routes of the nets it changes do not meet the whole block's
+       congestion (``flow/global_route_round.tcl``). The repair's cells
+       are legalized without padding.
+     - * att7: design repair in 18 minutes, setup and hold in 2 h 18 min
          (runs/outline52.rst, section 10)
+       * att7r, from att7's first route in a new process: 76, 90 and 888
+         seconds, hold met with its 10 ps margin; att7s: legalization
+         without padding added 1 % of wirelength instead of 7 %, and the
+         new route settled (892 overflows after 15 iterations against
+         9,870) (runs/outline52.rst, section 12)
    * - 38
      - At 52% the detailed route failed at the pins: after five iterations
        of att4d's route 17,830 violations were left, and after the fourth
@@ -492,3 +503,30 @@ Scorpius-SRL specification unless the interface specification is named.
          18,051 violations after iteration 4 (att4d 17,830), 15,818 after
          iteration 5, 14,647 of them in the two spots
          (``scripts/drc_spots.py``, runs/outline52.rst, section 10)
+   * - 39
+     - On the global routes the clock of index RAMs 2 and 3 came 91 ps
+       after the mean of clk, a hold miss of -133 ps into index RAM 3 that
+       the repair could not fix. Its clock buffer stood at the RAM pins on
+       a third-level tree net that spanned 127 um.
+     - high
+     - Each RAM clock buffer stands beside the register leaf driver
+       nearest its RAM, fed from that driver's input net, and drives the
+       wire to the RAM alone (section 10.2 of the specification).
+     - * probe on att7d's first routes: index RAMs 46, 43 and 34 ps
+         before the mean and 5 ps after it, log RAMs 13 to 63 ps before it
+         (runs/outline52.rst, section 12)
+       * att9's clock tree, routed figures pending
+   * - 40
+     - With the north pins left to the pin placer, 480 of 516 stood in the
+       east 70 um of the spine's north edge; both load pipelines, their
+       input buffers and 841 hold buffers filled the spine's north-east
+       corner, where att7d's detailed route left 7,541 violations. Of
+       att7's 2,696 hold buffers after the tree, 851 stood on input ports,
+       because the register that the port budgets count from comes 22 ps
+       before the mean of clk at FF.
+     - high
+     - Pins ordered by interface (att8) emptied that corner but moved the
+       load answer logic over index RAMs 0 and 1, and the first route
+       ended with 66 overflows, so the pins stay with the pin placer.
+       Open: the corner, and the input hold buffers.
+     - * att8 (runs/outline52.rst, section 12)

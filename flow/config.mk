@@ -266,8 +266,12 @@ export SRL_GRT_HOLD_MARGIN     = 0
 # worst routed endpoints within 25 ps (runs/correlation.rst).
 export SRL_GRT_RC_SCALE        = 1.3
 
-# Leaf clock nets at twice the width on the global routes (global_route.tcl)
-export SRL_CLOCK_LEAF_RULE    ?= 1
+# Leaf clock nets at twice the width on the global routes (global_route.tcl).
+# Off at 52 %: with it, att9's first route gave the rule up on one net
+# after 50 iterations (GRT-0273) and stalled at 16 to 19 overflows in the
+# next 20, where att7's had ended without overflow after 44. Detailed
+# routing clears the rule anyway (detail_route.tcl).
+export SRL_CLOCK_LEAF_RULE    ?= 0
 
 # Iterations of the repair's own incremental routes, which may end
 # congested, since a whole new route follows each repair

@@ -4,7 +4,7 @@
    ============================================================================
 
 ==========================================================================
-Runs u52 to att7d: the 52% outline, its baseline and attempts
+Runs u52 to att10: the 52% outline, its baseline and attempts
 ==========================================================================
 
 1 What ran
@@ -439,6 +439,107 @@ load pipelines and seven times the tree, hold and repair cells of its
 mirror image. Over index RAM 0 the cells are sparser than over RAM 3, so
 its violations come from the wires that pass over the RAM's top edge, not
 from the cells there. Neither cause has been taken yet.
+
+12 Runs att7r to att10: the repair's process, RAM clocks, pins, channels
+========================================================================
+
+Section 10 left four causes: the hold repair on the global routes, which
+took over two hours; the clock of the index RAMs on the global routes; the
+spine's north-east corner by bank 4; and the logic on both sides of index
+RAM 0. Runs att7r to att10 took them on the flow of ``8cc1d0c`` with the
+changes named below, from att7's databases, on 2 to 10 threads each with
+other runs sharing the machine. The probes named here were read with
+OpenROAD sessions on the same databases.
+
+==========  ==================================  ==============================
+Run         Change against att7                 Result
+==========  ==================================  ==============================
+att7r       att7d's first route, repaired in a  design 76 s, setup 90 s, hold
+            process of its own (one round)      888 s (3,057 buffers, hold
+                                                +10.0 ps, setup -235.5 ps);
+                                                legalization: up to 30.9 um,
+                                                wirelength +7 %; new route
+                                                10,662, 10,021, 9,870
+                                                overflows after iterations 5
+                                                to 15; stopped
+att7s       att7r, no padding in the repair's   hold 678 s, 3,057 buffers;
+            legalization                        up to 18.8 um, +1 %; new route
+                                                1,351, 983, 892
+att7t       att7s, no hold margin               hold 447 s, about 1,800
+                                                buffers (+1.2 % of cell
+                                                area), hold -2.5 ps; up to
+                                                18.8 um, +0 %; new route
+                                                1,240, 723, 702, 661
+att8        north pins by interface, each on a  first route 1,351, 703, 385,
+            share of the spine's north edge     523 and 289 overflows after
+            (ret0, ld0, ld1, ret1 from west to  iterations 5 to 25, 66 after
+            east)                               50 (GRT-0116, 44 min)
+att8b       att8, and the drain unit in a       12,293 overflows after
+            region east of index RAM 3 over     iteration 5, 9,738 of them
+            its pins                            over index RAM 3; stopped
+att9        RAM clock buffers beside the leaf   see below
+            drivers (clock tree from att7's
+            placement)
+att10       index RAM channels of 18 um         first route 370, 160, 351,
+            instead of 10 (``SRL_INDEX_         172, 121, 28, 17 and 11
+            CHANNEL``)                          overflows after iterations 10
+                                                to 45, GRT-0273 after 50;
+                                                stopped
+==========  ==================================  ==============================
+
+Repair on the global routes. att7's repair took 18 minutes for the design
+and 2 h 18 min for setup and hold in the process that had routed the
+block, whose global router routed again, in the whole block's congestion,
+every net that the repair changed. Read from the first route's database
+in a new process, the same repairs took 76, 90 and 888 seconds (att7r)
+and met hold with its 10 ps margin, where att7's had left -69.4 ps. The
+flow now runs each round of repair and new route in a process of its own
+(``flow/global_route_round.tcl``), started by the global route stage.
+
+The new route after a repair. Legalizing att7r's 3,933 new cells with the
+placement's one site of padding moved cells by up to 30.9 um and added 7 %
+to the wirelength, and the new route stayed near 10,000 overflows, as
+att7's had. Without padding (att7s) legalization added 1 %, and the new
+route read 1,351, 983 and 892 after iterations 5 to 15. Without the hold
+margin as well (att7t) the repair added about 1,250 fewer buffers and the
+new route settled a little faster. The flow now legalizes the repair's
+cells without padding (``SRL_GRT_REPAIR_PADDING``) and repairs hold to no
+margin on the global routes (``SRL_GRT_HOLD_MARGIN``), since that estimate
+reads the clock later than routed.
+
+Index RAM clocks. On att7d's first global routes the clock of index RAMs
+2 and 3 came 91 and 92 ps after the mean of clk at SS, and hold into
+index RAM 3's write address read -133.4 ps at FF. Its clock buffer stood at
+the RAM's pins and hung on a third-level net of 12 loads that spanned 127
+um, whose far end gave the buffer a stage delay of 173.4 ps (61.4 ps on
+the placed wires). Each RAM clock buffer now stands beside the register
+leaf driver nearest its RAM and takes that driver's input net, so that it
+drives the wire to the RAM alone (``flow/cts.tcl``). Moved so on the same
+routes, the index RAMs were clocked 46, 43 and 34 ps before the mean and
+5 ps after it, and the log RAMs 13 to 63 ps before it. The RAMs therefore
+still lead the registers by about one buffer level, as the plan has it.
+
+North pins (att8). With the pins left to the pin placer, 480 of the 516
+north pins stood at x = 150 to 220 um, and the load pipelines, their input
+buffers and 841 hold buffers filled the spine's north-east corner, where
+att7d's detailed route left 7,541 violations. Ordered by interface, the
+pins spread over the whole edge and that corner emptied (5 overflows at x
+= 200 to 220 um after iteration 10), but the load answer logic moved over
+index RAMs 0 and 1, and the nets that crossed index RAM 0 low in the
+spine rose from 405 to 628 in the congested cells (the west side's load
+return bus from 35 to 91). The first route ended with 66 overflows, so
+the pins stay with the pin placer.
+
+Drain region (att8b). The drain sequencer's registers stood in the band
+over banks 4 to 7, and its 119 port nets ran back over bank 4. Held east
+of index RAM 3 over its pins, its nets to the west side crossed RAM 3, and
+the first route overflowed by 12,293 after five iterations.
+
+Index channels (att10). The nets that cross index RAM 0 low in the spine
+are mostly the index RAMs' write data and addresses and the window's
+lookup results, with their logic placed in the spine west of the RAM.
+Channels of 18 um did not draw that logic into them, and the first route
+settled no better than att9's.
 
 11 Not run
 ==========
