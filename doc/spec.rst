@@ -1014,6 +1014,15 @@ att7     as att6, one site of padding in             first route without overflo
                                                      repair 18,051 violations
                                                      after five iterations of
                                                      detailed routing (att7d)
+att8     as att7, north pins ordered by interface,   north-east corner cleared,
+         since 480 of the 516 north pins stood in    but more nets crossed index
+         the east 70 um of the edge                  RAM 0 and the first route
+                                                     ended with 66 overflows
+att8b    as att8, drain unit east of index RAM 3     12,293 overflows over index
+         over its pins, since its port nets ran      RAM 3 after five
+         back over bank 4                            iterations, stopped
+att10    as att7, index channels of 18 um, to hold   first route no better than
+         the index RAMs' input logic west of RAM 0   att7's
 =======  ==========================================  ============================
 
 The first attempt split the window by side, but a side's own interface is

@@ -282,7 +282,15 @@ export SRL_GRT_REPAIR_ITERATIONS ?= 5
 # route of the split clock gates' tree ended with 2 overflows on M4 and
 # stopped (GRT-0116, run att6), where att4 had gone on to a second round
 # only because the router gave up a leaf rule.
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+#
+# At 52 % the first routes of att9 and att10 settled at 10 to 19 overflows
+# of one track after 45 to 50 iterations, over index RAM 0 and at the
+# spine's north-east corner, and att9's ended with 14, which stopped the
+# flow (GRT-0116). Every
+# whole route therefore ends with the congestion it has left
+# (-allow_congestion), and the stage's log reports it. Detailed routing
+# takes a few overflows among the violations that it already meets there.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Sites of padding when the repair's new and resized cells are legalized
 # (global_route_round.tcl). With the placement's one site, legalization
