@@ -451,6 +451,11 @@ Scorpius-SRL specification unless the interface specification is named.
          396.5 ps against 489.9, hold buffers at the tree 2,671 against
          3,561; sign-off's ``equiv`` passed the split tree's database; not
          yet routed in detail
+       * aclk's delay chain of BUFx12 balanced to the worse corner
+         (``flow/aclk_delay.tcl``): rebuilt on att9's tree database, aclk
+         20.2 ps after clk's mean at SS and 16.6 ps before it at FF,
+         against 21.2 and 59.8 ps before with the BUFx2 chain; not yet in a
+         flow run
    * - 35
      - The ECO destroys every signal wire and routes the whole block
        again, which cannot serve a metal-only change.

@@ -723,6 +723,9 @@ from that driver's input net, so the RAMs lead the registers by one buffer
 level and the buffer alone drives the wire to the RAM. Gated
 branches that come out ahead of the other registers are delayed to the mean,
 and ``aclk`` is delayed at its pin to the mean insertion delay of ``clk``. The
+delay is a chain of ``BUFx12`` stages, added while each brings the worse of
+the two corners closer, since the tree's wire delay scales less between
+corners than a small buffer's. The
 port registers are ungated and balanced to the mean arrival, because the port
 budgets count from it. Clock gates are built only from ``srl_clock_gate``, and
 their test enable is ``scan_en``.

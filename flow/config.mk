@@ -190,7 +190,8 @@ export SRL_CLOCK_RAM_CELL      = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE        = 16
 export CTS_CLUSTER_DIAMETER    = 20
 export CTS_BUF_DISTANCE        = 40
-export SRL_CLOCK_DELAY_CELL    = BUFx2_ASAP7_75t_L
+# aclk's delay at its pin (aclk_delay.tcl)
+export SRL_CLOCK_DELAY_CELL    = BUFx12_ASAP7_75t_L
 export SRL_CLOCK_DELAY_LIMIT   = 40
 export SRL_CLOCK_GATE_DELAY_CELL = BUFx4_ASAP7_75t_L
 export SRL_CLOCK_GATE_TOLERANCE  = 10
