@@ -25,6 +25,21 @@
 
 set ::srl_grt_dir [file dirname [file normalize [info script]]]
 
+# A session of its own on a database of the stage, with the stage's
+# settings (global_route_round.tcl, global_route_restart.tcl)
+proc srl_grt_load {db} {
+  load_design $db 4_cts.sdc
+  source $::env(FASTROUTE_TCL)
+  source [file join $::srl_grt_dir estimate_rc.tcl]
+  set_placement_padding -global \
+    -left $::env(SRL_GRT_REPAIR_PADDING) \
+    -right $::env(SRL_GRT_REPAIR_PADDING)
+  set_propagated_clock [all_clocks]
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+}
+
 proc srl_grt_report {label} {
   puts "srl routing: $label"
   report_worst_slack -max -digits 1

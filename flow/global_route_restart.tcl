@@ -14,20 +14,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
-load_design 5_1_grt_repaired.odb 4_cts.sdc
-
-source $::env(FASTROUTE_TCL)
-source [file join [file dirname [info script]] estimate_rc.tcl]
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-
 set ::srl_grt_define_only 1
 source [file join [file dirname [info script]] global_route_repair.tcl]
+
+srl_grt_load 5_1_grt_repaired.odb
 srl_grt_reroute
 
 if {$::env(SRL_GRT_ROUNDS) > 1} {

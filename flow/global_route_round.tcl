@@ -8,28 +8,17 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
-set round $::env(SRL_GRT_ROUND)
-load_design 5_1_grt_round[expr {$round - 1}].odb 4_cts.sdc
+set ::srl_grt_define_only 1
+source [file join [file dirname [info script]] global_route_repair.tcl]
 
-source $::env(FASTROUTE_TCL)
-source [file join [file dirname [info script]] estimate_rc.tcl]
-set_placement_padding -global \
-  -left $::env(SRL_GRT_REPAIR_PADDING) \
-  -right $::env(SRL_GRT_REPAIR_PADDING)
-set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
+set round $::env(SRL_GRT_ROUND)
+srl_grt_load 5_1_grt_round[expr {$round - 1}].odb
 
 # Parasitics of the routes that the database holds
 log_cmd estimate_parasitics -global_routing
 
-set ::srl_grt_define_only 1
-source [file join [file dirname [info script]] global_route_repair.tcl]
-
-# The new routes run without the clock leaf rule, which detailed routing
-# clears anyway (detail_route.tcl). At 52 % the first route gave it up on
-# one net after 50 iterations (GRT-0273) and routed again (run att9).
+# The new routes run without the clock leaf rule (SRL_CLOCK_LEAF_RULE),
+# which detailed routing clears anyway (detail_route.tcl)
 source [file join [file dirname [info script]] clock_rules.tcl]
 puts "srl routing: non-default rule cleared on [srl_clear_clock_rules] clock nets"
 
