@@ -64,3 +64,9 @@ att5b,2026-12-25,efe8dbb with att5's settings and SRL_GRT_M2_ADJUSTMENT=0.35,5_1
 att6,2026-12-25,e217516 with att4's settings and SRL_CLOCK_GATE_SPAN=60 (att4's placement),5_1 first global route ended with overflow (GRT-0116) after 30 and after 50 iterations,not read,not read,not read,2 (iteration 50),not routed,7210.4 (synthesized),not read
 att7d,2026-12-25,a4f26b3 with att7's settings and SRL_GRT_ROUNDS=0 (att7's clock tree database; first route on 6 threads and detailed route on 14),5_2 detailed route without repair on the global routes; stopped in iteration 5 (runs/outline52.rst section 10),-541.0 (SS; estimate on the first global route),-87928.9 (estimate on the first global route),-142.6 (estimate on the first global route),0 (first route after 44 iterations),"73,338 after iteration 0; 18,051 after iteration 4",7210.4 (synthesized),not read
 att7,2026-12-25,a4f26b3 with att4's settings and CELL_PAD_IN_SITES_DETAIL_PLACEMENT=1 SRL_CLOCK_GATE_SPAN=60 on the command line (from att4's global placement),5_1 first new route after repair 1 stopped in iteration 16 (runs/outline52.rst section 10),-234.3 (SS; estimate after repair 1; -541.0 on the first route),-24647.8 (estimate after repair 1),-69.4 (estimate after repair 1; -142.6 on the first route),"0 (first route after 44 iterations); 9,488 (new route 1 iteration 15)",not routed,7210.4 (synthesized),not read
+att7r,2026-12-25,flow/global_route_round.tcl of 9d773da with SRL_GRT_REPAIR_PADDING=1 SRL_GRT_HOLD_MARGIN=10 and the leaf rule kept (att7d's first route; one round in a process of its own on 3 threads),5_1 new route after repair 1 stopped in iteration 16 (runs/outline52.rst section 12),-235.5 (SS; estimate after repair 1; -541.0 on the first route),-22308.7 (estimate after repair 1),+10.0 (estimate after repair 1 with a 10 ps margin; -142.6 on the first route),"10,662 (new route iteration 5); 9,870 (iteration 15)",not routed,7210.4 (synthesized),not read
+att7s,2026-12-25,att7r with SRL_GRT_REPAIR_PADDING=0,5_1 new route after repair 1 stopped after its first 50 iterations (GRT-0273),-235.5 (SS; estimate after repair 1),-22308.7 (estimate after repair 1),+10.0 (estimate after repair 1),"1,351 (new route iteration 5); 67 (iteration 45)",not routed,7210.4 (synthesized),not read
+att7t,2026-12-25,att7s with SRL_GRT_HOLD_MARGIN=0,5_1 new route after repair 1 stopped after its first 50 iterations (GRT-0273),-235.5 (SS; estimate after repair 1),-22571.5 (estimate after repair 1),-2.5 (estimate after repair 1 with no margin),"1,240 (new route iteration 5); 57 (iteration 45)",not routed,7210.4 (synthesized),not read
+att8,2026-12-25,8cc1d0c with the north pins ordered by interface (att7's global placement without pins; 7 threads),5_1 first global route ended with overflow (GRT-0116) after 50 iterations,not read,not read,not read,"1,351 (iteration 5); 66 (iteration 50)",not routed,7210.4 (synthesized),not read
+att8b,2026-12-25,att8 with a drain region east of index RAM 3 (from att7's floorplan),5_1 first global route stopped in iteration 6,not read,not read,not read,"12,293 (iteration 5)",not routed,7210.4 (synthesized),not read
+att10,2026-12-25,ddc63ff with SRL_INDEX_CHANNEL=18 and SRL_GRT_ROUNDS=0 (from att7's floorplan; 4 threads),5_1 first global route stopped after its first 50 iterations (GRT-0273),not read,not read,not read,"370 (iteration 10); 11 (iteration 45)",not routed,7210.4 (synthesized),not read

@@ -58,10 +58,33 @@ the top edge of index RAM 0 and the spine's north-east corner by bank 4,
 where att7's first new route after its repair also overflowed (9,488
 after 15 iterations, stopped). Those spots are the next cause to take.
 
-The flow's defaults are now att7's settings at 52%. A `make signoff` of
-this commit builds the 52% outline, but no run has yet carried it through
-the rounds of repair and new route and a detailed route to the end, so it
-is not known to reach a verdict. The last layout taken through sign-off is
+Runs att7r to att10 took the causes that att7 left (`runs/outline52.rst`,
+section 12). Each round of repair and new route on the global routes now
+runs in a process of its own, which reads the route from its database: on
+att7's first route the repair took 17.6 minutes there, against 2 h 36 min
+in the process that had routed the block (att7r). Legalized without
+padding, the repair's cells added 1% to the wirelength instead of 7%, and
+the new route settled near 60 overflows after 45 iterations where att7's
+had stayed near 10,000 (att7s, att7t). Each RAM clock buffer now stands
+beside the register leaf driver nearest its RAM: on att7d's first routes
+the old taps clocked index RAMs 2 and 3 91 ps after the mean of clk, the
+new ones 34 ps before and 5 ps after it. aclk's delay is now a chain of
+BUFx12 balanced to the worse corner, which left aclk 20.2 ps after clk at
+SS and 16.6 ps before at FF on att9's tree database, where the BUFx2 chain
+balanced at SS left it 59.8 ps early at FF. Three changes aimed at the two
+congested spots were rejected at global route: the north pins ordered by
+interface emptied the spine's north-east corner but moved more nets over
+index RAM 0 (att8), the drain unit held east of index RAM 3 overflowed
+over that RAM (att8b), and wider index channels changed nothing (att10).
+Every whole global route now ends with the overflow it has left, since
+att9's first route ended with 14 overflows of one track after 50
+iterations and stopped the flow.
+
+The flow's defaults are att9's settings at 52%. Run att9 is the first at
+52% to go on from its first route into the repair round and detailed
+routing; its figures are in `runs/outline52.rst`, section 12. No 52%
+layout has yet reached sign-off, so a `make signoff` of this commit is not
+known to reach a verdict. The last layout taken through sign-off is
 clean3's at 35%, whose figures stand below and in `signoff/pending`.
 The committed views and `runs/signoff.csv` are run clean3's (pending rows
 `srl:rebuilt` and `srl:record`). Each miss stands in `signoff/pending` with
