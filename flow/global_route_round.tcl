@@ -17,11 +17,6 @@ srl_grt_load 5_1_grt_round[expr {$round - 1}].odb
 # Parasitics of the routes that the database holds
 log_cmd estimate_parasitics -global_routing
 
-# The new routes run without the clock leaf rule (SRL_CLOCK_LEAF_RULE),
-# which detailed routing clears anyway (detail_route.tcl)
-source [file join [file dirname [info script]] clock_rules.tcl]
-puts "srl routing: non-default rule cleared on [srl_clear_clock_rules] clock nets"
-
 srl_grt_repair $round
 if {$round == 1} {
   # A restart point, should the new route fail
