@@ -535,3 +535,14 @@ Scorpius-SRL specification unless the interface specification is named.
        ended with 66 overflows, so the pins stay with the pin placer.
        Open: the corner, and the input hold buffers.
      - * att8 (runs/outline52.rst, section 12)
+   * - 41
+     - At 52% the first global route settles or not on small differences:
+       att7's ended without overflow after 44 iterations, and att9's, from
+       the same placement with other RAM clock taps, ended with 14. A
+       route left congested cannot go on, since the estimate on its routes
+       stops (EST-0005).
+     - high
+     - Open: the two spots where the last overflows stand, over index RAM
+       0 and at the spine's north-east corner.
+     - * att9, with and without the clock leaf rule (runs/outline52.rst,
+         section 12)

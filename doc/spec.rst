@@ -1026,6 +1026,9 @@ att8b    as att8, drain unit east of index RAM 3     12,293 overflows over index
          back over bank 4                            iterations, stopped
 att10    as att7, index channels of 18 um, to hold   first route no better than
          the index RAMs' input logic west of RAM 0   att7's
+att9     as att7, RAM clock buffers beside the       first route ended with 14
+         leaf drivers, since index RAM 3's clock     overflows at the two spots
+         came 91 ps late on the global routes        (GRT-0116)
 =======  ==========================================  ============================
 
 The first attempt split the window by side, but a side's own interface is
@@ -1043,7 +1046,16 @@ outline of the last layout taken through sign-off (clean3) stands as a
 miss. No 52% layout is yet routed with timing. The violations of att7d's
 detailed route and the overflow of att7's new route stand in two spots,
 the top edge of index RAM 0 and the spine's north-east corner by bank 4,
-which are the next causes to take.
+where att9's first route also kept its last 14 overflows. The north-east
+corner empties when the north pins are ordered by interface (att8), but
+the load answer logic then moves over index RAMs 0 and 1. Over index RAM 0
+the crossing nets are mostly the index RAMs' write data and addresses and
+the window's lookup results, from logic placed west of the RAM. These two
+spots are the next causes to take. The repair on the global routes now
+runs in a process of its own for each round, in minutes instead of hours,
+and its cells are legalized without padding, so that the new route after
+it came down to 67 overflows after 45 iterations (att7s) where it had
+stayed near 10,000 (att7r).
 
 12 Power grid and IR budget
 ===========================

@@ -477,9 +477,10 @@ att8        north pins by interface, each on a  first route 1,351, 703, 385,
 att8b       att8, and the drain unit in a       12,293 overflows after
             region east of index RAM 3 over     iteration 5, 9,738 of them
             its pins                            over index RAM 3; stopped
-att9        RAM clock buffers beside the leaf   see below
-            drivers (clock tree from att7's
-            placement)
+att9        RAM clock buffers beside the leaf   first route 14 overflows
+            drivers (clock tree from att7's     after 50 iterations without
+            placement), flow of ``36322e3``     the leaf rule, stopped
+                                                (GRT-0116); see below
 att10       index RAM channels of 18 um         first route 370, 160, 351,
             instead of 10 (``SRL_INDEX_         172, 121, 28, 17 and 11
             CHANNEL``)                          overflows after iterations 10
@@ -541,14 +542,36 @@ lookup results, with their logic placed in the spine west of the RAM.
 Channels of 18 um did not draw that logic into them, and the first route
 settled no better than att9's.
 
-11 Not run
+Run att9. att9 built the clock tree of att7's placement with the RAM clock
+buffers beside the leaf drivers (2,812 hold buffers at the tree, against
+att7's 2,696) and went on into the first global route. That route did not
+settle. With the clock leaf rule it read 530, 341, 241, 204, 28 and 10
+overflows after iterations 20 to 45, gave the rule up on one net after 50
+(GRT-0273), and in the next batch stalled at 16 to 19 after 20 to 35
+iterations; it was stopped there. Without the rule it took the same
+course (1,050, 484, 518, 534, 339, 232, 99, 29 and 18 after iterations 5
+to 45) and ended with 14 overflows of one track (1 on M2, 6 on M4, 7 on
+M6) after 38 minutes, at the two spots, which stops the flow (GRT-0116).
+With ``-allow_congestion`` the route went on, but the incremental route
+that the flow runs after power recovery, with nothing to route, dropped
+the routes, and the estimate on them stopped with EST-0005. A new session
+on the database that the flow writes at GRT-0116 stopped the same way, so
+the repair round cannot start from a congested route. att7's first route,
+from the same placement with the RAM clock buffers at the RAM pins, had
+ended without overflow after 44 iterations, so at 52% the first route
+settles or not on small differences. The flow keeps the leaf rule, with
+which the router routes on, and stops on a congested route. att9 was
+started again with the rule, on the flow of ``36322e3``.
+
+13 Not run
 ==========
 
 No 52% layout was routed in detail to the end, and none reached sign-off.
-att7's rounds of repair and new route on the global routes did not reach
-detailed routing in this record, and neither att4d nor att7d routed to the
-end. The next causes to take are the wiring demand on M2 to M4 in detailed
-routing (section 10), the hold repair on the global routes, which took
-over two hours at 52%, the clock of the index RAMs on the global routes,
-and the logic on both sides of index RAM 0, where the first routes
-stalled.
+No run of this record reached detailed routing after a repair round:
+att7r to att7t were stopped in their new routes, and att9's first route
+did not settle. The repair round in its own process, its legalization
+without padding, the RAM clock taps and aclk's BUFx12 chain were measured
+on global routes and placed wires only. The next causes to take are the
+two spots where the first routes stall, over index RAM 0 and at the
+spine's north-east corner, and the wiring demand on M2 to M4 in detailed
+routing (section 10).
