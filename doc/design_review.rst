@@ -538,11 +538,13 @@ Scorpius-SRL specification unless the interface specification is named.
    * - 41
      - At 52% the first global route settles or not on small differences:
        att7's ended without overflow after 44 iterations, and att9's, from
-       the same placement with other RAM clock taps, ended with 14. A
-       route left congested cannot go on, since the estimate on its routes
-       stops (EST-0005).
+       the same placement with other RAM clock taps, ended with 14, which
+       stopped the flow (GRT-0116).
      - high
-     - Open: the two spots where the last overflows stand, over index RAM
-       0 and at the spine's north-east corner.
+     - Every whole route ends with the congestion it has left, for
+       detailed routing to take (``-allow_congestion``), with no antenna
+       repair on the global routes, whose call cleared that permission
+       (EST-0005). Open: the two spots where the last overflows stand,
+       over index RAM 0 and at the spine's north-east corner.
      - * att9, with and without the clock leaf rule (runs/outline52.rst,
          section 12)

@@ -268,12 +268,12 @@ export SRL_GRT_HOLD_MARGIN     = 0
 export SRL_GRT_RC_SCALE        = 1.3
 
 # Leaf clock nets at twice the width on the global routes (global_route.tcl).
-# At 52 % att9's first route took the same course with the rule (530, 341,
-# 241 and 204 overflows after iterations 20 to 35) and without it (534,
-# 339, 232, 99), so the rule is not what keeps it from settling. With the
-# rule the router gives it up on one net after 50 iterations (GRT-0273)
-# and routes on, where without it the flow stops (GRT-0116).
-export SRL_CLOCK_LEAF_RULE    ?= 1
+# Off at 52 %: att9's first route took the same course with the rule (530,
+# 341, 241 and 204 overflows after iterations 20 to 35) and without it
+# (534, 339, 232, 99), and with the rule the router gives it up on one net
+# after 50 iterations (GRT-0273) and routes the block again. Detailed
+# routing clears the rule anyway (detail_route.tcl).
+export SRL_CLOCK_LEAF_RULE    ?= 0
 
 # Iterations of the repair's own incremental routes, which may end
 # congested, since a whole new route follows each repair
@@ -287,13 +287,16 @@ export SRL_GRT_REPAIR_ITERATIONS ?= 5
 #
 # At 52 % the first routes of att9 and att10 settled at 10 to 19 overflows
 # of one track after 45 to 50 iterations, over index RAM 0 and at the
-# spine's north-east corner, and att9's ended with 14 (GRT-0116). A route
-# left congested cannot go on: with -allow_congestion the flow's
-# incremental route after it dropped the routes, and the estimate on them
-# stopped with EST-0005, as a new session's estimate did on the database
-# of a congested route (att9). The flow therefore needs a first route
-# without overflow.
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+# spine's north-east corner, and att9's ended with 14, which stopped the
+# flow (GRT-0116). Every whole route therefore ends with the congestion it
+# has left (-allow_congestion), and its log reports it. Detailed routing
+# takes a few overflows among the violations that it already meets there.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# No antenna repair on the global routes: the kit has no diode cell
+# (GRT-0246), and the call cleared the router's permission to end
+# congested, so that the estimate after it stopped (EST-0005, att9).
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Sites of padding when the repair's new and resized cells are legalized
 # (global_route_round.tcl). With the placement's one site, legalization

@@ -67,6 +67,19 @@ puts "srl routing: leaf rule ($widths um) on $leaves clock nets"
   puts "srl routing: no leaf rule (SRL_CLOCK_LEAF_RULE = 0)"
 }
 
+# Incremental routes end with the congestion they have left. The flow routes
+# the nets that power recovery changed with an incremental route that does
+# not take GLOBAL_ROUTE_ARGS, and at 52 % the first route ends with a few
+# overflows (config.mk): that incremental route then stopped run att9 with
+# GRT-0116 after its first route had ended with 14.
+rename global_route srl_flow_global_route
+proc global_route {args} {
+  if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+    lappend args -allow_congestion
+  }
+  uplevel 1 [list srl_flow_global_route {*}$args]
+}
+
 # The repair on the global routes keeps its own hold margin (config.mk)
 set ::env(HOLD_SLACK_MARGIN) $::env(SRL_GRT_HOLD_MARGIN)
 puts "srl routing: hold margin $::env(HOLD_SLACK_MARGIN) ps for the repair on the global routes"

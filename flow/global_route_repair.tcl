@@ -38,6 +38,10 @@ proc srl_grt_load {db} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
+
+  # A route read from a database that ended congested serves the estimate
+  # only with this set (EST-0005 otherwise)
+  grt::set_allow_congestion 1
 }
 
 proc srl_grt_report {label} {

@@ -479,7 +479,7 @@ att8b       att8, and the drain unit in a       12,293 overflows after
             its pins                            over index RAM 3; stopped
 att9        RAM clock buffers beside the leaf   first route 14 overflows
             drivers (clock tree from att7's     after 50 iterations without
-            placement), flow of ``36322e3``     the leaf rule, stopped
+            placement)                          the leaf rule, stopped
                                                 (GRT-0116); see below
 att10       index RAM channels of 18 um         first route 370, 160, 351,
             instead of 10 (``SRL_INDEX_         172, 121, 28, 17 and 11
@@ -552,16 +552,19 @@ iterations; it was stopped there. Without the rule it took the same
 course (1,050, 484, 518, 534, 339, 232, 99, 29 and 18 after iterations 5
 to 45) and ended with 14 overflows of one track (1 on M2, 6 on M4, 7 on
 M6) after 38 minutes, at the two spots, which stops the flow (GRT-0116).
-With ``-allow_congestion`` the route went on, but the incremental route
-that the flow runs after power recovery, with nothing to route, dropped
-the routes, and the estimate on them stopped with EST-0005. A new session
-on the database that the flow writes at GRT-0116 stopped the same way, so
-the repair round cannot start from a congested route. att7's first route,
-from the same placement with the RAM clock buffers at the RAM pins, had
-ended without overflow after 44 iterations, so at 52% the first route
-settles or not on small differences. The flow keeps the leaf rule, with
-which the router routes on, and stops on a congested route. att9 was
-started again with the rule, on the flow of ``36322e3``.
+With ``-allow_congestion`` the route went on, but the flow's antenna repair
+after it, which does nothing in this kit (no diode cell, GRT-0246), cleared
+the router's permission to end congested, and the estimate on the routes
+then stopped with EST-0005; a new session on the database that the flow
+writes at GRT-0116 stopped the same way until that permission was given
+again. att7's first route, from the same placement with the RAM clock
+buffers at the RAM pins, had ended without overflow after 44 iterations,
+so at 52% the first route settles or not on small differences. The flow
+now lets every whole route end with the congestion it has left, skips the
+antenna repair on the global routes, gives the permission again in each
+round's session, and leaves the leaf rule off, since with it the router
+routes the whole block again each time it gives the rule up on a net.
+att9 was started again on the flow of these changes.
 
 13 Not run
 ==========
@@ -569,7 +572,8 @@ started again with the rule, on the flow of ``36322e3``.
 No 52% layout was routed in detail to the end, and none reached sign-off.
 No run of this record reached detailed routing after a repair round:
 att7r to att7t were stopped in their new routes, and att9's first route
-did not settle. The repair round in its own process, its legalization
+did not settle, so att9 was started again with the route allowed to end
+congested. The repair round in its own process, its legalization
 without padding, the RAM clock taps and aclk's BUFx12 chain were measured
 on global routes and placed wires only. The next causes to take are the
 two spots where the first routes stall, over index RAM 0 and at the

@@ -76,16 +76,16 @@ congested spots were rejected at global route: the north pins ordered by
 interface emptied the spine's north-east corner but moved more nets over
 index RAM 0 (att8), the drain unit held east of index RAM 3 overflowed
 over that RAM (att8b), and wider index channels changed nothing (att10).
-Run att9, the first route of this flow at 52%, ended with 14 overflows of
-one track after 50 iterations and stopped (GRT-0116), with and without the
-clock leaf rule on the same course; a route left congested cannot go on,
-since the estimate on its routes then stops (EST-0005).
+Run att9's first route ended with 14 overflows of one track after 50
+iterations, with and without the clock leaf rule on the same course, which
+stopped the flow (GRT-0116). Every whole global route now ends with the
+congestion it has left, for detailed routing to take, and att9 was started
+again on that flow.
 
-The flow's defaults are att9's settings at 52%. A first route without
-overflow is what the flow needs next, at the two spots where att9's last
-overflows stood. No 52% layout has yet reached sign-off, and a `make
-signoff` of this commit stops at global routing unless its first route
-settles. The last layout taken through sign-off is
+The flow's defaults are att9's settings at 52%. No 52% layout has yet
+reached sign-off, and no run has carried this flow through its repair
+round and detailed routing, so a `make signoff` of this commit is not
+known to reach a verdict. The last layout taken through sign-off is
 clean3's at 35%, whose figures stand below and in `signoff/pending`.
 The committed views and `runs/signoff.csv` are run clean3's (pending rows
 `srl:rebuilt` and `srl:record`). Each miss stands in `signoff/pending` with
