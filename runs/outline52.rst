@@ -564,7 +564,19 @@ now lets every whole route end with the congestion it has left, skips the
 antenna repair on the global routes, gives the permission again in each
 round's session, and leaves the leaf rule off, since with it the router
 routes the whole block again each time it gives the rule up on a net.
-att9 was started again on the flow of these changes.
+att9 was started again on the flow of these changes (``4858641``, 14
+threads).
+
+On that flow att9's first route ended as before, with 14 overflows after
+50 iterations (2,375 s), and went on. The estimate on it read setup
+-973.1 ps (TNS -131,790 ps) and hold -115.9 ps. The round in its own
+process then took 63 s for the design repair (963 buffers on 518 nets),
+133 s for setup (to -196.6 ps, TNS -12,702 ps) and 135 s for hold (1,307
+buffers, to 0.0 ps, with no margin). With the index RAMs clocked beside
+the leaf drivers the hold repair took a sixth of att7t's time and about
+500 fewer buffers. Legalization moved cells by up to 18.8 um and left the
+wirelength as it was. The new route was running when this record was
+written.
 
 13 Not run
 ==========

@@ -79,8 +79,11 @@ over that RAM (att8b), and wider index channels changed nothing (att10).
 Run att9's first route ended with 14 overflows of one track after 50
 iterations, with and without the clock leaf rule on the same course, which
 stopped the flow (GRT-0116). Every whole global route now ends with the
-congestion it has left, for detailed routing to take, and att9 was started
-again on that flow.
+congestion it has left, for detailed routing to take. On that flow att9's
+repair round took 5.5 minutes in all: setup from -973.1 to -196.6 ps and
+hold from -115.9 to 0.0 ps on the estimate, with 1,307 hold buffers and no
+change of wirelength in legalization; its new route was running when this
+was written.
 
 The flow's defaults are att9's settings at 52%. No 52% layout has yet
 reached sign-off, and no run has carried this flow through its repair
