@@ -575,8 +575,14 @@ process then took 63 s for the design repair (963 buffers on 518 nets),
 buffers, to 0.0 ps, with no margin). With the index RAMs clocked beside
 the leaf drivers the hold repair took a sixth of att7t's time and about
 500 fewer buffers. Legalization moved cells by up to 18.8 um and left the
-wirelength as it was. The new route was running when this record was
-written.
+wirelength as it was. The new route took the first route's course (1,033,
+479, 442, 556, 343 and 250 overflows after iterations 5 to 30) and ended
+with 26 after 50 (2,220 s). On it the estimate read setup -827.3 ps (TNS
+-70,233 ps) and hold -64.4 ps, so the new route gave back most of what the
+repair had won, as on the 35% runs, and far more. Why the first route's
+setup estimate reads -973.1 ps where att7d's read -541.0 ps has not been
+read yet. Detailed routing of att9 had started when this record was
+written; no figure of it is in this record.
 
 13 Not run
 ==========

@@ -70,4 +70,4 @@ att7t,2026-12-25,att7s with SRL_GRT_HOLD_MARGIN=0,5_1 new route after repair 1 s
 att8,2026-12-25,8cc1d0c with the north pins ordered by interface (att7's global placement without pins; 7 threads),5_1 first global route ended with overflow (GRT-0116) after 50 iterations,not read,not read,not read,"1,351 (iteration 5); 66 (iteration 50)",not routed,7210.4 (synthesized),not read
 att8b,2026-12-25,att8 with a drain region east of index RAM 3 (from att7's floorplan),5_1 first global route stopped in iteration 6,not read,not read,not read,"12,293 (iteration 5)",not routed,7210.4 (synthesized),not read
 att10,2026-12-25,ddc63ff with SRL_INDEX_CHANNEL=18 and SRL_GRT_ROUNDS=0 (from att7's floorplan; 4 threads),5_1 first global route stopped after its first 50 iterations (GRT-0273),not read,not read,not read,"370 (iteration 10); 11 (iteration 45)",not routed,7210.4 (synthesized),not read
-att9,2026-12-25,"ddc63ff's clock tree on att7's placement, then the global routes of 4858641 (14 threads; an earlier first route of 36322e3 ended with the same 14 overflows and stopped, GRT-0116)",5_1 new route after repair 1 running when recorded (runs/outline52.rst section 12),-196.6 (SS; estimate after repair 1; -973.1 on the first route),-12701.6 (estimate after repair 1),0.0 (estimate after repair 1 with no margin; -115.9 on the first route),"1,050 (first route iteration 5); 14 (first route iteration 50)",not routed,7210.4 (synthesized),not read
+att9,2026-12-25,"ddc63ff's clock tree on att7's placement, then the global routes of 4858641 (14 threads; an earlier first route of 36322e3 ended with the same 14 overflows and stopped, GRT-0116)",5_2 detailed route running when recorded (runs/outline52.rst section 12),-827.3 (SS; estimate on the new route; -196.6 after repair 1; -973.1 on the first route),-70233.2 (estimate on the new route),-64.4 (estimate on the new route; 0.0 after repair 1 with no margin),"14 (first route iteration 50); 26 (new route iteration 50)",not routed,7210.4 (synthesized),not read

@@ -82,8 +82,9 @@ stopped the flow (GRT-0116). Every whole global route now ends with the
 congestion it has left, for detailed routing to take. On that flow att9's
 repair round took 5.5 minutes in all: setup from -973.1 to -196.6 ps and
 hold from -115.9 to 0.0 ps on the estimate, with 1,307 hold buffers and no
-change of wirelength in legalization; its new route was running when this
-was written.
+change of wirelength in legalization. Its new route ended with 26
+overflows and gave most of that back (setup -827.3 ps, hold -64.4 ps on
+the estimate); its detailed route had started when this was written.
 
 The flow's defaults are att9's settings at 52%. No 52% layout has yet
 reached sign-off, and no run has carried this flow through its repair
