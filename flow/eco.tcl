@@ -125,7 +125,9 @@ scan_en_exception
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -skip_last_gasp -sequence $::env(SETUP_MOVE_SEQUENCE) \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# The kit's hold cells, as in the flow's own hold repairs (hold_cells.tcl)
+source [file join [file dirname [info script]] hold_cells.tcl]
+srl_repair_hold
 
 puts "srl eco: after the repair, on the parasitics read and estimated"
 report_worst_slack -max -digits 1
@@ -139,9 +141,14 @@ report_tns -digits 1
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Cells in the routed layout's violation spots (eco_spread.tcl) get more
+# padding and move with the new cells, so that the route finds room there.
+source [file join [file dirname [info script]] eco_spread.tcl]
+set spread [srl_spread_cells $block]
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $spread $inst]} continue
   set name [$inst getName]
   if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED

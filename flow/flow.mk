@@ -237,6 +237,15 @@ endif
 # ECO_ROUTE_TRIES tries; one that fails otherwise, or leaves more than
 # ECO_ROUTE_VIOLATION_LIMIT violations, is followed by the whole reroute.
 SRL_ECO_ROUTE             ?= whole
+# The ECO's routes run their own number of iterations (the flow's stops
+# after 10). Cells in the spots where the routed layout's detailed route
+# left ECO_SPREAD_MIN violations or more in a bin of ECO_SPREAD_BIN um get
+# ECO_SPREAD_PADDING sites each side (eco_spread.tcl).
+ECO_ROUTE_END_ITERATION   ?= 12
+ECO_SPREAD_DRC            ?= $(FLOW_REPORTS)/5_route_drc.rpt
+ECO_SPREAD_BIN            ?= 5
+ECO_SPREAD_MIN            ?= 10
+ECO_SPREAD_PADDING        ?= 2
 ECO_ROUTE_MARGIN          ?= off
 ECO_ROUTE_TRIES           ?= 3
 ECO_ROUTE_VIOLATION_LIMIT ?= 500
@@ -244,6 +253,7 @@ ECO_ROUTE_VIOLATION_LIMIT ?= 500
 ECO_SCRIPTS  := $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/route_args.tcl $(CURDIR)/flow/eco_nets.tcl \
                 $(CURDIR)/flow/clock_split.tcl $(CURDIR)/flow/aclk_delay.tcl \
                 $(CURDIR)/flow/clock_rules.tcl $(CURDIR)/flow/fastroute.tcl \
+                $(CURDIR)/flow/hold_cells.tcl $(CURDIR)/flow/eco_spread.tcl \
                 $(FLOW_CONFIG) $(CURDIR)/constraints/srl_func.sdc
 
 # The flow's final stage first (a no-op once it stands), then the ECO when
@@ -258,7 +268,9 @@ flow-eco: flow-final
 # (eco_route_fix.tcl), each a stage that restarts from the one before.
 ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
   ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF="$(ECO_SPEF)" \
-  ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) ECO_ROUTE_VIOLATION_LIMIT=$(ECO_ROUTE_VIOLATION_LIMIT)
+  ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) ECO_ROUTE_VIOLATION_LIMIT=$(ECO_ROUTE_VIOLATION_LIMIT) \
+  DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_SPREAD_DRC=$(ECO_SPREAD_DRC) \
+  ECO_SPREAD_BIN=$(ECO_SPREAD_BIN) ECO_SPREAD_MIN=$(ECO_SPREAD_MIN) ECO_SPREAD_PADDING=$(ECO_SPREAD_PADDING)
 
 $(ECO_RESULTS)/eco_routed.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/srl/$(ECO_VARIANT)
@@ -279,7 +291,7 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_routed.odb $(CURDIR)/flow/eco_rou
                             $(CURDIR)/flow/route_args.tcl $(FLOW_CONFIG)
 	rm -f $(ECO_RESULTS)/6_*
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_fix.tcl \
-	  RUN_LOG_NAME_STEM=eco_route_fix ECO_ROUTED_DB=$< ECO_ROUTE_DRC=$(ECO_REPORTS)/eco_route_drc.rpt
+	  DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) RUN_LOG_NAME_STEM=eco_route_fix ECO_ROUTED_DB=$< ECO_ROUTE_DRC=$(ECO_REPORTS)/eco_route_drc.rpt
 	cp $(ECO_RESULTS)/eco_routed.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
