@@ -63,6 +63,12 @@ if {$violations > 0} {
   check_antennas -report_file $::env(REPORTS_DIR)/eco_fix_antennas.log
 }
 
+# A layout from before the flow named the widened memories' flip-flops
+# after the RTL takes those names here, from the list that the ECO's rule
+# copied (register_names.tcl); a newer one has them already.
+source [file join [file dirname [info script]] register_names.tcl]
+srl_register_names $block $::env(RESULTS_DIR)/register_names.txt
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 1
 
-.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-grt flow-final \
+.PHONY: flow-synth flow-names flow-floorplan flow-global-place flow-place flow-grt flow-final \
         flow-timing flow-image flow-early flow-ci \
         check-floorplan check-floorplan-selftest \
         flow-eco routed-checks floorplan-final scan-shift scan-shift-selftest vt-mix vt-mix-selftest \
@@ -36,6 +36,22 @@ OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 1
 
 flow-synth:
 	$(ORFS) synth
+
+# Flip-flops of memories that synthesis widened take their RTL names
+# (scripts/register_names.py): the renamed netlist is the one that sign-off
+# compares (files.synth), and the floorplan's first hook (scan_swap.tcl)
+# renames the database from the same list.
+REGISTER_MEMORIES := u_side.slot_tag:4 u_side.search_match:8
+
+$(FLOW_RESULTS)/1_3_names.v: $(FLOW_RESULTS)/1_2_yosys.v $(CURDIR)/scripts/register_names.py
+	python3 scripts/register_names.py $(foreach m,$(REGISTER_MEMORIES),--memory $(m)) \
+	  $< $@.tmp $(FLOW_RESULTS)/register_names.txt
+	mv $@.tmp $@
+
+flow-names: flow-synth
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/1_3_names.v
+
+flow-floorplan flow-global-place flow-place flow-grt flow-final: flow-names
 
 flow-floorplan:
 	$(ORFS) floorplan
@@ -272,10 +288,11 @@ ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.
   DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_SPREAD_DRC=$(ECO_SPREAD_DRC) \
   ECO_SPREAD_BIN=$(ECO_SPREAD_BIN) ECO_SPREAD_MIN=$(ECO_SPREAD_MIN) ECO_SPREAD_PADDING=$(ECO_SPREAD_PADDING)
 
-$(ECO_RESULTS)/eco_routed.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
+$(ECO_RESULTS)/eco_routed.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_3_names.v $(ECO_SCRIPTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/srl/$(ECO_VARIANT)
 	rm -f $(ECO_RESULTS)/6_* $@
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLOW_RESULTS)/1_synth.odb $(ECO_RESULTS)/
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_3_names.v $(FLOW_RESULTS)/register_names.txt \
+	  $(FLOW_RESULTS)/1_synth.sdc $(FLOW_RESULTS)/1_synth.odb $(ECO_RESULTS)/
 	cp $(FLOW_REPORTS)/scan_chains.rpt $(ECO_REPORTS)/
 	rm -f $(ECO_REPORTS)/eco_access_pins.txt
 	mode=$(SRL_ECO_ROUTE); try=0; \
@@ -288,7 +305,7 @@ $(ECO_RESULTS)/eco_routed.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_whole SRL_ECO_ROUTE=whole SRL_ECO_ROUTE_AFTER=$$mode
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_routed.odb $(CURDIR)/flow/eco_route_fix.tcl \
-                            $(CURDIR)/flow/route_args.tcl $(FLOW_CONFIG)
+                            $(CURDIR)/flow/route_args.tcl $(CURDIR)/flow/register_names.tcl $(FLOW_CONFIG)
 	rm -f $(ECO_RESULTS)/6_*
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_fix.tcl \
 	  DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) RUN_LOG_NAME_STEM=eco_route_fix ECO_ROUTED_DB=$< ECO_ROUTE_DRC=$(ECO_REPORTS)/eco_route_drc.rpt

@@ -5,6 +5,11 @@
 set db     [ord::get_db]
 set block  [ord::get_db_block]
 
+# First the RTL names of the widened memories' flip-flops, from the list
+# that the flow wrote with the renamed netlist (flow.mk, 1_3_names.v)
+source [file join [file dirname [info script]] register_names.tcl]
+srl_register_names $block $::env(RESULTS_DIR)/register_names.txt
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
   set scan_enable [odb::dbNet_create $block scan_en]

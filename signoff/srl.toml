@@ -20,8 +20,10 @@ related_clocks = [["clk", "aclk"]]
 [vars]
 variant = "base"
 
+# synth is the synthesized netlist with the widened memories' flip-flops
+# under their RTL names (flow/flow.mk, scripts/register_names.py)
 [files]
-synth = "build/flow/results/asap7/srl/$variant/1_2_yosys.v"
+synth = "build/flow/results/asap7/srl/$variant/1_3_names.v"
 odb   = "build/flow/results/asap7/srl/$variant/6_final.odb"
 gds   = "build/flow/results/asap7/srl/$variant/6_final.gds"
 
