@@ -23,7 +23,8 @@ first global routing of the full design. Rows 26 to 30 are faults found in
 the plan's floorplan at 52%, and rows 31 to 35 are gaps that the sign-off
 of run clean3 left. Rows 36 to 41 come from the runs at 52%, and rows 42 and
 43 are faults of the RTL at reset, whose tests failed on the RTL before the
-fix. Rows 26, 27 and 32 to 34 are still open. Every case failed
+fix. Row 44 is a fault of the flow that sign-off's rtl check found on the
+first layout of the window split RTL. Rows 26, 27 and 32 to 34 are still open. Every case failed
 against the plan or the specification as it then stood. The fixes of rows 1
 to 30 are in the Scorpius-SRL specification or the Scorpius-SRL interface
 specification, and those of rows 31 and 35 in the flow.
@@ -586,3 +587,19 @@ Scorpius-SRL specification unless the interface specification is named.
        (section 8).
      - * ``scripts/xcheck_reset.sh``, with a ``STATUS`` read, a ``SEED``
          write applied on the empty log, and stores and loads after it
+   * - 44
+     - Synthesis maps the window side's ``slot_tag`` (8 words of 4 bits)
+       and ``search_match`` (2 words of 8 bits) as memories and widens
+       their words (yosys's ``opt_mem_widen``) before it makes flip-flops
+       of them, so the flip-flop ``slot_tag[1][0]`` holds bit 0 of RTL
+       word 4. Sign-off's rtl check pairs registers by name: on att12 it
+       found 2,969 of 7,699 next states differing, 94 RTL registers
+       without a partner and 200 RAM inputs differing, while equiv and
+       gatesim passed.
+     - high
+     - The flow gives those 96 flip-flops the names of the RTL words they
+       hold (``scripts/register_names.py``, ``1_3_names.v``, which
+       sign-off compares, and ``flow/register_names.tcl`` for the
+       database).
+     - * ``signoff run --only rtl,equiv`` on att12's final database with
+         the names applied: both pass (runs/outline52.rst, section 14)

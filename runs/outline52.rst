@@ -780,7 +780,41 @@ frozen RTL (clean3). This is the first sign-off run of the window split
 RTL, and its failure is the first item to read next, before an ECO of
 att12 and the detailed-route violations at the two spots.
 
-14 Not run
+14 The rtl check of att12, read
+===============================
+
+Yosys maps two small unpacked arrays of each window side as memories:
+``slot_tag`` (8 words of 4 bits) and ``search_match`` (2 words of 8 bits).
+Its ``opt_mem_widen`` pass, part of the ``memory`` step of synthesis, joins
+their words into wider ones before ``memory_map`` makes flip-flops of them,
+so att12's netlist holds ``slot_tag[0]`` and ``slot_tag[1]`` of 16 bits and
+one ``search_match[0]`` of 16 bits, where wide word *w* holds RTL words
+4\ *w* to 4\ *w* + 3 (``search_match``: 2\ *w* and 2\ *w* + 1), each in its
+own 4 (8) bits. Sign-off's rtl check reads the RTL without that pass and
+pairs registers by name. ``slot_tag[1][0]`` to ``[3]`` then stood for bit 0
+to 3 of RTL word 4 in the netlist and of RTL word 1 in the RTL, which the
+check lists as differing, and the wide words' bits 4 to 15 found no partner.
+The other points of ``rtl/points.txt`` (unmatched registers, the index
+RAMs' read addresses, ``drop_valid_q`` and the second side's ``drained``
+registers) were not traced one by one; with only the 96 flip-flops below
+renamed, none of them is left. Running
+yosys's ``memory -nomap`` on the window side alone printed the widening
+(``Widening base width of memory slot_tag ... by factor 8`` in that smaller
+context).
+
+``scripts/register_names.py`` gives these 96 flip-flops (two sides, 32 of
+``slot_tag`` and 16 of ``search_match`` each) the names of the RTL words
+they hold, and writes the list that ``flow/register_names.tcl`` applies to
+a database once. On a copy of att12's final database renamed so, with the
+renamed synthesized netlist as ``files.synth``, ``signoff run --only
+rtl,equiv`` passed both: rtl 7 of 7 items in 196 s (24 of 25,464 compare
+points, the banks' ``result_parity_error``, rest on 20,000 random cycles
+as before), equiv 6 of 6 in 41 s. The flow now writes the renamed netlist
+(``1_3_names.v``, which sign-off compares) after synthesis and renames the
+database in the floorplan's first hook; the ECO renames a layout from
+before that step, such as att12.
+
+15 Not run
 ==========
 
 No 52% layout has been routed in detail to the end, and none has reached
