@@ -123,8 +123,26 @@ scan_en_exception
 # Slew and capacitance first: detailed routing and extraction move them
 # from what the repair on global routes saw.
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -skip_last_gasp -sequence $::env(SETUP_MOVE_SEQUENCE) \
-  -repair_tns $::env(TNS_END_PERCENT) -verbose
+
+# repair_design buffers a net on its placement estimate, so a routed net
+# that the route detoured keeps its slew: on att12, after the call above,
+# an AOI211x1 still drove 27.8 fF at 406 ps into the worst setup path
+# (-99.5 ps after a whole setup repair). Long nets are buffered by their
+# length (ECO_MAX_WIRE_LENGTH um), and every driver whose slew on the
+# routed parasitics still stands over ECO_SLEW_BUFFER_LIMIT ps gets a
+# buffer beside it (eco_slew.tcl). Probes on att12's final database, on
+# sign-off's parasitics: the whole setup repair after both ended at
+# +0.4 ps and hold at +8.0 ps; after the length buffers alone at -39.9 ps,
+# after the slew buffers alone at -59.0 ps, and after neither at -99.5 ps.
+repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -verbose
+source [file join [file dirname [info script]] eco_slew.tcl]
+srl_slew_buffers $::env(ECO_SLEW_BUFFER_LIMIT) $::env(ECO_SLEW_BUFFER_CELL)
+
+# The whole setup repair: every failing endpoint, buffering and cloning
+# among the moves, and the last gasp. With the flow's own sequence and 10%
+# of the endpoints, att12's worst path stayed at -93.7 ps.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_SEQUENCE) \
+  -repair_tns 100 -verbose
 # The kit's hold cells, as in the flow's own hold repairs (hold_cells.tcl)
 source [file join [file dirname [info script]] hold_cells.tcl]
 srl_repair_hold

@@ -258,6 +258,14 @@ SRL_ECO_ROUTE             ?= whole
 # left ECO_SPREAD_MIN violations or more in a bin of ECO_SPREAD_BIN um get
 # ECO_SPREAD_PADDING sites each side (eco_spread.tcl).
 ECO_ROUTE_END_ITERATION   ?= 12
+# Before the setup repair: long nets buffered by length (um), and a buffer
+# beside each driver still over the slew limit (ps) on the routed
+# parasitics (eco.tcl, eco_slew.tcl); the setup repair's margin (ps) and moves
+ECO_MAX_WIRE_LENGTH       ?= 80
+ECO_SLEW_BUFFER_LIMIT     ?= 280
+ECO_SLEW_BUFFER_CELL      ?= BUFx6f_ASAP7_75t_SL
+ECO_SETUP_MARGIN          ?= 10
+ECO_SETUP_SEQUENCE        ?= unbuffer,sizeup,swap,buffer,clone,vt_swap
 ECO_SPREAD_DRC            ?= $(FLOW_REPORTS)/5_route_drc.rpt
 ECO_SPREAD_BIN            ?= 5
 ECO_SPREAD_MIN            ?= 10
@@ -269,7 +277,7 @@ ECO_ROUTE_VIOLATION_LIMIT ?= 500
 ECO_SCRIPTS  := $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/route_args.tcl $(CURDIR)/flow/eco_nets.tcl \
                 $(CURDIR)/flow/clock_split.tcl $(CURDIR)/flow/aclk_delay.tcl \
                 $(CURDIR)/flow/clock_rules.tcl $(CURDIR)/flow/fastroute.tcl \
-                $(CURDIR)/flow/hold_cells.tcl $(CURDIR)/flow/eco_spread.tcl \
+                $(CURDIR)/flow/hold_cells.tcl $(CURDIR)/flow/eco_spread.tcl $(CURDIR)/flow/eco_slew.tcl \
                 $(FLOW_CONFIG) $(CURDIR)/constraints/srl_func.sdc
 
 # The flow's final stage first (a no-op once it stands), then the ECO when
@@ -286,7 +294,10 @@ ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.
   ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF="$(ECO_SPEF)" \
   ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) ECO_ROUTE_VIOLATION_LIMIT=$(ECO_ROUTE_VIOLATION_LIMIT) \
   DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_SPREAD_DRC=$(ECO_SPREAD_DRC) \
-  ECO_SPREAD_BIN=$(ECO_SPREAD_BIN) ECO_SPREAD_MIN=$(ECO_SPREAD_MIN) ECO_SPREAD_PADDING=$(ECO_SPREAD_PADDING)
+  ECO_SPREAD_BIN=$(ECO_SPREAD_BIN) ECO_SPREAD_MIN=$(ECO_SPREAD_MIN) ECO_SPREAD_PADDING=$(ECO_SPREAD_PADDING) \
+  ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) ECO_SLEW_BUFFER_LIMIT=$(ECO_SLEW_BUFFER_LIMIT) \
+  ECO_SLEW_BUFFER_CELL=$(ECO_SLEW_BUFFER_CELL) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE)
 
 $(ECO_RESULTS)/eco_routed.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_3_names.v $(ECO_SCRIPTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/srl/$(ECO_VARIANT)
