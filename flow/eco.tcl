@@ -101,7 +101,18 @@ foreach layer {M4 M6} {
 source [file join [file dirname [info script]] clock_rules.tcl]
 utl::info FLW 996 "ECO: non-default rule cleared on [srl_clear_clock_rules] clock nets."
 
-global_route -start_incremental
+# The global route after the repair: whole by default (ECO_GLOBAL_ROUTE).
+# On att12_eco the incremental route's guides gave 128,197 and 97,871
+# violations after the detailed route's iterations 0 and 1, where the
+# flow's whole route of att12 had given 59,021 and 31,464; on clean3 the
+# two had been alike (50,613 and 49,887 after iteration 0).
+set grt_mode $::env(ECO_GLOBAL_ROUTE)
+if {$grt_mode ni {whole incremental}} {
+  utl::error FLW 969 "ECO: ECO_GLOBAL_ROUTE is $grt_mode, not whole or incremental"
+}
+if {$grt_mode eq "incremental"} {
+  global_route -start_incremental
+}
 
 # Clock leaves whose registers lie far apart get a buffer for each group
 # (clock_split.tcl): the tree builder left leaves of up to 120 um under the
@@ -200,7 +211,10 @@ foreach inst [$block getInsts] {
 # on one of the new hold buffers' nets on grid5r2's global routes, each
 # time at the same net; a whole new global route after it ended without
 # overflow in 9 minutes.
-if {[catch {global_route -end_incremental} message]} {
+if {$grt_mode eq "whole"} {
+  utl::info FLW 968 "ECO: routing the whole block globally."
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+} elseif {[catch {global_route -end_incremental} message]} {
   utl::warn FLW 997 "ECO: incremental global route failed ($message); routing the whole block globally again."
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 }

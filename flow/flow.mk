@@ -257,7 +257,11 @@ SRL_ECO_ROUTE             ?= whole
 # after 10). Cells in the spots where the routed layout's detailed route
 # left ECO_SPREAD_MIN violations or more in a bin of ECO_SPREAD_BIN um get
 # ECO_SPREAD_PADDING sites each side (eco_spread.tcl).
-ECO_ROUTE_END_ITERATION   ?= 12
+ECO_ROUTE_END_ITERATION   ?= 10
+# The global route after the repair (whole or incremental, eco.tcl), and a
+# violation report of the detailed route after every so many iterations
+ECO_GLOBAL_ROUTE          ?= whole
+ECO_DRC_REPORT_STEP       ?= 1
 # Before the setup repair: long nets buffered by length (um), and a buffer
 # beside each driver still over the slew limit (ps) on the routed
 # parasitics (eco.tcl, eco_slew.tcl); the setup repair's margin (ps) and moves
@@ -297,7 +301,8 @@ ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.
   ECO_SPREAD_BIN=$(ECO_SPREAD_BIN) ECO_SPREAD_MIN=$(ECO_SPREAD_MIN) ECO_SPREAD_PADDING=$(ECO_SPREAD_PADDING) \
   ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) ECO_SLEW_BUFFER_LIMIT=$(ECO_SLEW_BUFFER_LIMIT) \
   ECO_SLEW_BUFFER_CELL=$(ECO_SLEW_BUFFER_CELL) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE)
+  ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE) \
+  ECO_DRC_REPORT_STEP=$(ECO_DRC_REPORT_STEP)
 
 $(ECO_RESULTS)/eco_routed.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_3_names.v $(ECO_SCRIPTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/srl/$(ECO_VARIANT)

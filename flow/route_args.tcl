@@ -7,7 +7,9 @@
 proc srl_route_args {drc_report maze_log} {
   set args [list -output_drc $drc_report -output_maze $maze_log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  foreach {var flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+  # A violation report after every ECO_DRC_REPORT_STEP iterations as well
+  foreach {var flag} {ECO_DRC_REPORT_STEP -drc_report_iter_step
+                      OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
                       VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DISABLE_VIA_GEN -disable_via_gen
                       REPAIR_PDN_VIA_LAYER -repair_pdn_vias} {
     if {[info exists ::env($var)] && $::env($var) ne ""} {

@@ -98,7 +98,7 @@ The targets are listed in the following table.
 | `make model` | the Murphi models of the ordering and replay rules |
 | `make signoff` | the whole flow to GDS, the ECO on the routed layout, the views, the full `signoff run` of the ECO's variant `base_eco`, and the project's own checks of that layout |
 | `make signoff-record` | the same sign-off run, writing `runs/signoff.csv` |
-| `make flow-eco` | the ECO as stages of their own, into the variant `base_eco`: aclk's delay, slew, setup and hold repair of the routed layout on the flow's extraction, the incremental global route and a whole detailed route on its guides (`flow/eco.tcl`; `SRL_ECO_ROUTE=incremental` routes only the changed nets, which has not converged, `runs/eco_incremental.rst`); then the route fix, which routes the nets of any violation left again, and fill (`flow/eco_route_fix.tcl`) |
+| `make flow-eco` | the ECO as stages of their own, into the variant `base_eco`: aclk's delay, slew repair, buffers on long nets and beside each driver still over 280 ps on the routed parasitics (`flow/eco_slew.tcl`), a setup repair of every failing endpoint and hold repair on the kit's hold cells, on the flow's extraction or sign-off's (`ECO_SPEF_DIR`); two sites of padding for the cells where the routed layout's detailed route left its violations (`flow/eco_spread.tcl`), the incremental global route and a whole detailed route on its guides (`flow/eco.tcl`; `SRL_ECO_ROUTE=incremental` routes only the changed nets, which has not converged, `runs/eco_incremental.rst`); then the route fix, which routes the nets of any violation left again, the RTL names of the widened memories' flip-flops on a layout from before the flow gave them (`flow/register_names.tcl`), and fill (`flow/eco_route_fix.tcl`) |
 | `make views` | the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of each mode, pin order) under `build/views/`; those read as text are committed in `views/` (`make views-commit`), and sign-off compares them with the ones built (`[[rebuilt]]`) |
 | `make views-check` | each corner's Liberty model against the block's own timing of the routed layout at the ports, and the LEF's pins against their edges |
 | `make crossing-report` | the signal nets across each floorplan cut against the horizontal tracks there, and the cell area of each region, on a placed database |
