@@ -212,7 +212,13 @@ foreach inst [$block getInsts] {
 # time at the same net; a whole new global route after it ended without
 # overflow in 9 minutes.
 if {$grt_mode eq "whole"} {
-  utl::info FLW 968 "ECO: routing the whole block globally."
+  # Every signal net loses its wires first: with them kept, the global
+  # router took them as blockages and routed only the changed nets (on
+  # att12_eco 211,367 um with 6,545 overflows, where the flow's route of
+  # att12 had 1,005,216 um without overflow).
+  source [file join [file dirname [info script]] route_args.tcl]
+  set destroyed [srl_destroy_wires [$block getNets]]
+  utl::info FLW 968 "ECO: wires of $destroyed signal nets destroyed; routing the whole block globally."
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 } elseif {[catch {global_route -end_incremental} message]} {
   utl::warn FLW 997 "ECO: incremental global route failed ($message); routing the whole block globally again."

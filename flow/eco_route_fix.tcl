@@ -51,7 +51,14 @@ dict for {name _} $names {
 }
 utl::info FLW 985 "ECO route fix: $violations violations in the ECO's route, on [llength $nets] signal nets."
 
-if {$violations > 0} {
+# A route that left more than ECO_ROUTE_FIX_LIMIT violations is not routed
+# again here: routing its nets again takes as long as a whole route. The
+# layout goes on with its violations, which sign-off's routing, LVS and DRC
+# checks then report.
+set limit $::env(ECO_ROUTE_FIX_LIMIT)
+if {$violations > $limit} {
+  utl::warn FLW 983 "ECO route fix: $violations violations, over $limit; the nets are not routed again."
+} elseif {$violations > 0} {
   remove_fillers
   source [file join [file dirname [info script]] route_args.tcl]
   set destroyed [srl_destroy_wires $nets]

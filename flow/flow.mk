@@ -262,6 +262,9 @@ ECO_ROUTE_END_ITERATION   ?= 10
 # violation report of the detailed route after every so many iterations
 ECO_GLOBAL_ROUTE          ?= whole
 ECO_DRC_REPORT_STEP       ?= 1
+# The route fix routes the nets of the ECO route's violations again only if
+# there are at most this many (eco_route_fix.tcl)
+ECO_ROUTE_FIX_LIMIT       ?= 500
 # Before the setup repair: long nets buffered by length (um), and a buffer
 # beside each driver still over the slew limit (ps) on the routed
 # parasitics (eco.tcl, eco_slew.tcl); the setup repair's margin (ps) and moves
@@ -324,7 +327,8 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_routed.odb $(CURDIR)/flow/eco_rou
                             $(CURDIR)/flow/route_args.tcl $(CURDIR)/flow/register_names.tcl $(FLOW_CONFIG)
 	rm -f $(ECO_RESULTS)/6_*
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_fix.tcl \
-	  DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) RUN_LOG_NAME_STEM=eco_route_fix ECO_ROUTED_DB=$< ECO_ROUTE_DRC=$(ECO_REPORTS)/eco_route_drc.rpt
+	  DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_ROUTE_FIX_LIMIT=$(ECO_ROUTE_FIX_LIMIT) \
+	  RUN_LOG_NAME_STEM=eco_route_fix ECO_ROUTED_DB=$< ECO_ROUTE_DRC=$(ECO_REPORTS)/eco_route_drc.rpt
 	cp $(ECO_RESULTS)/eco_routed.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
