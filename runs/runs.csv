@@ -76,3 +76,6 @@ u35,2026-12-26,f88a27a with SRL_CORE_UTILIZATION=35 (6 threads),5_2 detailed rou
 att11c10,2026-12-26,probe on att11's repaired database: the new route with -critical_nets_percentage 10,5_1 new route after repair 1 (probe),-381.8 (SS; estimate on the new route),-52447.5,-129.2,69 (after 50 iterations),not routed,as att11,as att11
 att11c30,2026-12-26,probe on att11's repaired database: the new route with -critical_nets_percentage 30,5_1 new route after repair 1 (probe),-424.5 (SS; estimate on the new route),-43986.1,-89.3,68 (after 50 iterations),not routed,as att11,as att11
 att12,2026-12-26,"6bb2267 (the kit's hold cells for hold repair) from att11's placement (stages up to 3_place; 3 threads to global routing, 14 in detailed routing)","6 final layout and signoff run on it, no ECO (SIGNOFF FAIL; runs/outline52.rst section 13)",-202.1 (SS; signoff on the routed layout; -297.3 estimate on the new route; -36.2 after repair 1; -404.3 on the first route),-14090 (signoff; -19232.6 estimate on the new route),"-34.5 (FF; signoff; -77.3 estimate on the new route; 0.0 after repair 1; -108.5 on the first route; +1.4 after the tree with 1,290 hold cells)",0 (first route); 0 (new route),"59,021 (iteration 0); 12,725 (3); 2,767 (10, final)","8594 cells without fill (signoff); die 25,885",as att11
+att12_eco1,2026-12-26,"2e491bd (ECO of att12: spread, hold cells; the ECO's old setup repair)",ECO repair on att12's final database with sign-off's parasitics; stopped at the start of detailed routing,-93.7 (SS; ECO estimate on sign-off's parasitics after the repair; -202.1 before),-421.7,"-6.9 (1,058 hold buffers)",not read (incremental route),not routed (stopped),as att12,as att12
+att12_eco2,2026-12-26,"a1aec8a (ECO: length and slew buffers, whole setup repair)","ECO repair, incremental global route, whole detailed route; stopped after iteration 1",-0.5 (SS; ECO estimate after the repair),-0.5,+8.0 (565 hold cells),not read (incremental route),"128,197 (iteration 0); 97,871 (1); stopped","as att12 plus 1,434 length, 86 slew and 565 hold buffers",as att12
+att12_eco3,2026-12-26,"28825a3 (ECO: whole global route, wires kept)",ECO repair and whole global route with the routed wires in place; stopped in detailed iteration 0,-0.5 (SS; ECO estimate after the repair),-0.5,+8.0,"6,545 (211,367 um: only the changed nets routed)",not counted (stopped),as att12_eco2,as att12
