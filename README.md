@@ -23,10 +23,12 @@ run` on that layout, with no ECO, gave `SIGNOFF FAIL`: 20 checks passed,
 gatesim, bench, equiv, power and IR among them; rtl, routing, DRC, LVS and
 goals failed (goals only on the die-area pending row, now removed since the
 die meets its limit); slack (setup -202.1 ps at SS, hold -34.5 ps at FF),
-clocks, electrical, rebuilt and record are open. The rtl check's failure
-(94 registers without a partner) has not been read yet
-(`runs/outline52.rst`, section 13; layout picture
-`runs/srl_route_att12.png`).
+clocks, electrical, rebuilt and record are open (`runs/outline52.rst`,
+section 13). The rtl check failed because synthesis had widened the words
+of two small memories of each window side, so 96 flip-flops carried the
+names of other RTL words; the flow now gives them their RTL names
+(`scripts/register_names.py`, review row 44), and on att12's layout
+renamed so, sign-off's rtl and equiv checks pass (section 14).
 
 The last layout whose sign-off passed every check but its pending rows is run clean3's (RTL `3d704f6`, an
 outline at 34.8% starting utilization, die 358.560 x 92.880 um, 33,303.1
