@@ -997,64 +997,73 @@ detailed route. They are listed in the following table, with their
 records in ``runs/outline52.rst``. Runs 8 to 11 kept the floorplan and
 bus arrangement of the first layout and are not counted.
 
-=======  ==========================================  ============================
-Run      Change and measured cause                   Result
-=======  ==========================================  ============================
-u52      frozen RTL and flow at 52% (baseline)       spine edges 101% and 106%
-                                                     of their tracks, top level
-                                                     of global placement at 92%
-u52p     frozen RTL, one site of padding in global   spine edges 105% and 101%,
-         placement and none in legalization          global routing overflow
-         (baseline)                                  24,760 and rising, stopped
-u52w     window slots in the bank channels, frozen   channels 45 to 48% full,
-         RTL (study)                                 spine edges 142% and 146%
-a1, a2   attempt 1: window split by side, slots      spine edges 145 to 150% at
-         in the channels, each side's logic over     placement, not routed
-         its banks (a2)
-att2     attempt 2: return chains kept as modules    merged results cross, spine
-         and held with their banks, window as a2     edges 157% and 150%
-att3     attempt 3: return chains as att2, window    spine edges 93% and 87%,
-         sides left in the spine                     global routing overflow
-                                                     619 after 25 iterations,
-                                                     stopped
-att4     as att3, bank channels of 8 um in place     spine edges 83% and 80%,
-         of 14, so the spine is 24 um wider          first global route without
-                                                     overflow, repair on it not
-                                                     finished
-att6     as att4, clock gates copied for groups of   mean clk arrival at SS 396.5
-         registers within 60 um, since the tree      ps placed (att4 489.9), first
-         builder delayed the ungated tree to meet    route stalled at 2
-         the gates' wide subtrees                    overflows over index RAM 0
-att7     as att6, one site of padding in             first route without overflow
-         legalization, since att4d's detailed        after 44 iterations; new
-         route failed at the pins on M2 to M4        route after the repair
-                                                     overflowed by 9,488; without
-                                                     repair 18,051 violations
-                                                     after five iterations of
-                                                     detailed routing (att7d)
-att8     as att7, north pins ordered by interface,   north-east corner cleared,
-         since 480 of the 516 north pins stood in    but more nets crossed index
-         the east 70 um of the edge                  RAM 0 and the first route
-                                                     ended with 66 overflows
-att8b    as att8, drain unit east of index RAM 3     12,293 overflows over index
-         over its pins, since its port nets ran      RAM 3 after five
-         back over bank 4                            iterations, stopped
-att10    as att7, index channels of 18 um, to hold   first route no better than
-         the index RAMs' input logic west of RAM 0   att7's
-att9     as att7, RAM clock buffers beside the       first route ended with 14
-         leaf drivers, since index RAM 3's clock     overflows at the two spots
-         came 91 ps late on the global routes        (GRT-0116)
-att11    the RTL with the core reset fixes, from     first route 69 overflows,
-         synthesis, on the flow of att9              new route 63 (setup -445.1
-                                                     ps, hold -153.5 ps
-                                                     estimated)
-att12    as att11, the kit's hold cells for hold     first and new routes without
-         repair, since 1,470 of the tree's 2,620     overflow in under 8 minutes
-         hold buffers stood on input chains near     each; detailed route left
-         the clustered north pins                    2,767 violations; sign-off
-                                                     setup -202.1 ps, hold -34.5
-                                                     ps, before any ECO
-=======  ==========================================  ============================
+=========  ==========================================  ============================
+Run        Change and measured cause                   Result
+=========  ==========================================  ============================
+u52        frozen RTL and flow at 52% (baseline)       spine edges 101% and 106%
+                                                       of their tracks, top level
+                                                       of global placement at 92%
+u52p       frozen RTL, one site of padding in global   spine edges 105% and 101%,
+           placement and none in legalization          global routing overflow
+           (baseline)                                  24,760 and rising, stopped
+u52w       window slots in the bank channels, frozen   channels 45 to 48% full,
+           RTL (study)                                 spine edges 142% and 146%
+a1, a2     attempt 1: window split by side, slots      spine edges 145 to 150% at
+           in the channels, each side's logic over     placement, not routed
+           its banks (a2)
+att2       attempt 2: return chains kept as modules    merged results cross, spine
+           and held with their banks, window as a2     edges 157% and 150%
+att3       attempt 3: return chains as att2, window    spine edges 93% and 87%,
+           sides left in the spine                     global routing overflow
+                                                       619 after 25 iterations,
+                                                       stopped
+att4       as att3, bank channels of 8 um in place     spine edges 83% and 80%,
+           of 14, so the spine is 24 um wider          first global route without
+                                                       overflow, repair on it not
+                                                       finished
+att6       as att4, clock gates copied for groups of   mean clk arrival at SS 396.5
+           registers within 60 um, since the tree      ps placed (att4 489.9), first
+           builder delayed the ungated tree to meet    route stalled at 2
+           the gates' wide subtrees                    overflows over index RAM 0
+att7       as att6, one site of padding in             first route without overflow
+           legalization, since att4d's detailed        after 44 iterations; new
+           route failed at the pins on M2 to M4        route after the repair
+                                                       overflowed by 9,488; without
+                                                       repair 18,051 violations
+                                                       after five iterations of
+                                                       detailed routing (att7d)
+att8       as att7, north pins ordered by interface,   north-east corner cleared,
+           since 480 of the 516 north pins stood in    but more nets crossed index
+           the east 70 um of the edge                  RAM 0 and the first route
+                                                       ended with 66 overflows
+att8b      as att8, drain unit east of index RAM 3     12,293 overflows over index
+           over its pins, since its port nets ran      RAM 3 after five
+           back over bank 4                            iterations, stopped
+att10      as att7, index channels of 18 um, to hold   first route no better than
+           the index RAMs' input logic west of RAM 0   att7's
+att9       as att7, RAM clock buffers beside the       first route ended with 14
+           leaf drivers, since index RAM 3's clock     overflows at the two spots
+           came 91 ps late on the global routes        (GRT-0116)
+att11      the RTL with the core reset fixes, from     first route 69 overflows,
+           synthesis, on the flow of att9              new route 63 (setup -445.1
+                                                       ps, hold -153.5 ps
+                                                       estimated)
+att12      as att11, the kit's hold cells for hold     first and new routes without
+           repair, since 1,470 of the tree's 2,620     overflow in under 8 minutes
+           hold buffers stood on input chains near     each; detailed route left
+           the clustered north pins                    2,767 violations; sign-off
+                                                       setup -202.1 ps, hold -34.5
+                                                       ps, before any ECO
+att12_eco  ECO of att12: length and slew buffers, a    repair to setup -0.5 ps and
+           setup repair of every endpoint, two sites   hold +8.0 ps estimated;
+           of padding in the violation spot, since     whole route without
+           the repair had left a detoured net at 406   overflow; detailed route
+           ps and -93.7 ps, and the spot held 2,300    left 4,728 violations, the
+           of att12's 2,767 violations                 spot about 2,100 and the
+                                                       north edge's 1,700; sign-off
+                                                       setup -356.1 ps on the new
+                                                       routes, hold -34.9 ps
+=========  ==========================================  ============================
 
 The first attempt split the window by side, but a side's own interface is
 wider than the bank write buses that it kept inside the channels. Flat

@@ -79,3 +79,4 @@ att12,2026-12-26,"6bb2267 (the kit's hold cells for hold repair) from att11's pl
 att12_eco1,2026-12-26,"2e491bd (ECO of att12: spread, hold cells; the ECO's old setup repair)",ECO repair on att12's final database with sign-off's parasitics; stopped at the start of detailed routing,-93.7 (SS; ECO estimate on sign-off's parasitics after the repair; -202.1 before),-421.7,"-6.9 (1,058 hold buffers)",not read (incremental route),not routed (stopped),as att12,as att12
 att12_eco2,2026-12-26,"a1aec8a (ECO: length and slew buffers, whole setup repair)","ECO repair, incremental global route, whole detailed route; stopped after iteration 1",-0.5 (SS; ECO estimate after the repair),-0.5,+8.0 (565 hold cells),not read (incremental route),"128,197 (iteration 0); 97,871 (1); stopped","as att12 plus 1,434 length, 86 slew and 565 hold buffers",as att12
 att12_eco3,2026-12-26,"28825a3 (ECO: whole global route, wires kept)",ECO repair and whole global route with the routed wires in place; stopped in detailed iteration 0,-0.5 (SS; ECO estimate after the repair),-0.5,+8.0,"6,545 (211,367 um: only the changed nets routed)",not counted (stopped),as att12_eco2,as att12
+att12_eco,2026-12-26,"edf46f1 (ECO of att12: length and slew buffers, whole setup repair, spread, whole global route from a block without wires; 14 threads)",6 final layout of the ECO and signoff run on it (SIGNOFF FAIL; runs/outline52.rst section 15),-356.1 (SS; signoff; -0.5 ECO estimate after the repair on att12's routes),-46840 (signoff),-34.9 (FF; signoff; +8.0 ECO estimate with 565 hold cells),0 (whole global route after 50 extra iterations),"73,202 (iteration 0); 21,755 (3); 4,728 (10, final; route fix over its limit)","8888 cells without fill (signoff); die 25,885",as att12 plus the ECO's buffers

@@ -28,7 +28,15 @@ section 13). The rtl check failed because synthesis had widened the words
 of two small memories of each window side, so 96 flip-flops carried the
 names of other RTL words; the flow now gives them their RTL names
 (`scripts/register_names.py`, review row 44), and on att12's layout
-renamed so, sign-off's rtl and equiv checks pass (section 14).
+renamed so, sign-off's rtl and equiv checks pass (section 14). An ECO of
+att12 (variant att12_eco, flow of `edf46f1`) repaired setup to -0.5 ps and
+hold to +8.0 ps on sign-off's parasitics of att12's routes, padded the
+cells of the route's violation spot and routed the whole block again:
+the global route ended without overflow, the detailed route with 4,728
+violations (picture `runs/srl_route_att12_eco.png`), and `signoff run` gave
+`SIGNOFF FAIL` with 22 checks passed, rtl, equiv and goals among them,
+routing, DRC and LVS failed, and setup at -356.1 ps and hold at -34.9 ps on
+the new routes (section 15). att12 stays the layout of record.
 
 The last layout whose sign-off passed every check but its pending rows is run clean3's (RTL `3d704f6`, an
 outline at 34.8% starting utilization, die 358.560 x 92.880 um, 33,303.1
@@ -44,7 +52,7 @@ of at most 26,500 um2, which the flow's defaults build. What was tried at
 that outline, and what each run measured, is in `runs/outline52.rst` and
 section 11.4 of the specification; every run is in `runs/runs.csv`. The
 layout figures in the table below are clean3's where no other run is named,
-since att12's layout has not had its ECO. A `make signoff` of this commit
+since neither att12 nor its ECO has passed routing and DRC. A `make signoff` of this commit
 from a clean checkout has not been run; att12 was built from att11's
 placement stage by stage (`runs/outline52.rst`, section 13).
 
