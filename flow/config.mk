@@ -146,6 +146,22 @@ export PLACE_DENSITY           = 0.66
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
+# Keep-out cells can thin global placement in given spots (place_spots.tcl,
+# global_place.tcl): SRL_PLACE_SPOTS is a list of {x0 y0 x1 y1 coverage}
+# in um, empty by default. On att12, 2,418 of the route's 2,767 violations
+# after iteration 10 stood in x 100 to 130, y 20 to 60 um, between log bank
+# 3 and index RAM 0, where global placement had packed wide AND-OR cells
+# (OA33x2, OA222x2, OA22x2) on select nets of 20 to 40 loads: 16 to 17
+# signal pins per um2 against 13 to 14 elsewhere in the spine, at the same
+# cell area. Run att14 kept 45% of each row out there ({104 26 124 58 0.45}
+# {124 38 133 58 0.45}): 9 pins per um2 in the spot, but the first global
+# route took 19 minutes with setup at -659.8 ps where att13's, on the same
+# floorplan without them, took 7.5 with -352.0 ps, and its first repair left
+# -246.6 ps against att13's -27.5 (runs/outline52.rst, section 17).
+export PRE_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/global_place.tcl
+export SRL_PLACE_SPOTS        ?=
+export SRL_PLACE_SPOT_CELL     = DECAPx10_ASAP7_75t_R
+
 # The routability loop did not reach its target within a 9-minute global
 # placement, which the CI budget cannot hold. Congestion is judged at
 # global routing instead.
@@ -314,9 +330,17 @@ export SRL_GRT_REPAIR_PADDING  = 0
 # (global_route_repair.tcl). On run grid5 the new route after one repair
 # read setup -106.1 ps and hold -30.6 ps, and after a second -27.3 and
 # -19.5 ps (runs/grt1.rst, section 14).
-# At 52 % a round takes about an hour, most of it the new route, so one
-# round is made, and detailed routing starts from its new route (att9).
-export SRL_GRT_ROUNDS          = 1
+# At 52 % a round took about an hour on att9, most of it the new route, so
+# one round was made. Since the kit's hold cells (att12) a whole route takes
+# about 8 minutes and a repair about 6, and att12's new route after one
+# repair read setup -297.3 ps and hold -77.3 ps, so two rounds are made,
+# and detailed routing starts from the second new route.
+export SRL_GRT_ROUNDS          = 2
+
+# Margins of the repair's slew and capacitance fixes on the global routes,
+# in percent of the library's limits (global_route_repair.tcl)
+export SRL_GRT_SLEW_MARGIN     = 20
+export SRL_GRT_CAP_MARGIN      = 10
 
 # Layer adjustment of M4 and M6 for the new routes after the repairs
 # (global_route_repair.tcl); the first route keeps fastroute.tcl's 0.15.

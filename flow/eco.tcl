@@ -87,6 +87,41 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
+# ECO_REPAIR = vt: setup by threshold voltage alone (eco_vt.tcl). No cell
+# moves and no pin changes shape, so every wire stays, and the routed
+# database goes on to the route fix (eco_route_fix.tcl) with the routed
+# layout's own violation report (ECO_SPREAD_DRC), whose nets it routes
+# again if they are few enough. Any net whose pins changed is an error.
+if {$::env(ECO_REPAIR) ni {full vt}} {
+  utl::error FLW 915 "ECO: ECO_REPAIR is $::env(ECO_REPAIR), not full or vt"
+}
+if {$::env(ECO_REPAIR) eq "vt"} {
+  source [file join [file dirname [info script]] eco_vt.tcl]
+  srl_vt_swap_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_VT_HOLD_MARGIN) $::env(ECO_VT_SLVT_LIMIT) \
+    $::env(ECO_VT_ROUNDS)
+  puts "srl eco: after the threshold voltage swaps, on the parasitics read"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [net_signature $net]} {
+      incr changed
+    }
+  }
+  if {$changed > 0} {
+    utl::error FLW 916 "ECO: $changed nets changed pins in a threshold voltage repair"
+  }
+  if {![file readable $::env(ECO_SPREAD_DRC)]} {
+    utl::error FLW 917 "ECO: no violation report $::env(ECO_SPREAD_DRC) of the routed layout"
+  }
+  file copy -force $::env(ECO_SPREAD_DRC) $::env(REPORTS_DIR)/eco_route_drc.rpt
+  write_db $::env(RESULTS_DIR)/eco_routed.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/eco_routed.sdc
+  exit
+}
+
 # The global routes as the flow left them: its layer adjustments, with M4
 # and M6 as for the new routes after the repairs (global_route_repair.tcl)
 source $::env(FASTROUTE_TCL)

@@ -274,6 +274,14 @@ ECO_SLEW_BUFFER_CELL      ?= BUFx6f_ASAP7_75t_SL
 ECO_SETUP_MARGIN          ?= 10
 ECO_SETUP_SEQUENCE        ?= unbuffer,sizeup,swap,buffer,clone,vt_swap
 ECO_SPREAD_DRC            ?= $(FLOW_REPORTS)/5_route_drc.rpt
+# The repair: full (the steps above, with a new route), or vt (setup by
+# threshold voltage swaps alone, no wire changed, eco_vt.tcl): hold slack
+# kept at each swapped cell's output (ps), SLVT share limit (percent of the
+# cells, under the specification's 25) and rounds
+ECO_REPAIR                ?= full
+ECO_VT_HOLD_MARGIN        ?= 5
+ECO_VT_SLVT_LIMIT         ?= 22
+ECO_VT_ROUNDS             ?= 8
 ECO_SPREAD_BIN            ?= 5
 ECO_SPREAD_MIN            ?= 10
 ECO_SPREAD_PADDING        ?= 2
@@ -285,7 +293,7 @@ ECO_SCRIPTS  := $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/route_args.tcl $(CURDIR)/f
                 $(CURDIR)/flow/clock_split.tcl $(CURDIR)/flow/aclk_delay.tcl \
                 $(CURDIR)/flow/clock_rules.tcl $(CURDIR)/flow/fastroute.tcl \
                 $(CURDIR)/flow/hold_cells.tcl $(CURDIR)/flow/eco_spread.tcl $(CURDIR)/flow/eco_slew.tcl \
-                $(FLOW_CONFIG) $(CURDIR)/constraints/srl_func.sdc
+                $(CURDIR)/flow/eco_vt.tcl $(FLOW_CONFIG) $(CURDIR)/constraints/srl_func.sdc
 
 # The flow's final stage first (a no-op once it stands), then the ECO when
 # the routed layout or the ECO's own inputs are newer than its result.
@@ -305,7 +313,8 @@ ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.
   ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) ECO_SLEW_BUFFER_LIMIT=$(ECO_SLEW_BUFFER_LIMIT) \
   ECO_SLEW_BUFFER_CELL=$(ECO_SLEW_BUFFER_CELL) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE) \
-  ECO_DRC_REPORT_STEP=$(ECO_DRC_REPORT_STEP)
+  ECO_DRC_REPORT_STEP=$(ECO_DRC_REPORT_STEP) ECO_REPAIR=$(ECO_REPAIR) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) \
+  ECO_VT_SLVT_LIMIT=$(ECO_VT_SLVT_LIMIT) ECO_VT_ROUNDS=$(ECO_VT_ROUNDS)
 
 $(ECO_RESULTS)/eco_routed.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_3_names.v $(ECO_SCRIPTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/srl/$(ECO_VARIANT)

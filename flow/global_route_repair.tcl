@@ -67,8 +67,13 @@ proc srl_grt_repair {round} {
   grt::set_allow_congestion 1
   puts "srl routing: incremental routes of the repair with $::env(SRL_GRT_REPAIR_ITERATIONS) iterations, congestion allowed"
 
+  # Slew and capacitance with a margin (SRL_GRT_SLEW_MARGIN and
+  # SRL_GRT_CAP_MARGIN, percent): the repair met the library's 320 ps on
+  # these estimates, and att12's routed layout still had 520 pins over it
+  # at SS in sign-off (worst 623.5 ps).
+  log_cmd repair_design -verbose -slew_margin $::env(SRL_GRT_SLEW_MARGIN) \
+    -cap_margin $::env(SRL_GRT_CAP_MARGIN)
   # Setup and hold in calls of their own, so that the log times each
-  repair_design_helper
   repair_timing_helper -setup
   srl_repair_hold
 

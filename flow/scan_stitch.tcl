@@ -4,6 +4,10 @@
 
 set block   [ord::get_db_block]
 set db      [ord::get_db]
+
+# The keep-out cells of global placement come out first (global_place.tcl)
+source [file join [file dirname [info script]] place_spots.tcl]
+srl_place_spots_remove
 set chains  $::env(SRL_SCAN_CHAINS)
 set limit   $::env(SRL_SCAN_CHAIN_LENGTH)
 
