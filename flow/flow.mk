@@ -274,11 +274,15 @@ ECO_SLEW_BUFFER_CELL      ?= BUFx6f_ASAP7_75t_SL
 ECO_SETUP_MARGIN          ?= 10
 ECO_SETUP_SEQUENCE        ?= unbuffer,sizeup,swap,buffer,clone,vt_swap
 ECO_SPREAD_DRC            ?= $(FLOW_REPORTS)/5_route_drc.rpt
-# The repair: full (the steps above, with a new route), or vt (setup by
-# threshold voltage swaps alone, no wire changed, eco_vt.tcl): hold slack
-# kept at each swapped cell's output (ps), SLVT share limit (percent of the
-# cells, under the specification's 25) and rounds
-ECO_REPAIR                ?= full
+# The repair: vt (setup by threshold voltage swaps alone, no wire changed,
+# eco_vt.tcl), or full (the steps above, with a new route). The full ECO of
+# att12 (att12_eco) routed the whole block again and ended at setup
+# -356.1 ps with 4,728 violations, where att12 had stood at -202.1 ps with
+# 2,767; the swaps alone took att12 to -168.8 ps in sign-off with its
+# routes unchanged (att12_vt, runs/outline52.rst section 17). Then: hold
+# slack kept at each swapped cell's output (ps), SLVT share limit (percent
+# of the cells, under the specification's 25) and rounds.
+ECO_REPAIR                ?= vt
 ECO_VT_HOLD_MARGIN        ?= 5
 ECO_VT_SLVT_LIMIT         ?= 22
 ECO_VT_ROUNDS             ?= 8
