@@ -1063,6 +1063,30 @@ att12_eco  ECO of att12: length and slew buffers, a    repair to setup -0.5 ps a
                                                        north edge's 1,700; sign-off
                                                        setup -356.1 ps on the new
                                                        routes, hold -34.9 ps
+att13      the same RTL from synthesis, two rounds     second new route without
+           of repair and new route on the global       overflow, setup -182.9 ps
+           routes with slew and capacitance margins,   and hold -63.8 ps
+           since att12's new route after one round     estimated; detailed route
+           read -297.3 ps                              left 2,894 violations,
+                                                       2,669 of them at spot A;
+                                                       sign-off setup -155.4 ps,
+                                                       hold -37.5 ps, slew over
+                                                       on 44 pins (att12: 520)
+att14      as att13, keep-out cells on 45% of each     spot's pins from 16 to 9 per
+           row at spot A, since its pins stood 20%     um2, but first route setup
+           denser than the spine's                     -659.8 ps (att13: -352.0),
+                                                       first repair -246.6 ps;
+                                                       stopped
+att12_vt   ECO of att12 by threshold voltage swaps     613 cells swapped, routes
+           alone, since the full ECO's new route       unchanged; sign-off setup
+           lost its repair                             -168.8 ps on 35 endpoints,
+                                                       TNS -1.06 ns (att12: -202.1
+                                                       ps, -14.09 ns)
+att13_vt   ECO of att13 by threshold voltage swaps,     472 cells swapped, routes
+           the ECO rule's default                      unchanged; sign-off setup
+                                                       -46.2 ps on 3 endpoints,
+                                                       hold -37.5 ps; routing,
+                                                       DRC and LVS fail at spot A
 =========  ==========================================  ============================
 
 The first attempt split the window by side, but a side's own interface is

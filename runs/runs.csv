@@ -80,3 +80,7 @@ att12_eco1,2026-12-26,"2e491bd (ECO of att12: spread, hold cells; the ECO's old 
 att12_eco2,2026-12-26,"a1aec8a (ECO: length and slew buffers, whole setup repair)","ECO repair, incremental global route, whole detailed route; stopped after iteration 1",-0.5 (SS; ECO estimate after the repair),-0.5,+8.0 (565 hold cells),not read (incremental route),"128,197 (iteration 0); 97,871 (1); stopped","as att12 plus 1,434 length, 86 slew and 565 hold buffers",as att12
 att12_eco3,2026-12-26,"28825a3 (ECO: whole global route, wires kept)",ECO repair and whole global route with the routed wires in place; stopped in detailed iteration 0,-0.5 (SS; ECO estimate after the repair),-0.5,+8.0,"6,545 (211,367 um: only the changed nets routed)",not counted (stopped),as att12_eco2,as att12
 att12_eco,2026-12-26,"edf46f1 (ECO of att12: length and slew buffers, whole setup repair, spread, whole global route from a block without wires; 14 threads)",6 final layout of the ECO and signoff run on it (SIGNOFF FAIL; runs/outline52.rst section 15),-356.1 (SS; signoff; -0.5 ECO estimate after the repair on att12's routes),-46840 (signoff),-34.9 (FF; signoff; +8.0 ECO estimate with 565 hold cells),0 (whole global route after 50 extra iterations),"73,202 (iteration 0); 21,755 (3); 4,728 (10, final; route fix over its limit)","8888 cells without fill (signoff); die 25,885",as att12 plus the ECO's buffers
+att14,2026-12-26,"d320815 with SRL_PLACE_SPOTS='{104 26 124 58 0.45} {124 38 133 58 0.45}' (keep-out cells at spot A; 6 threads)",5_1 first repair on the global routes; stopped in its hold repair to give the machine to att13 (runs/outline52.rst section 17),"-246.6 (SS; estimate after repair 1; -659.8 on the first route)","-30211.7 (after the setup repair; -123403.5 on the first route)",-122.3 (first route),"not read (first route after 24 extra iterations, 19.1 min)",not routed,as att13,as att13
+att12_vt,2026-12-26,"d320815 (ECO of att12 with ECO_REPAIR=vt: threshold voltage swaps alone; 2 threads)","6 final layout of the ECO and signoff run on it (SIGNOFF FAIL; runs/outline52.rst section 17)","-168.8 (SS; signoff; -168.8 ECO estimate on sign-off's parasitics of att12; -202.1 before)","-1063 (signoff; -14090 before)","-34.5 (FF; signoff; unchanged)",as att12,"2,767 (att12's route; the route fix is limited to 500)","as att12 (613 cells swapped, SLVT 12.4%)",as att12
+att13,2026-12-26,"d320815 from synthesis (RTL f88a27a; 8 threads to global routing, 10 in detailed routing)","6 final layout and signoff run on it, no ECO (SIGNOFF FAIL; runs/outline52.rst section 16)","-155.4 (SS; signoff; -182.9 estimate on the second new route; -57.5 after repair 2; -294.9 on the first new route; -352.0 on the first route)","-5671 (signoff; -9058.0 estimate on the second new route)","-37.5 (FF; signoff; -63.8 estimate on the second new route)",0 (first route); 0 (both new routes),"60,720 (iteration 0); 12,810 (3); 2,894 (10, final; 2,669 at spot A)","8773 cells without fill (signoff); die 25,885","58,292 placed before the tree; 59,394 routed"
+att13_vt,2026-12-26,"d320815 ECO rule with its defaults on att13 (ECO_REPAIR=vt on the flow's extraction; 4 threads)","6 final layout of the ECO and signoff run on it (SIGNOFF FAIL; layout of record; runs/outline52.rst section 16)","-46.2 (SS; signoff; -46.2 ECO estimate; -155.4 before the swaps)","-78 (signoff)","-37.5 (FF; signoff; unchanged)",as att13,"2,885 (sign-off's count of att13's route; the route fix is limited to 500)","8773 cells without fill (signoff; 472 cells swapped, SLVT 13.0%)",as att13

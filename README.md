@@ -10,33 +10,38 @@ committed stores to the L1D in order. It is one flat ASAP7 block at 900 MHz
 with about 55,000 standard cells before the clock tree and 20 SRAM macros,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout of run att12 at 52%, before any ECO; white crosses mark the detailed route's remaining violations](runs/srl_route_att12.png)
+![Routed layout of run att13 at 52%; white crosses mark the detailed route's remaining violations](runs/srl_route_att13.png)
 
 **Status: not signed off.** The RTL is that of commit `f88a27a`, which
 clears the retire port register during a core reset and gives both seed
-hand-over numbers a reset value (review rows 42 and 43). Its layout at the
-specification's 52% outline is run att12 (att11's placement with hold
-repair on the kit's hold cells, flow of `6bb2267`): die 315.360 x 82.080 um
-(25,885 um2), both global routes without overflow, and a detailed route
-that ended with 2,767 violations after the flow's 11 iterations. `signoff
-run` on that layout, with no ECO, gave `SIGNOFF FAIL`: 20 checks passed,
-gatesim, bench, equiv, power and IR among them; rtl, routing, DRC, LVS and
-goals failed (goals only on the die-area pending row, now removed since the
-die meets its limit); slack (setup -202.1 ps at SS, hold -34.5 ps at FF),
-clocks, electrical, rebuilt and record are open (`runs/outline52.rst`,
-section 13). The rtl check failed because synthesis had widened the words
-of two small memories of each window side, so 96 flip-flops carried the
-names of other RTL words; the flow now gives them their RTL names
-(`scripts/register_names.py`, review row 44), and on att12's layout
-renamed so, sign-off's rtl and equiv checks pass (section 14). An ECO of
-att12 (variant att12_eco, flow of `edf46f1`) repaired setup to -0.5 ps and
-hold to +8.0 ps on sign-off's parasitics of att12's routes, padded the
-cells of the route's violation spot and routed the whole block again:
-the global route ended without overflow, the detailed route with 4,728
-violations (picture `runs/srl_route_att12_eco.png`), and `signoff run` gave
-`SIGNOFF FAIL` with 22 checks passed, rtl, equiv and goals among them,
-routing, DRC and LVS failed, and setup at -356.1 ps and hold at -34.9 ps on
-the new routes (section 15). att12 stays the layout of record.
+hand-over numbers a reset value (review rows 42 and 43). Its layout of
+record at the specification's 52% outline is run att13_vt: the flow of
+`d320815` from synthesis (run att13; 8 threads to global routing, 10 in
+detailed routing), with two rounds of repair and new route on the global
+routes and slew repaired there with a 20% margin, then the ECO rule's
+threshold voltage swaps (`make flow-eco` with its defaults, 4 threads),
+which change no wire. The die is 315.360 x 82.080 um (25,885 um2), the
+global routes end without overflow, and the detailed route left 2,894
+violations after the flow's 11 iterations, 2,669 of them in the spot
+between log bank 3 and index RAM 0, where global placement packs the
+index RAMs' write data multiplexers (`runs/outline52.rst`, section 16).
+`signoff run` on att13_vt gave `SIGNOFF FAIL`: 22 checks passed, rtl,
+equiv, gatesim, bench, goals, power and IR among them; routing, DRC and
+LVS failed on the spot's violations; slack (setup -46.2 ps at SS on 3
+endpoints, hold -37.5 ps at FF on 459, into the log RAMs' write data),
+clocks (clock-pin slew 98.8 ps against 60 on 44 pins), electrical (slew
+over 320 ps on 44 pins at SS), rebuilt and record are open. Before the
+swaps, att13 read setup -155.4 ps in the same sign-off.
+
+Earlier layouts of this RTL: att12 (att11's placement, one repair round;
+sign-off setup -202.1 ps, hold -34.5 ps, 2,767 violations, section 13),
+its full ECO att12_eco (a whole new route, which lost the repair: setup
+-356.1 ps, 4,728 violations, section 15) and its threshold voltage ECO
+att12_vt (setup -168.8 ps, section 16). Keep-out cells at the spot (run
+att14) thinned its pins but made the timing of the first routes much
+worse, and are off. The flow gives the 96 flip-flops of the two widened
+memories of each window side their RTL names (`scripts/register_names.py`,
+review row 44), so sign-off's rtl check passes on these layouts.
 
 The last layout whose sign-off passed every check but its pending rows is run clean3's (RTL `3d704f6`, an
 outline at 34.8% starting utilization, die 358.560 x 92.880 um, 33,303.1
@@ -52,9 +57,9 @@ of at most 26,500 um2, which the flow's defaults build. What was tried at
 that outline, and what each run measured, is in `runs/outline52.rst` and
 section 11.4 of the specification; every run is in `runs/runs.csv`. The
 layout figures in the table below are clean3's where no other run is named,
-since neither att12 nor its ECO has passed routing and DRC. A `make signoff` of this commit
-from a clean checkout has not been run; att12 was built from att11's
-placement stage by stage (`runs/outline52.rst`, section 13).
+since no layout of this RTL has passed routing and DRC. A `make signoff`
+of this commit from a clean checkout has not been run; att13 and its ECO
+were built by the same make targets stage by stage in one build folder.
 
 ## Targets and results
 
@@ -69,12 +74,12 @@ the SRAMs rests on their abstract, typical-only models and is an estimate.
 | Burst stores per cycle, empty to full | >= 2 | 2.0 (random, sequential, one doubleword, one index RAM) on the RTL and the routed netlist | signoff bench, RTL `5a9d009`, `3d704f6` and `f88a27a`; signoff gatesim, clean3 |
 | Load latency, each of 8 banks | <= 7 cycles | 7 on the RTL and on the routed netlist | signoff bench, RTL `5a9d009`, `3d704f6` and `f88a27a`; signoff gatesim, clean3 |
 | Worst path from a bank to the load response | >= 0 | setup +143.4 ps at SS, hold +13.2 ps at FF (read stage an estimate) | clean3 (`make bank-paths`, integration notes section 7) |
-| Setup slack, SS, func, 1,111 ps | >= 0 | -113.7 ps after the ECO and the route fix, 173 endpoints, TNS -3,213 ps (estimate through the RAMs); +162.0 ps at TT; -178.7 ps before the ECO (clean1) | clean3 |
-| Hold slack, func and shift | >= 0 | -10.4 ps at FF (21 endpoints), -1.3 ps at TT (1), +6.8 ps at SS | clean3 |
+| Setup slack, SS, func, 1,111 ps | >= 0 | -113.7 ps after the ECO and the route fix, 173 endpoints, TNS -3,213 ps (estimate through the RAMs); +162.0 ps at TT; -178.7 ps before the ECO (clean1); on the 52% layout of RTL `f88a27a`, -46.2 ps on 3 endpoints (TNS -78 ps), with 2,885 routing violations left | clean3; att13_vt (`runs/outline52.rst`, section 16) |
+| Hold slack, func and shift | >= 0 | -10.4 ps at FF (21 endpoints), -1.3 ps at TT (1), +6.8 ps at SS; on the 52% layout of RTL `f88a27a`, -37.5 ps at FF (459 endpoints), -26.9 ps at TT, -29.1 ps at SS | clean3; att13_vt |
 | Setup slack, SS, shift, 10 ns | >= 0 | +4,284.1 ps | clean3 |
-| SLVT share of cells | <= 25% | 9.3% on the final layout | clean3 |
-| Starting utilization | 52% | 51.8% (within the check's 1 point), routed with 2,767 violations left; 34.8% on clean3 | att12 (`runs/outline52.rst`, section 13); clean3 |
-| Die area | <= 26,500 um2 | 25,885 um2 (signoff goals); 33,303.1 um2 on clean3 | att12; clean3 |
+| SLVT share of cells | <= 25% | 9.3% on the final layout; 13.0% after the swaps (the ECO's own count) | clean3; att13_vt |
+| Starting utilization | 52% | 51.8% (within the check's 1 point), routed with 2,894 violations left; 34.8% on clean3 | att13 (`runs/outline52.rst`, section 16); clean3 |
+| Die area | <= 26,500 um2 | 25,885 um2 (signoff goals); 33,303.1 um2 on clean3 | att13_vt; clean3 |
 | Scan chain length | <= 500 flops | 19 chains of 402 or 403 (clk), 1 of 137 (aclk) | clean3 |
 | Scan shift through every chain | all 20 | 20 of 20 on the final routed netlist | clean3 |
 | Global routing overflow | 0 before detailed routing | 0 after each of the three routes (first route and two rounds of repair and new route) | clean1, clean3 |
@@ -106,9 +111,9 @@ The targets are listed in the following table.
 | `make check` | sign-off's lock, design, bench, coverage and mutants checks, the four-state reset check, and the flow through global placement with the floorplan and scan check and `signoff run --early` |
 | `make bench`, `make bench-window` | the testbench on the RTL, and the burst and workload runs and the one-cycle core reset cases (`+test=reset_store`) at 8 and 24 window entries |
 | `make model` | the Murphi models of the ordering and replay rules |
-| `make signoff` | the whole flow to GDS, the ECO on the routed layout, the views, the full `signoff run` of the ECO's variant `base_eco`, and the project's own checks of that layout |
+| `make signoff` | the whole flow to GDS, the ECO on the routed layout (threshold voltage swaps by default), the views, the full `signoff run` of the ECO's variant `base_eco`, and the project's own checks of that layout |
 | `make signoff-record` | the same sign-off run, writing `runs/signoff.csv` |
-| `make flow-eco` | the ECO as stages of their own, into the variant `base_eco`: aclk's delay, slew repair, buffers on long nets and beside each driver still over 280 ps on the routed parasitics (`flow/eco_slew.tcl`), a setup repair of every failing endpoint and hold repair on the kit's hold cells, on the flow's extraction or sign-off's (`ECO_SPEF_DIR`); two sites of padding for the cells where the routed layout's detailed route left its violations (`flow/eco_spread.tcl`), the incremental global route and a whole detailed route on its guides (`flow/eco.tcl`; `SRL_ECO_ROUTE=incremental` routes only the changed nets, which has not converged, `runs/eco_incremental.rst`); then the route fix, which routes the nets of any violation left again, the RTL names of the widened memories' flip-flops on a layout from before the flow gave them (`flow/register_names.tcl`), and fill (`flow/eco_route_fix.tcl`) |
+| `make flow-eco` | the ECO as stages of their own, into the variant `base_eco`. By default (`ECO_REPAIR=vt`) it repairs setup by threshold voltage swaps alone on the routed parasitics (the flow's extraction, or sign-off's with `ECO_SPEF_DIR`), which change no wire (`flow/eco_vt.tcl`). `ECO_REPAIR=full` instead adds aclk's delay, slew repair, buffers on long nets and beside each driver still over 280 ps (`flow/eco_slew.tcl`), a setup repair of every failing endpoint and hold repair on the kit's hold cells, two sites of padding where the routed layout's detailed route left its violations (`flow/eco_spread.tcl`), and a new global and detailed route (`flow/eco.tcl`; `SRL_ECO_ROUTE=incremental` routes only the changed nets, which has not converged, `runs/eco_incremental.rst`). Then the route fix routes the nets of the violations left again when there are at most 500, gives the widened memories' flip-flops their RTL names on a layout from before the flow did (`flow/register_names.tcl`), and fills (`flow/eco_route_fix.tcl`) |
 | `make views` | the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of each mode, pin order) under `build/views/`; those read as text are committed in `views/` (`make views-commit`), and sign-off compares them with the ones built (`[[rebuilt]]`) |
 | `make views-check` | each corner's Liberty model against the block's own timing of the routed layout at the ports, and the LEF's pins against their edges |
 | `make crossing-report` | the signal nets across each floorplan cut against the horizontal tracks there, and the cell area of each region, on a placed database |
