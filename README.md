@@ -59,7 +59,8 @@ section 11.4 of the specification; every run is in `runs/runs.csv`. The
 layout figures in the table below are clean3's where no other run is named,
 since no layout of this RTL has passed routing and DRC. A `make signoff`
 of this commit from a clean checkout has not been run; att13 and its ECO
-were built by the same make targets stage by stage in one build folder.
+were built stage by stage in one build folder, with the project's make
+targets and ORFS's own `cts` target on the project's settings.
 
 ## Targets and results
 
