@@ -19,8 +19,8 @@ record at the specification's 52% outline is run att13_vt: the flow of
 `d320815` from synthesis (run att13; 8 threads to global routing, 10 in
 detailed routing), with two rounds of repair and new route on the global
 routes and slew repaired there with a 20% margin, then the ECO rule's
-threshold voltage swaps (`make flow-eco` with its defaults, 4 threads),
-which change no wire. The die is 315.360 x 82.080 um (25,885 um2), the
+threshold voltage swaps (the rule of `make flow-eco` with its defaults,
+as variant att13_vt, 4 threads), which change no wire. The die is 315.360 x 82.080 um (25,885 um2), the
 global routes end without overflow, and the detailed route left 2,894
 violations after the flow's 11 iterations, 2,669 of them in the spot
 between log bank 3 and index RAM 0, where global placement packs the
