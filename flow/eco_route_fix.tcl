@@ -55,18 +55,104 @@ utl::info FLW 985 "ECO route fix: $violations violations in the ECO's route, on 
 # again here: routing its nets again takes as long as a whole route. The
 # layout goes on with its violations, which sign-off's routing, LVS and DRC
 # checks then report.
+#
+# With ECO_ROUTE_FIX_RIPUP set to none, the violations' nets keep their
+# wires: the router runs on the routed layout as it stands, its first three
+# iterations route only the nets without wires (those of ECO_ROUTE_FIX_PINS
+# and of earlier tries' pins, below), and its repair iterations then rip up
+# and route again the nets near each violation.
 set limit $::env(ECO_ROUTE_FIX_LIMIT)
+set ripup $::env(ECO_ROUTE_FIX_RIPUP)
+if {$ripup ni {nets none}} {
+  utl::error FLW 923 "ECO route fix: ECO_ROUTE_FIX_RIPUP is '$ripup', not nets or none"
+}
 if {$violations > $limit} {
   utl::warn FLW 983 "ECO route fix: $violations violations, over $limit; the nets are not routed again."
 } elseif {$violations > 0} {
   remove_fillers
   source [file join [file dirname [info script]] route_args.tcl]
-  set destroyed [srl_destroy_wires $nets]
-  utl::info FLW 984 "ECO route fix: wires of $destroyed nets destroyed."
+  if {$ripup eq "nets"} {
+    set destroyed [srl_destroy_wires $nets]
+    utl::info FLW 984 "ECO route fix: wires of $destroyed nets destroyed."
+  } else {
+    utl::info FLW 924 "ECO route fix: no wire destroyed; the router repairs the routed layout."
+  }
 
-  # The flow's route arguments, as in eco.tcl
+  # The nets of every cell pin named in ECO_ROUTE_FIX_PINS (such as SE)
+  # lose their wires first. On att13's routed layout, with every wire
+  # kept, three tries in a row each stopped in the first iteration at
+  # another register's scan enable pin without access point (DRT-1231).
+  set pin_names {}
+  if {[info exists ::env(ECO_ROUTE_FIX_PINS)]} {
+    set pin_names $::env(ECO_ROUTE_FIX_PINS)
+  }
+  if {[llength $pin_names] > 0} {
+    set named [dict create]
+    foreach inst [$block getInsts] {
+      foreach pin_name $pin_names {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set named [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+    }
+    set destroyed [srl_destroy_wires [dict values $named]]
+    utl::info FLW 928 "ECO route fix: wires of $destroyed of the [dict size $named] nets of the pins $pin_names destroyed."
+  }
+
+  # A pin that an earlier try found without access point (DRT-1231, listed
+  # in eco_fix_access_pins.txt) loses its net's wires, and so does every net
+  # with a wire or via on M1 or M2 over its cell, as in the ECO's
+  # incremental route (eco.tcl).
+  source [file join [file dirname [info script]] eco_nets.tcl]
+  set access_file $::env(REPORTS_DIR)/eco_fix_access_pins.txt
+  set access_pins {}
+  if {[file readable $access_file]} {
+    set fh [open $access_file r]
+    set access_pins [lsort -unique [split [string trim [read $fh]] "\n"]]
+    close $fh
+  }
+  if {[llength $access_pins] > 0} {
+    set skip [dict create]
+    set cells {}
+    set pin_nets {}
+    foreach pin $access_pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 925 "ECO route fix: pin $pin of $access_file is not in the database"
+      }
+      lappend cells [$iterm getInst]
+      if {[$iterm getNet] ne "NULL"} {
+        lappend pin_nets [$iterm getNet]
+        dict set skip [[$iterm getNet] getName] 1
+      }
+    }
+    set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set over [srl_blocking_nets $block [srl_box_bins $cells 0 $bin] $bin $skip]
+    set destroyed [srl_destroy_wires [concat $pin_nets $over]]
+    utl::info FLW 926 "ECO route fix: [llength $access_pins] pins from earlier tries; wires of $destroyed of their\
+      [llength $pin_nets] nets and the [llength $over] nets over their cells destroyed."
+  }
+
+  # The flow's route arguments, as in eco.tcl. A pin without access point
+  # ends the session and goes to eco_fix_access_pins.txt for the next try,
+  # which the rule starts in a new session.
   set route_args [srl_route_args $::env(REPORTS_DIR)/eco_fix_route_drc.rpt $::env(RESULTS_DIR)/eco_fix_maze.log]
-  detailed_route {*}$route_args
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    set pins {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      lappend pins $pin
+    }
+    if {[llength $pins] > 0} {
+      set fh [open $access_file a]
+      puts $fh [join $pins "\n"]
+      close $fh
+    }
+    utl::error FLW 927 "ECO route fix: detailed route stopped with $message (pins without access point: [join $pins {, }])"
+  }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_fix_antennas.log
 }
 

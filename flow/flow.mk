@@ -265,6 +265,13 @@ ECO_DRC_REPORT_STEP       ?= 1
 # The route fix routes the nets of the ECO route's violations again only if
 # there are at most this many (eco_route_fix.tcl)
 ECO_ROUTE_FIX_LIMIT       ?= 500
+# and destroys their wires first (nets), or runs the router's repair
+# iterations on the routed layout as it stands (none). A try that stops on
+# a pin without access point is repeated in a new session with that pin's
+# net and the nets over its cell routed again, up to ECO_ROUTE_TRIES tries.
+ECO_ROUTE_FIX_RIPUP       ?= nets
+# Cell pins (such as SE) whose nets the route fix routes again in any case
+ECO_ROUTE_FIX_PINS        ?=
 # Before the setup repair: long nets buffered by length (um), and a buffer
 # beside each driver still over the slew limit (ps) on the routed
 # parasitics (eco.tcl, eco_slew.tcl); the setup repair's margin (ps) and moves
@@ -338,10 +345,19 @@ $(ECO_RESULTS)/eco_routed.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_3_n
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_routed.odb $(CURDIR)/flow/eco_route_fix.tcl \
                             $(CURDIR)/flow/route_args.tcl $(CURDIR)/flow/register_names.tcl $(FLOW_CONFIG)
-	rm -f $(ECO_RESULTS)/6_*
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_fix.tcl \
-	  DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_ROUTE_FIX_LIMIT=$(ECO_ROUTE_FIX_LIMIT) \
-	  RUN_LOG_NAME_STEM=eco_route_fix ECO_ROUTED_DB=$< ECO_ROUTE_DRC=$(ECO_REPORTS)/eco_route_drc.rpt
+	rm -f $(ECO_RESULTS)/6_* $(ECO_REPORTS)/eco_fix_access_pins.txt
+	try=0; \
+	while true; do \
+	  try=$$((try + 1)); \
+	  pins=$$(cat $(ECO_REPORTS)/eco_fix_access_pins.txt 2>/dev/null | wc -l); \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_fix.tcl \
+	    DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_ROUTE_FIX_LIMIT=$(ECO_ROUTE_FIX_LIMIT) \
+	    ECO_ROUTE_FIX_RIPUP=$(ECO_ROUTE_FIX_RIPUP) ECO_ROUTE_FIX_PINS="$(ECO_ROUTE_FIX_PINS)" \
+	    RUN_LOG_NAME_STEM=eco_route_fix_$$try \
+	    ECO_ROUTED_DB=$< ECO_ROUTE_DRC=$(ECO_REPORTS)/eco_route_drc.rpt && break; \
+	  [ $$try -lt $(ECO_ROUTE_TRIES) ] || exit 1; \
+	  [ $$(cat $(ECO_REPORTS)/eco_fix_access_pins.txt 2>/dev/null | wc -l) -gt $$pins ] || exit 1; \
+	done
 	cp $(ECO_RESULTS)/eco_routed.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
