@@ -83,6 +83,8 @@ export SRL_MACRO_HALO          = 2
 # Bank channels of 8 um widen the spine by 24 um against 14 (att4)
 export SRL_BANK_CHANNEL        = 8
 export SRL_INDEX_CHANNEL       = 10
+# Index RAM pin edges: two facing pairs, or all four facing west (macros.tcl)
+export SRL_INDEX_PINS          ?= facing
 
 # Window slots with their banks in the channels, and each window side's
 # other logic in a strip of the band over its banks at this density
@@ -95,6 +97,10 @@ export SRL_WINDOW_DENSITY      ?= 0.6
 # synthesis merged results of both sides in one gate (an OA22 of banks 1
 # and 6), so the chains keep their own modules for this.
 export SRL_RETURN_REGIONS      ?= 1
+# The index RAMs' write logic in a region of its own ({x0 y0 x1 y1} um, empty
+# for none) up to so many levels back from their pins (macros.tcl)
+export SRL_INDEX_WRITE_REGION  ?=
+export SRL_INDEX_WRITE_LEVELS  ?= 4
 RETURN_CHAINS            = gen_return[0].gen_side[0] gen_return[0].gen_side[1] \
                            gen_return[1].gen_side[0] gen_return[1].gen_side[1] \
                            gen_drain_return[0] gen_drain_return[1]

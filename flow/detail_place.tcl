@@ -10,16 +10,16 @@
 set block [ord::get_db_block]
 
 foreach group [$block getGroups] {
-  if {[regexp {^(bank_pair|window)_} [$group getName]]} {
+  if {[regexp {^(bank_pair|window|index)_} [$group getName]]} {
     odb::dbGroup_destroy $group
   }
 }
 
 set released 0
 foreach region [$block getRegions] {
-  if {[regexp {^(bank_pair|window)_} [$region getName]]} {
+  if {[regexp {^(bank_pair|window|index)_} [$region getName]]} {
     odb::dbRegion_destroy $region
     incr released
   }
 }
-puts "srl regions: $released bank and window regions released"
+puts "srl regions: $released bank, window and index write regions released"

@@ -225,19 +225,90 @@ set spine_left   [expr {$bank_x(3) + $ram_width + $halo}]
 set spine_right  [expr {$bank_x(4) - $halo}]
 set spine_center [expr {($spine_left + $spine_right) / 2.0}]
 
-set index_span   [expr {4 * $index_width + 6 * $halo + 2 * $spacing}]
+# With SRL_INDEX_PINS set to west, every index RAM faces west instead, each
+# with a channel of its own: on att13 the write logic of all four stood
+# west of index RAM 0, and the channel between RAMs 0 and 1 served the
+# pins of both.
 set index_y      [snap_up $core_bottom 0.048]
-
-set x [expr {$spine_center - $index_span / 2.0}]
-foreach number {0 1 2 3} step [list \
+if {$::env(SRL_INDEX_PINS) eq "facing"} {
+  set index_span [expr {4 * $index_width + 6 * $halo + 2 * $spacing}]
+  set index_steps [list \
     [expr {$index_width + 2 * $halo + $spacing}] \
     [expr {$index_width + 2 * $halo}] \
     [expr {$index_width + 2 * $halo + $spacing}] \
-    0] {
+    0]
+  set index_orientations {MY R0 MY R0}
+} elseif {$::env(SRL_INDEX_PINS) eq "west"} {
+  set index_span [expr {4 * $index_width + 6 * $halo + 3 * $spacing}]
+  set step [expr {$index_width + 2 * $halo + $spacing}]
+  set index_steps [list $step $step $step 0]
+  set index_orientations {R0 R0 R0 R0}
+} else {
+  utl::error FLW 929 "SRL_INDEX_PINS is '$::env(SRL_INDEX_PINS)', not facing or west"
+}
+
+set x [expr {$spine_center - $index_span / 2.0}]
+foreach number {0 1 2 3} step $index_steps orientation $index_orientations {
   set index_x [snap $x 0.054]
-  set orientation [expr {$number % 2 == 0 ? "MY" : "R0"}]
   place_ram [dict get $index_rams $number] $index_x $index_y $orientation
   set x [expr {$index_x + $step}]
+}
+
+# -----------------------------------------------------------------------------
+# Index RAM write logic
+# -----------------------------------------------------------------------------
+
+# With SRL_INDEX_WRITE_REGION set ({x0 y0 x1 y1} in um), the combinational
+# cells up to SRL_INDEX_WRITE_LEVELS levels back from the index RAMs' write
+# data and mask pins stand in that region through global placement. On
+# att13, global placement packed those cones of all four RAMs (the
+# selection of each bucket's log position among the window slots) between
+# log bank 3 and index RAM 0, up to 70 um west of RAMs 2 and 3, and 2,669
+# of the detailed route's 2,894 violations stood there.
+if {[info exists ::env(SRL_INDEX_WRITE_REGION)] && [llength $::env(SRL_INDEX_WRITE_REGION)] == 4} {
+  lassign $::env(SRL_INDEX_WRITE_REGION) x0 y0 x1 y1
+  set levels $::env(SRL_INDEX_WRITE_LEVELS)
+  set frontier {}
+  dict for {number inst} $index_rams {
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^(wdata_in|wmask_in)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+  set cone [dict create]
+  for {set level 1} {$level <= $levels && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach net $frontier {
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [dict exists $cone $inst]} continue
+        dict set cone $inst 1
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  set region [odb::dbRegion_create $block index_write]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region index_write]
+  set area 0.0
+  foreach inst [dict keys $cone] {
+    if {[$inst getGroup] ne "NULL"} continue
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  puts [format "srl region: %-12s %8.3f %8.3f %8.3f %8.3f  %d cells, %.0f um2, %d levels" \
+    index_write $x0 $y0 $x1 $y1 [llength [$group getInsts]] $area $levels]
 }
 
 # -----------------------------------------------------------------------------
