@@ -302,24 +302,9 @@ if {$route_mode eq "incremental"} {
   foreach net $changed {
     dict set unrouted [$net getName] $net
   }
-  set access_pins {}
-  if {[file readable $access_file]} {
-    set fh [open $access_file r]
-    set access_pins [lsort -unique [split [string trim [read $fh]] "\n"]]
-    close $fh
-  }
-  set access_cells {}
-  foreach pin $access_pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      utl::error FLW 977 "ECO route: pin $pin of $access_file is not in the database"
-    }
-    lappend access_cells [$iterm getInst]
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      dict set unrouted [$net getName] $net
-    }
-  }
+  set access_pins [srl_access_pins $access_file]
+  lassign [srl_pin_cells_nets $block $access_pins $access_file "ECO route" 977] access_cells pin_nets
+  set unrouted [dict merge $unrouted $pin_nets]
   set covered $access_cells
   set margin 0
   if {$::env(ECO_ROUTE_MARGIN) ne "off"} {
@@ -359,19 +344,9 @@ if {$route_mode eq "incremental"} {
 # from the failed one's partial routes. The pin goes to eco_access_pins.txt
 # for the next try, which the ECO's rule starts in a new session.
 set route_args [srl_route_args $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(RESULTS_DIR)/eco_maze.log]
-utl::teeStringBegin
-set failed [catch {detailed_route {*}$route_args} message]
-set output [utl::teeStringEnd]
-if {$failed} {
-  set pins {}
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-    lappend pins $pin
-  }
-  if {$route_mode eq "incremental" && [llength $pins] > 0} {
-    set fh [open $access_file a]
-    puts $fh [join $pins "\n"]
-    close $fh
-  }
+set stopped [srl_detailed_route_or_pins $route_args $access_file [expr {$route_mode eq "incremental"}]]
+if {[llength $stopped] > 0} {
+  lassign $stopped message pins
   utl::error FLW 998 "ECO route: $route_mode detailed route stopped with $message (pins without access point: [join $pins {, }])"
 }
 

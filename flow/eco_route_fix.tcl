@@ -106,27 +106,10 @@ if {$violations > $limit} {
   # incremental route (eco.tcl).
   source [file join [file dirname [info script]] eco_nets.tcl]
   set access_file $::env(REPORTS_DIR)/eco_fix_access_pins.txt
-  set access_pins {}
-  if {[file readable $access_file]} {
-    set fh [open $access_file r]
-    set access_pins [lsort -unique [split [string trim [read $fh]] "\n"]]
-    close $fh
-  }
+  set access_pins [srl_access_pins $access_file]
   if {[llength $access_pins] > 0} {
-    set skip [dict create]
-    set cells {}
-    set pin_nets {}
-    foreach pin $access_pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        utl::error FLW 925 "ECO route fix: pin $pin of $access_file is not in the database"
-      }
-      lappend cells [$iterm getInst]
-      if {[$iterm getNet] ne "NULL"} {
-        lappend pin_nets [$iterm getNet]
-        dict set skip [[$iterm getNet] getName] 1
-      }
-    }
+    lassign [srl_pin_cells_nets $block $access_pins $access_file "ECO route fix" 925] cells skip
+    set pin_nets [dict values $skip]
     set bin [expr {2 * [$block getDbUnitsPerMicron]}]
     set over [srl_blocking_nets $block [srl_box_bins $cells 0 $bin] $bin $skip]
     set destroyed [srl_destroy_wires [concat $pin_nets $over]]
@@ -138,19 +121,9 @@ if {$violations > $limit} {
   # ends the session and goes to eco_fix_access_pins.txt for the next try,
   # which the rule starts in a new session.
   set route_args [srl_route_args $::env(REPORTS_DIR)/eco_fix_route_drc.rpt $::env(RESULTS_DIR)/eco_fix_maze.log]
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set output [utl::teeStringEnd]
-  if {$failed} {
-    set pins {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-      lappend pins $pin
-    }
-    if {[llength $pins] > 0} {
-      set fh [open $access_file a]
-      puts $fh [join $pins "\n"]
-      close $fh
-    }
+  set stopped [srl_detailed_route_or_pins $route_args $access_file 1]
+  if {[llength $stopped] > 0} {
+    lassign $stopped message pins
     utl::error FLW 927 "ECO route fix: detailed route stopped with $message (pins without access point: [join $pins {, }])"
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_fix_antennas.log

@@ -32,3 +32,57 @@ proc srl_destroy_wires {nets} {
   }
   return $destroyed
 }
+
+# Returns the pins listed in file, one to a line, that earlier tries found
+# without access point; none if the file does not exist yet.
+proc srl_access_pins {file} {
+  if {![file readable $file]} {
+    return {}
+  }
+  set fh [open $file r]
+  set pins [lsort -unique [split [string trim [read $fh]] "\n"]]
+  close $fh
+  return $pins
+}
+
+# Runs the detailed route with the given arguments. If it stops, the pins
+# that it reported without access point (DRT-1231) are appended to file
+# when record is set, and the call returns {message pins}; it returns an
+# empty list when the route ends.
+proc srl_detailed_route_or_pins {route_args file record} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return {}
+  }
+  set pins {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+    lappend pins $pin
+  }
+  if {$record && [llength $pins] > 0} {
+    set fh [open $file a]
+    puts $fh [join $pins "\n"]
+    close $fh
+  }
+  return [list $message $pins]
+}
+
+# Returns the cells of the given pins and a dictionary of their nets by
+# name; a pin not in the block is error id of FLW, reported for where.
+proc srl_pin_cells_nets {block pins file where id} {
+  set cells {}
+  set nets [dict create]
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW $id "$where: pin $pin of $file is not in the database"
+    }
+    lappend cells [$iterm getInst]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [list $cells $nets]
+}
