@@ -1082,11 +1082,34 @@ att12_vt   ECO of att12 by threshold voltage swaps     613 cells swapped, routes
            lost its repair                             -168.8 ps on 35 endpoints,
                                                        TNS -1.06 ns (att12: -202.1
                                                        ps, -14.09 ns)
-att13_vt   ECO of att13 by threshold voltage swaps,     472 cells swapped, routes
+att13_vt   ECO of att13 by threshold voltage swaps,    472 cells swapped, routes
            the ECO rule's default                      unchanged; sign-off setup
                                                        -46.2 ps on 3 endpoints,
                                                        hold -37.5 ps; routing,
                                                        DRC and LVS fail at spot A
+att15      as att13, routability-driven global         spot's pins 14.5 to 12.5 per
+           placement, since spot A's cells are not     um2, first route 669
+           denser in area than the spine's, only in    overflows after 50 extra
+           pins and wires                              iterations, setup -759.3
+                                                       ps; stopped
+att16      as att14 with keep-out cells on 25% of      spot's cells moved south of
+           each row, since 45% had cost the timing     the boxes; first route
+                                                       setup -795.3 ps, first
+                                                       repair -123.5 ps; stopped
+att17      as att13, the index RAMs' write logic       first route 240 overflows
+           (four levels, 2,255 cells) in a region      after 50 extra iterations,
+           over the RAMs, since att13 placed it up     in the RAMs' pin channels,
+           to 70 um west of RAMs 2 and 3               setup -622.4 ps; stopped
+att18      as att13, all index RAMs facing west,       write logic of levels 3 to 6
+           each with a channel of its own, since       still at spot A; first route
+           the channel of RAMs 0 and 1 served both     35 overflows, setup -465.9
+           RAMs' pins                                  ps; new route 20 overflows,
+                                                       -376.2 ps; stopped
+att13_r    route fix on att13's layout with the        1,190 violations after 14
+           wires kept and the scan enable nets         of 17 iterations (att13:
+           routed again, 16 iterations, since att13's  2,894 after 11); stopped,
+           count was still falling when the flow's     no layout written
+           route ended
 =========  ==========================================  ============================
 
 The first attempt split the window by side, but a side's own interface is

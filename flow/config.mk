@@ -163,14 +163,19 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # {124 38 133 58 0.45}): 9 pins per um2 in the spot, but the first global
 # route took 19 minutes with setup at -659.8 ps where att13's, on the same
 # floorplan without them, took 7.5 with -352.0 ps, and its first repair left
-# -246.6 ps against att13's -27.5 (runs/outline52.rst, section 17).
+# -246.6 ps against att13's -27.5 (runs/outline52.rst, section 16). At 25%
+# (att16) the packed cells moved south of the boxes, and the first route
+# read -795.3 ps (section 17).
 export PRE_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/global_place.tcl
 export SRL_PLACE_SPOTS        ?=
 export SRL_PLACE_SPOT_CELL     = DECAPx10_ASAP7_75t_R
 
 # The routability loop did not reach its target within a 9-minute global
 # placement, which the CI budget cannot hold. Congestion is judged at
-# global routing instead.
+# global routing instead. At 52% it inflated the cells of the congested
+# tiles into a target density of 0.87, and the first route ended with 669
+# overflows after 50 extra iterations and setup -759.3 ps, where att13's
+# had none after 14 and -352.0 ps (att15, runs/outline52.rst, section 17).
 export GPL_ROUTABILITY_DRIVEN  = 0
 
 # Scan chains by location

@@ -286,7 +286,7 @@ ECO_SPREAD_DRC            ?= $(FLOW_REPORTS)/5_route_drc.rpt
 # att12 (att12_eco) routed the whole block again and ended at setup
 # -356.1 ps with 4,728 violations, where att12 had stood at -202.1 ps with
 # 2,767; the swaps alone took att12 to -168.8 ps in sign-off with its
-# routes unchanged (att12_vt, runs/outline52.rst section 17). Then: hold
+# routes unchanged (att12_vt, runs/outline52.rst section 16). Then: hold
 # slack kept at each swapped cell's output (ps), SLVT share limit (percent
 # of the cells, under the specification's 25) and rounds.
 ECO_REPAIR                ?= vt

@@ -80,7 +80,13 @@ att12_eco1,2026-12-26,"2e491bd (ECO of att12: spread, hold cells; the ECO's old 
 att12_eco2,2026-12-26,"a1aec8a (ECO: length and slew buffers, whole setup repair)","ECO repair, incremental global route, whole detailed route; stopped after iteration 1",-0.5 (SS; ECO estimate after the repair),-0.5,+8.0 (565 hold cells),not read (incremental route),"128,197 (iteration 0); 97,871 (1); stopped","as att12 plus 1,434 length, 86 slew and 565 hold buffers",as att12
 att12_eco3,2026-12-26,"28825a3 (ECO: whole global route, wires kept)",ECO repair and whole global route with the routed wires in place; stopped in detailed iteration 0,-0.5 (SS; ECO estimate after the repair),-0.5,+8.0,"6,545 (211,367 um: only the changed nets routed)",not counted (stopped),as att12_eco2,as att12
 att12_eco,2026-12-26,"edf46f1 (ECO of att12: length and slew buffers, whole setup repair, spread, whole global route from a block without wires; 14 threads)",6 final layout of the ECO and signoff run on it (SIGNOFF FAIL; runs/outline52.rst section 15),-356.1 (SS; signoff; -0.5 ECO estimate after the repair on att12's routes),-46840 (signoff),-34.9 (FF; signoff; +8.0 ECO estimate with 565 hold cells),0 (whole global route after 50 extra iterations),"73,202 (iteration 0); 21,755 (3); 4,728 (10, final; route fix over its limit)","8888 cells without fill (signoff); die 25,885",as att12 plus the ECO's buffers
-att14,2026-12-26,"d320815 with SRL_PLACE_SPOTS='{104 26 124 58 0.45} {124 38 133 58 0.45}' (keep-out cells at spot A; 6 threads)",5_1 first repair on the global routes; stopped in its hold repair to give the machine to att13 (runs/outline52.rst section 17),"-246.6 (SS; estimate after repair 1; -659.8 on the first route)","-30211.7 (after the setup repair; -123403.5 on the first route)",-122.3 (first route),"not read (first route after 24 extra iterations, 19.1 min)",not routed,as att13,as att13
-att12_vt,2026-12-26,"d320815 (ECO of att12 with ECO_REPAIR=vt: threshold voltage swaps alone; 2 threads)","6 final layout of the ECO and signoff run on it (SIGNOFF FAIL; runs/outline52.rst section 17)","-168.8 (SS; signoff; -168.8 ECO estimate on sign-off's parasitics of att12; -202.1 before)","-1063 (signoff; -14090 before)","-34.5 (FF; signoff; unchanged)",as att12,"2,767 (att12's route; the route fix is limited to 500)","as att12 (613 cells swapped, SLVT 12.4%)",as att12
+att14,2026-12-26,"d320815 with SRL_PLACE_SPOTS='{104 26 124 58 0.45} {124 38 133 58 0.45}' (keep-out cells at spot A; 6 threads)",5_1 first repair on the global routes; stopped in its hold repair to give the machine to att13 (runs/outline52.rst section 16),"-246.6 (SS; estimate after repair 1; -659.8 on the first route)","-30211.7 (after the setup repair; -123403.5 on the first route)",-122.3 (first route),"not read (first route after 24 extra iterations, 19.1 min)",not routed,as att13,as att13
+att12_vt,2026-12-26,"d320815 (ECO of att12 with ECO_REPAIR=vt: threshold voltage swaps alone; 2 threads)","6 final layout of the ECO and signoff run on it (SIGNOFF FAIL; runs/outline52.rst section 16)","-168.8 (SS; signoff; -168.8 ECO estimate on sign-off's parasitics of att12; -202.1 before)","-1063 (signoff; -14090 before)","-34.5 (FF; signoff; unchanged)",as att12,"2,767 (att12's route; the route fix is limited to 500)","as att12 (613 cells swapped, SLVT 12.4%)",as att12
 att13,2026-12-26,"d320815 from synthesis (RTL f88a27a; 8 threads to global routing, 10 in detailed routing)","6 final layout and signoff run on it, no ECO (SIGNOFF FAIL; runs/outline52.rst section 16)","-155.4 (SS; signoff; -182.9 estimate on the second new route; -57.5 after repair 2; -294.9 on the first new route; -352.0 on the first route)","-5671 (signoff; -9058.0 estimate on the second new route)","-37.5 (FF; signoff; -63.8 estimate on the second new route)",0 (first route); 0 (both new routes),"60,720 (iteration 0); 12,810 (3); 2,894 (10, final; 2,669 at spot A)","8773 cells without fill (signoff); die 25,885","58,292 placed before the tree; 59,394 routed"
 att13_vt,2026-12-26,"d320815 ECO rule with its defaults on att13 (ECO_REPAIR=vt on the flow's extraction; 4 threads)","6 final layout of the ECO and signoff run on it (SIGNOFF FAIL; layout of record; runs/outline52.rst section 16)","-46.2 (SS; signoff; -46.2 ECO estimate; -155.4 before the swaps)","-78 (signoff)","-37.5 (FF; signoff; unchanged)",as att13,"2,885 (sign-off's count of att13's route; the route fix is limited to 500)","8773 cells without fill (signoff; 472 cells swapped, SLVT 13.0%)",as att13
+att15,2026-12-26,"7bd9ac5's flow with GPL_ROUTABILITY_DRIVEN=1, from synthesis (RTL f88a27a; 2 threads)",5_1 first global route; stopped before its repair (runs/outline52.rst section 17),"-759.3 (SS; estimate on the first route)","-146627 (first route)","-79.0 (FF; first route)","669 after 50 extra iterations (62 min; 1,129,810 um of wire)",not routed,"as att13 (global placement inflated the congested tiles' cells, target density raised to 0.87)",as att13
+att16,2026-12-26,"7bd9ac5's flow with SRL_PLACE_SPOTS='{104 26 124 58 0.25} {124 38 133 58 0.25}', from synthesis (keep-out cells at 25%; 2 threads)",5_1 new route after the first repair; stopped (runs/outline52.rst section 17),"-123.5 (SS; estimate after repair 1; -795.3 on the first route)","-9653 (after repair 1; -158437 on the first route)","-10.2 (FF; after repair 1; -112.7 on the first route)",not read,not routed,as att13,as att13
+att17,2026-12-26,"e4f49db's flow with SRL_INDEX_WRITE_REGION='121 38 194 56' (2,255 cells of the index RAMs' write logic in four levels held over the RAMs), from synthesis (3 threads)",5_1 first global route; stopped in its repair (runs/outline52.rst section 17),"-622.4 (SS; estimate on the first route)","-124502 (first route)","-95.3 (FF; first route)","240 after 50 extra iterations (62 min; 1,107,588 um of wire), 187 of them in the index RAMs' pin channels",not routed,as att13,as att13
+att18,2026-12-26,"e4f49db's flow with SRL_INDEX_PINS=west (every index RAM facing west, each with a channel of its own), from synthesis (2 threads)",5_1 second repair on the global routes; stopped (runs/outline52.rst section 17),"-376.2 (SS; estimate on the first new route; -64.8 after repair 1; -465.9 on the first route)","-26174 (first new route; -154314 on the first route)","-55.7 (FF; first new route; -86.0 on the first route)","35 after 50 extra iterations (first route, 49 min; 1,034,088 um of wire); 20 after 50 (first new route, 39 min)",not routed,as att13,as att13
+att13_r,2026-12-26,"afe25db's route fix on att13's routed layout (ECO_VT_ROUNDS=0 ECO_ROUTE_FIX_LIMIT=5000 ECO_ROUTE_FIX_RIPUP=none ECO_ROUTE_FIX_PINS=SE ECO_ROUTE_END_ITERATION=16; 10 threads)",5_2 detailed route continued; stopped in iteration 14 to land (no database written; runs/outline52.rst section 17),as att13 (routes only changed),as att13,as att13,as att13,"10,826 (iteration 0, with the 287 scan enable nets routed again); 2,527 (3); 1,440 (10); 1,190 (13)",as att13,as att13
+att13h30,2026-12-26,"flow/global_route_round.tcl of e4f49db for round 2 on att13's 5_1_grt_round1.odb with HOLD_SLACK_MARGIN=30 (4 threads; att13h60 with 60 stopped in its hold repair)",5_1 second repair and new route (probe; runs/outline52.rst section 17),"-238.3 (SS; estimate on the new route; -57.5 after the repair)","-21127 (new route)","-17.6 (FF; new route; +29.1 after the repair with 6,741 hold buffers)","0 after 26 extra iterations (20.6 min; 1,048,911 um of wire)",not routed,as att13 plus 6741 hold buffers,as att13 plus 6741 hold buffers

@@ -43,6 +43,18 @@ worse, and are off. The flow gives the 96 flip-flops of the two widened
 memories of each window side their RTL names (`scripts/register_names.py`,
 review row 44), so sign-off's rtl check passes on these layouts.
 
+Spot A is the index RAMs' write logic, placed next to the window slots'
+position registers that feed it (`runs/outline52.rst`, section 17). Four
+placements judged at the first global route (runs att15 to att18:
+routability-driven global placement, keep-out cells at 25%, a region for
+that logic over the RAMs, index RAMs facing west) each made the first
+route's timing worse and none took the logic out of the spot without
+congestion elsewhere; the options of the last two stay in the flow, off.
+The route fix on att13's layout with its wires kept (att13_r,
+`ECO_ROUTE_FIX_RIPUP=none`) brought the router's count from 2,894 to 1,190
+in 14 iterations, but was stopped before its last one, so it wrote no
+layout.
+
 The last layout whose sign-off passed every check but its pending rows is run clean3's (RTL `3d704f6`, an
 outline at 34.8% starting utilization, die 358.560 x 92.880 um, 33,303.1
 um2), built by `make signoff THREADS=14` in a fresh clone of `43abfc4`
@@ -114,7 +126,7 @@ The targets are listed in the following table.
 | `make model` | the Murphi models of the ordering and replay rules |
 | `make signoff` | the whole flow to GDS, the ECO on the routed layout (threshold voltage swaps by default), the views, the full `signoff run` of the ECO's variant `base_eco`, and the project's own checks of that layout |
 | `make signoff-record` | the same sign-off run, writing `runs/signoff.csv` |
-| `make flow-eco` | the ECO as stages of their own, into the variant `base_eco`. By default (`ECO_REPAIR=vt`) it repairs setup by threshold voltage swaps alone on the routed parasitics (the flow's extraction, or sign-off's with `ECO_SPEF_DIR`), which change no wire (`flow/eco_vt.tcl`). `ECO_REPAIR=full` instead adds aclk's delay, slew repair, buffers on long nets and beside each driver still over 280 ps (`flow/eco_slew.tcl`), a setup repair of every failing endpoint and hold repair on the kit's hold cells, two sites of padding where the routed layout's detailed route left its violations (`flow/eco_spread.tcl`), and a new global and detailed route (`flow/eco.tcl`; `SRL_ECO_ROUTE=incremental` routes only the changed nets, which has not converged, `runs/eco_incremental.rst`). Then the route fix routes the nets of the violations left again when there are at most 500, gives the widened memories' flip-flops their RTL names on a layout from before the flow did (`flow/register_names.tcl`), and fills (`flow/eco_route_fix.tcl`) |
+| `make flow-eco` | the ECO as stages of their own, into the variant `base_eco`. By default (`ECO_REPAIR=vt`) it repairs setup by threshold voltage swaps alone on the routed parasitics (the flow's extraction, or sign-off's with `ECO_SPEF_DIR`), which change no wire (`flow/eco_vt.tcl`). `ECO_REPAIR=full` instead adds aclk's delay, slew repair, buffers on long nets and beside each driver still over 280 ps (`flow/eco_slew.tcl`), a setup repair of every failing endpoint and hold repair on the kit's hold cells, two sites of padding where the routed layout's detailed route left its violations (`flow/eco_spread.tcl`), and a new global and detailed route (`flow/eco.tcl`; `SRL_ECO_ROUTE=incremental` routes only the changed nets, which has not converged, `runs/eco_incremental.rst`). Then the route fix routes the nets of the violations left again when there are at most 500 (`ECO_ROUTE_FIX_LIMIT`), after destroying their wires, or with every wire kept (`ECO_ROUTE_FIX_RIPUP=none`), the nets of the cell pins named in `ECO_ROUTE_FIX_PINS` (such as `SE`) routed again first and a try that stops on a pin without access point repeated with that pin's net routed again; it gives the widened memories' flip-flops their RTL names on a layout from before the flow did (`flow/register_names.tcl`), and fills (`flow/eco_route_fix.tcl`) |
 | `make views` | the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of each mode, pin order) under `build/views/`; those read as text are committed in `views/` (`make views-commit`), and sign-off compares them with the ones built (`[[rebuilt]]`) |
 | `make views-check` | each corner's Liberty model against the block's own timing of the routed layout at the ports, and the LEF's pins against their edges |
 | `make crossing-report` | the signal nets across each floorplan cut against the horizontal tracks there, and the cell area of each region, on a placed database |
