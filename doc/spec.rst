@@ -1110,6 +1110,19 @@ att13_r    route fix on att13's layout with the        1,190 violations after 14
            routed again, 16 iterations, since att13's  2,894 after 11); stopped,
            count was still falling when the flow's     no layout written
            route ended
+w0         as att13 from synthesis, AND-OR cells of    spot's channel 14.0 to 18.0
+           six inputs or more barred, since OA33x2     pins per um2 (att13's
+           and OA222x2 packed spot A's pins            settings: 15.2 to 20.1);
+                                                       last global route setup
+                                                       -554.5 ps; stopped in
+                                                       detailed iteration 0
+w1         as w0, keep-out cells on 30% of each row    spot A cleared, the write
+           in x 100 to 121, y 2 to 40 um, the          logic packed over index RAM
+           channel between log bank 3 and index RAM    0; 1,949 violations after
+           0                                           detailed iteration 10
+                                                       (att13: 2,894), 1,695 at
+                                                       the new spot; stopped after
+                                                       iteration 11 (1,582)
 =========  ==========================================  ============================
 
 The first attempt split the window by side, but a side's own interface is

@@ -90,3 +90,6 @@ att17,2026-12-26,"e4f49db's flow with SRL_INDEX_WRITE_REGION='121 38 194 56' (2,
 att18,2026-12-26,"e4f49db's flow with SRL_INDEX_PINS=west (every index RAM facing west, each with a channel of its own), from synthesis (2 threads)",5_1 second repair on the global routes; stopped (runs/outline52.rst section 17),"-376.2 (SS; estimate on the first new route; -64.8 after repair 1; -465.9 on the first route)","-26174 (first new route; -154314 on the first route)","-55.7 (FF; first new route; -86.0 on the first route)","35 after 50 extra iterations (first route, 49 min; 1,034,088 um of wire); 20 after 50 (first new route, 39 min)",not routed,as att13,as att13
 att13_r,2026-12-26,"afe25db's route fix on att13's routed layout (ECO_VT_ROUNDS=0 ECO_ROUTE_FIX_LIMIT=5000 ECO_ROUTE_FIX_RIPUP=none ECO_ROUTE_FIX_PINS=SE ECO_ROUTE_END_ITERATION=16; 10 threads)",5_2 detailed route continued; stopped in iteration 14 to land (no database written; runs/outline52.rst section 17),as att13 (routes only changed),as att13,as att13,as att13,"10,826 (iteration 0, with the 287 scan enable nets routed again); 2,527 (3); 1,440 (10); 1,190 (13)",as att13,as att13
 att13h30,2026-12-26,"flow/global_route_round.tcl of e4f49db for round 2 on att13's 5_1_grt_round1.odb with HOLD_SLACK_MARGIN=30 (4 threads; att13h60 with 60 stopped in its hold repair)",5_1 second repair and new route (probe; runs/outline52.rst section 17),"-238.3 (SS; estimate on the new route; -57.5 after the repair)","-21127 (new route)","-17.6 (FF; new route; +29.1 after the repair with 6,741 hold buffers)","0 after 26 extra iterations (20.6 min; 1,048,911 um of wire)",not routed,as att13 plus 6741 hold buffers,as att13 plus 6741 hold buffers
+b0,2026-12-27,"ede64b9's flow from synthesis (RTL f88a27a; 5 threads)","3_5 detailed placement (probe: signal pins per um2, padding in legalization; runs/outline52.rst section 18)","+7.5 (SS; placement estimate after the placed repair)",0,not read,not routed,not routed,"13615 (synthesis)","52512 (synthesis)"
+w0,2026-12-27,"ede64b9's flow with FLOW_DONT_USE adding AO222* AO322* AO33* OA222* OA322* OA33*, from synthesis (RTL f88a27a; 5 threads to placement, 7 to global routing)","5_2 detailed route; stopped in iteration 0 to free memory (runs/outline52.rst section 18)","-554.5 (SS; estimate on the second new route; -204.6 after repair 2; -649.9 on the first route)","-82305 (second new route)","-90.8 (FF; second new route)",0 (each of the three routes),not counted (stopped in iteration 0),"13681 (synthesis)","53270 (synthesis); 1,467 tree hold cells"
+w1,2026-12-27,"as w0 with SRL_PLACE_SPOTS='{100 2 121 40 0.30}', on w0's synthesis and floorplan (7 threads to global routing, 14 in detailed routing)","5_2 detailed route; stopped in iteration 12, no database written (runs/outline52.rst section 18)","-341.6 (SS; estimate on the second new route; -105.1 after repair 2; -492.1 on the first route)","-21456 (second new route)","-42.7 (FF; second new route)",0 (each of the three routes),"54,508 (iteration 0); 10,859 (3); 1,949 (10; 1,695 of them over index RAM 0); 1,582 (11)",as w0,"as w0; 1,326 tree hold cells"

@@ -55,6 +55,14 @@ The route fix on att13's layout with its wires kept (att13_r,
 in 14 iterations, but was stopped before its last one, so it wrote no
 layout.
 
+Runs w0 and w1 (`runs/outline52.rst`, section 18) barred the AND-OR cells
+of six inputs or more in synthesis and put keep-out cells at the spot.
+In w1 the keep-out cells west of index RAM 0 cleared spot A but packed
+the write logic over the RAM's top edge; its detailed route had 1,949
+violations after iteration 10 (att13: 2,894), 1,695 of them in that new
+spot, and was stopped after iteration 11 (1,582) so that this could
+land, which left no layout.
+
 The last layout whose sign-off passed every check but its pending rows is run clean3's (RTL `3d704f6`, an
 outline at 34.8% starting utilization, die 358.560 x 92.880 um, 33,303.1
 um2), built by `make signoff THREADS=14` in a fresh clone of `43abfc4`
