@@ -63,14 +63,19 @@ violations after iteration 10 (att13: 2,894), 1,695 of them in that new
 spot, and was stopped after iteration 11 (1,582) so that this could
 land, which left no layout.
 
-The last layout whose sign-off passed every check but its pending rows is run clean3's (RTL `3d704f6`, an
-outline at 34.8% starting utilization, die 358.560 x 92.880 um, 33,303.1
-um2), built by `make signoff THREADS=14` in a fresh clone of `43abfc4`
-(`runs/clean3.rst`). Its verdict was `SIGNOFF OPEN`: 26 checks passed and
-none failed, routing, the LVS trace and DRC among them, while slack (setup
--113.7 ps at SS, hold -10.4 ps at FF), clocks (clock-pin slew, clk port
-skew) and electrical (slew) stand open under their pending rows. The committed views and `runs/signoff.csv` are also clean3's
-(pending rows `srl:rebuilt` and `srl:record`).
+The last finished layout, and the last whose sign-off passed every check
+but its pending rows, is run clean3's, of RTL `3d704f6` from before the
+reset mend (an outline at 34.8% starting utilization, die 358.560 x
+92.880 um, 33,303.1 um2), built by `make signoff THREADS=14` in a fresh
+clone of `43abfc4` (`runs/clean3.rst`). Its verdict was `SIGNOFF OPEN`: 26
+checks passed and none failed, routing, the LVS trace and DRC among them,
+while slack (setup -113.7 ps at SS, hold -10.4 ps at FF), clocks
+(clock-pin slew, clk port skew) and electrical (slew) stand open under
+their pending rows. The committed views and `runs/signoff.csv` are also
+clean3's (pending rows `srl:rebuilt` and `srl:record`), so both reset
+faults of review rows 42 and 43 are in them: a store accepted in cycle
+f+3 of a one-cycle core reset survives the reset, and the seed hand-over
+numbers have no reset value.
 
 The specification's outline is 4:1 at 52% starting utilization with a die
 of at most 26,500 um2, which the flow's defaults build. What was tried at
