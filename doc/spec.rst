@@ -1123,6 +1123,13 @@ w1         as w0, keep-out cells on 30% of each row    spot A cleared, the write
                                                        (att13: 2,894), 1,695 at
                                                        the new spot; stopped after
                                                        iteration 11 (1,582)
+w2         as w0, keep-out cells on 25% of each row    last global route setup
+           over x 98 to 165, y 2 to 62 um, since w1    -260.8 ps, hold -19.8 ps;
+           had packed the logic at its box's edge      4,954 violations after
+                                                       detailed iteration 5 (w1:
+                                                       5,415), 3,234 of them at
+                                                       the spine's north-east
+                                                       corner; stopped
 =========  ==========================================  ============================
 
 The first attempt split the window by side, but a side's own interface is

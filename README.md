@@ -55,13 +55,15 @@ The route fix on att13's layout with its wires kept (att13_r,
 in 14 iterations, but was stopped before its last one, so it wrote no
 layout.
 
-Runs w0 and w1 (`runs/outline52.rst`, section 18) barred the AND-OR cells
+Runs w0 to w2 (`runs/outline52.rst`, section 18) barred the AND-OR cells
 of six inputs or more in synthesis and put keep-out cells at the spot.
 In w1 the keep-out cells west of index RAM 0 cleared spot A but packed
 the write logic over the RAM's top edge; its detailed route had 1,949
 violations after iteration 10 (att13: 2,894), 1,695 of them in that new
-spot, and was stopped after iteration 11 (1,582) so that this could
-land, which left no layout.
+spot. In w2 keep-out cells over the middle of the spine spread the logic,
+and 3,234 of the 4,954 violations left after iteration 5 (w1: 5,415)
+stood at the spine's north-east corner instead. Both detailed routes were
+stopped before their last iteration, so neither wrote a layout.
 
 The last finished layout, and the last whose sign-off passed every check
 but its pending rows, is run clean3's, of RTL `3d704f6` from before the
