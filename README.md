@@ -26,12 +26,15 @@ violations after the flow's 11 iterations, 2,669 of them in the spot
 between log bank 3 and index RAM 0, where global placement packs the
 index RAMs' write data multiplexers (`runs/outline52.rst`, section 16).
 `signoff run` on att13_vt gave `SIGNOFF FAIL`: 22 checks passed, rtl,
-equiv, gatesim, bench, goals, power and IR among them; routing, DRC and
-LVS failed on the spot's violations; slack (setup -46.2 ps at SS on 3
-endpoints, hold -37.5 ps at FF on 459, into the log RAMs' write data),
-clocks (clock-pin slew 98.8 ps against 60 on 44 pins), electrical (slew
-over 320 ps on 44 pins at SS), rebuilt and record are open. Before the
-swaps, att13 read setup -155.4 ps in the same sign-off.
+equiv, gatesim, bench, goals, power and IR among them; routing (2,885
+violations, 607 of them shorts), DRC (138 deck markers) and LVS (99
+shorts) failed on the spot's violations, and are listed as misses with
+these figures in the pending list (`signoff/pending`); slack (setup
+-46.2 ps at SS on 3 endpoints, hold -37.5 ps at FF on 459, into the log
+RAMs' write data), clocks (clock-pin slew 98.8 ps against 60 on 44
+pins), electrical (slew over 320 ps on 44 pins at SS), rebuilt and
+record are open. Before the swaps, att13 read setup -155.4 ps in the
+same sign-off.
 
 Earlier layouts of this RTL: att12 (att11's placement, one repair round;
 sign-off setup -202.1 ps, hold -34.5 ps, 2,767 violations, section 13),
@@ -84,10 +87,13 @@ of at most 26,500 um2, which the flow's defaults build. What was tried at
 that outline, and what each run measured, is in `runs/outline52.rst` and
 section 11.4 of the specification; every run is in `runs/runs.csv`. The
 layout figures in the table below are clean3's where no other run is named,
-since no layout of this RTL has passed routing and DRC. A `make signoff`
-of this commit from a clean checkout has not been run; att13 and its ECO
-were built stage by stage in one build folder, with the project's make
-targets and ORFS's own `cts` target on the project's settings.
+since no layout of this RTL has passed routing and DRC. att13 and its
+ECO were built stage by stage in one build folder, with the project's
+make targets and ORFS's own `cts` target on the project's settings.
+`make signoff THREADS=14` in a fresh clone of `feecfcb` (run clean4,
+`runs/clean4.rst`) repeated att13's global routes and, through iteration
+8, its detailed route's counts; it had not ended when this was written,
+so no verdict of `make signoff` from a clean checkout is recorded.
 
 ## Targets and results
 
