@@ -47,17 +47,52 @@ counts as att13's after each iteration read so far (DRT-0199): 60,720,
 iterations 0 to 8. Iterations 6 to 8 took 14 min 16 s, 11 min 20 s and
 19 min 30 s.
 
-3 Not finished at this record
-=============================
+3 ECO and sign-off
+==================
 
-The detailed route was in its iteration 9 of 11 when this record was
-written; the ECO, the route fix, the views, ``signoff run`` and the
-project's own checks of ``make signoff`` had not run. Its verdict is not
-read here. att13's detailed route ended with 2,894 violations after
-iteration 10 (2,885 by sign-off's count), and ``signoff run`` on its
-ECO att13_vt failed routing (607 shorts among the 2,885), DRC (138 deck
-markers) and LVS (99 shorts), nearly all at spot A between log bank 3 and
-index RAM 0 (``runs/outline52.rst``, section 16). Those three checks had
-no pending row in ``feecfcb``, so its ``make signoff`` cannot end better
-than ``SIGNOFF FAIL``; they stand in the pending list now with att13_vt's
-figures.
+The detailed route left 3,618 violations after iteration 9 and 2,894
+after iteration 10, as att13's, and ended at 02:00 UTC. The ECO
+(``make flow-eco``'s defaults, variant ``base_eco``) repeated att13_vt's
+threshold voltage swaps: 457, 15 and 0 cells in three rounds, setup from
+-155.4 to -52.2 and -46.2 ps on the flow's extraction, hold -37.5 ps
+unchanged, 472 swaps kept, SLVT 7,726 of 59,394 cells (13.0%). The route
+fix found 2,894 violations on 898 signal nets, over its limit of 500, and
+routed nothing. The views followed.
+
+``signoff run signoff/srl.toml -D variant=base_eco`` inside ``make
+signoff`` read the pending list of ``372fc18``, to which the clone was
+moved before that stage (only the pending list and records differ from
+``feecfcb``). It ended at 02:49 with ``SIGNOFF OPEN``: 21 checks passed;
+open under their pending rows: routing, DRC, LVS, slack, clocks,
+electrical, rebuilt and record; not applicable: lock (the clone has no
+locked limits beside it), frozen, antenna, levels and faults. Every
+figure equals att13_vt's (``runs/outline52.rst``, section 16):
+
+==============================  ============================================
+Check                           clean4
+==============================  ============================================
+Setup, SS, func                 -46.2 ps, 3 of 17,360 endpoints
+Hold, FF / SS / TT              -37.5 ps (459 endpoints, into log RAM 4's
+                                write data) / -29.1 ps (61) / -26.9 ps
+                                (184)
+Clock-pin slew, TT              98.8 ps on 44 of 7,784 pins over 60 ps
+Routing                         2,885 violations in 32 failed items:
+                                end-of-line keep-out on M2, M3 and M4 600,
+                                343 and 384; cut spacing on V3 to V6 76,
+                                66, 5 and 2; cut shorts on V2 to V6 25, 3,
+                                3, 1 and 1
+DRC                             138 deck markers: M4.S.2 90, V4.S.1-2-3
+                                21, M5.S.2 20, M4.AUX.3 4, M4.S.1 2,
+                                V5.S.1-2-3 1
+LVS trace                       99 shorts, VDD to VSS among them
+Die, cell area, power           25,885 um2, 8,773.2 um2, 111.6 mW
+==============================  ============================================
+
+The markers stand at spot A (x 113 to 122 um, y 23 to 60 um) and a few at
+the spine's north-east corner (x 213 to 219 um, y 65 to 67 um) and near
+x 163 to 167 um, y 42 to 45 um, by the first positions that sign-off
+prints.
+
+``make signoff`` then runs the project's own checks (routed checks, the
+views check, the exit figures and the four-state reset check); they had
+not ended when this record was written, and are not read here.

@@ -29,7 +29,7 @@ index RAMs' write data multiplexers (`runs/outline52.rst`, section 16).
 equiv, gatesim, bench, goals, power and IR among them; routing (2,885
 violations, 607 of them shorts), DRC (138 deck markers) and LVS (99
 shorts) failed on the spot's violations, and are listed as misses with
-these figures in the pending list (`signoff/pending`); slack (setup
+these figures in the pending list (`signoff/pending`, run clean4); slack (setup
 -46.2 ps at SS on 3 endpoints, hold -37.5 ps at FF on 459, into the log
 RAMs' write data), clocks (clock-pin slew 98.8 ps against 60 on 44
 pins), electrical (slew over 320 ps on 44 pins at SS), rebuilt and
@@ -91,9 +91,12 @@ since no layout of this RTL has passed routing and DRC. att13 and its
 ECO were built stage by stage in one build folder, with the project's
 make targets and ORFS's own `cts` target on the project's settings.
 `make signoff THREADS=14` in a fresh clone of `feecfcb` (run clean4,
-`runs/clean4.rst`) repeated att13's global routes and, through iteration
-8, its detailed route's counts; it had not ended when this was written,
-so no verdict of `make signoff` from a clean checkout is recorded.
+`runs/clean4.rst`) repeated att13 and att13_vt figure for figure, and
+its sign-off, with the pending list of this commit, gave `SIGNOFF OPEN`:
+21 checks passed, and routing, DRC, LVS, slack, clocks, electrical,
+rebuilt and record open under their pending rows. The project's own
+checks that `make signoff` runs after sign-off are not read in that
+record.
 
 ## Targets and results
 
