@@ -154,7 +154,7 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Keep-out cells can thin global placement in given spots (place_spots.tcl,
 # global_place.tcl): SRL_PLACE_SPOTS is a list of {x0 y0 x1 y1 coverage}
-# in um, empty by default. On att12, 2,418 of the route's 2,767 violations
+# in um. On att12, 2,418 of the route's 2,767 violations
 # after iteration 10 stood in x 100 to 130, y 20 to 60 um, between log bank
 # 3 and index RAM 0, where global placement had packed wide AND-OR cells
 # (OA33x2, OA222x2, OA22x2) on select nets of 20 to 40 loads: 16 to 17
@@ -167,7 +167,11 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # (att16) the packed cells moved south of the boxes, and the first route
 # read -795.3 ps (section 17).
 export PRE_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/global_place.tcl
-export SRL_PLACE_SPOTS        ?=
+
+# The box covers spot A, index RAMs 0 to 2 and the channel between
+# RAMs 0 and 1 at 25%, so that the index write logic spreads over the middle
+# of the spine (run w2, section 18).
+export SRL_PLACE_SPOTS        ?= {98 2 165 62 0.25}
 export SRL_PLACE_SPOT_CELL     = DECAPx10_ASAP7_75t_R
 
 # The routability loop did not reach its target within a 9-minute global

@@ -12,8 +12,11 @@ FLOW_LOGS      := $(FLOW_WORK)/logs/asap7/srl/$(FLOW_VARIANT)
 FLOW_CONFIG    := $(CURDIR)/flow/config.mk
 
 # The platform sets DONT_USE_CELLS itself, so it is given here on make's
-# command line. DFFHQx4 has no scan twin.
-FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# command line. DFFHQx4 has no scan twin. AND-OR cells of six inputs and
+# more are barred, because they packed the select nets of the index RAMs'
+# write logic into one spot of the spine (runs/outline52.rst, section 18).
+FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
+                  AO222* AO322* AO33* OA222* OA322* OA33*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_CONFIG) \
