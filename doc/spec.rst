@@ -1130,6 +1130,13 @@ w2         as w0, keep-out cells on 25% of each row    last global route setup
                                                        5,415), 3,234 of them at
                                                        the spine's north-east
                                                        corner; stopped
+clean42    w2's settings as the flow's defaults,       global routes as w2's;
+           make signoff from a fresh clone, since w2   1,817 violations after
+           had the fewest violations after iteration   detailed iteration 10
+           5                                           (att13: 2,894), 1,415 at
+                                                       the north-east corner,
+                                                       119 at spot A; stopped
+                                                       in the ECO
 =========  ==========================================  ============================
 
 The first attempt split the window by side, but a side's own interface is
@@ -1142,9 +1149,10 @@ reads it. In att3 the spine stood 55 to 68% full and the bank channels
 att4's first global route without repair still had 17,830 violations after
 five iterations (att4d). Every cut of att4 is still above the 60% budget,
 which section 11.3 set to leave room for detours, the tree and the repair
-buffers. The flow's defaults are att7's settings at 52%, and the 35%
-outline of the last layout taken through sign-off (clean3) stands as a
-miss. No 52% layout is yet routed with timing. The violations of att7d's
+buffers. The flow's defaults are att7's settings at 52% with w2's keep-out
+cells and cell bars (clean42), and the 35% outline of the last layout that
+passed routing, DRC and LVS (clean3) stands as a miss. No 52% layout is
+yet routed clean. The violations of att7d's
 detailed route and the overflow of att7's new route stand in two spots,
 the top edge of index RAM 0 and the spine's north-east corner by bank 4,
 where att9's first route also kept its last 14 overflows. The north-east

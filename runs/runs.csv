@@ -95,3 +95,4 @@ w0,2026-12-27,"ede64b9's flow with FLOW_DONT_USE adding AO222* AO322* AO33* OA22
 w1,2026-12-27,"as w0 with SRL_PLACE_SPOTS='{100 2 121 40 0.30}', on w0's synthesis and floorplan (7 threads to global routing, 14 in detailed routing)","5_2 detailed route; stopped in iteration 12, no database written (runs/outline52.rst section 18)","-341.6 (SS; estimate on the second new route; -105.1 after repair 2; -492.1 on the first route)","-21456 (second new route)","-42.7 (FF; second new route)",0 (each of the three routes),"54,508 (iteration 0); 10,859 (3); 1,949 (10; 1,695 of them over index RAM 0); 1,582 (11)",as w0,"as w0; 1,326 tree hold cells"
 w2,2026-12-27,"as w0 with SRL_PLACE_SPOTS='{98 2 165 62 0.25}', on w0's synthesis and floorplan (14 threads)","5_2 detailed route; stopped in iteration 6, no database written (runs/outline52.rst section 18)","-260.8 (SS; estimate on the second new route; -77.6 after repair 2; -374.7 on the first route)","-7398 (second new route)","-19.8 (FF; second new route)",0 (each of the three routes),"57,037 (iteration 0); 10,002 (3); 4,954 (5; 3,234 of them at the spine's north-east corner)",as w0,"as w0; 1,290 tree hold cells"
 clean4,2026-12-27,"feecfcb (make signoff THREADS=14 in a fresh clone; RTL f88a27a; pending list of 372fc18 at sign-off)","flow to GDS, ECO (threshold voltage swaps) and route fix (over its limit, nothing routed); make signoff's signoff run of base_eco: SIGNOFF OPEN (21 passed; routing drc lvs slack clocks electrical rebuilt record open; runs/clean4.rst)","-46.2 (SS func; signoff; -182.9 on the last global route)","-78 (signoff)","-37.5 (FF; signoff)",0 (each of the three routes),"2,894 (DRT iteration 10, as att13); 2,885 sign-off; 138 deck markers; 99 LVS shorts","8773.2 (signoff cell_area_um2)","59394 (ECO count, SLVT 13.0%)"
+clean42,2026-12-28,"46ca05f (make signoff THREADS=14 in a fresh clone; RTL f88a27a; w2's settings as the flow's defaults)","5_2 detailed route, 11 iterations; stopped in the ECO's extraction, no sign-off (runs/clean42.rst)","-260.8 (SS; estimate on the second new route, as w2)","-7398 (second new route)","-19.8 (FF; second new route)",0 (each of the three routes),"1,817 (DRT iteration 10; 1,415 at the north-east corner, 119 at spot A)","13681 (synthesis)","53270 (synthesis)"

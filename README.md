@@ -14,89 +14,49 @@ built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 **Status: not signed off.** The RTL is that of commit `f88a27a`, which
 clears the retire port register during a core reset and gives both seed
-hand-over numbers a reset value (review rows 42 and 43). Its layout of
-record at the specification's 52% outline is run att13_vt: the flow of
-`d320815` from synthesis (run att13; 8 threads to global routing, 10 in
-detailed routing), with two rounds of repair and new route on the global
-routes and slew repaired there with a 20% margin, then the ECO rule's
-threshold voltage swaps (the rule of `make flow-eco` with its defaults,
-as variant att13_vt, 4 threads), which change no wire. The die is 315.360 x 82.080 um (25,885 um2), the
-global routes end without overflow, and the detailed route left 2,894
-violations after the flow's 11 iterations, 2,669 of them in the spot
-between log bank 3 and index RAM 0, where global placement packs the
-index RAMs' write data multiplexers (`runs/outline52.rst`, section 16).
-`signoff run` on att13_vt gave `SIGNOFF FAIL`: 22 checks passed, rtl,
-equiv, gatesim, bench, goals, power and IR among them; routing (2,885
-violations, 607 of them shorts), DRC (138 deck markers) and LVS (99
-shorts) failed on the spot's violations, and are listed as misses with
-these figures in the pending list (`signoff/pending`, run clean4); slack (setup
--46.2 ps at SS on 3 endpoints, hold -37.5 ps at FF on 459, into the log
-RAMs' write data), clocks (clock-pin slew 98.8 ps against 60 on 44
-pins), electrical (slew over 320 ps on 44 pins at SS), rebuilt and
-record are open. Before the swaps, att13 read setup -155.4 ps in the
-same sign-off.
+hand-over numbers a reset value (review rows 42 and 43). The flow builds
+the specification's 4:1 outline at 52% starting utilization, and no
+layout of it has yet passed routing, DRC and LVS.
 
-Earlier layouts of this RTL: att12 (att11's placement, one repair round;
-sign-off setup -202.1 ps, hold -34.5 ps, 2,767 violations, section 13),
-its full ECO att12_eco (a whole new route, which lost the repair: setup
--356.1 ps, 4,728 violations, section 15) and its threshold voltage ECO
-att12_vt (setup -168.8 ps, section 16). Keep-out cells at the spot (run
-att14) thinned its pins but made the timing of the first routes much
-worse, and are off. The flow gives the 96 flip-flops of the two widened
-memories of each window side their RTL names (`scripts/register_names.py`,
-review row 44), so sign-off's rtl check passes on these layouts.
+The flow's defaults bar the AND-OR cells of six inputs or more in
+synthesis and put keep-out cells on 25% of each row over the middle of the
+spine during global placement (run w2's settings, commit `46ca05f`).
+`make signoff THREADS=14` in a fresh clone of that commit (run clean42,
+`runs/clean42.rst`) sized the die at 316.440 x 82.350 um (26,058.8 um2,
+51.7% utilization), ended every global route without overflow and the
+detailed route with 1,817 violations after the flow's 11 iterations
+(att13: 2,894). 1,415 of them stand at the spine's north-east corner (x
+200 to 240 um, y 60 to 80 um), where the cells pushed out of the keep-out
+box meet the nets between the spine, the east banks and the north pins,
+and 119 at spot A. The run was stopped in the ECO that follows the route,
+so it has no sign-off verdict.
 
-Spot A is the index RAMs' write logic, placed next to the window slots'
-position registers that feed it (`runs/outline52.rst`, section 17). Four
-placements judged at the first global route (runs att15 to att18:
-routability-driven global placement, keep-out cells at 25%, a region for
-that logic over the RAMs, index RAMs facing west) each made the first
-route's timing worse and none took the logic out of the spot without
-congestion elsewhere; the options of the last two stay in the flow, off.
-The route fix on att13's layout with its wires kept (att13_r,
-`ECO_ROUTE_FIX_RIPUP=none`) brought the router's count from 2,894 to 1,190
-in 14 iterations, but was stopped before its last one, so it wrote no
-layout.
+The last sign-off of a 52% layout is that of run clean4, `make signoff
+THREADS=14` in a fresh clone of `feecfcb`, the flow before those two
+settings (`runs/clean4.rst`), on a die of 315.360 x 82.080 um (25,885
+um2). Its verdict was `SIGNOFF OPEN`: 21 checks
+passed, and routing (2,885 violations, 2,669 of the router's 2,894 at spot
+A between log bank 3 and index RAM 0), DRC (138 deck markers), LVS (99
+shorts), slack (setup -46.2 ps at SS on 3 endpoints, hold -37.5 ps at FF
+on 459, into the log RAMs' write data), clocks, electrical, rebuilt and
+record are open under their rows in `signoff/pending`.
 
-Runs w0 to w2 (`runs/outline52.rst`, section 18) barred the AND-OR cells
-of six inputs or more in synthesis and put keep-out cells at the spot.
-In w1 the keep-out cells west of index RAM 0 cleared spot A but packed
-the write logic over the RAM's top edge; its detailed route had 1,949
-violations after iteration 10 (att13: 2,894), 1,695 of them in that new
-spot. In w2 keep-out cells over the middle of the spine spread the logic,
-and 3,234 of the 4,954 violations left after iteration 5 (w1: 5,415)
-stood at the spine's north-east corner instead. Both detailed routes were
-stopped before their last iteration, so neither wrote a layout.
-
-The last finished layout, and the last whose sign-off passed every check
-but its pending rows, is run clean3's, of RTL `3d704f6` from before the
-reset mend (an outline at 34.8% starting utilization, die 358.560 x
+The last layout that passed routing, DRC and LVS is run clean3's, of RTL
+`3d704f6` from before the reset mend, at a 34.8% outline (die 358.560 x
 92.880 um, 33,303.1 um2), built by `make signoff THREADS=14` in a fresh
 clone of `43abfc4` (`runs/clean3.rst`). Its verdict was `SIGNOFF OPEN`: 26
-checks passed and none failed, routing, the LVS trace and DRC among them,
-while slack (setup -113.7 ps at SS, hold -10.4 ps at FF), clocks
-(clock-pin slew, clk port skew) and electrical (slew) stand open under
-their pending rows. The committed views and `runs/signoff.csv` are also
-clean3's (pending rows `srl:rebuilt` and `srl:record`), so both reset
-faults of review rows 42 and 43 are in them: a store accepted in cycle
-f+3 of a one-cycle core reset survives the reset, and the seed hand-over
-numbers have no reset value.
+checks passed and none failed. The committed views and `runs/signoff.csv`
+are clean3's (pending rows `srl:rebuilt` and `srl:record`), so both reset
+faults are in them: a store accepted in cycle f+3 of a one-cycle core
+reset survives the reset, and the seed hand-over numbers have no reset
+value.
 
-The specification's outline is 4:1 at 52% starting utilization with a die
-of at most 26,500 um2, which the flow's defaults build. What was tried at
-that outline, and what each run measured, is in `runs/outline52.rst` and
-section 11.4 of the specification; every run is in `runs/runs.csv`. The
-layout figures in the table below are clean3's where no other run is named,
-since no layout of this RTL has passed routing and DRC. att13 and its
-ECO were built stage by stage in one build folder, with the project's
-make targets and ORFS's own `cts` target on the project's settings.
-`make signoff THREADS=14` in a fresh clone of `feecfcb` (run clean4,
-`runs/clean4.rst`) repeated att13 and att13_vt figure for figure, and
-its sign-off, with the pending list of this commit, gave `SIGNOFF OPEN`:
-21 checks passed, and routing, DRC, LVS, slack, clocks, electrical,
-rebuilt and record open under their pending rows. The project's own
-checks that `make signoff` runs after sign-off are not read in that
-record.
+What was tried at 52%, and what each run measured, is in
+`runs/outline52.rst` and section 11.4 of the specification. Every run is
+in `runs/runs.csv`. The flow gives the 96 flip-flops of the two widened
+memories of each window side their RTL names (`scripts/register_names.py`,
+review row 44), so sign-off's rtl check passes on these layouts. The layout
+figures in the table below are clean3's where no other run is named.
 
 ## Targets and results
 
@@ -115,8 +75,8 @@ the SRAMs rests on their abstract, typical-only models and is an estimate.
 | Hold slack, func and shift | >= 0 | -10.4 ps at FF (21 endpoints), -1.3 ps at TT (1), +6.8 ps at SS; on the 52% layout of RTL `f88a27a`, -37.5 ps at FF (459 endpoints), -26.9 ps at TT, -29.1 ps at SS | clean3; att13_vt |
 | Setup slack, SS, shift, 10 ns | >= 0 | +4,284.1 ps | clean3 |
 | SLVT share of cells | <= 25% | 9.3% on the final layout; 13.0% after the swaps (the ECO's own count) | clean3; att13_vt |
-| Starting utilization | 52% | 51.8% (within the check's 1 point), routed with 2,894 violations left; 34.8% on clean3 | att13 (`runs/outline52.rst`, section 16); clean3 |
-| Die area | <= 26,500 um2 | 25,885 um2 (signoff goals); 33,303.1 um2 on clean3 | att13_vt; clean3 |
+| Starting utilization | 52% | 51.7% (within the check's 1 point), routed with 1,817 violations left; 34.8% on clean3 | clean42 (`runs/clean42.rst`); clean3 |
+| Die area | <= 26,500 um2 | 26,058.8 um2 (316.440 x 82.350 um, the floorplan's log); 25,885 um2 (signoff goals) on clean4; 33,303.1 um2 on clean3 | clean42; clean4; clean3 |
 | Scan chain length | <= 500 flops | 19 chains of 402 or 403 (clk), 1 of 137 (aclk) | clean3 |
 | Scan shift through every chain | all 20 | 20 of 20 on the final routed netlist | clean3 |
 | Global routing overflow | 0 before detailed routing | 0 after each of the three routes (first route and two rounds of repair and new route) | clean1, clean3 |
